@@ -1,0 +1,182 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone.
+Each finding below is a case that was worked through the plan step by step
+and failed. The table gives the fix and the bench run or flow run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+Serious findings
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two channels in final soft passes need one decoder beat per cycle.
+       A single registered arbiter stage either passes ``dec_llr_ready``
+       combinationally to ``llr_ready`` (4.3 ns outside plus the 5.0 ns
+       partition budget is more than a period) or grants every second
+       cycle, so both frames take 1,024 cycles.
+     - serious
+     - The arbiter ends in a two-entry buffer at the decoder pins.
+       ``dec_llr_ready`` drives only that buffer, and ``llr_ready`` comes
+       from registered valids and registered free space.
+     - ``two_final`` (single-cycle drops of ``dec_llr_ready``);
+       ``workload`` (FIGURE frame_cycles)
+   * - 2
+     - A 32-shift sweep with the channel three reads ahead. A single
+       feedthrough register lets frame 0 be taken for shift 2, so counts
+       land in the wrong entries and the valley search starts early.
+     - serious
+     - A four-entry frame-descriptor queue per partition, pushed as a
+       command is forwarded and popped by a frame's first word;
+       ``seq_cmd_ready`` falls when it is full.
+     - ``four_reads``
+   * - 3
+     - ``rst_core_n`` alone 100 words into a frame, or a short frame from a
+       failed read. Counting 256 words without a frame marker misaligns
+       every later frame.
+     - serious
+     - ``chC_rd_last`` and ``chC_rd_tag`` on the channel port. A frame with
+       a wrong tag or a misplaced last word is discarded and counted, with
+       a status bit and ``reg_irq``.
+     - ``core_reset_frame``
+   * - 4
+     - ``rst_reg_n`` falls after the request has passed the first core
+       synchronizer stage, so the core writes cleared address and data.
+       ``rst_core_n`` clears the acknowledge and read data while the
+       clk_reg side holds the acknowledge, so ``reg_ack`` rises with zero
+       data.
+     - serious
+     - The held request flops and the core's read-data flop have no reset
+       and load only when idle. The core acts only on a synchronized
+       request while out of reset, a request that the core has seen
+       completes, and the clk_reg side ignores a stale acknowledge after
+       its own reset.
+     - ``reg_reset_core`` and ``reg_reset_reg``, each with an access in
+       the first cycle after the reset
+   * - 5
+     - A soft read issued between two frames of a sweep writes bin bits
+       into plane 0, and the next sweep frame counts flips against them.
+     - serious
+     - ``u_retry`` runs one operation per channel at a time. A sweep frame
+       that does not follow the previous shift's frame of the same sweep is
+       processed as a first frame and its entry is marked not written.
+     - ``abort_sweep``, checked against the model
+   * - 6
+     - A one-pass soft read is both first and final. Taken as a final pass
+       it adds the bit to a sweep's plane 0; taken as a first pass it sends
+       no LLRs.
+     - serious
+     - Separate first and final flags. A first pass sets the bin to the
+       bit without reading the planes, and a one-pass read neither reads
+       nor writes them.
+     - ``soft_passes`` (1 and 7 passes, the 1-pass read right after a
+       sweep)
+   * - 7
+     - ``rst_core_n`` during a final pass leaves the decoder with a partial
+       frame and no ``dec_llr_last``, so the channel's next frame merges
+       with it.
+     - serious
+     - ``dec_llr_first`` marks every frame's first beat. Only
+       ``rst_core_n`` withdraws an offered beat, and the decoder drops an
+       open frame on ``dec_llr_first``.
+     - ``reset_final``, with a decoder model that checks framing
+   * - 8
+     - With the first-level muxes between the partitions and ``u_arb``
+       near mid-height, the buses run away from the arbiter and back, and
+       512 LLR wires and the 144-bit bus share a 360 um column (about 790
+       vertical wires on 1,500 tracks that also serve the cells).
+     - serious
+     - The first-level muxes sit at the LLR pins of ``u_chan1`` and
+       ``u_chan2``, and the output buffer at the east edge beside the
+       channel between them.
+     - congestion map of the top's first global route (flow run, not yet
+       made)
+   * - 9
+     - An SRAM clock lead of 0.8 ns leaves data changing 1.13 ns after
+       ``A_CLK`` against a hold requirement of up to 1.16 ns plus 0.05 ns
+       uncertainty and OCV: negative on about 250 inputs per partition.
+     - serious
+     - A lead of about 1.1 ns at the slow corner with clock slew under
+       0.2 ns at the SRAM pins; the read path keeps about 3.5 ns.
+     - hold slack at every SRAM input pin at slow and fast after the
+       partition's clock tree, and the hold-buffer share (flow runs, not
+       yet made)
+   * - 10
+     - Balancing ``u_bmpipe`` to the partitions' insertion delay (about
+       2.4 to 2.7 ns) was computed to leave the bus's output segment no
+       slack.
+     - serious, partly accepted
+     - Port budgets count from the mean clock arrival at the port
+       registers, so a shared insertion delay cancels, and an early tap
+       would break the 300 ps rule for port registers. ``u_bmpipe`` stays
+       on the balanced tree and the output buffer moves to the east edge.
+     - sign-off timing of the ``bm_`` and ``dec_`` port paths and the
+       port-register skew at slow and fast (flow runs, not yet made)
+
+Minor findings
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Failing case
+     - Fix
+     - Covered by
+   * - A syndrome weight offered during a core reset was lost, since the
+       port had no ready.
+     - ``dec_synd_ready`` added; low in reset.
+     - ``reset_final``
+   * - A table switch taken at a frame's first word maps the previous
+       frame's last word with the new table.
+     - The table slot travels with each word to the mapper.
+     - ``workload`` (back-to-back soft reads on alternating slots)
+   * - Four channels in final passes need twice the decoder's bandwidth.
+     - Stated: their frames then take up to 1,024 cycles; the workload
+       keeps two channels on soft reads.
+     - ``workload``
+   * - The first entry of a sweep is never written, and smoothing at the
+       range ends reaches it.
+     - Unwritten entries are excluded, an edge minimum or a flat row
+       reports no valley, and the new offset saturates to 8 bits signed.
+     - ``workload``, ``abort_sweep``
+   * - An asynchronous reset assertion can move SRAM enables inside their
+       timing window and write a stray row.
+     - Flops that drive SRAM enables and addresses are reset
+       synchronously.
+     - gate-level simulation and sign-off timing (not yet made)
+   * - Leaving shift mode with the resets released can cause a partial
+       reset through the test_mode bypass.
+     - test_mode changes only while both reset pins are low.
+     - scan shift simulation (not yet made)
+   * - Count ``s`` covers the cells between shifts ``s-1`` and ``s``.
+     - The valley search reports the middle of the chosen interval.
+     - ``workload`` (offsets checked against the model)
+   * - A register write to an offset byte during a sweep can be
+       overwritten by the sweep's result.
+     - The specification states which write wins.
+     - ``offset_order`` (both orders)
+   * - A table built without the soft read's pass count and shifts
+       misreads bins.
+     - Each table is built for the read it serves.
+     - ``soft_passes``
+   * - A histogram macro at the east end left about 190 um of the east
+       edge for about 380 pins.
+     - The histogram moved to the west end of the south edge.
+     - floorplan check in CI
+   * - A table copy loaded through a hold mux, and the write-back bits
+       driving mapper selects, reach nine loads against the kit's fanout
+       limit of 8.
+     - Copies load through a clock gate, and the write-back bits have
+       their own register.
+     - sign-off electrical check (not yet made)

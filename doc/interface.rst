@@ -1,0 +1,503 @@
+=========================
+rlt_top interface
+=========================
+
+Every port of ``rlt_top`` is synchronous to clk_core except the register
+port, which is synchronous to clk_reg. A transfer on a valid and ready pair
+takes place at a rising clk_core edge where both are high. Valid, once
+raised, stays high with stable data until the transfer, except where the
+reset rules below say otherwise.
+
+Top-level ports
+===============
+
+Channel ports
+-------------
+
+There is one group for each channel ``C`` from 0 to 3, on the west edge in
+channel order, channel 0 at the north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - chC_rd_valid
+     - in
+     - 1
+     - read word valid
+   * - chC_rd_data
+     - in
+     - 64
+     - read word, bit ``i`` is lane ``i``
+   * - chC_rd_last
+     - in
+     - 1
+     - last word of a frame; expected with word 255
+   * - chC_rd_tag
+     - in
+     - 4
+     - tag of the command that the frame answers; sampled with word 0
+   * - chC_rd_ready
+     - out
+     - 1
+     - the partition accepts a word; high in at most every second cycle
+   * - chC_cmd_valid
+     - out
+     - 1
+     - read command valid
+   * - chC_cmd_data
+     - out
+     - 32
+     - read command, see Command word
+   * - chC_cmd_ready
+     - in
+     - 1
+     - the channel sequencer takes the command
+
+Decoder ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - dec_llr_valid
+     - out
+     - 1
+     - LLR beat valid
+   * - dec_llr_data
+     - out
+     - 256
+     - 64 LLRs of 4 bits, LLR ``i`` in bits ``4*i+3:4*i``, two's complement
+       -7 to +7, positive when the bit is more likely 0
+   * - dec_llr_chan
+     - out
+     - 2
+     - channel of the beat
+   * - dec_llr_first
+     - out
+     - 1
+     - the beat holds word 0 of a frame
+   * - dec_llr_last
+     - out
+     - 1
+     - the beat holds word 255 of a frame that ended correctly
+   * - dec_llr_ready
+     - in
+     - 1
+     - the decoder takes the beat
+   * - dec_synd_valid
+     - in
+     - 1
+     - syndrome weight valid
+   * - dec_synd_chan
+     - in
+     - 2
+     - channel of the weight
+   * - dec_synd_weight
+     - in
+     - 12
+     - syndrome weight of the channel's last decoded codeword
+   * - dec_synd_ready
+     - out
+     - 1
+     - the weight is taken; low only in reset
+
+Beats of different channels may interleave; ``dec_llr_chan`` tells them
+apart. The decoder must drop a frame of a channel that is still open when a
+beat with ``dec_llr_first`` arrives for that channel, because a frame is cut
+short by a core reset or by a short read frame (see Frame faults).
+
+Crossing bus
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - bm_wdata_in
+     - in
+     - 144
+     - buffer manager write data, north edge
+   * - bm_wdata_out
+     - out
+     - 144
+     - ``bm_wdata_in`` delayed by exactly two clk_core cycles, south edge
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - reg_req
+     - in
+     - 1
+     - request, four-phase
+   * - reg_write
+     - in
+     - 1
+     - 1 for a write
+   * - reg_addr
+     - in
+     - 12
+     - word address
+   * - reg_wdata
+     - in
+     - 32
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - acknowledge, four-phase
+   * - reg_rdata
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high after a read
+   * - reg_irq
+     - out
+     - 1
+     - interrupt, high while any enabled status bit is set
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable, and holds them until ``reg_ack`` rises. It then lowers
+``reg_req`` and waits for ``reg_ack`` to fall before the next request.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - clk_core
+     - in
+     - 1
+     - core clock, 115 MHz, east edge beside the decoder pins
+   * - clk_reg
+     - in
+     - 1
+     - register port clock, 25 MHz, asynchronous to clk_core
+   * - rst_core_n
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion
+   * - rst_reg_n
+     - in
+     - 1
+     - register port reset, active low, asynchronous assertion
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable; opens every clock gate
+   * - test_mode
+     - in
+     - 1
+     - bypasses the reset synchronizers and disables the SRAMs
+   * - scan_in
+     - in
+     - 20
+     - scan chain inputs: chains 4*N to 4*N+3 run through ``u_chanN``,
+       chains 16 to 18 through the top's clk_core registers and chain 19
+       through its clk_reg registers
+   * - scan_out
+     - out
+     - 20
+     - scan chain outputs
+
+Command word
+============
+
+``u_retry`` sends one command per frame. The same word reaches the channel
+on ``chC_cmd_data`` and the partition's descriptor queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - tag
+     - counts commands of the channel, from 0 after reset, modulo 16
+   * - 4
+     - op
+     - 0 sweep, 1 soft read
+   * - 7:5
+     - level
+     - read level 0 to 7
+   * - 12:8
+     - index
+     - sweep: shift 0 to 31; soft read: pass 0 to 6
+   * - 13
+     - first
+     - first frame of the operation
+   * - 14
+     - final
+     - final frame of the operation
+   * - 15
+     - slot
+     - soft read: LLR table slot; 0 for a sweep
+   * - 23:16
+     - offset
+     - signed read-level offset for the channel to apply
+   * - 31:24
+     - group
+     - block group of the page
+
+Registers
+=========
+
+Addresses are word addresses on ``reg_addr``. A read of an address that is
+not listed returns 0, and a write to it has no effect. Reset values are for
+rst_core_n; rst_reg_n alone changes no register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x524C5401
+     - identification
+   * - 0x001
+     - IRQ_EN
+     - RW
+     - 0
+     - [11:0] enables the STATUS bit of the same number onto ``reg_irq``
+   * - 0x002
+     - STATUS
+     - RO, W1C
+     - 0
+     - [3:0] done of channel 0 to 3; [7:4] frame error; [11:8] command
+       overrun; [15:12] busy (read only)
+   * - 0x003
+     - STEP
+     - RW
+     - 0x104
+     - [3:0] sweep step in offset units; [9:8] soft step ``d`` in shift
+       intervals, 0 taken as 1
+   * - 0x004 + C
+     - CMD0 to CMD3
+     - WO
+     - 
+     - [0] op, 0 sweep, 1 soft read; [3:1] level; [6:4] passes ``P``, 0
+       taken as 1; [15:8] block group; [20:16] first shift; [25:21] last
+       shift, taken as the first shift when lower; [31] abort
+   * - 0x008 + C
+     - RESULT0 to RESULT3
+     - RO
+     - 0
+     - last ended sweep: [2:0] level; [3] valley found; [8:4] valley ``v``;
+       [23:16] the level's offset after the sweep; [31] a sweep has ended
+       since reset
+   * - 0x00C + C
+     - ERRCNT0 to ERRCNT3
+     - RO, write clears
+     - 0
+     - [15:0] discarded frames, saturating at 0xFFFF
+   * - 0x010 + C
+     - SYND0 to SYND3
+     - RO
+     - 0
+     - [11:0] last syndrome weight of the channel
+   * - 0x800 to 0xFFF
+     - OFFSET
+     - RW
+     - none
+     - [10:9] channel; [8:1] block group; [0] half. Byte ``j`` (bits
+       ``8*j+7:8*j``) is the offset of level ``4*half + j``
+
+A write to CMD starts the operation when the channel is idle and sets its
+busy bit. A write without abort while the channel is busy is ignored and
+sets the overrun bit. A write with abort while busy stops the operation
+after the frames already issued; it is ignored while idle. The done bit is
+set when an operation ends, aborted or not. A read of CMD returns 0.
+
+The frame error bit is set, and ERRCNT counts, for every discarded frame.
+The offset table is not reset, and an OFFSET read before the first write of
+that word returns undefined data.
+
+Partition ports
+===============
+
+``rlt_chan`` has the channel group on its west edge and every other port on
+its east edge. Every output is driven by a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ch_*
+     - 
+     - 
+     - as the top's ``chC_*`` of its channel
+   * - seq_cmd_valid, seq_cmd_data[31:0], seq_cmd_ready
+     - in, in, out
+     - 
+     - command from ``u_retry``; forwarded to ``ch_cmd`` through one
+       register stage and pushed into the descriptor queue. Ready is low
+       while the queue is full or the forwarding register is occupied
+   * - seq_frm_valid, seq_frm_tag[3:0]
+     - out
+     - 
+     - one-cycle pulse when a frame that popped a descriptor has ended,
+       with the descriptor's tag
+   * - seq_frm_error
+     - out
+     - 
+     - one-cycle pulse for every discarded frame; with ``seq_frm_valid``
+       when the frame popped a descriptor, alone when the queue was empty
+   * - seq_res_valid, seq_res_level[2:0], seq_res_found, seq_res_valley[4:0]
+     - out
+     - 
+     - one-cycle pulse with the result of a valley search
+   * - llr_valid, llr_data[255:0], llr_first, llr_last, llr_ready
+     - out, out, out, out, in
+     - 
+     - LLR beats of final passes
+   * - tab_valid, tab_slot, tab_data[31:0]
+     - in
+     - 
+     - one-cycle table load; entry ``b`` is ``tab_data[4*b+3:4*b]``
+   * - hst_req, hst_addr[7:0]
+     - in
+     - 
+     - one-cycle histogram read request, address ``{level, shift}``
+   * - hst_ack, hst_data[15:0], hst_written
+     - out
+     - 
+     - one-cycle answer with the count and its written flag
+   * - clk_core, rst_core_n
+     - in
+     - 
+     - clock and synchronized core reset
+   * - scan_en, test_mode, scan_in[3:0], scan_out[3:0]
+     - 
+     - 
+     - scan
+
+``u_llrtab`` sends a new histogram request only after the answer to the
+previous one. The answer comes at least three cycles after the request.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A register write and a sweep result on one offset byte
+     - ``u_offs`` applies writes in the order it accepts them. The one
+       accepted later wins. In the same cycle ``u_retry`` is accepted first,
+       so the register write wins. A sweep computes its new offset from the
+       value read when the sweep started, so a register write to that byte
+       during the sweep is overwritten by the result.
+   * - ``u_retry`` and the register port on ``u_offs``
+     - ``u_retry`` has priority in every cycle; the register request waits.
+       A register read returns the content after every write accepted
+       before it.
+   * - Four partitions on ``u_arb``
+     - round robin as stated in the specification; the order of beats of one
+       channel is kept.
+   * - A table load and a final pass on one partition
+     - A load to a slot changes the entries used by words mapped three or
+       more cycles later. ``u_retry`` loads the slot that the channel's
+       previous soft read did not use, and only when the channel is idle,
+       so a load never meets a frame that uses its slot.
+   * - The histogram port and a sweep's write
+     - The write goes first. A read of the entry being written in the same
+       cycle answers with the new count and its flag set. The valley search
+       has priority over the histogram port.
+   * - Two commands to one channel
+     - The second is ignored while the first runs (overrun).
+   * - Table builds for several channels
+     - served in round-robin order; each table is built from its own
+       channel's data, so the order changes no table.
+
+Frame faults
+============
+
+A frame whose tag differs from the head descriptor's, or that arrives with
+the queue empty, is discarded from word 0: no plane access, no histogram
+entry and no LLR beat. A frame whose last-word flag comes before word 255
+(a short frame) has been processed up to that word: its beats, if it is a
+final pass, have left without ``dec_llr_last``, and a sweep frame writes no
+histogram entry. A frame without the flag at word 255 is processed to word
+255, with no ``dec_llr_last`` and no histogram entry, and later words are
+dropped until the flag comes. In every case ``seq_frm_error`` pulses when
+the frame ends, the frame error bit is set and ERRCNT counts it.
+
+Resets
+======
+
+rst_core_n alone
+----------------
+
+While ``rst_core_n`` is low, and until its synchronizer releases the core
+two clk_core edges after the pin rises, no channel, decoder or register
+transfer is accepted: ``chC_rd_ready``, ``chC_cmd_valid``,
+``dec_llr_valid``, ``dec_synd_ready`` and ``reg_ack`` (for a request that
+the core has not yet acknowledged) stay low. The reset clears every
+partition's pipeline, descriptor queue, written flags and tables, stops
+every operation without setting done, empties the arbiter's buffer, which
+withdraws a beat that the decoder has not taken, and returns every core
+register to its reset value. The offset table, the register port's clk_reg
+side and ``u_bmpipe`` keep their contents, so ``bm_wdata_out`` keeps its
+two-cycle latency.
+
+A word offered in the first cycle after the reset waits until
+``chC_rd_ready`` rises, which is within eight cycles of the pin rising, and
+is then word 0 of a frame. A register request pending across the reset
+is carried out after it. The core carries out a request whenever its
+synchronized request is high and its acknowledge is low, and the reset
+clears the acknowledge, so a request still held when the reset ends is
+carried out again. Since the reset has cleared what the first access
+changed, the outcome is that of one access after the reset.
+
+rst_reg_n alone
+---------------
+
+The reset clears the clk_reg side: ``reg_ack`` and ``reg_irq`` fall, and the
+held request is dropped. Core registers, the offset table and every
+operation are kept. A request that the core has already seen is completed
+in the core. The clk_reg side then accepts no new request until the core's
+acknowledge has fallen. A request raised in the first cycle after the
+reset is accepted once the reset synchronizer releases the clk_reg side,
+two clk_reg edges after the pin rises, and the core acknowledge is low.
+
+The held address, data and write flops on the clk_reg side and the core's
+read-data flop have no reset and load only when the handshake is idle, so a
+reset of either side never acknowledges cleared data.
+
+test_mode
+---------
+
+``test_mode`` may change only while both reset pins are low. In test mode
+the reset synchronizers are bypassed, every SRAM is disabled and every clock
+gate is open while ``scan_en`` is high.

@@ -1,0 +1,485 @@
+=======================================
+rlt_top read-level tracking engine
+=======================================
+
+rlt_top is the read-level tracking and soft-information engine of a
+four-channel flash controller. It is built on IHP SG13G2 for a 115 MHz core
+clock as four identical hardened channel partitions (module ``rlt_chan``,
+instances ``u_chan0`` to ``u_chan3``) and a top level that holds the shared
+units and two offset SRAMs.
+
+Each partition receives the read words of one flash channel. On a tracking
+sweep it counts, for every step of a read-level shift, how many bits flip
+between consecutive reads, and finds the valley of the resulting threshold
+voltage histogram. On a soft read it folds several reads of one page into a
+3-bit bin per bit and maps every bin to a 4-bit log-likelihood ratio (LLR)
+for the shared LDPC decoder. The top issues the shifted reads, builds the
+LLR tables, keeps the read-level offsets of every block group and
+arbitrates the four partitions onto the decoder port.
+
+Ports, registers and the rules that apply where requests meet are given in
+the interface description. This document states the function, the
+pipeline, the memories, the clocking and the physical plan.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Level
+     - Function
+   * - ``u_chan0`` .. ``u_chan3``
+     - top
+     - channel partition (``rlt_chan``)
+   * - ``u_retry``
+     - top
+     - retry sequencer: runs sweeps and soft reads, one operation per
+       channel at a time, and turns valleys into new offsets
+   * - ``u_llrtab``
+     - top
+     - LLR table builder
+   * - ``u_arb``
+     - top
+     - round-robin 4:1 arbiter with a two-entry output buffer
+   * - ``u_regs``
+     - top
+     - register port, clk_reg to clk_core crossing, status and interrupt
+   * - ``u_offs``
+     - top
+     - offset table in two 512x64 SRAMs
+   * - ``u_bmpipe``
+     - top
+     - two register stages of the buffer manager's write-data bus
+   * - ``u_ingress``
+     - partition
+     - frame descriptor check, word acceptance, slot parity
+   * - ``u_fdq``
+     - partition
+     - command feedthrough and four-entry frame-descriptor queue
+   * - ``u_planes``
+     - partition
+     - three 256x64 bin planes with their registered outputs
+   * - ``u_binupd``
+     - partition
+     - bin update, sweep XOR and flipped-bit count, write-back
+   * - ``u_mapper``
+     - partition
+     - LLR mapping, eight table copies for each of two table slots
+   * - ``u_egress``
+     - partition
+     - egress buffer and LLR output register
+   * - ``u_hist``
+     - partition
+     - histogram accumulator, 256x16 SRAM, written flags, valley search
+       and the histogram read port
+
+Frames
+======
+
+A frame is 256 read words of 64 bits (16,384 bits), word 0 first. A
+partition accepts at most one word in any two consecutive cycles, so a frame
+passes in 512 cycles. Every frame answers one command that ``u_retry``
+issued on that channel, and frames return in command order.
+
+The partition forwards each command to the channel and pushes its frame
+descriptor (operation, level, shift or pass, first and final flags, table
+slot and 4-bit tag) into a four-entry queue, because a channel sequencer can
+hold up to four reads. The first word of a frame pops the queue. A frame is
+discarded when the queue is empty at its first word, when its tag does not
+equal the head descriptor's tag, or when its last-word flag does not come
+with word 255. A discarded frame is counted and reported; it writes no
+histogram entry and, once the fault is seen, no plane and no LLR beat. A
+frame with a wrong tag still pops the head descriptor, so that one lost read
+costs one frame.
+
+Words after word 255 of a frame without a last-word flag are dropped until
+the flag comes. The word after a last-word flag, or the first word after a
+reset, is word 0 of a new frame.
+
+Each descriptor's operation on a word is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Per word
+     - Result
+   * - sweep, first
+     - write the word to plane 0
+     - none; the level's written flags are cleared
+   * - sweep, following
+     - read plane 0, XOR with the word, add the flipped bits to the frame
+       count, write the word to plane 0
+     - the count goes to histogram entry (level, shift), marked written
+   * - soft, first pass only
+     - bin = read bit, no plane read, written to planes 0 to 2
+     - none
+   * - soft, later pass
+     - read planes 0 to 2, bin = min(bin + bit, 7), write back
+     - none
+   * - soft, final pass
+     - read planes 0 to 2, bin = min(bin + bit, 7), LLR = table[bin]
+     - 64 LLRs (256 bits) to the decoder
+   * - soft, first and final (one pass)
+     - bin = read bit, LLR = table[bin], no plane access
+     - 64 LLRs to the decoder
+
+A sweep frame without the first flag is a following frame only when the
+last frame that popped a descriptor was a good sweep frame of the same level
+and the shift just below. Otherwise, for example after an abort, a discarded
+frame or a reset, it is processed as a first frame that does not clear the
+level's flags, and its own entry is marked not written. A one-pass soft read
+neither reads nor writes the planes, so plane 0 keeps a sweep's previous
+read.
+
+Lane ``i`` of a word is bit ``i``. Its bin is held as bit ``i`` of plane 0
+(bin bit 0), plane 1 (bin bit 1) and plane 2 (bin bit 2), at the word's
+index in the frame. LLR ``i`` is ``llr_data[4*i+3:4*i]``, a two's complement
+value from -7 to +7.
+
+Histogram and valley search
+===========================
+
+The histogram holds 8 read levels by 32 shift steps, one 16-bit count each,
+with a written flag in a register for every entry. Count ``s`` of a level is
+the number of bits that flipped between the reads at shifts ``s-1`` and
+``s``, which is the number of cells whose threshold lies between those two
+shifts. The count of one frame can reach 16,384.
+
+After the frame with the final flag of a sweep, the partition searches the
+level's row:
+
+1. Entry ``s`` (1 to 30) is a candidate when entries ``s-1``, ``s`` and
+   ``s+1`` are written. Its smoothed count is
+   ``h[s-1] + 2*h[s] + h[s+1]``.
+2. The valley ``v`` is the lowest-numbered candidate with the smallest
+   smoothed count.
+3. No valley is reported when there is no candidate, or when ``v`` is the
+   lowest or the highest candidate. This covers a flat row and a minimum at
+   either end of the range.
+
+The valley lies at the middle of interval ``v``, that is at shift
+``v - 0.5``. The first entry of a sweep is never written, so a sweep needs
+at least five shifts to report a valley.
+
+Retry sequencer
+===============
+
+``u_retry`` starts an operation when a command register is written (see the
+interface description) and runs one operation at a time on each channel. It
+reads the level's current offset ``base`` from the offset table, then issues
+one command per frame. ``step`` is the sweep step and ``d`` the soft step
+from the STEP register. ``sat8`` saturates to -128..127.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Frame ``k``
+     - Read offset sent with the command
+   * - sweep over shifts ``first`` .. ``last``
+     - shift ``s = first + k``
+     - ``sat8(base + (s - 16) * step)``
+   * - soft read of ``P`` passes
+     - pass ``k``, 0 to ``P-1``
+     - ``sat8(base + (k - floor(P/2)) * d * step)``
+
+When a sweep's valley ``v`` is found, the new offset
+``sat8(base + ((2*v - 33) * step) >>> 1)`` (arithmetic shift) is written to
+the level's byte through the SRAM's bit mask, and ``v`` is kept as the
+level's valley for later tables. Without a valley the offset and the kept
+valley are unchanged. After a reset the kept valley of every channel and
+level is 16.
+
+An operation ends when every frame that it issued has been reported by the
+partition and, for a sweep that was not aborted, its search result has
+arrived. An abort stops further commands, and the operation then ends as
+above without a search result.
+
+LLR table builder
+=================
+
+A soft read of ``P`` passes on channel ``c`` and level ``L`` gets its own
+table, built before the first command is issued and loaded into the
+channel's next table slot (slots alternate per soft read). ``u_llrtab``
+reads the 32 entries of row ``L`` through the partition's histogram port.
+With the kept valley ``v`` and the soft step ``d``:
+
+1. Pass ``k`` reads 1 for every interval ``s`` with
+   ``s <= B_k = v - 1 + (k - floor(P/2)) * d``.
+2. The bin of interval ``s`` is the number of passes ``k`` with
+   ``s <= B_k``.
+3. For every written entry, ``h[s]`` is added to ``A[bin]`` when ``s < v``
+   (cells that read 1) and to ``B[bin]`` otherwise.
+4. With ``lg(x) = floor(log2(x + 1))``, ``diff = lg(B[b]) - lg(A[b])``.
+5. With the channel's last syndrome weight ``w``, the factor ``f`` is 4
+   below 64, 3 below 256, 2 below 1,024 and 1 from there on.
+6. ``LLR[b] = sign(diff) * min((|diff| * f) >> 2, 7)`` for ``b <= P``, and 0
+   for bins above ``P``.
+
+The syndrome weight of a channel is 0 after a reset and follows every
+weight that the decoder reports for it. Requests of several channels are
+served in round-robin order.
+
+Arbiter
+=======
+
+``u_arb`` grants one partition per cycle, round robin: the pointer starts
+at channel 0 after reset, the grant goes to the first channel at or after
+the pointer whose ``llr_valid`` is set, and the pointer then moves to the
+channel after the granted one. A grant is given only while the output
+buffer holds at most one beat, so ``llr_ready`` comes from registered state
+and ``dec_llr_ready`` drives only the buffer. The buffer passes one beat per
+cycle while the decoder is ready. Two partitions in final passes at once
+each get a beat every second cycle. Four at once share the port, and their
+frames then take up to 1,024 cycles.
+
+Pipeline and latency
+====================
+
+Planes are single-port. Ingress keeps a cycle parity, reads happen in even
+cycles and writes in odd cycles, and a word is accepted only in the cycle
+before a read slot. The address advances by one per word and wraps at 256,
+so an address is never read within three cycles of its write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after acceptance
+     - Stage (MAP_LANES = 64)
+   * - E0
+     - word registered at the west edge
+   * - E1
+     - plane read
+   * - E2
+     - plane outputs registered next to the macro pins
+   * - E3
+     - new bins, or the flipped-bit count, registered
+   * - E4
+     - write-back issued; LLRs mapped and registered
+   * - E5
+     - partition output register, ``llr_valid``
+   * - E6
+     - arbiter output buffer, ``dec_llr_valid``
+   * - E7
+     - earliest decoder acceptance
+
+The target is 9 cycles from acceptance at the channel port to acceptance of
+the beat that holds the word's LLRs, without contention. The pipeline uses
+7, and 8 with ``MAP_LANES = 32``, where a word is mapped in two cycles.
+The egress buffer holds every word that is in flight when ``llr_ready``
+falls, and ingress accepts a word only while a place in the buffer is
+reserved for it, so backpressure never drops a beat.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Orientation
+     - Content
+   * - plane 0, 1, 2 of each partition
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - R0, pins south
+     - bin bit ``k``; plane 0 holds the previous read during a sweep
+   * - histogram of each partition
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.8 x 118.78
+     - MX, pins north
+     - 8 levels x 32 shifts of 16-bit counts, address ``{level, shift}``
+   * - offset 0 and 1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - R0, pins south
+     - eight signed 8-bit level offsets per block group, byte ``L`` for
+       level ``L``; offset 0 serves channels 0 and 1, offset 1 channels 2
+       and 3, address ``{channel bit 0, block group}``
+
+The macros' signal pins are on one edge on Metal2 and their supplies on
+Metal4, and they block Metal1 to Metal4. At the slow corner the 256x64
+gives data 5.3 ns after its clock and the 512x64 6.5 ns, so every data
+output is registered next to its pins. A_DLY is tied high and the BIST
+inputs are tied off in the wrappers. The offset table writes one byte
+through the bit mask, without a read-modify-write. In test mode the
+wrappers hold every memory enable low, so that scan shift writes no row.
+
+The flops that drive SRAM enables and addresses are reset synchronously,
+so an asynchronous reset never moves a macro input inside its timing window.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Use
+   * - clk_core
+     - 115 MHz (8.695 ns)
+     - partitions and every top unit but the register port's clk_reg side
+   * - clk_reg
+     - 25 MHz (40 ns), asynchronous to clk_core
+     - register port
+
+``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. The
+partitions receive the synchronized core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - as above
+   * - shift
+     - 1
+     - 1
+     - both at 25 MHz
+
+``test_mode`` bypasses the reset synchronizers so that the resets are
+controlled from their pins, and ``scan_en`` opens every clock gate.
+``test_mode`` may change only while both reset pins are low, so that leaving
+shift mode cannot release a reset half way.
+
+The register port crosses to clk_core by a four-phase request and
+acknowledge through two-stage synchronizers, and the held address and data
+are sampled only after the synchronized request. Every crossing is bounded
+by a maximum delay of one core period. The crossing-bus stages have no
+functional reset, so the buffer manager's bus keeps its latency of two
+clk_core cycles through a reset of this block.
+
+Floorplan
+=========
+
+The die is a rectangle 1.3 wide by 1 tall. The partitions are stacked on the
+west, ``u_chan0`` at the north, all R0, with 30 um channels between them and
+a 20 um margin at the west for the top's port buffers. An east column runs
+from the north edge to a south band and holds ``u_bmpipe``, ``u_llrtab`` and
+``u_arb``. The arbiter's output buffer sits at the east edge at the height
+of the channel between ``u_chan1`` and ``u_chan2``, beside the decoder pins.
+The first-level arbiter muxes sit at the LLR pins of ``u_chan1`` (for
+channels 0 and 1) and ``u_chan2`` (for channels 2 and 3), so that no more
+than 256 LLR wires run side by side at any height of the east column. The
+south band holds the two offset SRAMs at the west, pins facing the south
+edge, with ``u_offs``, ``u_regs`` and ``u_retry`` between them and the edge
+and in the band's east part.
+
+``bm_wdata_in`` enters on the north edge in the east column and
+``bm_wdata_out`` leaves on the south edge directly below. The first stage is
+placed a third of the die height from the north edge and the second at two
+thirds, so each of the three segments covers about a third of the height.
+The 256-bit arbiter output crosses that bus once, at the height of the
+decoder pins.
+
+Inside a partition the three planes form one strip along the north edge,
+plane 0 at the west, with pins facing the logic band. The histogram macro
+sits at the west end of the south edge, pins facing north, beside the sweep
+counter that feeds it, which keeps the east edge clear for the partition's
+pins. Data flows from west to east: ingress, the sweep counter and the
+histogram logic sit under plane 0, the lane update and the mapper under
+plane 1, and the egress buffer, feedthrough and control in the east third.
+Each table slot is held in eight copies, one for each group of eight lanes,
+each loaded through a clock gate, so that no table bit drives more than
+eight loads.
+
+Partition size
+--------------
+
+The strip of three planes with their halos gives a partition width of about
+2,410 um. At the starting utilization of 54% (cells and macros over the
+partition area), with 307,669 um2 of macros, the height follows from the
+synthesized cell area, which is reported with every run. The outline is
+fixed at RTL freeze from the first synthesized sizes.
+
+Power and clock trees
+=====================
+
+A partition has Metal1 rails, Metal5 straps that also cross its SRAMs'
+Metal4 supply pins, and TopMetal1 straps that are its supply pins. It routes
+signals on Metal1 to Metal5. The top routes signals up to TopMetal1 and
+carries power on TopMetal2 straps over the whole die, which join the
+partitions' TopMetal1 pins and the top's own grid. The 3% static drop per
+rail is split into 1.5% in a partition and 1.5% at the top. VDDARRAY! is
+joined to VDD.
+
+Each partition builds its clock tree locally from its clock pin at the
+middle of its east edge. SRAM clock pins are served about 1.1 ns (slow
+corner) ahead of the registers that face them, with clock slew under 0.2 ns.
+That covers the inputs' hold requirement of up to 1.16 ns with the hold
+uncertainty and OCV, less the flops' 0.33 ns clock-to-output, without hold
+buffers, and leaves the 5.3 ns read path about 3.5 ns of margin. At the fast
+corner the lead of about 0.6 ns exceeds the 0.41 ns hold requirement. The
+top's tree is a symmetric trunk from clk_core to the four partition clock
+pins, and its own registers are balanced to the partitions' insertion delay
+from their timing views. This follows the locally built, top-balanced trees
+of "Physical Implementation of the DSPIN Network-on-Chip in the FAUST
+Architecture", slide "DSPIN clock-tree", with fully synchronous
+boundaries in place of mesochronous links.
+
+Timing budgets
+==============
+
+The top's port budgets are the specification's: 3.5 ns outside the block
+for the channel ports, 4.3 ns for the decoder ports, 4.8 ns for the crossing
+bus and 18 ns for the register port on clk_reg. Port budgets count from the
+mean clock arrival at the registers on port paths, so the top's insertion
+delay, which is balanced to the partitions', cancels out of them. The top's
+port registers (``u_bmpipe``, ``u_arb``'s output buffer and ``u_regs``)
+therefore stay on the balanced tree, within 300 ps of their mean.
+
+The partitions' budgets follow from the top's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Outside the partition
+     - Derivation
+   * - ``ch_*``
+     - 4.0 ns
+     - the top's 3.5 ns, plus about 0.3 ns for the top's port buffer and
+       0.2 ns for up to 0.5 mm of wire to the partition edge
+   * - ``seq_*``, ``llr_*``, ``tab_*``, ``hst_*``
+     - 5.0 ns
+     - leaves the top 3.4 ns for any register-to-pin path, and a path from
+       one partition's output register through 1 mm of top wiring to
+       another register a whole cycle less the uncertainty
+
+Every partition output is driven by a register next to its pin, and every
+input reaches registers through at most two levels of logic. ``llr_ready``
+is the one input that drives more than that (the egress buffer's pop), and
+it gets the partition's full remaining budget. Flat timing over both levels
+confirms the budgets. Scan flops, clock gates, 5% OCV and the uncertainty
+are in every estimate from the first placement.
+
+Size
+====
+
+The planned size is 15,000 cells per partition and 13,500 for the top's own
+logic; the cell limits are twice each. The mapper's lane count
+``MAP_LANES`` (32 or 64) moves the size most, and a frame's LLRs leave in
+512 cycles either way. It is set from the first synthesis to come nearest
+the plan, and the counts of each synthesis are reported with the runs.
+
+Late kit update
+===============
+
+After sign-off the kit's update bans sg13g2_buf_1, sg13g2_inv_1, the
+sg13g2_dlygate4sd cells and sg13g2_a22oi_1, and raises extracted wire
+capacitance on Metal1 to Metal5 by 12%. The flow keeps the banned cells out
+of synthesis and repair from the start, fixes hold mainly by clock
+placement, keeps setup margin on long routes and keeps local density below
+about 70%, so that the ECO has room.

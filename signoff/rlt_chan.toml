@@ -1,0 +1,52 @@
+include = "signoff/rlt_chan.limits.toml"
+design = "designs/rlt_chan.json"
+
+[files]
+synth = "build/chan/1_synth.v"
+odb = "build/chan/final.odb"
+gds = "build/chan/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rlt_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rlt_chan.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# partition budgets, derived from the top's in the specification (Timing budgets)
+[[timing.port]]
+name = "ch_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
