@@ -20,6 +20,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# the top's offset SRAM, needed only by the top-level bench that tests the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # partition budgets, derived from the top's in the specification (Timing budgets)
 [[timing.port]]
 name = "ch_*"

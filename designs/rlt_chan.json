@@ -1,0 +1,96 @@
+{
+  "top": "rlt_chan",
+  "files": [
+    "rtl/lib/rlt_clkgate.sv",
+    "rtl/lib/rlt_sram_256x16.sv",
+    "rtl/lib/rlt_sram_256x64.sv",
+    "rtl/chan/rlt_binupd.sv",
+    "rtl/chan/rlt_egress.sv",
+    "rtl/chan/rlt_fdq.sv",
+    "rtl/chan/rlt_hist.sv",
+    "rtl/chan/rlt_ingress.sv",
+    "rtl/chan/rlt_mapper.sv",
+    "rtl/chan/rlt_planes.sv",
+    "rtl/chan/rlt_valley.sv",
+    "rtl/rlt_chan.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "rlt_tb",
+    "files": [
+      "rtl/lib/rlt_rst_sync.sv",
+      "rtl/lib/rlt_sync2.sv",
+      "rtl/lib/rlt_sram_512x64.sv",
+      "rtl/top/rlt_arb.sv",
+      "rtl/top/rlt_arb_mux.sv",
+      "rtl/top/rlt_arb_outbuf.sv",
+      "rtl/top/rlt_bmpipe.sv",
+      "rtl/top/rlt_llrtab.sv",
+      "rtl/top/rlt_offs.sv",
+      "rtl/top/rlt_regs.sv",
+      "rtl/top/rlt_retry.sv",
+      "rtl/top/rlt_retry_chan.sv",
+      "rtl/rlt_top.sv",
+      "tb/rlt_seq_model.sv",
+      "tb/rlt_dec_model.sv",
+      "tb/rlt_reg_host.sv",
+      "tb/rlt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=overlap",
+      "+test=hold4",
+      "+test=faults",
+      "+test=reset_core_reg",
+      "+test=reset_reg",
+      "+test=abort",
+      "+test=passes",
+      "+test=reset_final",
+      "+test=offset_order",
+      "+test=regs"
+    ],
+    "instance": "dut.u_chan0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rlt_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config/rlt_chan/floorplan.tcl",
+    "sdc": [
+      "constraints/rlt_chan.func.sdc",
+      "constraints/rlt_chan.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,222 @@
+module rlt_valley (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic [2:0]  start_level,
+
+  output logic        req,
+  output logic [7:0]  req_addr,
+  input  logic        issued,
+
+  input  logic        entry_valid,
+  input  logic [15:0] entry_count,
+  input  logic        entry_written,
+
+  output logic        res_valid,
+  output logic [2:0]  res_level,
+  output logic        res_found,
+  output logic [4:0]  res_valley
+);
+
+  logic        active_q;
+  logic        issue_done_q;
+  logic [4:0]  issue_shift_q;
+  logic [2:0]  level_q;
+
+  logic        in_valid_q;
+  logic [15:0] in_count_q;
+  logic        in_written_q;
+  logic [4:0]  in_shift_q;
+
+  logic [15:0] near_count_q;
+  logic [15:0] far_count_q;
+  logic        near_written_q;
+  logic        far_written_q;
+
+  logic [3:0]  stage_valid_q;
+  logic [3:0]  stage_candidate_q;
+  logic [3:0]  stage_last_q;
+  logic [4:0]  stage_shift_q [4];
+  logic [15:0] middle_q [3];
+  logic [7:0]  far_high_q;
+  logic [7:0]  entry_high_q;
+  logic [8:0]  outer_low_q;
+  logic [16:0] outer_q [2];
+  logic [9:0]  smooth_low_q;
+  logic [17:0] smooth_q;
+
+  logic        done_q;
+  logic        have_q;
+  logic [17:0] best_q;
+  logic [4:0]  best_shift_q;
+  logic [4:0]  lowest_q;
+  logic [4:0]  highest_q;
+  logic        below_best;
+
+  logic        res_valid_q;
+  logic [2:0]  res_level_q;
+  logic        res_found_q;
+  logic [4:0]  res_valley_q;
+  logic        found;
+
+  // row read requests, one entry per grant
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+      issue_done_q <= 1'b0;
+      issue_shift_q <= 5'd0;
+      level_q <= 3'd0;
+    end else if (start) begin
+      active_q <= 1'b1;
+      issue_done_q <= 1'b0;
+      issue_shift_q <= 5'd0;
+      level_q <= start_level;
+    end else begin
+      if (done_q) begin
+        active_q <= 1'b0;
+      end
+      if (issued) begin
+        issue_shift_q <= issue_shift_q + 5'd1;
+        if (issue_shift_q == 5'd31) begin
+          issue_done_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign req = active_q & ~issue_done_q;
+  assign req_addr = {level_q, issue_shift_q};
+
+  // returned entry, registered before any arithmetic
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+      in_shift_q <= 5'd0;
+    end else begin
+      in_valid_q <= entry_valid & ~start;
+      if (start) begin
+        in_shift_q <= 5'd0;
+      end else if (in_valid_q) begin
+        in_shift_q <= in_shift_q + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_valid) begin
+      in_count_q <= entry_count;
+      in_written_q <= entry_written;
+    end
+  end
+
+  // entries come back in order, and entry s completes the window of
+  // candidate s-1. each add is split at bit 8 over two stages to keep the
+  // carry chains short.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_written_q <= 1'b0;
+      far_written_q <= 1'b0;
+      stage_valid_q <= 4'd0;
+    end else begin
+      if (start) begin
+        near_written_q <= 1'b0;
+        far_written_q <= 1'b0;
+      end else if (in_valid_q) begin
+        near_written_q <= in_written_q;
+        far_written_q <= near_written_q;
+      end
+      stage_valid_q <= {stage_valid_q[2:0], in_valid_q & ~start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid_q) begin
+      near_count_q <= in_count_q;
+      far_count_q <= near_count_q;
+    end
+
+    // outer entries, low half
+    outer_low_q <= {1'b0, far_count_q[7:0]} + {1'b0, in_count_q[7:0]};
+    far_high_q <= far_count_q[15:8];
+    entry_high_q <= in_count_q[15:8];
+    middle_q[0] <= near_count_q;
+    stage_candidate_q[0] <= (in_shift_q >= 5'd2) & far_written_q & near_written_q & in_written_q;
+    stage_last_q[0] <= in_shift_q == 5'd31;
+    stage_shift_q[0] <= in_shift_q - 5'd1;
+
+    // outer entries, high half
+    outer_q[0] <= {{1'b0, far_high_q} + {1'b0, entry_high_q} + {8'd0, outer_low_q[8]}, outer_low_q[7:0]};
+    middle_q[1] <= middle_q[0];
+
+    // twice the middle entry, low half
+    smooth_low_q <= {1'b0, outer_q[0][8:0]} + {1'b0, middle_q[1][7:0], 1'b0};
+    outer_q[1] <= outer_q[0];
+    middle_q[2] <= middle_q[1];
+
+    // twice the middle entry, high half
+    smooth_q <= {{1'b0, outer_q[1][16:9]} + {1'b0, middle_q[2][15:8]} + {8'd0, smooth_low_q[9]}, smooth_low_q[8:0]};
+
+    for (int k = 1; k < 4; k++) begin
+      stage_candidate_q[k] <= stage_candidate_q[k-1];
+      stage_last_q[k] <= stage_last_q[k-1];
+      stage_shift_q[k] <= stage_shift_q[k-1];
+    end
+  end
+
+  // lowest smoothed count, the first candidate wins a tie. the compare is
+  // split at bit 9 for the same reason.
+  assign below_best = (smooth_q[17:9] < best_q[17:9])
+                    | ((smooth_q[17:9] == best_q[17:9]) & (smooth_q[8:0] < best_q[8:0]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      have_q <= 1'b0;
+      done_q <= 1'b0;
+      best_q <= 18'd0;
+      best_shift_q <= 5'd0;
+      lowest_q <= 5'd0;
+      highest_q <= 5'd0;
+    end else begin
+      done_q <= stage_valid_q[3] & stage_last_q[3];
+      if (start) begin
+        have_q <= 1'b0;
+      end else if (stage_valid_q[3] & stage_candidate_q[3]) begin
+        have_q <= 1'b1;
+        highest_q <= stage_shift_q[3];
+        if (!have_q) begin
+          lowest_q <= stage_shift_q[3];
+        end
+        if (!have_q || below_best) begin
+          best_q <= smooth_q;
+          best_shift_q <= stage_shift_q[3];
+        end
+      end
+    end
+  end
+
+  // result at the pins
+  assign found = have_q & (best_shift_q != lowest_q) & (best_shift_q != highest_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid_q <= 1'b0;
+      res_level_q <= 3'd0;
+      res_found_q <= 1'b0;
+      res_valley_q <= 5'd0;
+    end else begin
+      res_valid_q <= done_q;
+      if (done_q) begin
+        res_level_q <= level_q;
+        res_found_q <= found;
+        res_valley_q <= found ? best_shift_q : 5'd0;
+      end
+    end
+  end
+
+  assign res_valid = res_valid_q;
+  assign res_level = res_level_q;
+  assign res_found = res_found_q;
+  assign res_valley = res_valley_q;
+
+endmodule

@@ -1,0 +1,15 @@
+module rlt_clkgate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GCLK (gclk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (scan_en)
+  );
+
+endmodule

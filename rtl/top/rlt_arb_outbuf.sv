@@ -1,0 +1,69 @@
+module rlt_arb_outbuf (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // granted beat from the first-level muxes
+  input  logic         push,
+  input  logic         upper,
+  input  logic [1:0]   chan,
+  input  logic [257:0] beat_low,
+  input  logic [257:0] beat_high,
+  output logic         full,
+
+  // decoder port
+  output logic         dec_llr_valid,
+  output logic [255:0] dec_llr_data,
+  output logic [1:0]   dec_llr_chan,
+  output logic         dec_llr_first,
+  output logic         dec_llr_last,
+  input  logic         dec_llr_ready
+);
+
+  logic [259:0] incoming;
+  logic [259:0] head_next;
+  logic [255:0] head_data_q;
+  logic [3:0]   head_info_q;
+  logic [259:0] tail_q;
+  logic         head_load;
+  logic         head_valid_q;
+  logic         tail_valid_q;
+  logic         pop;
+
+  assign incoming = upper ? {chan, beat_high} : {chan, beat_low};
+  assign pop = head_valid_q & dec_llr_ready;
+  assign full = head_valid_q & tail_valid_q;
+  assign head_load = ~head_valid_q | pop;
+  assign head_next = tail_valid_q ? tail_q : incoming;
+
+  // occupancy and beat tags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      tail_valid_q <= 1'b0;
+      head_info_q <= 4'd0;
+    end else begin
+      if (head_load) begin
+        head_info_q <= {head_next[259:258], head_next[1:0]};
+      end
+      head_valid_q <= tail_valid_q | push | (head_valid_q & ~pop);
+      tail_valid_q <= (tail_valid_q | (push & head_valid_q)) & ~pop;
+    end
+  end
+
+  // the tail loads on every push, so that dec_llr_ready only reaches the head
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data_q <= head_next[257:2];
+    end
+    if (push) begin
+      tail_q <= incoming;
+    end
+  end
+
+  assign dec_llr_valid = head_valid_q;
+  assign dec_llr_chan  = head_info_q[3:2];
+  assign dec_llr_data  = head_data_q;
+  assign dec_llr_first = head_info_q[1];
+  assign dec_llr_last  = head_info_q[0];
+
+endmodule
