@@ -326,8 +326,14 @@ module rlt_llrtab (
       clipped_q <= (scaled[6:2] > 5'd7) ? 3'd7 : scaled[4:2];
     end
 
+    // one constant slice per bin, because a variable part-select is written
+    // back by Yosys as a select below bit 0 that Verilator reads as zero
     if (state == STORE) begin
-      table_q[bin_q * 4 +: 4] <= (bin_q <= passes_q) ? entry : 4'd0;
+      for (int b = 0; b < 8; b++) begin
+        if (bin_q == 3'(b)) begin
+          table_q[b * 4 +: 4] <= (bin_q <= passes_q) ? entry : 4'd0;
+        end
+      end
       bin_q <= bin_q + 3'd1;
     end
 
