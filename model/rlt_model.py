@@ -94,7 +94,7 @@ def build_table(counts, written, valley, passes, soft_step, weight):
 
 
 class FlashChannel:
-    def __init__(self, seed):
+    def __init__(self, seed, cluster=0, cluster_vt=0):
         rng = random.Random(seed)
         states = []
         for j in range(LEVELS + 1):
@@ -105,6 +105,9 @@ class FlashChannel:
         for _ in range(CELLS):
             centre, sigma = states[rng.randrange(LEVELS + 1)]
             self.vt.append(min(4095, max(0, round(rng.gauss(centre, sigma)))))
+        # cells stuck at one voltage, spread over the lanes
+        for cell in rng.sample(range(CELLS), cluster):
+            self.vt[cell] = cluster_vt
         self.ordered = sorted(self.vt)
 
     def ones(self, level, offset):

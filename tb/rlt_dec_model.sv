@@ -3,6 +3,7 @@
 module rlt_dec_model (
   input  logic             clk_core,
   input  logic             rst_core_n,
+  input  logic             test_mode,
 
   input  logic             dec_llr_valid,
   input  logic [255:0]     dec_llr_data,
@@ -165,7 +166,7 @@ module rlt_dec_model (
   always @(posedge clk_core) begin
     bit quiet;
     cycle = cycle + 1;
-    quiet = !rst_core_n || since_reset < 2;
+    quiet = !rst_core_n || (since_reset < 2 && !test_mode);
     if (cycle > 2)
       enabled = 1;
 

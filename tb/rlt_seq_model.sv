@@ -5,6 +5,7 @@ module rlt_seq_model #(
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         test_mode,
 
   output logic         rd_valid,
   output logic [63:0]  rd_data,
@@ -36,9 +37,11 @@ module rlt_seq_model #(
   } read_t;
 
   logic [767:0] cells [0:255];
+  logic [767:0] dense_cells [0:255];
   logic [63:0]  plane [0:2][0:255];
 
   logic [31:0]  expected_cmds [$];
+  logic [31:0]  expected_masks [$];
   logic [31:0]  expected_tables [$];
   logic [31:0]  alt_tables [0:32];
   bit           alt_armed = 0;
@@ -52,6 +55,7 @@ module rlt_seq_model #(
   int           lookahead = 1;
   int           gap_chance = 0;
   int           reset_mode = 0;
+  bit           dense = 0;
   logic [31:0]  armed [$];
 
   // state
@@ -102,12 +106,14 @@ module rlt_seq_model #(
   initial begin
     for (int w = 0; w < 256; w++) begin
       cells[w] = '0;
+      dense_cells[w] = '0;
       for (int p = 0; p < 3; p++)
         plane[p][w] = '0;
     end
     for (int n = 0; n <= 32; n++)
       alt_tables[n] = '0;
     $readmemh($sformatf("tests/cases/cells_ch%0d.hex", CHANNEL), cells);
+    $readmemh("tests/cases/cells_dense.hex", dense_cells);
     current = '0;
     rd_valid = 0;
     rd_data = '0;
@@ -122,8 +128,9 @@ module rlt_seq_model #(
   end
 
   // bench interface
-  task automatic expect_cmd(input logic [31:0] value);
+  task automatic expect_cmd(input logic [31:0] value, input logic [31:0] mask);
     expected_cmds.push_back(value);
+    expected_masks.push_back(mask);
   endtask
 
   task automatic expect_table(input logic [31:0] value);
@@ -147,6 +154,7 @@ module rlt_seq_model #(
       4: gap_chance = int'(value);
       5: armed.push_back(value);
       6: reset_mode = int'(value);
+      7: dense = value[0];
       default: error($sformatf("unknown setting %0d", setting));
     endcase
   endtask
@@ -156,6 +164,7 @@ module rlt_seq_model #(
     if (limit != 0 && (op_commands < 1 || op_commands >= limit))
       error($sformatf("aborted operation issued %0d frames", op_commands));
     expected_cmds.delete();
+    expected_masks.delete();
     expected_tables.delete();
   endtask
 
@@ -168,8 +177,12 @@ module rlt_seq_model #(
     logic [63:0] bits;
     int threshold;
     threshold = 192 * int'(cmd[7:5]) + 288 + int'($signed(cmd[23:16]));
-    for (int lane = 0; lane < 64; lane++)
-      bits[lane] = int'(cells[word % 256][12 * lane +: 12]) < threshold;
+    for (int lane = 0; lane < 64; lane++) begin
+      if (dense)
+        bits[lane] = int'(dense_cells[word % 256][12 * lane +: 12]) < threshold;
+      else
+        bits[lane] = int'(cells[word % 256][12 * lane +: 12]) < threshold;
+    end
     return bits;
   endfunction
 
@@ -177,12 +190,14 @@ module rlt_seq_model #(
   task automatic take_command(input logic [31:0] cmd);
     read_t entry;
     logic [31:0] expected;
+    logic [31:0] mask;
     if (expected_cmds.size() == 0) begin
       error($sformatf("unexpected command %08h", cmd));
     end else begin
       expected = expected_cmds.pop_front();
-      if (cmd[31:4] != expected[31:4])
-        error($sformatf("command %08h, expected %08h", cmd, expected));
+      mask = expected_masks.pop_front();
+      if ((cmd[31:4] & mask[31:4]) != (expected[31:4] & mask[31:4]))
+        error($sformatf("command %08h, expected %08h (mask %08h)", cmd, expected, mask));
     end
     if (cmd[3:0] != commands[3:0])
       error($sformatf("command %08h has tag %0d, expected %0d", cmd, cmd[3:0], commands % 16));
@@ -277,8 +292,10 @@ module rlt_seq_model #(
     if (w > 255)
       return;
 
+    // the planes are disabled in test mode and keep their rows
     if (!cmd[4]) begin
-      plane[0][w] = bits;
+      if (!test_mode)
+        plane[0][w] = bits;
       return;
     end
 
@@ -292,7 +309,7 @@ module rlt_seq_model #(
         bin = {plane[2][w][lane], plane[1][w][lane], plane[0][w][lane]} + {2'b00, bits[lane]};
       if (cmd[14])
         llr[4 * lane +: 4] = current.table_word[4 * bin +: 4];
-      else
+      else if (!test_mode)
         {plane[2][w][lane], plane[1][w][lane], plane[0][w][lane]} = bin;
     end
     if (cmd[14]) begin
@@ -330,7 +347,8 @@ module rlt_seq_model #(
     bit quiet;
     cycle = cycle + 1;
     beat_valid <= 0;
-    quiet = !rst_core_n || since_reset < 2;
+    // test mode bypasses the reset synchronizer
+    quiet = !rst_core_n || (since_reset < 2 && !test_mode);
     if (cycle > 2)
       enabled = 1;
 

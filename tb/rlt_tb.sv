@@ -36,6 +36,8 @@ module rlt_tb;
   localparam int REG_ALONE = 6;
   localparam int RELEASE_REG = 7;
   localparam int TEST_SHIFT = 8;
+  localparam int TEST_ENTER = 9;
+  localparam int TEST_LEAVE = 10;
 
   localparam int PROGRAM_SIZE = 4096;
   localparam int ERROR_LIMIT = 20;
@@ -178,6 +180,7 @@ module rlt_tb;
     rlt_seq_model #(.CHANNEL(c)) u_seq (
       .clk_core   (clk_core),
       .rst_core_n (rst_core_n),
+      .test_mode  (test_mode),
       .rd_valid   (rd_valid[c]),
       .rd_data    (rd_data[c]),
       .rd_last    (rd_last[c]),
@@ -197,6 +200,7 @@ module rlt_tb;
   rlt_dec_model u_dec (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
+    .test_mode       (test_mode),
     .dec_llr_valid   (dec_llr_valid),
     .dec_llr_data    (dec_llr_data),
     .dec_llr_chan    (dec_llr_chan),
@@ -257,7 +261,7 @@ module rlt_tb;
       core_edges <= core_edges + 1;
   end
 
-  assign core_quiet = !rst_core_n || core_edges < 2;
+  assign core_quiet = !rst_core_n || (core_edges < 2 && !test_mode);
 
   // crossing bus, two cycles through every reset
   function automatic logic [31:0] random32();
@@ -288,12 +292,12 @@ module rlt_tb;
     bm_wdata_in = {random32()[15:0], random32(), random32(), random32(), random32()};
 
   // channel access by index
-  task automatic chan_expect_cmd(input int c, input logic [31:0] value);
+  task automatic chan_expect_cmd(input int c, input logic [31:0] value, input logic [31:0] mask);
     case (c)
-      0: g_chan[0].u_seq.expect_cmd(value);
-      1: g_chan[1].u_seq.expect_cmd(value);
-      2: g_chan[2].u_seq.expect_cmd(value);
-      default: g_chan[3].u_seq.expect_cmd(value);
+      0: g_chan[0].u_seq.expect_cmd(value, mask);
+      1: g_chan[1].u_seq.expect_cmd(value, mask);
+      2: g_chan[2].u_seq.expect_cmd(value, mask);
+      default: g_chan[3].u_seq.expect_cmd(value, mask);
     endcase
   endtask
 
@@ -543,6 +547,35 @@ module rlt_tb;
         repeat (4) @(negedge clk_core);
         u_host.release_lock();
       end
+      TEST_ENTER: begin
+        u_host.acquire();
+        @(negedge clk_core);
+        rst_core_n = 0;
+        rst_reg_n = 0;
+        repeat (4) @(negedge clk_core);
+        test_mode = 1;
+        half_core = 20.0;
+        repeat (4) @(negedge clk_core);
+        rst_reg_n = 1;
+        rst_core_n = 1;
+        repeat (4) @(negedge clk_core);
+        u_host.release_lock();
+      end
+      TEST_LEAVE: begin
+        u_host.acquire();
+        @(negedge clk_core);
+        rst_core_n = 0;
+        rst_reg_n = 0;
+        repeat (4) @(negedge clk_core);
+        test_mode = 0;
+        half_core = period_ns / 2.0;
+        repeat (4) @(negedge clk_core);
+        rst_reg_n = 1;
+        repeat (3) @(negedge clk_core);
+        rst_core_n = 1;
+        repeat (4) @(negedge clk_core);
+        u_host.release_lock();
+      end
       default: seq_mode = mode;
     endcase
   endtask
@@ -622,7 +655,10 @@ module rlt_tb;
                             mask, read_data));
           mask = '1;
         end
-        OP_EXPCMD: chan_expect_cmd(a, data);
+        OP_EXPCMD: begin
+          chan_expect_cmd(a, data, mask);
+          mask = '1;
+        end
         OP_EXPTAB: chan_expect_table(a, data);
         OP_ALTTAB: chan_alt_table(a, b, data);
         OP_SYND: u_dec.send_weight(a, data[11:0]);

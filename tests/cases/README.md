@@ -10,6 +10,8 @@ from the project root, and is committed with it. The files must not be edited by
 
 `cells_chN.hex` holds the 16,384 flash cells of channel N, one line for each read word. Line `n` (after the comment line) is a 768-bit number in which bits `12*i+11:12*i` are the threshold voltage of cell `64*n+i`, the cell that lane `i` of word `n` reads. A cell reads 1 when its voltage is below `192*L + 288` plus the signed offset of the command, for read level `L`. The voltages form nine states around the eight levels, and each channel and state has its own centre and width. The valley between two states therefore lies a few steps away from the level's reference, so that a sweep finds it and moves the offset.
 
+`cells_dense.hex` has the same format. It holds a set in which 9,000 cells sit at one voltage (530, which is 50 above the reference of level 1), so that a single sweep interval counts more than 8,192 flips. A channel reads it instead of its own file after a CHCFG cell-set setting of 1.
+
 ## Programs
 
 `prog_TEST.hex` is the program of the bench run `+test=TEST`. Each line is one 64-bit operation.
@@ -30,18 +32,18 @@ The threads run concurrently and share the register host, which serves them in o
 | 1 | WAIT | wait `data` core cycles |
 | 2 | WR | register write of `data` to address `b` |
 | 3 | RD | register read of address `b`, compared with `data` under the mask of a preceding MASK |
-| 4 | MASK | mask of the next RD or POLL |
+| 4 | MASK | mask of the next RD, POLL or EXPCMD |
 | 5 | POLL | read address `b` until the masked value equals `data` |
-| 6 | EXPCMD | next command expected on channel `a` (the tag is checked against the bench's own count) |
+| 6 | EXPCMD | next command expected on channel `a`, compared under the mask of a preceding MASK (the tag is checked against the bench's own count) |
 | 7 | EXPTAB | LLR table of the next soft read of channel `a`, entry `b` in bits `4*b+3:4*b` |
 | 8 | ALTTAB | table of the next soft read of channel `a` if the aborted operation before it issued `b` frames |
 | 9 | SYND | syndrome weight `data` for channel `a` on the decoder port |
-| 10 | CHCFG | channel model setting `b` of channel `a` (command ready, read latency, reads held, lookahead, gaps, fault, reset behaviour) |
+| 10 | CHCFG | channel model setting `b` of channel `a` (command ready, read latency, reads held, lookahead, gaps, fault, reset behaviour, cell set) |
 | 11 | DECCFG | decoder ready pattern `b` with parameter `data` |
 | 12, 13 | SIGNAL, WAITSIG | set and wait for flag `a` between threads |
 | 14 | WAITCMD | wait until channel `a` has taken `data` commands since its last reset |
 | 15 | RSTCORE | core reset of `data[15:0]` cycles once channel `a` reaches word `b` (of a final pass if `data[31]`) |
-| 16 | REGSEQ | reset sequence `b` around the next register access |
+| 16 | REGSEQ | reset sequence `b` around the next register access, or a change of test mode |
 | 17 | FLUSH | drop the expected commands of channel `a` after an abort or reset |
 | 18 | DRAIN | wait until channel `a` and its LLR beats are done |
 | 19 | IRQ | `reg_irq` must equal `a` |
@@ -51,3 +53,5 @@ The threads run concurrently and share the register host, which serves them in o
 | 23 | NOP | carries data for the line before |
 
 A fault armed by CHCFG applies to the frame of the next command whose bits 12:4 (index, level and operation) match. It makes the frame end early, end late, or carry a wrong tag.
+
+REGSEQ 9 enters test mode with both resets low and then releases them from their pins, and REGSEQ 10 leaves it the same way. While test mode is on, the core clock runs at 25 MHz and every SRAM is disabled, so the channel model leaves its copy of the planes unchanged.
