@@ -1,0 +1,152 @@
+.NOTPARALLEL:
+SHELL := /bin/bash
+STAGE := flow/stage.sh
+CHAN := build/chan
+TOP := build/top
+
+PLATFORM := flow/config/platform.tcl
+OPENROAD_COMMON := flow/common.tcl $(PLATFORM)
+CHAN_FILES = $(shell python3 flow/design_files.py rlt_chan)
+TOP_FILES = $(shell python3 flow/design_files.py rlt_top)
+
+chan_env := DESIGN=rlt_chan BUILD_DIR=$(CHAN)
+top_env := DESIGN=rlt_top BUILD_DIR=$(TOP)
+
+.PHONY: all pictures synth-chan floorplan-chan pdn-chan global-place-chan place-chan views-chan \
+        synth-top floorplan-top pdn-top global-place-top place-top \
+        check-floorplan check-floorplan-top check-cases check-cases-top \
+        early-chan early-top signoff-sources test clean
+
+all: place-top
+
+# partition
+
+synth-chan:
+	@mkdir -p $(CHAN)
+	@$(chan_env) OUT_DIR=$(CHAN) SYNTH_FILES="$(CHAN_FILES)" $(STAGE) $(CHAN)/1_synth.stamp $(CHAN)/logs/1_synth.log \
+	  $(CHAN_FILES) flow/synth.tcl flow/abc.script $(PLATFORM) flow/config/rlt_chan/synth.tcl \
+	  -- yosys -c flow/synth.tcl
+
+floorplan-chan: synth-chan
+	@$(chan_env) $(STAGE) $(CHAN)/2_1_floorplan.stamp $(CHAN)/logs/2_1_floorplan.log \
+	  $(CHAN)/1_synth.v flow/chan/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_chan/floorplan.tcl constraints/rlt_chan.func.sdc \
+	  -- openroad -exit flow/chan/floorplan.tcl
+
+pdn-chan: floorplan-chan
+	@$(chan_env) $(STAGE) $(CHAN)/2_2_pdn.stamp $(CHAN)/logs/2_2_pdn.log \
+	  $(CHAN)/2_1_floorplan.odb flow/chan/pdn.tcl flow/checks.tcl $(OPENROAD_COMMON) flow/config/rlt_chan/pdn.tcl \
+	  -- openroad -exit flow/chan/pdn.tcl
+
+global-place-chan: pdn-chan
+	@$(chan_env) $(STAGE) $(CHAN)/3_1_global_place.stamp $(CHAN)/logs/3_1_global_place.log \
+	  $(CHAN)/2_2_pdn.odb flow/global_place.tcl flow/scan.tcl flow/pins.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_chan/place.tcl constraints/rlt_chan.func.sdc \
+	  -- openroad -exit flow/global_place.tcl
+
+place-chan: global-place-chan
+	@$(chan_env) $(STAGE) $(CHAN)/3_place.stamp $(CHAN)/logs/3_place.log \
+	  $(CHAN)/3_1_global_place.odb flow/place.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_chan/place.tcl constraints/rlt_chan.func.sdc \
+	  -- openroad -exit flow/place.tcl
+
+# abstract and one timing view a corner, each in a session of its own
+views-chan: place-chan
+	@for corner in slow typ fast; do \
+	  $(chan_env) CORNER=$$corner $(STAGE) $(CHAN)/4_views_$$corner.stamp $(CHAN)/logs/4_views_$$corner.log \
+	    $(CHAN)/3_place.odb flow/chan/views.tcl $(OPENROAD_COMMON) constraints/rlt_chan.func.sdc \
+	    -- openroad -exit flow/chan/views.tcl || exit 1; \
+	done
+
+# top level
+
+synth-top:
+	@mkdir -p $(TOP)
+	@$(top_env) OUT_DIR=$(TOP) SYNTH_FILES="$(TOP_FILES)" $(STAGE) $(TOP)/1_synth.stamp $(TOP)/logs/1_synth.log \
+	  $(TOP_FILES) flow/synth.tcl flow/abc.script $(PLATFORM) flow/config/rlt_top/synth.tcl \
+	  -- yosys -c flow/synth.tcl
+
+floorplan-top: synth-top views-chan
+	@$(top_env) $(STAGE) $(TOP)/2_1_floorplan.stamp $(TOP)/logs/2_1_floorplan.log \
+	  $(TOP)/1_synth.v $(CHAN)/rlt_chan.lef $(CHAN)/rlt_chan_slow.lib \
+	  flow/top/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_top/floorplan.tcl constraints/rlt_top.func.sdc \
+	  -- openroad -exit flow/top/floorplan.tcl
+
+pdn-top: floorplan-top
+	@$(top_env) $(STAGE) $(TOP)/2_2_pdn.stamp $(TOP)/logs/2_2_pdn.log \
+	  $(TOP)/2_1_floorplan.odb flow/top/pdn.tcl flow/checks.tcl $(OPENROAD_COMMON) flow/config/rlt_top/pdn.tcl \
+	  -- openroad -exit flow/top/pdn.tcl
+
+global-place-top: pdn-top
+	@$(top_env) $(STAGE) $(TOP)/3_1_global_place.stamp $(TOP)/logs/3_1_global_place.log \
+	  $(TOP)/2_2_pdn.odb flow/global_place.tcl flow/scan.tcl flow/pins.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_top/place.tcl constraints/rlt_top.func.sdc \
+	  -- openroad -exit flow/global_place.tcl
+
+place-top: global-place-top
+	@$(top_env) $(STAGE) $(TOP)/3_place.stamp $(TOP)/logs/3_place.log \
+	  $(TOP)/3_1_global_place.odb flow/place.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_top/place.tcl constraints/rlt_top.func.sdc \
+	  -- openroad -exit flow/place.tcl
+
+# checks of the floorplan and scan plan, on the placed databases
+CHECK_FLOORPLAN := openroad -exit scripts/check_floorplan.tcl
+
+check-floorplan: place-chan
+	$(chan_env) STAGE=3_place $(CHECK_FLOORPLAN) > $(CHAN)/logs/check_floorplan.log 2>&1 \
+	  || { grep -v '^\[INFO' $(CHAN)/logs/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL|floorplan)' $(CHAN)/logs/check_floorplan.log
+
+check-floorplan-top: place-top
+	$(top_env) STAGE=3_place $(CHECK_FLOORPLAN) > $(TOP)/logs/check_floorplan.log 2>&1 \
+	  || { grep -v '^\[INFO' $(TOP)/logs/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL|floorplan)' $(TOP)/logs/check_floorplan.log
+
+# each bad case must fail its check with the message that it expects
+define run_cases
+	@for case in $(1); do \
+	  check=$$(sed -n 's/^# check: //p' $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  log=$(2)/logs/$$(basename $$case .tcl).log; \
+	  stage=$$([ "$$check" = flow ] && echo 3_1_global_place || echo 3_place); \
+	  if $(3) STAGE=$$stage CASE=$$case openroad -exit scripts/check_$$check.tcl > $$log 2>&1; then \
+	    echo "$$case: the $$check check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q "$$expect" $$log || { echo "$$case: no '$$expect', see $$log"; exit 1; }; \
+	  echo "$$case: $$check check fails with '$$expect', as expected"; \
+	done
+endef
+
+CHAN_CASES = $(shell grep -L '^\# design: rlt_top' tests/cases/floorplan_*.tcl)
+TOP_CASES = $(shell grep -l '^\# design: rlt_top' tests/cases/floorplan_*.tcl)
+
+check-cases: place-chan
+	$(call run_cases,$(CHAN_CASES),$(CHAN),$(chan_env))
+
+check-cases-top: place-top
+	$(call run_cases,$(TOP_CASES),$(TOP),$(top_env))
+
+early-chan: place-chan
+	signoff run signoff/rlt_chan.toml --early $(CHAN)/3_place.odb --out build/early_chan
+
+# the top is not placed in CI: its constraints are judged on its netlist
+early-top: synth-top views-chan
+	signoff run signoff/rlt_top.toml --early $(TOP)/1_synth.v --out build/early_top
+
+signoff-sources:
+	signoff run signoff/rlt_chan.toml --only lock,design,bench
+	signoff run signoff/rlt_top.toml --only lock,design,bench
+
+test: signoff-sources check-floorplan check-cases early-chan early-top
+
+clean:
+	rm -rf $(CHAN) $(TOP)
+
+# layout pictures of the placed levels, drawn by KLayout from a DEF
+pictures: place-chan place-top
+	@mkdir -p runs
+	ODB=$(CHAN)/3_place.odb DEF=$(CHAN)/3_place.def openroad -exit scripts/layout_def.tcl > $(CHAN)/logs/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_png.py $(CHAN)/3_place.def runs/rlt_chan_placed.png 1200
+	ODB=$(TOP)/3_place.odb DEF=$(TOP)/3_place.def openroad -exit scripts/layout_def.tcl > $(TOP)/logs/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_png.py $(TOP)/3_place.def runs/rlt_top_placed.png 900 $(CHAN)/rlt_chan.lef

@@ -1,0 +1,25 @@
+set views(rlt_chan) build/chan
+
+set floorplan(aspect) 1.3
+set floorplan(core_margin) {4.8 3.78}
+set floorplan(west_margin) 20.0
+# 71 tracks of 0.42 um, under the 30 um limit, so that the partitions' pins
+# stay on the top's tracks
+set floorplan(channel) 29.82
+set floorplan(column_width) 360.0
+set floorplan(band_strip) 60.0
+set floorplan(macro_gap) 30.0
+set floorplan(halo) {6.0 7.56}
+set floorplan(partition_master) rlt_chan
+set floorplan(offset_master) RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# fences as {width height}: crossing-bus stages, first-level arbiter muxes
+# and the arbiter's output buffer
+set floorplan(bus_stage_fence) {180.0 110.0}
+set floorplan(mux_fence) {90.0 140.0}
+set floorplan(output_fence) {240.0 300.0}
+
+set pins(decoder) {dec_llr_valid dec_llr_first dec_llr_last dec_llr_chan* dec_llr_data* dec_llr_ready dec_synd_valid dec_synd_chan* dec_synd_weight* dec_synd_ready}
+set pins(south) {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* reg_irq clk_reg rst_reg_n rst_core_n test_mode scan_en scan_in* scan_out*}
+set pins(east_west_layers) {Metal3 Metal5}
+set pins(north_south_layers) {Metal2 Metal4}
