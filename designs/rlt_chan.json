@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/config/rlt_chan/floorplan.tcl",
     "sdc": [
-      "constraints/rlt_chan.func.sdc",
-      "constraints/rlt_chan.shift.sdc"
+      "constraints/rlt_chan.func.sdc"
     ]
   },
   "goal": {

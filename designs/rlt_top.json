@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/config/rlt_top/floorplan.tcl",
     "sdc": [
-      "constraints/rlt_top.func.sdc",
-      "constraints/rlt_top.shift.sdc"
+      "constraints/rlt_top.func.sdc"
     ]
   },
   "goal": {

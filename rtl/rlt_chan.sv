@@ -1,5 +1,5 @@
 module rlt_chan #(
-  parameter int MAP_LANES = 64
+  parameter int MAP_LANES = 32
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

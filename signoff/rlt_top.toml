@@ -34,3 +34,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# clocks, resets and test ports in functional mode; the resets are also
+# bounded by set_max_delay as asynchronous inputs
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
