@@ -29,7 +29,7 @@ Serious findings
      - The arbiter ends in a two-entry buffer at the decoder pins.
        ``dec_llr_ready`` drives only that buffer, and ``llr_ready`` comes
        from registered valids and registered free space.
-     - ``two_final`` (single-cycle drops of ``dec_llr_ready``);
+     - ``overlap`` (single-cycle drops of ``dec_llr_ready``);
        ``workload`` (FIGURE frame_cycles)
    * - 2
      - A 32-shift sweep with the channel three reads ahead. A single
@@ -39,7 +39,7 @@ Serious findings
      - A four-entry frame-descriptor queue per partition, pushed as a
        command is forwarded and popped by a frame's first word;
        ``seq_cmd_ready`` falls when it is full.
-     - ``four_reads``
+     - ``hold4``
    * - 3
      - ``rst_core_n`` alone 100 words into a frame, or a short frame from a
        failed read. Counting 256 words without a frame marker misaligns
@@ -48,7 +48,7 @@ Serious findings
      - ``chC_rd_last`` and ``chC_rd_tag`` on the channel port. A frame with
        a wrong tag or a misplaced last word is discarded and counted, with
        a status bit and ``reg_irq``.
-     - ``core_reset_frame``
+     - ``faults``
    * - 4
      - ``rst_reg_n`` falls after the request has passed the first core
        synchronizer stage, so the core writes cleared address and data.
@@ -61,7 +61,7 @@ Serious findings
        request while out of reset, a request that the core has seen
        completes, and the clk_reg side ignores a stale acknowledge after
        its own reset.
-     - ``reg_reset_core`` and ``reg_reset_reg``, each with an access in
+     - ``reset_core_reg`` and ``reset_reg``, each with an access in
        the first cycle after the reset
    * - 5
      - A soft read issued between two frames of a sweep writes bin bits
@@ -70,7 +70,7 @@ Serious findings
      - ``u_retry`` runs one operation per channel at a time. A sweep frame
        that does not follow the previous shift's frame of the same sweep is
        processed as a first frame and its entry is marked not written.
-     - ``abort_sweep``, checked against the model
+     - ``abort``, checked against the model
    * - 6
      - A one-pass soft read is both first and final. Taken as a final pass
        it adds the bit to a sweep's plane 0; taken as a first pass it sends
@@ -79,7 +79,7 @@ Serious findings
      - Separate first and final flags. A first pass sets the bin to the
        bit without reading the planes, and a one-pass read neither reads
        nor writes them.
-     - ``soft_passes`` (1 and 7 passes, the 1-pass read right after a
+     - ``passes`` (1 and 7 passes, the 1-pass read right after a
        sweep)
    * - 7
      - ``rst_core_n`` during a final pass leaves the decoder with a partial
@@ -140,7 +140,7 @@ Minor findings
    * - A table switch taken at a frame's first word maps the previous
        frame's last word with the new table.
      - The table slot travels with each word to the mapper.
-     - ``workload`` (back-to-back soft reads on alternating slots)
+     - ``regs`` (table slot alternation), ``workload``
    * - Four channels in final passes need twice the decoder's bandwidth.
      - Stated: their frames then take up to 1,024 cycles; the workload
        keeps two channels on soft reads.
@@ -149,7 +149,7 @@ Minor findings
        range ends reaches it.
      - Unwritten entries are excluded, an edge minimum or a flat row
        reports no valley, and the new offset saturates to 8 bits signed.
-     - ``workload``, ``abort_sweep``
+     - ``workload``, ``abort``
    * - An asynchronous reset assertion can move SRAM enables inside their
        timing window and write a stray row.
      - Flops that drive SRAM enables and addresses are reset
@@ -169,7 +169,7 @@ Minor findings
    * - A table built without the soft read's pass count and shifts
        misreads bins.
      - Each table is built for the read it serves.
-     - ``soft_passes``
+     - ``passes``
    * - A histogram macro at the east end left about 190 um of the east
        edge for about 380 pins.
      - The histogram moved to the west end of the south edge.

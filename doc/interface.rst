@@ -330,10 +330,23 @@ rst_core_n; rst_reg_n alone changes no register.
        ``8*j+7:8*j``) is the offset of level ``4*half + j``
 
 A write to CMD starts the operation when the channel is idle and sets its
-busy bit. A write without abort while the channel is busy is ignored and
+busy bit. STEP is sampled when an operation starts, and the channel's
+syndrome weight when its table build starts. The first soft read after a
+reset uses table slot 0, and every soft read, aborted or not, moves the
+channel to the other slot. A write without abort while the channel is busy is ignored and
 sets the overrun bit. A write with abort while busy stops the operation
 after the frames already issued; it is ignored while idle. The done bit is
 set when an operation ends, aborted or not. A read of CMD returns 0.
+
+RESULT is written when a sweep ends, aborted or not. Its valley field is 0
+when no valley was found or the sweep was aborted, and its offset field is
+the level's byte as read from the offset table at that moment.
+
+A status event and a W1C write to the same bit in the same cycle leave the
+bit set. A frame error in the cycle of an ERRCNT write leaves ERRCNT at 1.
+
+An operation whose channel never returns a frame stays busy until a core
+reset, since an abort waits for every frame already issued.
 
 The frame error bit is set, and ERRCNT counts, for every discarded frame.
 The offset table is not reset, and an OFFSET read before the first write of
@@ -402,7 +415,10 @@ its east edge. Every output is driven by a register.
      - scan
 
 ``u_llrtab`` sends a new histogram request only after the answer to the
-previous one. The answer comes at least three cycles after the request.
+previous one. The answer comes at least three cycles after the request, and
+``hst_data`` is 0 for an entry that is not written. ``seq_res_valley`` is 0
+when no valley was found. ``seq_cmd_ready`` is low for at least one cycle
+after every accepted command.
 
 Where requests meet
 ===================
@@ -426,7 +442,7 @@ Where requests meet
      - round robin as stated in the specification; the order of beats of one
        channel is kept.
    * - A table load and a final pass on one partition
-     - A load to a slot changes the entries used by words mapped three or
+     - A load to a slot changes the entries used by words mapped two or
        more cycles later. ``u_retry`` loads the slot that the channel's
        previous soft read did not use, and only when the channel is idle,
        so a load never meets a frame that uses its slot.
@@ -446,12 +462,21 @@ Frame faults
 A frame whose tag differs from the head descriptor's, or that arrives with
 the queue empty, is discarded from word 0: no plane access, no histogram
 entry and no LLR beat. A frame whose last-word flag comes before word 255
-(a short frame) has been processed up to that word: its beats, if it is a
+(a short frame) has been processed up to and including that word: its beats, if it is a
 final pass, have left without ``dec_llr_last``, and a sweep frame writes no
 histogram entry. A frame without the flag at word 255 is processed to word
 255, with no ``dec_llr_last`` and no histogram entry, and later words are
 dropped until the flag comes. In every case ``seq_frm_error`` pulses when
 the frame ends, the frame error bit is set and ERRCNT counts it.
+
+A discarded frame changes no written flag. A sweep frame with the first
+flag clears its level's flags when its word 0 is accepted, and a sweep frame
+processed as a first frame without the flag clears its own entry's flag
+then. A following frame sets its entry's flag when it ends correctly. The
+valley search runs after a frame that popped a descriptor with the final
+flag of a sweep, even when that frame was discarded, so that ``u_retry``
+always receives a result. A frame that found the queue empty does not count
+as the last frame that popped a descriptor.
 
 Resets
 ======
@@ -471,7 +496,8 @@ register to its reset value. The offset table, the register port's clk_reg
 side and ``u_bmpipe`` keep their contents, so ``bm_wdata_out`` keeps its
 two-cycle latency.
 
-A word offered in the first cycle after the reset waits until
+``dec_synd_ready`` rises on the first clk_core edge after the
+synchronizer releases the core. A word offered in the first cycle after the reset waits until
 ``chC_rd_ready`` rises, which is within eight cycles of the pin rising, and
 is then word 0 of a frame. A register request pending across the reset
 is carried out after it. The core carries out a request whenever its
@@ -483,8 +509,8 @@ changed, the outcome is that of one access after the reset.
 rst_reg_n alone
 ---------------
 
-The reset clears the clk_reg side: ``reg_ack`` and ``reg_irq`` fall, and the
-held request is dropped. Core registers, the offset table and every
+The reset clears the clk_reg side: ``reg_ack``, ``reg_irq`` and
+``reg_rdata`` fall, and the held request is dropped. Core registers, the offset table and every
 operation are kept. A request that the core has already seen is completed
 in the core. The clk_reg side then accepts no new request until the core's
 acknowledge has fallen. A request raised in the first cycle after the

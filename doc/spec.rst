@@ -398,11 +398,19 @@ eight loads.
 Partition size
 --------------
 
-The strip of three planes with their halos gives a partition width of about
-2,410 um. At the starting utilization of 54% (cells and macros over the
-partition area), with 307,669 um2 of macros, the height follows from the
-synthesized cell area, which is reported with every run. The outline is
-fixed at RTL freeze from the first synthesized sizes.
+The strip of three planes with their halos gives a partition width of
+2,423.52 um. The starting utilization of 54% (cells and macros over the
+partition area) is taken over the cell area that placement starts with,
+after scan flops, port buffers and tie cells, plus the 307,669 um2 of the
+four macros. With 388,523 um2 of cells this gives a height of 532.98 um
+(run ``place-lanes32`` in runs/). The plan's first estimate was about
+445 um, for about 270,000 um2 of cells.
+
+The die keeps the 1.3 to 1 outline. Four partitions, three 30 um channels
+(29.82 um on the track grid) and the south band set its height, and the
+width follows: 3,263.52 by 2,513.70 um. The east column is then about
+780 um wide instead of the planned 360 um, so it has room for the
+arbiter's buses and the crossing bus. The outline is fixed at RTL freeze.
 
 Power and clock trees
 =====================
@@ -470,9 +478,18 @@ Size
 
 The planned size is 15,000 cells per partition and 13,500 for the top's own
 logic; the cell limits are twice each. The mapper's lane count
-``MAP_LANES`` (32 or 64) moves the size most, and a frame's LLRs leave in
-512 cycles either way. It is set from the first synthesis to come nearest
-the plan, and the counts of each synthesis are reported with the runs.
+``MAP_LANES`` (32 or 64) was to move the size most, and a frame's LLRs
+leave in 512 cycles either way. It is set to 32, the setting nearest the
+plan: the flow's synthesis gives 17,109 logic cells per partition at 32
+lanes and 17,581 at 64, without buffers. The difference is small, because
+the two-cycle mapping needs a half-select mux per lane and a fifth egress
+entry, which take back most of what the narrower table lookup saves. The
+partition stays about 14% over the plan at either setting. The top's own
+logic is 13,601 cells.
+
+With 32 lanes the low 32 LLRs of a word are mapped at E4 and the high 32
+at E5, the beat leaves the partition at E6, and the decoder can take it at
+E8, one cycle later than in the pipeline table above.
 
 Late kit update
 ===============

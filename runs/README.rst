@@ -1,0 +1,82 @@
+====
+Runs
+====
+
+Each row is one flow run from a clean build folder. Slack is at the slow
+corner (1.08 V, 125 C) with the functional constraints, 5% derates and the
+setup uncertainty, on estimated wire parasitics and ideal clocks, so hold
+before the clock tree is shown only for completeness. Global routing,
+detailed routing and DRC have not been run yet, so overflow and DRC count
+are not measured. Area is cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``place-norepair``
+     - development flow, MAP_LANES 64
+     - rlt_chan
+     - placement, repair_design only
+     - -3.59
+     - not kept
+     - not kept
+     - not routed
+     - not run
+     - not kept
+   * - ``place-lanes64``
+     - RTL f2a3a0d (MAP_LANES 64), development flow
+     - rlt_chan
+     - placement
+     - -0.015
+     - -0.025
+     - -0.630
+     - not routed
+     - not run
+     - 721,644
+   * - ``place-lanes64``
+     - as above
+     - rlt_top
+     - placement
+     - -0.103
+     - -0.266
+     - -0.621
+     - not routed
+     - not run
+     - not kept
+   * - ``place-lanes32``
+     - b980437
+     - rlt_chan
+     - placement
+     - -0.012
+     - -0.035
+     - -0.648
+     - not routed
+     - not run
+     - 718,093
+   * - ``place-lanes32``
+     - b980437
+     - rlt_top
+     - placement
+     - -0.292
+     - -1.335
+     - -0.643
+     - not routed
+     - not run
+     - 5,777,145
+
+Records
+=======
+
+- ``synth-lanes.rst``: cell counts at the first synthesis and the choice of
+  MAP_LANES.
+- ``place.rst``: the placement runs at both levels.
+- ``mutants.rst``: the first mutation runs and what they changed.

@@ -1,0 +1,50 @@
+=============
+Mutation runs
+=============
+
+The sign-off mutation check first runs the bench on the RTL as Yosys reads
+it. At the top level ``+test=workload`` failed there while it passed on the
+RTL::
+
+  166489.3 ns decoder error: ch2 beat 1 lane 1 LLR 0, expected -6
+
+The table builder wrote its entries through a variable part-select. Yosys
+writes that back as a 32-bit select that starts below bit 0 of the 4-bit
+entry, and Verilator reads the whole select as zero, so only entry 0 of
+each table was loaded. The write now goes through one constant slice per
+bin (commit f2a3a0d); both readings then gave identical traces in all
+twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - All modules (bar 26 of 30)
+     - Control (bar 14 of 20)
+   * - first bench
+     - rlt_chan
+     - 24
+     - passed
+   * - bench of 7627f55
+     - rlt_chan, MAP_LANES 64
+     - 27
+     - 18
+   * - bench of 7627f55
+     - rlt_chan, MAP_LANES 32
+     - 27
+     - 18
+   * - bench of 7627f55
+     - rlt_top, MAP_LANES 32
+     - 24
+     - passed
+
+The partition's survivors were answered with a cell set whose histogram
+counts exceed 8,192 in one interval, written-flag checks after a core reset
+and across two sweeps, and a test-mode excursion that must leave the planes
+unchanged. Five survivors remain at the partition level. Two of them
+(``seq_frm_tag`` with a stuck first-word condition, and a table slot whose
+reset value is always overwritten before use) change no output of rlt_top,
+and the bench may not reach inside the design. Two were argued equivalent
+from the RTL (``frm_final_q`` inverted, valley ``done_q`` stuck), and one
+needs a channel that answers no command while credits are exhausted.

@@ -1,0 +1,75 @@
+==================
+Placement runs
+==================
+
+Both levels were floorplanned and placed with ``make place-top``, which
+runs the partition first and gives the top its abstract and per-corner
+timing views. Scan flops and chains, the clock gates, 5% derates and the
+uncertainty are in every run.
+
+place-norepair
+==============
+
+The first placement of the partition ran repair_design only. The slow
+corner missed setup by 3.59 ns, almost all on ``llr_ready`` into the egress
+buffer: the input drives the pop of the five-entry buffer and the enables of
+the 258-bit output register, which the placer spread over the east third.
+``repair_timing -setup`` was added after repair_design in the placement
+stage. That is the planned exception for this input, which may drive more
+than two levels of logic.
+
+place-lanes64
+=============
+
+With repair_timing the partition closed to -0.015 ns (two input paths,
+``hst_req`` and ``seq_cmd_valid``, against their 5.0 ns budgets) and the
+top to -0.103 ns, on the arbiter's output buffer. The partition outline was
+2,423.52 by 536.76 um and the die 3,283.20 by 2,528.82 um.
+
+place-lanes32
+=============
+
+The same flow on commit b980437, with MAP_LANES 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rlt_chan
+     - rlt_top
+   * - outline (um)
+     - 2,423.52 x 532.98
+     - 3,263.52 x 2,513.70
+   * - utilization at floorplan
+     - 0.539
+     - 
+   * - placed standard cells
+     - 23,497
+     - 18,462
+   * - repair buffers
+     - 2,642
+     - 2,823
+   * - setup WNS / TNS (ns)
+     - -0.012 / -0.035
+     - -0.292 / -1.335
+   * - scan chains (flops)
+     - 939, 939, 939, 937
+     - 791, 791, 790 (clk_core), 90 (clk_reg)
+
+Both levels are within the 5% allowance of the period (-0.43 ns). The top's
+worst path runs from the arbiter's round-robin pointer through the grant,
+the select fanout of the first-level mux at ``u_chan1`` and about 1.3 ns of
+wire to the output buffer at the east edge::
+
+  u_arb.pointer_q[0]_reg/Q              0.47    0.47 v
+  u_arb.u_mux01/fanout3457/X            0.20    5.14 v
+  _12637_/Y (sg13g2_o21ai_1)            1.33    7.10 ^
+  u_arb.u_outbuf.head_data_q[30]_reg/D          8.28
+  slack (VIOLATED)                             -0.29
+
+The partition's worst paths are again the two east-edge inputs. Hold is
+negative only at SRAM inputs, which the planned early SRAM clock covers at
+the clock-tree stage. Layout pictures: ``rlt_chan_placed.png`` and
+``rlt_top_placed.png``.
+
+Not run: clock tree, routing, extraction, DRC and LVS.
