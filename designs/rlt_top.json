@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 8,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -22,7 +22,7 @@ DENSE_VT = 530
 OP = {name: code for code, name in enumerate((
     'END', 'WAIT', 'WR', 'RD', 'MASK', 'POLL', 'EXPCMD', 'EXPTAB', 'ALTTAB', 'SYND', 'CHCFG',
     'DECCFG', 'SIGNAL', 'WAITSIG', 'WAITCMD', 'RSTCORE', 'REGSEQ', 'FLUSH', 'DRAIN', 'IRQ',
-    'FIGURE', 'RDANY', 'HELD', 'NOP'))}
+    'FIGURE', 'RDANY', 'HELD', 'NOP', 'ORDERED', 'HOLDING'))}
 
 # channel model settings
 CMD_READY = 0
@@ -43,6 +43,7 @@ DEC_ALWAYS = 0
 DEC_RANDOM = 1
 DEC_EVERY = 2
 DEC_SINGLE = 3
+DEC_HOLD = 4
 
 # register sequences around resets
 CORE_MID = 1
@@ -54,6 +55,7 @@ REG_ALONE = 6
 TEST_SHIFT = 8
 TEST_ENTER = 9
 TEST_LEAVE = 10
+CORE_ACKED = 11
 
 FIGURE_FRAME = 1
 FIGURE_LATENCY = 2
@@ -249,26 +251,42 @@ def latency(flash):
 
 def overlap(flash):
     case = Case('overlap', flash, 3)
-    case.offsets(0, 1, 0x31)
-    case.offsets(0, 2, 0x32)
+    chosen = ((0, 2, 0x30), (1, 4, 0x31), (2, 7, 0x32), (3, 5, 0x33))
+    for channel, _, group in chosen:
+        case.offsets(0, channel, group)
     standard_channels(case, 0)
     case.decoder(0, DEC_SINGLE, 40)
-    first = case.start_sweep(0, 1, 4, 0x31, 6, 25)
-    second = case.start_sweep(0, 2, 7, 0x32, 6, 25)
-    case.finish_sweep(0, first)
-    case.finish_sweep(0, second)
+    plans = [case.start_sweep(0, channel, level, group, 6, 25) for channel, level, group in chosen]
+    for plan in plans:
+        case.finish_sweep(0, plan)
 
+    # four final passes at once, with the decoder slower than one channel
+    case.decoder(0, DEC_RANDOM, 90)
     case.syndrome(0, 2, 200)
-    case.start_soft(0, 1, 4, 0x31, 4)
-    case.start_soft(0, 2, 7, 0x32, 4)
-    case.finish_soft(0, 1)
-    case.finish_soft(0, 2)
+    case.syndrome(0, 3, 90)
+    for channel, level, group in chosen:
+        case.start_soft(0, channel, level, group, 4)
+    for channel, _, _ in chosen:
+        case.finish_soft(0, channel)
 
-    case.decoder(0, DEC_EVERY, 3)
-    case.start_soft(0, 2, 7, 0x32, 2)
-    case.start_soft(0, 1, 4, 0x31, 2)
-    case.finish_soft(0, 2)
-    case.finish_soft(0, 1)
+    case.decoder(0, DEC_EVERY, 2)
+    for channel, level, group in (chosen[2], chosen[1], chosen[3], chosen[0]):
+        case.start_soft(0, channel, level, group, 2)
+    for channel in (2, 1, 3, 0):
+        case.finish_soft(0, channel)
+    case.emit(0, 'ORDERED', data=1000)
+
+    # a sweep needs no egress place, so it runs at full rate while the
+    # decoder holds the end of the frame before it
+    for channel, level, group in chosen:
+        case.decoder(0, DEC_HOLD, 2500)
+        case.start_soft(0, channel, level, group, 1)
+        case.engine.status |= 1 << channel
+        case.wait_done(0, channel)
+        assert not case.sweep(0, channel, level, group, 10, 12)
+        case.emit(0, 'HOLDING', a=channel)
+        case.emit(0, 'DRAIN', a=channel)
+    case.decoder(0, DEC_ALWAYS)
     return case
 
 
@@ -368,6 +386,13 @@ def reset_core_reg(flash):
     case.emit(0, 'REGSEQ', b=CORE_DURING)
     case.engine.reset_core()
     case.read(0, REG_IRQ_EN)
+
+    # write acknowledged, then held through a core reset
+    case.emit(0, 'REGSEQ', b=CORE_ACKED)
+    case.engine.reset_core()
+    case.write(0, REG_IRQ_EN, 0x0C3)
+    case.read(0, REG_IRQ_EN)
+    case.read(0, REG_STEP)
 
     # a command write pending across the reset starts one operation
     case.write(0, REG_STEP, 0x105)
@@ -539,46 +564,79 @@ def passes(flash):
 
 def reset_final(flash):
     case = Case('reset_final', flash, 10)
-    channel = 0
-    group = 0x61
+    groups = (0x61, 0x62, 0x63, 0x64)
     level = 1
-    case.offsets(0, channel, group)
+    for channel in range(CHANNELS):
+        case.offsets(0, channel, groups[channel])
     standard_channels(case, 0)
     case.decoder(0, DEC_RANDOM, 190)
-    case.sweep(0, channel, level, group, 6, 25)
+    plans = [case.start_sweep(0, channel, level, groups[channel], 6, 25)
+             for channel in range(CHANNELS)]
+    for plan in plans:
+        case.finish_sweep(0, plan)
     case.write(0, REG_STEP, 0x10F)
-    case.sweep(0, channel, level, group, 10, 15)
-    case.syndrome(0, channel, 500)
+    case.sweep(0, 0, level, groups[0], 10, 15)
+    case.syndrome(0, 0, 500)
 
     # core reset in the final pass
-    case.start_soft(0, channel, level, group, 3)
-    case.emit(0, 'RSTCORE', a=channel, b=120, data=RSTCORE_FINAL | 5)
+    case.start_soft(0, 0, level, groups[0], 3)
+    case.emit(0, 'RSTCORE', a=0, b=120, data=RSTCORE_FINAL | 5)
     case.engine.reset_core()
-    case.emit(0, 'FLUSH', a=channel)
-    case.emit(0, 'DRAIN', a=channel)
+    case.emit(0, 'FLUSH', a=0)
+    case.emit(0, 'DRAIN', a=0)
     case.read(0, REG_STATUS)
-    case.read(0, REG_RESULT + channel)
-    case.read(0, REG_ERRCNT + channel)
+    case.read(0, REG_RESULT)
+    case.read(0, REG_ERRCNT)
     case.read(0, REG_IRQ_EN)
-    case.read(0, REG_SYND + channel)
+    case.read(0, REG_SYND)
 
-    # the reset clears every written flag, so the first table is zero
+    # the reset clears every written flag, so the first tables are zero
     case.write(0, REG_STEP, 0x30F)
-    case.soft(0, channel, level, group, 3)
+    for channel in range(CHANNELS):
+        assert case.engine.table(channel, level, 3) == 0
+        case.start_soft(0, channel, level, groups[channel], 3)
+    for channel in range(CHANNELS):
+        case.finish_soft(0, channel)
     case.write(0, REG_STEP, 0x104)
+    case.emit(0, 'SIGNAL', a=1)
+    for channel in range(CHANNELS):
+        thread = channel + 1
+        case.emit(thread, 'WAITSIG', a=1)
+        written_rows(case, thread, channel, groups[channel])
+    return case
 
-    # four shifts find no valley, so the table uses the reset valley of 16
-    assert not case.sweep(0, channel, level, group, 14, 17)
-    case.soft(0, channel, level, group, 3)
-    case.sweep(0, channel, level, group, 8, 23)
-    case.soft(0, channel, level, group, 3)
-    case.soft(0, channel, level, group, 2)
+
+# rows of one entry each, at spread levels and shifts
+SINGLE_ENTRIES = ((2, 27), (4, 9), (5, 21), (6, 13))
+
+
+def written_rows(case, thread, channel, group):
+    level = 1
+
+    # four shifts find no valley, so the table uses the reset valley of 16,
+    # and the next sweep must not reuse that result
+    assert not case.sweep(thread, channel, level, group, 14, 17)
+    case.soft(thread, channel, level, group, 3)
+    assert case.sweep(thread, channel, level, group, 8, 23)
+    case.soft(thread, channel, level, group, 3)
+    case.soft(thread, channel, level, group, 2)
+
+    # sweeps of other levels leave a row's flags alone
+    for row, shift in SINGLE_ENTRIES:
+        assert not case.sweep(thread, channel, row, group, shift - 1, shift)
 
     # a short sweep leaves the rest of its row unwritten
-    assert not case.sweep(0, channel, 0, group, 1, 3)
-    assert not case.sweep(0, channel, 0, group, 17, 19)
-    case.soft(0, channel, 0, group, 3)
-    return case
+    assert not case.sweep(thread, channel, 0, group, 1, 3)
+    assert not case.sweep(thread, channel, 0, group, 17, 19)
+    case.soft(thread, channel, 0, group, 3)
+    for row, _ in SINGLE_ENTRIES:
+        assert case.engine.table(channel, row, 1) != 0
+        case.soft(thread, channel, row, group, 1)
+
+    # rows not swept since the reset
+    for row in (3, 7):
+        assert case.engine.table(channel, row, 1) == 0
+        case.soft(thread, channel, row, group, 1)
 
 
 def offset_order(flash):

@@ -38,6 +38,10 @@ twelve runs.
      - rlt_top, MAP_LANES 32
      - 24
      - passed
+   * - bench of the commit after 0ef87ce
+     - rlt_top, MAP_LANES 32
+     - 29
+     - 18
 
 The partition's survivors were answered with a cell set whose histogram
 counts exceed 8,192 in one interval, written-flag checks after a core reset
@@ -48,3 +52,18 @@ reset value is always overwritten before use) change no output of rlt_top,
 and the bench may not reach inside the design. Two were argued equivalent
 from the RTL (``frm_final_q`` inverted, valley ``done_q`` stuck), and one
 needs a channel that answers no command while credits are exhausted.
+
+At the top level the draw lands in any of the four partitions, so the
+written-flag and valley checks now run on every channel, the decoder model
+checks the round-robin order of grants whenever the port shows which
+channels were waiting, and the register host fails on an acknowledge that
+falls while the request is high. Three survivors remain. With 32 lanes an
+inverted ``last_q`` in the mapper toggles exactly once between its load and
+the capture of the beat, so the two inversions cancel. A stuck table-load
+enable reloads the last slot with the same data, which differs only after a
+core reset in a slot that is always reloaded before use. A missing reset on
+``c1_xor_q`` is overwritten during the two-edge reset release.
+
+The check on the written flag at channel 0 relies on what the histogram
+SRAM holds at power-up: the mutation runs start it at all ones, and with
+zeros that test would not see the fault.

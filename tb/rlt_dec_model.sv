@@ -30,11 +30,17 @@ module rlt_dec_model (
     logic [63:0]  cycle;
   } beat_t;
 
+  localparam int SETTLED = 10;
+  localparam int HOLD = 4;
+
   beat_t        expected [4][$];
 
   // settings
   int           mode = 0;
   int           parameter_value = 0;
+  longint       hold_end = 0;
+  int           hold_chan = 0;
+  int           backlog = 0;
 
   // state
   longint       cycle = 0;
@@ -52,6 +58,12 @@ module rlt_dec_model (
   int           next_ticket = 0;
   int           serving = 0;
   logic [31:0]  random_state = 32'h2545F491;
+
+  // grant order, most recent transfer first
+  int           order_seen = 0;
+  int           order_chan [2];
+  int           order_settled [2][4];
+  int           order_checks = 0;
 
   function automatic int unsigned random8();
     random_state = random_state ^ (random_state << 13);
@@ -80,8 +92,11 @@ module rlt_dec_model (
 
   // bench interface
   task automatic configure(input int new_mode, input int value);
+    if (mode == HOLD && hold_end == 0)
+      error("the decoder never held the end of a frame");
     mode = new_mode;
     parameter_value = value;
+    hold_end = 0;
   endtask
 
   task automatic send_weight(input int channel, input logic [11:0] weight);
@@ -108,6 +123,11 @@ module rlt_dec_model (
     return expected[channel].size();
   endfunction
 
+  function automatic bit holding(input int channel);
+    return hold_end != 0 && cycle < hold_end && hold_chan == channel
+           && expected[channel].size() == backlog;
+  endfunction
+
   // core reset withdraws every beat in flight
   always @(negedge rst_core_n) begin
     for (int c = 0; c < 4; c++) begin
@@ -115,13 +135,51 @@ module rlt_dec_model (
       open_frame[c] = 0;
     end
     pending = 0;
+    order_seen = 0;
   end
+
+  // round robin from the channel after the last grant. a channel had llr_valid
+  // set at this grant if, at the transfer two back, more of its beats were past
+  // the pipeline than it can have lost since, and clear if none is outstanding now
+  task automatic check_order(input int c);
+    int settled [4];
+    int k;
+    bit decided;
+    for (int j = 0; j < 4; j++) begin
+      settled[j] = 0;
+      for (int n = 0; n < expected[j].size(); n++) begin
+        if (cycle - longint'(expected[j][n].cycle) >= SETTLED)
+          settled[j] = settled[j] + 1;
+      end
+    end
+    if (order_seen >= 2) begin
+      decided = 0;
+      for (int step = 1; step <= 4 && !decided; step++) begin
+        k = (order_chan[0] + step) % 4;
+        if (order_settled[1][k] >= 1 + int'(order_chan[1] == k) + int'(order_chan[0] == k)) begin
+          decided = 1;
+          order_checks = order_checks + 1;
+          if (c != k)
+            error($sformatf("ch%0d granted after ch%0d, expected ch%0d", c, order_chan[0], k));
+        end else if (k == c || expected[k].size() != 0) begin
+          break;
+        end
+      end
+    end
+    order_chan[1] = order_chan[0];
+    order_settled[1] = order_settled[0];
+    order_chan[0] = c;
+    order_settled[0] = settled;
+    if (order_seen < 2)
+      order_seen = order_seen + 1;
+  endtask
 
   // beat against the expectation
   task automatic check_beat();
     int c;
     beat_t want;
     c = int'(dec_llr_chan);
+    check_order(c);
     beats[c] = beats[c] + 1;
     if (dec_llr_first) begin
       open_frame[c] = 1;
@@ -173,6 +231,8 @@ module rlt_dec_model (
     for (int c = 0; c < 4; c++) begin
       if (beat_valid[c] && !quiet)
         expected[c].push_back({beat_data[c], beat_first[c], beat_last[c], beat_cycle[c]});
+      if (expected[c].size() > backlog)
+        backlog = expected[c].size();
     end
 
     if (enabled) begin
@@ -199,6 +259,19 @@ module rlt_dec_model (
       0: dec_llr_ready = 1;
       1: dec_llr_ready = random8() < parameter_value;
       2: dec_llr_ready = (cycle % longint'(parameter_value)) != 0;
+      // slow until the last beats of a frame just fill the arbiter buffer and
+      // the partition, then stopped for parameter_value cycles
+      HOLD: begin
+        if (hold_end == 0 && dec_llr_valid && open_frame[dec_llr_chan] && backlog > 2
+            && count[dec_llr_chan] >= 256 - backlog) begin
+          hold_end = cycle + longint'(parameter_value);
+          hold_chan = int'(dec_llr_chan);
+        end
+        if (hold_end == 0)
+          dec_llr_ready = random8() < 64;
+        else
+          dec_llr_ready = cycle >= hold_end;
+      end
       default: begin
         dec_llr_ready = dropped_before || random8() >= parameter_value;
       end

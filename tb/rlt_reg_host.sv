@@ -50,6 +50,8 @@ module rlt_reg_host (
 
   // request phases, called at a falling clk_reg edge
   task automatic raise(input bit write, input logic [11:0] address, input logic [31:0] data);
+    if (reg_ack)
+      error($sformatf("request for address %03h raised while reg_ack is high", address));
     reg_write = write;
     reg_addr = address;
     reg_wdata = write ? data : 32'h0;
@@ -117,6 +119,8 @@ module rlt_reg_host (
         error("reg_irq high in register reset");
       if (reg_ack && !ack_before && !reg_req)
         error("reg_ack rose without a request");
+      if (!reg_ack && ack_before && reg_req && rst_reg_n)
+        error("reg_ack fell while reg_req is high");
       if (no_ack_in_reset && core_quiet && reg_ack)
         error("reg_ack high while the core is in reset");
     end

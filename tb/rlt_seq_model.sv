@@ -76,6 +76,8 @@ module rlt_seq_model #(
   bit           frame_active = 0;
   bit           offering = 0;
   bit           gap_pending = 0;
+  int           paced_index = -1;
+  longint       paced_cycle = 0;
   int           word_index = 0;
   int           frame_length = 256;
   logic [3:0]   frame_tag = 0;
@@ -325,6 +327,7 @@ module rlt_seq_model #(
 
   // core reset
   always @(negedge rst_core_n) begin
+    paced_index = -1;
     commands = 0;
     op_commands = 0;
     cmd_pending = 0;
@@ -374,6 +377,11 @@ module rlt_seq_model #(
     pending_cmd = cmd_data;
 
     if (enabled && !quiet && rd_valid && rd_ready) begin
+      // a frame without LLR beats takes no egress place and keeps the full word rate
+      if (word_index > 0 && word_index == paced_index && !(current.cmd[4] && current.cmd[14])
+          && cycle - paced_cycle != 2)
+        error($sformatf("word %0d of a frame without beats accepted %0d cycles after the last",
+                        word_index, cycle - paced_cycle));
       take_word(rd_data);
       offering = 0;
       word_index = word_index + 1;
@@ -384,6 +392,8 @@ module rlt_seq_model #(
       end else begin
         gap_pending = random8() < gap_chance;
       end
+      paced_index = gap_pending ? -1 : word_index;
+      paced_cycle = cycle;
     end
     if (rst_core_n)
       try_start();

@@ -27,6 +27,8 @@ module rlt_tb;
   localparam int OP_RDANY = 21;
   localparam int OP_HELD = 22;
   localparam int OP_NOP = 23;
+  localparam int OP_ORDERED = 24;
+  localparam int OP_HOLDING = 25;
 
   localparam int CORE_MID = 1;
   localparam int CORE_THEN = 2;
@@ -38,6 +40,7 @@ module rlt_tb;
   localparam int TEST_SHIFT = 8;
   localparam int TEST_ENTER = 9;
   localparam int TEST_LEAVE = 10;
+  localparam int CORE_ACKED = 11;
 
   localparam int PROGRAM_SIZE = 4096;
   localparam int ERROR_LIMIT = 20;
@@ -468,6 +471,23 @@ module rlt_tb;
         u_host.lower();
         u_host.release_lock();
       end
+      // the request is held through the core reset, so the core carries it out again
+      CORE_ACKED: begin
+        u_host.acquire();
+        @(negedge clk_reg);
+        u_host.raise(write, address, data);
+        u_host.wait_ack(read_data);
+        @(negedge clk_core);
+        #1.7;
+        rst_core_n = 0;
+        repeat (8) @(negedge clk_core);
+        rst_core_n = 1;
+        repeat (10) @(negedge clk_reg);
+        if (!reg_ack)
+          error("reg_ack lost while the request is held through a core reset");
+        u_host.lower();
+        u_host.release_lock();
+      end
       REG_MID: begin
         u_host.acquire();
         @(negedge clk_reg);
@@ -704,6 +724,15 @@ module rlt_tb;
                             data));
         end
         OP_NOP: ;
+        OP_HOLDING: begin
+          if (!u_dec.holding(a))
+            error($sformatf("ch%0d: the decoder no longer holds a full egress buffer", a));
+        end
+        OP_ORDERED: begin
+          if (u_dec.order_checks < int'(data))
+            error($sformatf("grant order checked on %0d beats, expected at least %0d",
+                            u_dec.order_checks, data));
+        end
         default: error($sformatf("unknown operation %0d on line %0d", op, i));
       endcase
     end
@@ -755,10 +784,10 @@ module rlt_tb;
       if (chan_frame_cycles(c) > frame_cycles)
         frame_cycles = chan_frame_cycles(c);
     end
-    $display("%s: %0d core cycles, frames %0d %0d %0d %0d, decoder frames %0d %0d %0d %0d",
-             test, core_cycle, g_chan[0].u_seq.frames_done, g_chan[1].u_seq.frames_done,
-             g_chan[2].u_seq.frames_done, g_chan[3].u_seq.frames_done, u_dec.frames[0],
-             u_dec.frames[1], u_dec.frames[2], u_dec.frames[3]);
+    $display({"%s: %0d core cycles, frames %0d %0d %0d %0d, decoder frames %0d %0d %0d %0d, ",
+              "%0d grants in order"}, test, core_cycle, g_chan[0].u_seq.frames_done,
+             g_chan[1].u_seq.frames_done, g_chan[2].u_seq.frames_done, g_chan[3].u_seq.frames_done,
+             u_dec.frames[0], u_dec.frames[1], u_dec.frames[2], u_dec.frames[3], u_dec.order_checks);
     if (figures[0])
       $display("FIGURE frame_cycles %0d", frame_cycles);
     if (figures[1])

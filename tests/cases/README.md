@@ -51,7 +51,13 @@ The threads run concurrently and share the register host, which serves them in o
 | 21 | RDANY | register read that may return `data` or the data of the next line |
 | 22 | HELD | channel `a` must have held at least `data` reads at once |
 | 23 | NOP | carries data for the line before |
+| 24 | ORDERED | the decoder must have checked the arbiter's grant order on at least `data` beats |
+| 25 | HOLDING | the decoder must still be holding the end of a frame of channel `a`, with that channel's egress buffer and the arbiter buffer full |
 
 A fault armed by CHCFG applies to the frame of the next command whose bits 12:4 (index, level and operation) match. It makes the frame end early, end late, or carry a wrong tag.
+
+REGSEQ 11 raises a request, waits for `reg_ack`, and then holds the request through a core reset of eight cycles before it lowers it. The core carries the request out again after the reset, and `reg_ack` must stay high until the request falls.
+
+DECCFG pattern 4 keeps the decoder slow (ready in a quarter of the cycles) until the last beats of a frame just fill the arbiter buffer and the partition's egress buffer, and then holds ready low for `data` cycles. The fill is the largest number of beats of one channel outstanding so far in the run. A sweep started in that time must still run at one word every second cycle.
 
 REGSEQ 9 enters test mode with both resets low and then releases them from their pins, and REGSEQ 10 leaves it the same way. While test mode is on, the core clock runs at 25 MHz and every SRAM is disabled, so the channel model leaves its copy of the planes unchanged.
