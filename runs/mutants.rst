@@ -38,7 +38,7 @@ twelve runs.
      - rlt_top, MAP_LANES 32
      - 24
      - passed
-   * - bench of the commit after 0ef87ce
+   * - bench of f0e6596
      - rlt_top, MAP_LANES 32
      - 29
      - 18
