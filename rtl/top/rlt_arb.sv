@@ -18,49 +18,52 @@ module rlt_arb (
   input  logic              dec_llr_ready
 );
 
-  logic [1:0]   pointer_q;
+  logic [3:0]   pointer_q;
+  logic [3:0]   choice;
   logic [3:0]   grant;
   logic [1:0]   grant_chan;
   logic         buffer_full;
   logic [257:0] beat_low;
   logic [257:0] beat_high;
 
-  // round robin from the pointer, only while the buffer has room
-  always_comb begin
-    grant = 4'b0000;
-    grant_chan = pointer_q;
-    for (int step = 3; step >= 0; step--) begin
-      if (llr_valid[pointer_q + 2'(step)]) begin
-        grant = 4'b0000;
-        grant[pointer_q + 2'(step)] = 1'b1;
-        grant_chan = pointer_q + 2'(step);
-      end
-    end
-    if (buffer_full) begin
-      grant = 4'b0000;
-    end
+  // Round robin from a one-hot pointer. Each choice is a flat and-or of the
+  // valid bits, and the buffer's room gates only the grant, so that neither
+  // the pointer nor the occupancy sits deep in the select of the 258-bit
+  // first-level muxes, which the output buffer at the far edge waits for.
+  for (genvar chan = 0; chan < 4; chan++) begin : g_choice
+    localparam int PREV1 = (chan + 3) % 4;
+    localparam int PREV2 = (chan + 2) % 4;
+    localparam int PREV3 = (chan + 1) % 4;
+
+    assign choice[chan] = llr_valid[chan]
+                        & (pointer_q[chan]
+                           | (pointer_q[PREV1] & ~llr_valid[PREV1])
+                           | (pointer_q[PREV2] & ~llr_valid[PREV2] & ~llr_valid[PREV1])
+                           | (pointer_q[PREV3] & ~llr_valid[PREV3] & ~llr_valid[PREV2] & ~llr_valid[PREV1]));
   end
 
+  assign grant = buffer_full ? 4'b0000 : choice;
+  assign grant_chan = {choice[2] | choice[3], choice[1] | choice[3]};
   assign llr_ready = grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pointer_q <= 2'd0;
+      pointer_q <= 4'b0001;
     end else if (|grant) begin
-      pointer_q <= grant_chan + 2'd1;
+      pointer_q <= {grant[2:0], grant[3]};
     end
   end
 
   // first level, placed at the LLR pins of u_chan1 and u_chan2
   rlt_arb_mux u_mux01 (
-    .select (grant[1]),
+    .select (choice[1]),
     .beat_a ({llr_data[0], llr_first[0], llr_last[0]}),
     .beat_b ({llr_data[1], llr_first[1], llr_last[1]}),
     .beat   (beat_low)
   );
 
   rlt_arb_mux u_mux23 (
-    .select (grant[3]),
+    .select (choice[3]),
     .beat_a ({llr_data[2], llr_first[2], llr_last[2]}),
     .beat_b ({llr_data[3], llr_first[3], llr_last[3]}),
     .beat   (beat_high)
@@ -71,7 +74,7 @@ module rlt_arb (
     .clk           (clk),
     .rst_n         (rst_n),
     .push          (|grant),
-    .upper         (grant[2] | grant[3]),
+    .upper         (choice[2] | choice[3]),
     .chan          (grant_chan),
     .beat_low      (beat_low),
     .beat_high     (beat_high),
