@@ -73,6 +73,17 @@ are not measured. Area is cells and macros.
      - not run
      - 5,777,145
 
+   * - ``place-arb``
+     - fb5aad5
+     - rlt_top
+     - placement
+     - -0.126
+     - -0.126
+     - -0.599
+     - not routed
+     - not run
+     - 5,776,247
+
 Records
 =======
 

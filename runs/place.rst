@@ -73,3 +73,29 @@ the clock-tree stage. Layout pictures: ``rlt_chan_placed.png`` and
 ``rlt_top_placed.png``.
 
 Not run: clock tree, routing, extraction, DRC and LVS.
+
+place-arb
+=========
+
+The arbiter's round robin was rewritten as a flat and-or of the valid bits
+from a one-hot pointer, and the buffer's occupancy now gates only the grant,
+not the select of the first-level muxes. The partition is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rlt_top
+     - place-lanes32
+     - place-arb
+   * - setup WNS (ns)
+     - -0.292
+     - -0.126
+   * - setup TNS (ns)
+     - -1.335
+     - -0.126
+   * - placed standard cells
+     - 18,462
+     - 18,444
+
+One path is left: from the state of ``u_retry``'s channel 1 sequencer to
+the offset table's write data in the south band, with about 2 ns of wire.
