@@ -150,3 +150,5 @@ pictures: place-chan place-top
 	$(PYTHON_EXE) scripts/layout_png.py $(CHAN)/3_place.def runs/rlt_chan_placed.png 1200
 	ODB=$(TOP)/3_place.odb DEF=$(TOP)/3_place.def openroad -exit scripts/layout_def.tcl > $(TOP)/logs/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_png.py $(TOP)/3_place.def runs/rlt_top_placed.png 900 $(CHAN)/rlt_chan.lef
+
+include scripts/checks.mk

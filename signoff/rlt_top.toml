@@ -44,3 +44,36 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# register port crossing, four-phase request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack_q_reg", "u_regs.held_req_q_reg", "u_regs.irq_q_reg"]
+reason = "request, acknowledge and interrupt cross through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_addr_q[*]_reg", "u_regs.held_wdata_q[*]_reg", "u_regs.held_write_q_reg"]
+to = ["u_regs.access_addr_q[*]_reg", "u_regs.access_wdata_q[*]_reg", "u_regs.access_write_q_reg"]
+reason = "held on the clk_reg side while the request is up, sampled after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata_q[*]_reg"]
+to = ["u_regs.reg_rdata_q[*]_reg"]
+reason = "held in the core while the acknowledge is up, sampled after the synchronized acknowledge"
+
+# resets, released through their synchronizers in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core.stage1_q_reg", "u_rst_core.stage2_q_reg"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two stages in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_rst_reg.stage1_q_reg", "u_rst_reg.stage2_q_reg"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two stages in clk_reg"

@@ -25,7 +25,10 @@ module rlt_egress #(
   logic [PW-1:0] read_ptr_q;
   logic [PW:0]   fill_q;
   logic          out_valid_q;
-  logic [257:0]  out_q;
+  logic [255:0]  out_q;
+  logic          out_first_q;
+  logic          out_last_q;
+  logic [257:0]  out_beat;
   logic          fifo_empty;
   logic          out_free;
   logic          push;
@@ -64,6 +67,8 @@ module rlt_egress #(
       read_ptr_q <= '0;
       fill_q <= '0;
       out_valid_q <= 1'b0;
+      out_first_q <= 1'b0;
+      out_last_q <= 1'b0;
     end else begin
       if (push) begin
         write_ptr_q <= write_next;
@@ -73,19 +78,26 @@ module rlt_egress #(
       end
       fill_q <= fill_q + (PW+1)'(push) - (PW+1)'(pull);
       out_valid_q <= load_out | (out_valid_q & ~llr_ready);
+      if (load_out) begin
+        out_first_q <= out_beat[256];
+        out_last_q <= out_beat[257];
+      end
     end
   end
 
-  // output register at the pins
+  // output register at the pins; the frame flags are reset, so that they are
+  // known while no beat is offered
+  assign out_beat = fifo_empty ? in_beat : entry_q[read_ptr_q];
+
   always_ff @(posedge clk) begin
     if (load_out) begin
-      out_q <= fifo_empty ? in_beat : entry_q[read_ptr_q];
+      out_q <= out_beat[255:0];
     end
   end
 
   assign llr_valid = out_valid_q;
-  assign llr_data = out_q[255:0];
-  assign llr_first = out_q[256];
-  assign llr_last = out_q[257];
+  assign llr_data = out_q;
+  assign llr_first = out_first_q;
+  assign llr_last = out_last_q;
 
 endmodule

@@ -8,6 +8,8 @@ from the project root, and is committed with it. The files must not be edited by
 
 The `floorplan_*` files are not generated. Each is a hand-written bad input of the flow checks (`make check-cases`): a Tcl script that damages the placed database or the settings, with the check it must fail and the message it must print in its first lines. The case generator leaves them alone.
 
+The `scan_*` and `xcheck_*` files are hand-written bad inputs of the project's own scan shift simulation (`make scan-flush-cases`) and four-state reset check (`make xcheck-cases`). A `scan_*` file is a Tcl script that damages the placed database before its netlist is written; an `xcheck_*` file is a sed script that removes a reset from a copy of the RTL file named in its `# file:` line. The first lines of each say the check it must fail (`# check:`), the level (`# design:`, the partition when absent) and the message it must print (`# expect:`).
+
 ## Cell voltages
 
 `cells_chN.hex` holds the 16,384 flash cells of channel N, one line for each read word. Line `n` (after the comment line) is a 768-bit number in which bits `12*i+11:12*i` are the threshold voltage of cell `64*n+i`, the cell that lane `i` of word `n` reads. A cell reads 1 when its voltage is below `192*L + 288` plus the signed offset of the command, for read level `L`. The voltages form nine states around the eight levels, and each channel and state has its own centre and width. The valley between two states therefore lies a few steps away from the level's reference, so that a sweep finds it and moves the offset.
