@@ -91,3 +91,4 @@ Records
   MAP_LANES.
 - ``place.rst``: the placement runs at both levels.
 - ``mutants.rst``: the first mutation runs and what they changed.
+- ``checks-placed.rst``: sign-off and own checks on the placed netlists.
