@@ -154,11 +154,13 @@ Minor findings
        timing window and write a stray row.
      - Flops that drive SRAM enables and addresses are reset
        synchronously.
-     - gate-level simulation and sign-off timing (not yet made)
+     - gate-level simulation of the placed netlists (passes); sign-off
+       timing not yet run
    * - Leaving shift mode with the resets released can cause a partial
        reset through the test_mode bypass.
      - test_mode changes only while both reset pins are low.
-     - scan shift simulation (not yet made)
+     - scan shift simulation of the placed netlists, which releases the
+       resets from their pins in test mode (passes)
    * - Count ``s`` covers the cells between shifts ``s-1`` and ``s``.
      - The valley search reports the middle of the chosen interval.
      - ``workload`` (offsets checked against the model)
