@@ -496,7 +496,8 @@ register to its reset value. The offset table, the register port's clk_reg
 side and ``u_bmpipe`` keep their contents, so ``bm_wdata_out`` keeps its
 two-cycle latency.
 
-``dec_synd_ready`` rises on the first clk_core edge after the
+``dec_llr_first`` and ``dec_llr_last`` are 0 from the reset until the
+first beat is offered. ``dec_synd_ready`` rises on the first clk_core edge after the
 synchronizer releases the core. A word offered in the first cycle after the reset waits until
 ``chC_rd_ready`` rises, which is within eight cycles of the pin rising, and
 is then word 0 of a frame. A register request pending across the reset

@@ -45,6 +45,7 @@ module rlt_dec_model (
   // state
   longint       cycle = 0;
   int           since_reset = 0;
+  bit           offered = 0;
   bit           enabled = 0;
   int           errors = 0;
   bit           pending = 0;
@@ -247,7 +248,10 @@ module rlt_dec_model (
         error("beat withdrawn or changed before its transfer");
       if (!quiet && dec_llr_valid && dec_llr_ready)
         check_beat();
+      if (!quiet && !offered && !dec_llr_valid && (dec_llr_first || dec_llr_last))
+        error("dec_llr_first or dec_llr_last set before the first beat after reset");
     end
+    offered = rst_core_n && (offered || dec_llr_valid);
     pending = enabled && !quiet && dec_llr_valid && !dec_llr_ready;
     pending_beat = {dec_llr_data, dec_llr_chan, dec_llr_first, dec_llr_last};
     since_reset = rst_core_n ? (since_reset < 1000 ? since_reset + 1 : since_reset) : 0;
