@@ -67,3 +67,10 @@ core reset in a slot that is always reloaded before use. A missing reset on
 The check on the written flag at channel 0 relies on what the histogram
 SRAM holds at power-up: the mutation runs start it at all ones, and with
 zeros that test would not see the fault.
+
+The four-state reset check later found the egress flags without a reset
+(commit 972992b). Their new reset drew a survivor (``out_last_q`` never
+reset), and the decoder model now checks that ``dec_llr_first`` and
+``dec_llr_last`` are 0 from a core reset to the first beat, which catches
+it. The partition then catches 27 of 30 and 18 of 20 (``so_chan_mut5``,
+commit after 972992b with that check).
