@@ -84,6 +84,37 @@ are not measured. Area is cells and macros.
      - not run
      - 5,776,247
 
+   * - ``place-egress``
+     - 972992b
+     - rlt_chan
+     - placement
+     - -0.465
+     - -5.034
+     - -0.638
+     - not routed
+     - not run
+     - not kept
+   * - ``place-wirelength``
+     - 58cf02b
+     - rlt_chan
+     - placement
+     - -0.275
+     - -3.471
+     - -0.641
+     - not routed
+     - not run
+     - 753,218
+   * - ``place-wirelength``
+     - 58cf02b
+     - rlt_top
+     - placement
+     - -0.401
+     - -4.614
+     - -0.596
+     - not routed
+     - not run
+     - 5,841,228
+
 Records
 =======
 

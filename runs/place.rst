@@ -99,3 +99,57 @@ not the select of the first-level muxes. The partition is unchanged.
 
 One path is left: from the state of ``u_retry``'s channel 1 sequencer to
 the offset table's write data in the south band, with about 2 ns of wire.
+
+place-egress and place-wirelength
+=================================
+
+With the egress flags given a reset (commit 972992b, for the four-state
+check) the partition placed at -0.465 ns, outside the 5% allowance. The
+worst path ran from ``llr_ready`` into the egress output register, and its
+last gate was a single-strength ``sg13g2_nand3_1`` driving about 1 mm of
+wire::
+
+  llr_ready (in)                               5.02 ^
+  fanout4324/X (sg13g2_buf_16)          0.11    6.43 ^
+  _19672_/Y (sg13g2_nand3_1)            1.61    8.04 v   0.15 pF, slew 2.08
+  u_egress.out_q[84]_reg/D                      8.48
+  slack (VIOLATED)                             -0.46
+
+repair_timing left it, since the kit has no stronger nand3 or o21ai and it
+did not buffer the wire. The placement stage now buffers every net longer
+than 400 um in repair_design. The same run showed that the scan enable
+reached all 3,756 scan flops through one net: case analysis holds it at 0
+in functional mode, so repair_design had skipped it. The scan enable and
+test mode are now released for the design repair (commit 58cf02b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rlt_chan, place-egress
+     - rlt_chan, place-wirelength
+     - rlt_top, place-wirelength
+   * - setup WNS / TNS (ns)
+     - -0.465 / -5.034
+     - -0.275 / -3.471
+     - -0.401 / -4.614
+   * - repair buffers
+     - not kept
+     - 4,518
+     - 5,949
+   * - placed standard cells
+     - not kept
+     - 25,288
+     - 21,610
+   * - logic cells at synthesis
+     - 17,026
+     - 17,026
+     - 13,623
+
+Both levels are within the 5% allowance. The partition's worst path is
+still ``llr_ready`` into the egress output register, now through buffered
+wires. The top's worst path runs from a channel sequencer's state in
+``u_retry`` through the offset-table request arbitration to the write-data
+register of ``u_offs`` in the south band, about 20 levels with 1.5 ns of
+wire; registering ``u_retry``'s offset request is the next change there.
+The outlines are unchanged. Layout pictures are from this run.
