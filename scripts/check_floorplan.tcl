@@ -9,6 +9,7 @@ source flow/scan.tcl
 set plan(rlt_chan) {
   utilization 0.54
   utilization_tolerance 0.04
+  utilization_ceiling 0.70
   chains 4
   top_layer Metal5
   planes 3
@@ -112,8 +113,11 @@ puts [format "utilization %.3f (cells %.0f um2, macros %.0f um2, die %.2f x %.2f
   $utilization $cell_area $macro_area [um [$die dx]] [um [$die dy]]]
 if {$design eq "rlt_chan"} {
   set faults {}
-  if {abs($utilization - [plan utilization]) > [plan utilization_tolerance]} {
-    lappend faults [format "utilization %.3f, planned %.2f" $utilization [plan utilization]]
+  # Repair buffers and the clock tree add to the starting 54%; the ceiling
+  # keeps the room that the late kit update's ECO needs.
+  set floor [expr {[plan utilization] - [plan utilization_tolerance]}]
+  if {$utilization < $floor || $utilization > [plan utilization_ceiling]} {
+    lappend faults [format "utilization %.3f, planned %.2f to %.2f" $utilization $floor [plan utilization_ceiling]]
   }
   if {abs($floorplan(utilization) - [plan utilization]) > 1e-6} {
     lappend faults "the flow's starting utilization is $floorplan(utilization)"
