@@ -12,7 +12,9 @@ TOP_FILES = $(shell python3 flow/design_files.py rlt_top)
 chan_env := DESIGN=rlt_chan BUILD_DIR=$(CHAN)
 top_env := DESIGN=rlt_top BUILD_DIR=$(TOP)
 
-.PHONY: all pictures synth-chan floorplan-chan pdn-chan global-place-chan place-chan views-chan \
+.PHONY: all pictures synth-chan floorplan-chan pdn-chan global-place-chan place-chan views-chan views-chan-placed \
+        cts-chan global-route-chan route-chan final-chan gds-chan \
+        cts-top global-route-top route-top final-top gds-top \
         synth-top floorplan-top pdn-top global-place-top place-top \
         check-floorplan check-floorplan-top check-cases check-cases-top \
         early-chan early-top signoff-sources test clean
@@ -50,13 +52,24 @@ place-chan: global-place-chan
 	  flow/config/rlt_chan/place.tcl constraints/rlt_chan.func.sdc \
 	  -- openroad -exit flow/place.tcl
 
-# abstract and one timing view a corner, each in a session of its own
-views-chan: place-chan
+# Abstract and one timing view a corner, each in a session of its own, from
+# the routed partition. The placed partition gives the same files for the
+# checks of the top's netlist in 'make test', which would otherwise route
+# the partition first; both share the stamps, so the files are always those
+# of the last source.
+define views
 	@for corner in slow typ fast; do \
-	  $(chan_env) CORNER=$$corner $(STAGE) $(CHAN)/4_views_$$corner.stamp $(CHAN)/logs/4_views_$$corner.log \
-	    $(CHAN)/3_place.odb flow/chan/views.tcl $(OPENROAD_COMMON) constraints/rlt_chan.func.sdc \
+	  $(chan_env) CORNER=$$corner VIEWS_FROM=$(1) $(STAGE) $(CHAN)/views_$$corner.stamp $(CHAN)/logs/views_$$corner.log \
+	    $(CHAN)/$(1).odb flow/chan/views.tcl flow/timing.tcl $(OPENROAD_COMMON) constraints/rlt_chan.func.sdc \
 	    -- openroad -exit flow/chan/views.tcl || exit 1; \
 	done
+endef
+
+views-chan: final-chan
+	$(call views,final)
+
+views-chan-placed: place-chan
+	$(call views,3_place)
 
 # top level
 
@@ -131,7 +144,7 @@ early-chan: place-chan
 	signoff run signoff/rlt_chan.toml --early $(CHAN)/3_place.odb --out build/early_chan
 
 # the top is not placed in CI: its constraints are judged on its netlist
-early-top: synth-top views-chan
+early-top: synth-top views-chan-placed
 	signoff run signoff/rlt_top.toml --early $(TOP)/1_synth.v --out build/early_top
 
 signoff-sources:
@@ -151,4 +164,88 @@ pictures: place-chan place-top
 	ODB=$(TOP)/3_place.odb DEF=$(TOP)/3_place.def openroad -exit scripts/layout_def.tcl > $(TOP)/logs/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_png.py $(TOP)/3_place.def runs/rlt_top_placed.png 900 $(CHAN)/rlt_chan.lef
 
+# clock tree, routing and the final database of the partition
+
+cts-chan: place-chan
+	@$(chan_env) $(STAGE) $(CHAN)/4_cts.stamp $(CHAN)/logs/4_cts.log \
+	  $(CHAN)/3_place.odb flow/cts.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_chan/place.tcl flow/config/rlt_chan/cts.tcl flow/config/rlt_chan/route.tcl \
+	  constraints/rlt_chan.func.sdc \
+	  -- openroad -exit flow/cts.tcl
+
+global-route-chan: cts-chan
+	@$(chan_env) $(STAGE) $(CHAN)/5_1_grt.stamp $(CHAN)/logs/5_1_grt.log \
+	  $(CHAN)/4_cts.odb flow/global_route.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_chan/place.tcl flow/config/rlt_chan/cts.tcl flow/config/rlt_chan/route.tcl \
+	  constraints/rlt_chan.func.sdc \
+	  -- openroad -exit flow/global_route.tcl
+
+route-chan: global-route-chan
+	@$(chan_env) $(STAGE) $(CHAN)/5_2_route.stamp $(CHAN)/logs/5_2_route.log \
+	  $(CHAN)/5_1_grt.odb flow/route.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_chan/place.tcl flow/config/rlt_chan/route.tcl constraints/rlt_chan.func.sdc \
+	  -- openroad -exit flow/route.tcl
+
+final-chan: route-chan
+	@$(chan_env) $(STAGE) $(CHAN)/6_final.stamp $(CHAN)/logs/6_final.log \
+	  $(CHAN)/5_2_route.odb flow/finish.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_chan/cts.tcl flow/config/rlt_chan/route.tcl constraints/rlt_chan.func.sdc \
+	  -- openroad -exit flow/finish.tcl
+
+# views for streaming, from the kit in place
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+CHAN_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+TOP_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+gds-chan: final-chan
+	@$(chan_env) $(STAGE) $(CHAN)/7_gds.stamp $(CHAN)/logs/7_gds.log \
+	  $(CHAN)/final.def flow/gds.py \
+	  -- klayout -zz -r flow/gds.py -rd design=rlt_chan -rd def_path=$(CHAN)/final.def -rd out=$(CHAN)/final.gds \
+	  -rd lefs="$(CELL_LEFS) $(foreach sram,$(CHAN_SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)" \
+	  -rd gds="$(CELL_GDS) $(foreach sram,$(CHAN_SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)"
+
 include scripts/checks.mk
+
+# clock tree, routing and the final database of the top, on the routed
+# partition's views
+
+cts-top: place-top
+	@$(top_env) $(STAGE) $(TOP)/4_cts.stamp $(TOP)/logs/4_cts.log \
+	  $(TOP)/3_place.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib \
+	  flow/cts.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_top/place.tcl flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl \
+	  constraints/rlt_top.func.sdc \
+	  -- openroad -exit flow/cts.tcl
+
+global-route-top: cts-top
+	@$(top_env) $(STAGE) $(TOP)/5_1_grt.stamp $(TOP)/logs/5_1_grt.log \
+	  $(TOP)/4_cts.odb flow/global_route.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_top/place.tcl flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl \
+	  constraints/rlt_top.func.sdc \
+	  -- openroad -exit flow/global_route.tcl
+
+route-top: global-route-top
+	@$(top_env) $(STAGE) $(TOP)/5_2_route.stamp $(TOP)/logs/5_2_route.log \
+	  $(TOP)/5_1_grt.odb flow/route.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_top/place.tcl flow/config/rlt_top/route.tcl constraints/rlt_top.func.sdc \
+	  -- openroad -exit flow/route.tcl
+
+final-top: route-top
+	@$(top_env) $(STAGE) $(TOP)/6_final.stamp $(TOP)/logs/6_final.log \
+	  $(TOP)/5_2_route.odb flow/finish.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl constraints/rlt_top.func.sdc \
+	  -- openroad -exit flow/finish.tcl
+
+gds-top: final-top gds-chan
+	@$(top_env) $(STAGE) $(TOP)/7_gds.stamp $(TOP)/logs/7_gds.log \
+	  $(TOP)/final.def $(CHAN)/final.gds $(CHAN)/rlt_chan.lef flow/gds.py \
+	  -- klayout -zz -r flow/gds.py -rd design=rlt_top -rd def_path=$(TOP)/final.def -rd out=$(TOP)/final.gds \
+	  -rd lefs="$(CELL_LEFS) $(foreach sram,$(CHAN_SRAMS) $(TOP_SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) $(CHAN)/rlt_chan.lef" \
+	  -rd gds="$(CELL_GDS) $(foreach sram,$(CHAN_SRAMS) $(TOP_SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds) $(CHAN)/final.gds"
+
+# congestion map of the top's first global route, headless
+congestion-top: cts-top
+	$(top_env) QT_QPA_PLATFORM=offscreen WIDTH=900 PICTURE=runs/rlt_top_congestion.png \
+	  openroad -exit flow/congestion.tcl > $(TOP)/logs/congestion.log 2>&1

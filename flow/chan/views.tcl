@@ -1,15 +1,24 @@
 source flow/common.tcl
+source flow/timing.tcl
 set corner $::env(CORNER)
-read_db $build/3_place.odb
+set source [expr {[info exists ::env(VIEWS_FROM)] ? $::env(VIEWS_FROM) : "final"}]
 read_libs $corner
+read_db $build/$source.odb
 apply_dont_use
 
 # The views are written without the ports' driving cell, which
 # write_timing_model would count into every arc.
 set ::timing_view 1
+if {$source ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_constraints constraints/$design.func.sdc
-set_wire_estimates
-estimate_parasitics -placement
+if {$source eq "3_place"} {
+  set_wire_estimates
+  estimate_parasitics -placement
+} else {
+  read_extracted $corner $build/6_views.spef
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib

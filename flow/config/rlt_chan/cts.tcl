@@ -1,0 +1,33 @@
+# Liberty's fanout limit of 8 binds the tree too, so leaves hold eight sinks
+# at most.
+set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(clock_port) clk_core
+set cts(root_buffer) sg13g2_buf_16
+set cts(cluster_size) 8
+set cts(cluster_diameter) 100
+set cts(buffer_distance) 200
+set cts(wire_layer) Metal4
+
+# SRAM clocks on early taps, 1.1 ns ahead of the registers that face them at
+# the slow corner, so that their inputs' hold closes without hold buffers
+set cts(early_macros) {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set cts(macro_clock_pin) A_CLK
+set cts(macro_lead) 1.1
+set cts(lead_tolerance) 0.15
+set cts(tap_buffer) sg13g2_buf_8
+set cts(span_step) 400.0
+set cts(span_delay) 0.5
+set cts(tree_delay) 4
+set cts(delay_buffer) sg13g2_buf_4
+set cts(tap_offset) 12.0
+set cts(tap_trials) 6
+
+# The tree builder balances clock gates coarsely (their registers came
+# 0.23 ns early), so each gate is hung again where its registers meet the
+# mean of the others.
+set cts(gates) {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+set cts(setup_margin) 0.0
+set cts(hold_margin) 0.05
+
+set cts(blocks) {}

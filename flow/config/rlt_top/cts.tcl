@@ -1,0 +1,35 @@
+# Liberty's fanout limit of 8 binds the tree too, so leaves hold eight sinks
+# at most.
+set cts(clock_port) clk_core
+set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(root_buffer) sg13g2_buf_16
+set cts(cluster_size) 8
+set cts(cluster_diameter) 100
+set cts(buffer_distance) 200
+set cts(wire_layer) Metal5
+
+# The partitions hang on a symmetric trunk from the clock port, and the
+# top's own tree waits for their insertion delay, one delay buffer at a time.
+set cts(blocks) {rlt_chan}
+set cts(block_view) build/chan/rlt_chan_slow.lib
+set cts(block_clock_pin) clk_core
+set cts(trunk_buffer) sg13g2_buf_16
+set cts(trunk_offset) 15.0
+set cts(delay_buffer) sg13g2_buf_4
+set cts(delay_step) 0.13
+
+# offset SRAMs on early taps, as in the partitions
+set cts(early_macros) {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set cts(macro_clock_pin) A_CLK
+set cts(macro_lead) 1.1
+set cts(lead_tolerance) 0.15
+set cts(tap_buffer) sg13g2_buf_8
+set cts(span_step) 400.0
+set cts(span_delay) 0.5
+set cts(tap_offset) 12.0
+set cts(tap_trials) 6
+
+set cts(gates) {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+set cts(setup_margin) 0.0
+set cts(hold_margin) 0.05
