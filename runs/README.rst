@@ -4,10 +4,10 @@ Runs
 
 Each row is one flow run from a clean build folder. Slack is at the slow
 corner (1.08 V, 125 C) with the functional constraints, 5% derates and the
-setup uncertainty, on estimated wire parasitics and ideal clocks, so hold
-before the clock tree is shown only for completeness. Global routing,
-detailed routing and DRC have not been run yet, so overflow and DRC count
-are not measured. Area is cells and macros.
+setup uncertainty. Placement runs use estimated wire parasitics and ideal
+clocks, so their hold is shown only for completeness. The routed run uses
+the flow's own extraction and propagated clocks. DRC is the router's count;
+the kit's DRC deck has not run. Area is cells and macros without fill.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +115,17 @@ are not measured. Area is cells and macros.
      - not run
      - 5,841,228
 
+   * - ``route-chan``
+     - a952cdb
+     - rlt_chan
+     - GDS
+     - -0.742
+     - -2.632
+     - -0.049 (fast -0.011)
+     - 0
+     - 0 (router)
+     - 788,884
+
 Records
 =======
 
@@ -123,3 +134,4 @@ Records
 - ``place.rst``: the placement runs at both levels.
 - ``mutants.rst``: the first mutation runs and what they changed.
 - ``checks-placed.rst``: sign-off and own checks on the placed netlists.
+- ``route-chan.rst``: the first clock tree and route of the partition.
