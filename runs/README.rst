@@ -135,3 +135,5 @@ Records
 - ``mutants.rst``: the first mutation runs and what they changed.
 - ``checks-placed.rst``: sign-off and own checks on the placed netlists.
 - ``route-chan.rst``: the first clock tree and route of the partition.
+- ``signoff-chan-first.rst``: the first sign-off checks of the routed
+  partition.
