@@ -135,5 +135,6 @@ Records
 - ``mutants.rst``: the first mutation runs and what they changed.
 - ``checks-placed.rst``: sign-off and own checks on the placed netlists.
 - ``route-chan.rst``: the first clock tree and route of the partition.
+- ``clock-tree-chan.rst``: the partition's clock tree and SRAM clock lead.
 - ``signoff-chan-first.rst``: the first sign-off checks of the routed
   partition.

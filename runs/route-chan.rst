@@ -4,8 +4,8 @@ First route of the partition
 
 ``make gds-chan`` took the partition of ``place-wirelength`` through the
 clock tree, global and detailed routing, antenna repair, fill and GDS, with
-the stage scripts of commit a952cdb (the run was made just before that
-commit, with the same scripts). Timing is the flow's own, on OpenROAD's
+the stage scripts as they stood shortly before commit a952cdb; the clock
+tree stage changed after this run (runs/clock-tree-chan.rst). Timing is the flow's own, on OpenROAD's
 extraction; the sign-off tool's timing, DRC and LVS have not run on it.
 
 .. list-table::
