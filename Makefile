@@ -14,7 +14,7 @@ top_env := DESIGN=rlt_top BUILD_DIR=$(TOP)
 
 .PHONY: all pictures synth-chan floorplan-chan pdn-chan global-place-chan place-chan views-chan views-chan-placed \
         cts-chan global-route-chan route-chan final-chan gds-chan \
-        cts-top global-route-top route-top final-top gds-top \
+        cts-top global-route-top route-top final-top gds-top congestion-top \
         synth-top floorplan-top pdn-top global-place-top place-top \
         check-floorplan check-floorplan-top check-cases check-cases-top \
         early-chan early-top signoff-sources test clean
@@ -247,5 +247,5 @@ gds-top: final-top gds-chan
 
 # congestion map of the top's first global route, headless
 congestion-top: cts-top
-	$(top_env) QT_QPA_PLATFORM=offscreen WIDTH=900 PICTURE=runs/rlt_top_congestion.png \
+	$(top_env) QT_QPA_PLATFORM=offscreen WIDTH=900 ITERATIONS=10 PICTURE=runs/rlt_top_congestion.png \
 	  openroad -exit flow/congestion.tcl > $(TOP)/logs/congestion.log 2>&1

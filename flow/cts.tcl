@@ -88,7 +88,7 @@ proc late_mean {pins} {
 proc tap_candidates {skip} {
   global cts
   set found {}
-  set port_net [[[ord::get_db_block] findBTerm $::cts(clock_port)] getNet]
+  set port_net [[[ord::get_db_block] findBTerm $cts(clock_port)] getNet]
   set nets [list $port_net]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -105,31 +105,70 @@ proc tap_candidates {skip} {
   return $found
 }
 
+# Points spaced along an L-shaped path, across first or up first.
+proc span_points {from to count across_first} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set points {}
+  for {set index 0} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    if {$across_first} {
+      set corner [list $x1 $y0]
+    } else {
+      set corner [list $x0 $y1]
+    }
+    lassign $corner cx cy
+    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+    set step [expr {$share * ($first + abs($x1 - $cx) + abs($y1 - $cy))}]
+    if {$step <= $first} {
+      set fraction [expr {$first > 0 ? $step / $first : 0}]
+      lappend points [list [expr {int($x0 + ($cx - $x0) * $fraction)}] [expr {int($y0 + ($cy - $y0) * $fraction)}]]
+    } else {
+      set rest [expr {abs($x1 - $cx) + abs($y1 - $cy)}]
+      set fraction [expr {($step - $first) / $rest}]
+      lappend points [list [expr {int($cx + ($x1 - $cx) * $fraction)}] [expr {int($cy + ($y1 - $cy) * $fraction)}]]
+    }
+  }
+  return $points
+}
+
+proc points_in_macros {points} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach point $points {
+      lassign $point x y
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Buffers from a tap to the net of a pin-side buffer, the first beside the
-# tap's driver and the others spaced along an L-shaped path, so that a long
-# span keeps sharp edges. Returns the new buffers, then the new nets.
+# tap's driver and the others spaced along an L-shaped path that keeps them
+# out of the macros, so that a long span keeps sharp edges. Returns the new
+# buffers, then the new nets.
 proc make_span {tap from to end_net name} {
   global cts
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cts(tap_buffer)]
   set micron [$block getDbUnitsPerMicron]
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set across [expr {abs($x1 - $x0)}]
-  set length [expr {$across + abs($y1 - $y0)}]
+  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
   set count [expr {max(0, int(ceil($length / ($cts(span_step) * $micron))) - 1)}]
+  set points [span_points $from $to $count 1]
+  set other [span_points $from $to $count 0]
+  if {[points_in_macros $other] < [points_in_macros $points]} {
+    set points $other
+  }
   set buffers {}
   set nets {}
   set input $tap
   for {set index 0} {$index <= $count} {incr index} {
-    set step [expr {$length * $index / ($count + 1)}]
-    if {$step <= $across} {
-      set location [list [expr {$x0 + ($x1 > $x0 ? $step : -$step)}] $y0]
-    } else {
-      set location [list $x1 [expr {$y0 + ($y1 > $y0 ? $step - $across : $across - $step)}]]
-    }
     set buffer [odb::dbInst_create $block $master clock_tap_${name}_span$index]
-    $buffer setLocation {*}[lmap value $location {expr {int($value)}}]
+    $buffer setLocation {*}[lindex $points $index]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
     if {$index == $count} {
@@ -367,7 +406,7 @@ foreach inst $srams {
   set facing [facing_registers $inst]
   hang_on_tap $pin [list $x $y] $facing [list [get_pins [$inst getName]/$cts(macro_clock_pin)]] $cts(macro_lead)
 }
-detailed_placement
+detailed_placement -max_displacement $cts(max_displacement)
 estimate_parasitics -placement
 
 # port budgets against the mean clock arrival of the built tree
@@ -382,7 +421,7 @@ report_clock_arrival $reports/4_cts.pre_repair.clock.txt
 repair_timing -setup -setup_margin $cts(setup_margin)
 size_input_paths slow
 repair_timing -hold -hold_margin $cts(hold_margin)
-detailed_placement
+detailed_placement -max_displacement $cts(max_displacement)
 check_placement -verbose
 global_connect
 check_supplies

@@ -13,6 +13,7 @@ file mkdir $reports
 # A diode beside each input of a hardened block and beside each gate input
 # that a block drives, just outside the block.
 proc protect_block_pins {cell blocks} {
+  global cts
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set micron [$block getDbUnitsPerMicron]
@@ -46,7 +47,7 @@ proc protect_block_pins {cell blocks} {
     }
   }
   global_connect
-  detailed_placement
+  detailed_placement -max_displacement $cts(max_displacement)
   utl::report "$count block antenna diodes"
 }
 
@@ -60,15 +61,15 @@ estimate_parasitics -global_routing
 report_corner_summary $reports/5_1_grt.pre_repair.timing.txt
 
 # Repair on global-route parasitics, rerouting only the nets that changed.
-# Slew and load keep a margin, since extraction reads more wire load than
-# global routing here, and the SRAMs limit their inputs' slew to 0.6 ns and
-# their outputs' load to 64 fF.
+# Slew and load keep wide margins, since extraction read 30% more on the
+# SRAMs' pins than global routing did, and those limit their inputs' slew
+# to 0.6 ns and their outputs' load to 64 fF.
 global_route -start_incremental
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 repair_timing -setup -setup_margin $cts(setup_margin)
 size_input_paths slow
 repair_timing -hold -hold_margin $cts(hold_margin)
-detailed_placement
+detailed_placement -max_displacement $cts(max_displacement)
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 check_placement -verbose

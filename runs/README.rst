@@ -5,9 +5,11 @@ Runs
 Each row is one flow run from a clean build folder. Slack is at the slow
 corner (1.08 V, 125 C) with the functional constraints, 5% derates and the
 setup uncertainty. Placement runs use estimated wire parasitics and ideal
-clocks, so their hold is shown only for completeness. The routed run uses
-the flow's own extraction and propagated clocks. DRC is the router's count;
-the kit's DRC deck has not run. Area is cells and macros without fill.
+clocks, so their hold is shown only for completeness. Routed runs use
+extraction and propagated clocks, ``route-chan`` the flow's own timing and
+``route-chan-margins`` the sign-off run's. DRC is the router's count, or
+the kit's deck where the row says so. Area is cells and macros without
+fill.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +127,26 @@ the kit's DRC deck has not run. Area is cells and macros without fill.
      - 0
      - 0 (router)
      - 788,884
+   * - ``route-chan-margins``
+     - 58cf02b, stage scripts after a952cdb
+     - rlt_chan
+     - sign-off
+     - -0.345
+     - -0.936
+     - 0.178 (fast 0.097)
+     - 0
+     - 0 (deck)
+     - 786,774
+   * - ``cts-top``
+     - 58cf02b, views of ``route-chan-margins``
+     - rlt_top
+     - clock tree, first global route
+     - 0.015
+     - 0
+     - 0.199 (fast 0.051)
+     - 8,630 after 10 rounds
+     - not run
+     - 5,866,252
 
 Records
 =======
@@ -138,3 +160,8 @@ Records
 - ``clock-tree-chan.rst``: the partition's clock tree and SRAM clock lead.
 - ``signoff-chan-first.rst``: the first sign-off checks of the routed
   partition.
+- ``route-chan-margins.rst``: the second route of the partition, with the
+  tree of ``clock-tree-chan.rst`` and margins on slew and load.
+- ``signoff-chan.rst``: the whole sign-off run on that partition.
+- ``clock-tree-top.rst``: the top's trunk and tree, and the congestion of
+  its first global route (``rlt_top_congestion.png``).

@@ -106,6 +106,6 @@ after setup and hold repair (hold margin 0.05 ns).
      - 0.114
 
 The SRAM clock slew is 0.04 ns, and no hold buffer drives an SRAM input.
-Hold repair added 24 buffers, 218 um2 or 0.05% of the standard-cell area;
-with the first trees, whose registers spread over 0.8 ns, it had added
+Hold repair added 24 buffers, 218 um2 or 0.05% of the standard-cell area.
+With the first trees, whose registers spread over 0.8 ns, it had added
 823.

@@ -27,6 +27,8 @@ set cts(tap_trials) 6
 # mean of the others.
 set cts(gates) {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
+# legalizer reach in um, as at the top
+set cts(max_displacement) {1000 400}
 set cts(setup_margin) 0.0
 set cts(hold_margin) 0.05
 

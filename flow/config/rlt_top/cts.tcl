@@ -10,11 +10,13 @@ set cts(wire_layer) Metal5
 
 # The partitions hang on a symmetric trunk from the clock port, and the
 # top's own tree waits for their insertion delay, one delay buffer at a time.
+# The trunk runs in the east column, past the 30 um channel beside the
+# partitions, which has no room for its buffers.
 set cts(blocks) {rlt_chan}
 set cts(block_view) build/chan/rlt_chan_slow.lib
 set cts(block_clock_pin) clk_core
 set cts(trunk_buffer) sg13g2_buf_16
-set cts(trunk_offset) 15.0
+set cts(trunk_offset) 45.0
 set cts(delay_buffer) sg13g2_buf_4
 set cts(delay_step) 0.13
 
@@ -31,5 +33,8 @@ set cts(tap_trials) 6
 
 set cts(gates) {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
+# in um: the top's 30 um channels fill up, and a cell pushed out of one has
+# to reach the east column along it
+set cts(max_displacement) {1000 400}
 set cts(setup_margin) 0.0
 set cts(hold_margin) 0.05

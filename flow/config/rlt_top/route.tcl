@@ -4,8 +4,8 @@ set route(clock_layers) {Metal3 TopMetal1}
 # crowding it slows detailed routing most.
 set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set route(congestion_iterations) 50
-set route(slew_margin) 20
-set route(cap_margin) 30
+set route(slew_margin) 40
+set route(cap_margin) 50
 
 # The partitions' abstracts carry no antenna values, so their inputs and
 # the gates that they drive get a diode each before global routing.
