@@ -2,6 +2,7 @@
   "top": "rlt_top",
   "files": [
     "rtl/lib/rlt_clkgate.sv",
+    "rtl/lib/rlt_srst_sync.sv",
     "rtl/lib/rlt_sram_256x16.sv",
     "rtl/lib/rlt_sram_256x64.sv",
     "rtl/chan/rlt_binupd.sv",

@@ -39,7 +39,8 @@ channel order, channel 0 at the north.
    * - chC_rd_tag
      - in
      - 4
-     - tag of the command that the frame answers; sampled with word 0
+     - tag of the command that the frame answers, held for every word of
+       the frame
    * - chC_rd_ready
      - out
      - 1
@@ -87,7 +88,12 @@ Decoder ports
    * - dec_llr_last
      - out
      - 1
-     - the beat holds word 255 of a frame that ended correctly
+     - the beat is the last of its frame
+   * - dec_llr_error
+     - out
+     - 1
+     - with ``dec_llr_last``: the frame ended early or late and must be
+       dropped
    * - dec_llr_ready
      - in
      - 1
@@ -110,9 +116,13 @@ Decoder ports
      - the weight is taken; low only in reset
 
 Beats of different channels may interleave; ``dec_llr_chan`` tells them
-apart. The decoder must drop a frame of a channel that is still open when a
-beat with ``dec_llr_first`` arrives for that channel, because a frame is cut
-short by a core reset or by a short read frame (see Frame faults).
+apart. A frame that ends correctly has 256 beats, the last with
+``dec_llr_last``. A frame whose read frame was short or long ends with a
+beat that has both ``dec_llr_last`` and ``dec_llr_error`` (see Frame
+faults), and the decoder must drop it. A core reset can cut a frame with no
+last beat at all, so the decoder must also drop a frame of a channel that
+is still open when a beat with ``dec_llr_first`` arrives for that
+channel.
 
 Crossing bus
 ------------
@@ -235,7 +245,9 @@ on ``chC_cmd_data`` and the partition's descriptor queue.
      - Meaning
    * - 3:0
      - tag
-     - counts commands of the channel, from 0 after reset, modulo 16
+     - counts the commands of ``u_retry`` on the channel, 0 to 14 and
+       again from 0, starting at 0 after reset; 15 marks the marker
+       command
    * - 4
      - op
      - 0 sweep, 1 soft read
@@ -260,6 +272,12 @@ on ``chC_cmd_data`` and the partition's descriptor queue.
    * - 31:24
      - group
      - block group of the page
+
+After each core reset a partition sends one marker command on its channel
+before any command of ``u_retry``. It is a one-pass soft read of block group
+0 at offset 0 with tag 15 (0x0000601F). The channel sequencer treats it as
+an ordinary read, and its frame marks the point after which the channel
+returns only frames of commands sent after the reset (see Resets).
 
 Registers
 =========
@@ -345,7 +363,10 @@ the level's byte as read from the offset table at that moment.
 A status event and a W1C write to the same bit in the same cycle leave the
 bit set. A frame error in the cycle of an ERRCNT write leaves ERRCNT at 1.
 
-An operation whose channel never returns a frame stays busy until a core
+A soft read with a failed frame is repeated from its first pass, at most
+three times. Each failure sets the frame error bit. When the third repeat
+fails too, the operation ends with done set and no further read. An
+operation whose channel never returns a frame stays busy until a core
 reset, since an abort waits for every frame already issued.
 
 The frame error bit is set, and ERRCNT counts, for every discarded frame.
@@ -378,21 +399,22 @@ its east edge. Every output is driven by a register.
    * - seq_frm_valid, seq_frm_tag[3:0]
      - out
      - 
-     - one-cycle pulse when a frame that popped a descriptor has ended,
-       with the descriptor's tag
+     - one-cycle pulse for every descriptor that leaves the queue, with its
+       tag: when its frame ends, or when it is lost (see Frame faults)
    * - seq_frm_error
      - out
      - 
-     - one-cycle pulse for every discarded frame; with ``seq_frm_valid``
-       when the frame popped a descriptor, alone when the queue was empty
+     - with ``seq_frm_valid``: the descriptor's frame failed; alone: a
+       frame that matched no descriptor has ended
    * - seq_res_valid, seq_res_level[2:0], seq_res_found, seq_res_valley[4:0]
      - out
      - 
      - one-cycle pulse with the result of a valley search
-   * - llr_valid, llr_data[255:0], llr_first, llr_last, llr_ready
-     - out, out, out, out, in
+   * - llr_valid, llr_data[255:0], llr_first, llr_last, llr_error,
+       llr_ready
+     - out, out, out, out, out, in
      - 
-     - LLR beats of final passes
+     - LLR beats of final passes, as the top's ``dec_llr_*``
    * - tab_valid, tab_slot, tab_data[31:0]
      - in
      - 
@@ -459,24 +481,43 @@ Where requests meet
 Frame faults
 ============
 
-A frame whose tag differs from the head descriptor's, or that arrives with
-the queue empty, is discarded from word 0: no plane access, no histogram
-entry and no LLR beat. A frame whose last-word flag comes before word 255
-(a short frame) has been processed up to and including that word: its beats, if it is a
-final pass, have left without ``dec_llr_last``, and a sweep frame writes no
-histogram entry. A frame without the flag at word 255 is processed to word
-255, with no ``dec_llr_last`` and no histogram entry, and later words are
-dropped until the flag comes. In every case ``seq_frm_error`` pulses when
-the frame ends, the frame error bit is set and ERRCNT counts it.
+The tag of word 0 selects the descriptor. The partition compares it with
+every descriptor in the queue.
 
-A discarded frame changes no written flag. A sweep frame with the first
-flag clears its level's flags when its word 0 is accepted, and a sweep frame
-processed as a first frame without the flag clears its own entry's flag
-then. A following frame sets its entry's flag when it ends correctly. The
-valley search runs after a frame that popped a descriptor with the final
-flag of a sweep, even when that frame was discarded, so that ``u_retry``
-always receives a result. A frame that found the queue empty does not count
-as the last frame that popped a descriptor.
+- A match pops the matching descriptor. Any older descriptors are lost:
+  they leave the queue, one ``seq_frm_valid`` with ``seq_frm_error`` each,
+  in queue order, within the next four cycles.
+- A frame that matches no descriptor, or arrives with the queue empty, is
+  discarded from word 0 and pops nothing: no plane access, no histogram
+  entry and no LLR beat. ``seq_frm_error`` pulses alone when it ends.
+- A frame whose last-word flag comes before word 255 (short) is processed up
+  to and including that word. A frame without the flag at word 255 (long) is
+  processed to word 255, and later words are dropped until the flag comes.
+  Either fails: a sweep frame writes no histogram entry, and the last beat
+  of a final pass carries ``dec_llr_last`` with ``dec_llr_error``.
+
+A soft read is all or nothing. Once a frame of a soft read fails, or the
+descriptor of one of its passes is lost, every later pass of that read is
+failed as well: its frame is matched and popped as usual, but discarded from
+word 0. This lasts until a descriptor with the final flag has left the
+queue, or until a descriptor with the first flag pops, whose frame is
+processed normally. ``u_retry`` then repeats the read from its first pass
+(see Retry sequencer in the specification), so planes that hold part of a
+failed read are written again before any LLR leaves.
+
+A sweep is not repeated. Its failed frame writes no histogram entry, and the
+next frame of the sweep is processed as a first frame. The level's written
+flags are cleared when a sweep's descriptor with the first flag leaves the
+queue, whether its frame is processed, fails or is lost, so no count of an
+earlier sweep can reach the valley search. A sweep frame processed as a
+first frame without the flag clears only its own entry's flag. A following
+frame sets its entry's flag when it ends correctly. The valley search runs
+when a sweep's descriptor with the final flag leaves the queue, in every
+case, so that ``u_retry`` always receives a result.
+
+Each failed or lost descriptor and each frame that matched no descriptor
+pulses ``seq_frm_error`` once, sets the frame error bit and counts once in
+ERRCNT.
 
 Resets
 ======
@@ -484,24 +525,38 @@ Resets
 rst_core_n alone
 ----------------
 
-While ``rst_core_n`` is low, and until its synchronizer releases the core
-two clk_core edges after the pin rises, no channel, decoder or register
+``rst_core_n`` must stay low for at least four clk_core cycles, with the
+clock running. While it is low, and until the core leaves reset four
+clk_core edges after the pin rises, no channel, decoder or register
 transfer is accepted: ``chC_rd_ready``, ``chC_cmd_valid``,
 ``dec_llr_valid``, ``dec_synd_ready`` and ``reg_ack`` (for a request that
-the core has not yet acknowledged) stay low. The reset clears every
-partition's pipeline, descriptor queue, written flags and tables, stops
-every operation without setting done, empties the arbiter's buffer, which
-withdraws a beat that the decoder has not taken, and returns every core
-register to its reset value. The offset table, the register port's clk_reg
-side and ``u_bmpipe`` keep their contents, so ``bm_wdata_out`` keeps its
-two-cycle latency.
+the core has not yet acknowledged) stay low. The first four fall as soon as
+the pin falls. The reset clears every partition's pipeline, descriptor
+queue, written flags and tables, stops every operation without setting
+done, empties the arbiter's buffer, which withdraws a beat that the
+decoder has not taken, and returns every core register to its reset value.
+The offset table, the register port's clk_reg side and ``u_bmpipe`` keep
+their contents, so ``bm_wdata_out`` keeps its two-cycle latency.
 
-``dec_llr_first`` and ``dec_llr_last`` are 0 from the reset until the
-first beat is offered. ``dec_synd_ready`` rises on the first clk_core edge after the
-synchronizer releases the core. A word offered in the first cycle after the reset waits until
-``chC_rd_ready`` rises, which is within eight cycles of the pin rising, and
-is then word 0 of a frame. A register request pending across the reset
-is carried out after it. The core carries out a request whenever its
+The core's state is cleared synchronously, two clk_core edges after the
+pin falls, so that a memory sees either a complete access or none. The
+flops that drive the four handshake outputs above are copies that are
+cleared at once and feed no other logic.
+
+The channel sequencer can still hold reads that were sent before the
+reset. After the reset each partition first sends the marker command (see
+Command word) and drops every word until it has accepted a word with tag 15
+and the last-word flag, which ends the marker's frame. Frames that answer
+commands sent before the reset are dropped whole in this way, even one cut
+by the reset, and none is counted as a frame error. ``seq_cmd_ready`` rises
+once the marker command has been sent, so commands of ``u_retry`` can be
+queued meanwhile.
+
+``dec_llr_first``, ``dec_llr_last`` and ``dec_llr_error`` are 0 from the
+reset until the first beat is offered. ``dec_synd_ready`` rises on the first
+clk_core edge after the core leaves reset. ``chC_rd_ready`` rises within
+twelve cycles of the pin rising. A register request pending across the
+reset is carried out after it. The core carries out a request whenever its
 synchronized request is high and its acknowledge is low, and the reset
 clears the acknowledge, so a request still held when the reset ends is
 carried out again. Since the reset has cleared what the first access

@@ -86,17 +86,23 @@ issued on that channel, and frames return in command order.
 The partition forwards each command to the channel and pushes its frame
 descriptor (operation, level, shift or pass, first and final flags, table
 slot and 4-bit tag) into a four-entry queue, because a channel sequencer can
-hold up to four reads. The first word of a frame pops the queue. A frame is
-discarded when the queue is empty at its first word, when its tag does not
-equal the head descriptor's tag, or when its last-word flag does not come
-with word 255. A discarded frame is counted and reported; it writes no
-histogram entry and, once the fault is seen, no plane and no LLR beat. A
-frame with a wrong tag still pops the head descriptor, so that one lost read
-costs one frame.
+hold up to four reads. The channel returns each frame with its command's
+tag on every word. Word 0 of a frame pops the descriptor with the same tag,
+and any older descriptors are lost, so that a lost or extra frame costs
+only itself. A frame that matches no descriptor is discarded and pops
+nothing. A frame whose last-word flag does not come with word 255 fails.
+The interface description gives every fault case under Frame faults.
 
-Words after word 255 of a frame without a last-word flag are dropped until
-the flag comes. The word after a last-word flag, or the first word after a
-reset, is word 0 of a new frame.
+A soft read succeeds only if all its passes do. After a failed pass the
+partition discards the read's remaining passes, and ``u_retry`` repeats
+the read from its first pass, so planes with part of a failed read are
+overwritten before any LLR leaves. A final pass that fails after its first
+beats have left ends its decoder frame with ``dec_llr_error``.
+
+After a core reset the partition sends a marker command with tag 15 ahead
+of every other command and drops all words up to the end of the marker's
+frame, so a frame of a read sent before the reset never answers a new
+command. The word after a last-word flag is word 0 of a new frame.
 
 Each descriptor's operation on a word is:
 
@@ -130,7 +136,9 @@ A sweep frame without the first flag is a following frame only when the
 last frame that popped a descriptor was a good sweep frame of the same level
 and the shift just below. Otherwise, for example after an abort, a discarded
 frame or a reset, it is processed as a first frame that does not clear the
-level's flags, and its own entry is marked not written. A one-pass soft read
+level's flags, and its own entry is marked not written. The level's flags
+are cleared when the descriptor with the sweep's first flag leaves the
+queue, even when its frame fails or is lost. A one-pass soft read
 neither reads nor writes the planes, so plane 0 keeps a sweep's previous
 read.
 
@@ -197,6 +205,12 @@ An operation ends when every frame that it issued has been reported by the
 partition and, for a sweep that was not aborted, its search result has
 arrived. An abort stops further commands, and the operation then ends as
 above without a search result.
+
+When the partition reports a failed frame of a soft read, ``u_retry``
+issues no further pass. Once every issued frame has been reported it
+repeats the read from pass 0 with the same table slot, at most three
+times, and then ends the operation. Its tags run from 0 to 14, because 15
+is the partition's marker.
 
 LLR table builder
 =================
@@ -310,8 +324,11 @@ inputs are tied off in the wrappers. The offset table writes one byte
 through the bit mask, without a read-modify-write. In test mode the
 wrappers hold every memory enable low, so that scan shift writes no row.
 
-The flops that drive SRAM enables and addresses are reset synchronously,
-so an asynchronous reset never moves a macro input inside its timing window.
+Every clk_core flop with a reset is reset synchronously, from a reset whose
+assertion is synchronized too, so that an asynchronous reset can neither
+move a macro input inside its timing window nor leave an address and an
+enable from different cycles. State ahead of the address flops would
+otherwise clear part way through a cycle.
 
 Clocks, resets and modes
 ========================
@@ -331,7 +348,14 @@ Clocks, resets and modes
 
 ``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and
 released through a two-stage synchronizer in their own domain. The
-partitions receive the synchronized core reset.
+partitions receive the synchronized core reset. In the top's core units and
+in each partition a second two-stage synchronizer, without a clear, turns
+it into a synchronous reset for every clk_core flop. Only the flops behind
+``chC_rd_ready``, ``chC_cmd_valid``, ``dec_llr_valid`` and
+``dec_synd_ready`` are cleared asynchronously, so that no port accepts a
+transfer once the pin has fallen. They are copies of internal flops and
+feed no other logic. The clk_reg side keeps its asynchronous reset, since
+it drives no memory.
 
 .. list-table::
    :header-rows: 1
