@@ -148,8 +148,8 @@ early-top: synth-top views-chan-placed
 	signoff run signoff/rlt_top.toml --early $(TOP)/1_synth.v --out build/early_top
 
 signoff-sources:
-	signoff run signoff/rlt_chan.toml --only lock,design,bench,mutants --out build/signoff/rlt_chan
-	signoff run signoff/rlt_top.toml --only lock,design,bench,mutants --out build/signoff/rlt_top
+	signoff run signoff/rlt_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff/rlt_chan
+	signoff run signoff/rlt_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/rlt_top
 
 test: signoff-sources check-floorplan check-cases early-chan early-top xcheck xcheck-cases scan-flush-chan
 

@@ -152,10 +152,10 @@ Minor findings
      - ``workload``, ``abort``
    * - An asynchronous reset assertion can move SRAM enables inside their
        timing window and write a stray row.
-     - Flops that drive SRAM enables and addresses are reset
-       synchronously.
-     - gate-level simulation of the placed netlists (passes); sign-off
-       timing not yet run
+     - Flops that drive SRAM enables and addresses were reset
+       synchronously. That left the state ahead of them, and finding 15
+       extends the fix to every clk_core flop.
+     - ``reset_phase``; ``make check-reset``
    * - Leaving shift mode with the resets released can cause a partial
        reset through the test_mode bypass.
      - test_mode changes only while both reset pins are low.
@@ -182,3 +182,73 @@ Minor findings
      - Copies load through a clock gate, and the write-back bits have
        their own register.
      - sign-off electrical check (not yet made)
+
+Second review
+=============
+
+The plan and the requirements were read again for hazards of the frame
+protocol and the resets. Each case below held for the design as it then
+stood, and each fix changed the specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - A channel still holds reads with tags 0 and 1 when ``rst_core_n``
+       pulses. After the reset the tag count starts again at 0, so the old
+       frame 0 is taken as the answer to a new soft read, and its LLRs
+       reach the decoder as the new page's.
+     - serious
+     - After each core reset the partition sends a marker read with the
+       reserved tag 15 and drops every word until the marker's frame has
+       ended. ``u_retry`` uses tags 0 to 14, and the channel gives the tag
+       with every word.
+     - ``reset_stale``
+   * - 12
+     - Pass 2 of a three-pass soft read ends at word 99. Words 0 to 99 have
+       been added to the bins, the rest have not, and the final pass
+       still maps the whole frame through a table built for three passes.
+       A short final pass leaves with nothing on the decoder port to mark
+       it.
+     - serious
+     - A soft read is all or nothing. After a failed pass the partition
+       discards the read's later passes, and ``u_retry`` repeats the read
+       from its first pass, at most three times. A failed final pass ends
+       its decoder frame with ``dec_llr_error``.
+     - ``soft_fail``
+   * - 13
+     - One lost frame shifts the descriptor queue by one for good. Each
+       later frame meets the descriptor of the one before and is
+       discarded, until a core reset.
+     - serious
+     - Word 0's tag is compared with every queued descriptor. A match
+       pops that descriptor and reports the older ones as lost, and a
+       frame without a match pops nothing.
+     - ``lost_frame``
+   * - 14
+     - A sweep whose first frame is discarded leaves the level's written
+       flags of the previous sweep in place, so the valley search can
+       pick an old count from another block group.
+     - serious
+     - The level's flags are cleared when the descriptor with the sweep's
+       first flag leaves the queue, whether its frame is processed, fails
+       or is lost.
+     - ``sweep_stale``
+   * - 15
+     - ``rst_core_n`` falls just before a clock edge. State ahead of the
+       SRAM address flops clears asynchronously, so some address bits are
+       taken as 0 while the enable is still taken as 1, and an offset byte
+       of another block group is overwritten.
+     - serious
+     - Every clk_core flop resets synchronously from a reset whose
+       assertion is synchronized too. Only the flops behind the four
+       port handshake outputs clear asynchronously, and they feed no other
+       logic.
+     - ``reset_phase``; reset structure check on both synthesized
+       netlists (``make check-reset``)

@@ -15,10 +15,10 @@ proc ports_matching {patterns} {
 }
 
 # Places pins one after another along a die edge (left, right, top or
-# bottom), from a start coordinate in steps of one track of the edge's
-# layers, which take turns, so that pins on one layer are two tracks apart.
-# Returns the coordinate after the last pin.
-proc place_pins_along {names edge start direction layers} {
+# bottom), from a start coordinate in steps of one or more tracks of the
+# edge's layers, which take turns. Returns the coordinate after the last
+# pin.
+proc place_pins_along {names edge start direction layers {step 1}} {
   global platform
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -39,7 +39,7 @@ proc place_pins_along {names edge start direction layers} {
       top    { set location [list $position [expr {double([$die yMax]) / $micron - 0.5}]]; set size {0.2 1.0} }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
-    set position [expr {$position + $direction * $pitch}]
+    set position [expr {$position + $direction * $step * $pitch}]
     incr index
   }
   return $position

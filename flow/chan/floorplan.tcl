@@ -102,13 +102,14 @@ set middle [expr {$die_height / 2}]
 set track [lindex [dict get $platform(tracks) [lindex $pins(east_west_layers) 0]] 3]
 
 set west [ports_matching $pins(west)]
-set west_start [expr {($band_bottom + $band_top + [llength $west] * $track) / 2}]
-place_pins_along $west left $west_start -1 $pins(east_west_layers)
+set west_span [expr {[llength $west] * $pins(west_step) * $track}]
+set west_start [expr {($band_bottom + $band_top + $west_span) / 2}]
+place_pins_along $west left $west_start -1 $pins(east_west_layers) $pins(west_step)
 
 place_pins_along $pins(clock) right $middle 1 [lindex $pins(east_west_layers) 0]
 set top [place_pins_along [ports_matching $pins(east_north)] right [expr {$middle + 4 * $track}] 1 $pins(east_west_layers)]
 set bottom [place_pins_along [ports_matching $pins(east_south)] right [expr {$middle - 4 * $track}] -1 $pins(east_west_layers)]
-if {$top > $band_top || $bottom < $core_bottom || $west_start - [llength $west] * $track < $band_bottom} {
+if {$top > $band_top || $bottom < $core_bottom || $west_start - $west_span < $band_bottom} {
   utl::error FLW 3 "pins do not fit on the edges beside the macros"
 }
 

@@ -142,9 +142,10 @@ proc pin_center {inst_name pattern} {
   return [expr {$sum / $count / [$block getDbUnitsPerMicron]}]
 }
 lassign $floorplan(mux_fence) width height
+set mux_left [expr {$column_left + $floorplan(mux_offset)}]
 foreach {mux partition} [list u_mux01 [lindex $partitions 1] u_mux23 [lindex $partitions 2]] {
   set y [pin_center $partition llr_data*]
-  fence $mux [list $column_left [expr {$y - $height / 2}] [expr {$column_left + $width}] [expr {$y + $height / 2}]] \
+  fence $mux [list $mux_left [expr {$y - $height / 2}] [expr {$mux_left + $width}] [expr {$y + $height / 2}]] \
     [list "u_arb.$mux/*"]
 }
 

@@ -8,6 +8,9 @@ set floorplan(histogram_master) RM_IHPSG13_1P_256x16_c2_bm_bist
 
 # pin groups in order along the edge, away from the clock on the east edge
 set pins(west) {ch_rd_valid ch_rd_last ch_rd_tag* ch_rd_data* ch_rd_ready ch_cmd_valid ch_cmd_data* ch_cmd_ready}
+# Five tracks (2.1 um) apart, so that the top's port buffers, two to a row
+# of its 20 um west margin, each sit in front of their pin.
+set pins(west_step) 5
 set pins(east_north) {hst_* tab_*}
 set pins(east_south) {llr_* seq_* rst_core_n test_mode scan_*}
 set pins(clock) clk_core

@@ -14,10 +14,13 @@ set floorplan(partition_master) rlt_chan
 set floorplan(offset_master) RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # fences as {width height}: crossing-bus stages, first-level arbiter muxes
-# and the arbiter's output buffer
-set floorplan(bus_stage_fence) {180.0 110.0}
-set floorplan(mux_fence) {90.0 140.0}
-set floorplan(output_fence) {240.0 300.0}
+# and the arbiter's output buffer. Each holds its cells at about a third of
+# its area, under the placement density, or the placer cannot converge.
+set floorplan(bus_stage_fence) {240.0 120.0}
+set floorplan(mux_fence) {140.0 220.0}
+# clear of the pins' escape routes along the partitions' east edges
+set floorplan(mux_offset) 60.0
+set floorplan(output_fence) {200.0 450.0}
 
 set pins(decoder) {dec_llr_valid dec_llr_first dec_llr_last dec_llr_chan* dec_llr_data* dec_llr_ready dec_synd_valid dec_synd_chan* dec_synd_weight* dec_synd_ready}
 set pins(south) {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* reg_irq clk_reg rst_reg_n rst_core_n test_mode scan_en scan_in* scan_out*}
