@@ -31,6 +31,7 @@ module rlt_chan #(
   output logic [255:0] llr_data,
   output logic         llr_first,
   output logic         llr_last,
+  output logic         llr_error,
   input  logic         llr_ready,
 
   // table load
@@ -54,10 +55,24 @@ module rlt_chan #(
 
   localparam int EGRESS_DEPTH = (MAP_LANES < 64) ? 5 : 4;
 
-  logic [15:0]  queue_head;
-  logic [14:4]  queue_second;
-  logic [2:0]   queue_count;
-  logic         queue_pop;
+  logic         srst_n;
+
+  logic         search;
+  logic [3:0]   search_tag;
+  logic [2:0]   search_count;
+  logic         found;
+  logic [15:0]  found_desc;
+  logic         lost_any;
+  logic         lost_fail;
+  logic         lost_end;
+  logic [2:0]   kept;
+  logic         final_queued;
+  logic         lost_valid;
+  logic [15:0]  lost_desc;
+  logic         lost_take;
+  logic         lost_clear_row;
+  logic         lost_search;
+  logic [2:0]   lost_level;
 
   logic         rd_slot;
   logic         rd_en;
@@ -75,6 +90,7 @@ module rlt_chan #(
   logic         c3_beat;
   logic         c3_first;
   logic         c3_last;
+  logic         c3_error;
   logic         c4_xor;
   logic         c4_word0;
   logic         c4_clear_row;
@@ -99,22 +115,41 @@ module rlt_chan #(
   logic         beat_valid;
   logic         beat_first;
   logic         beat_last;
+  logic         beat_error;
   logic [255:0] beat_data;
-  logic         beat_taken;
+
+  // synchronous core reset; only the ch_rd_ready and ch_cmd_valid pin
+  // copies also clear on rst_core_n at once
+  rlt_srst_sync u_srst (
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .test_mode  (test_mode),
+    .srst_out_n (srst_n)
+  );
 
   rlt_fdq u_fdq (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .srst_n        (srst_n),
     .seq_cmd_valid (seq_cmd_valid),
     .seq_cmd_data  (seq_cmd_data),
     .seq_cmd_ready (seq_cmd_ready),
     .ch_cmd_valid  (ch_cmd_valid),
     .ch_cmd_data   (ch_cmd_data),
     .ch_cmd_ready  (ch_cmd_ready),
-    .pop           (queue_pop),
-    .head          (queue_head),
-    .second        (queue_second),
-    .count         (queue_count)
+    .search        (search),
+    .search_tag    (search_tag),
+    .search_count  (search_count),
+    .found         (found),
+    .found_desc    (found_desc),
+    .lost_any      (lost_any),
+    .lost_fail     (lost_fail),
+    .lost_end      (lost_end),
+    .kept          (kept),
+    .final_queued  (final_queued),
+    .lost_valid    (lost_valid),
+    .lost_desc     (lost_desc),
+    .lost_take     (lost_take)
   );
 
   rlt_ingress #(
@@ -122,16 +157,27 @@ module rlt_chan #(
   ) u_ingress (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .srst_n        (srst_n),
     .ch_rd_valid   (ch_rd_valid),
     .ch_rd_data    (ch_rd_data),
     .ch_rd_last    (ch_rd_last),
     .ch_rd_tag     (ch_rd_tag),
     .ch_rd_ready   (ch_rd_ready),
-    .head          (queue_head),
-    .second        (queue_second),
-    .count         (queue_count),
-    .pop           (queue_pop),
-    .beat_taken    (beat_taken),
+    .search        (search),
+    .search_tag    (search_tag),
+    .search_count  (search_count),
+    .found         (found),
+    .found_desc    (found_desc),
+    .lost_any      (lost_any),
+    .lost_fail     (lost_fail),
+    .lost_end      (lost_end),
+    .kept          (kept),
+    .final_queued  (final_queued),
+    .lost_valid    (lost_valid),
+    .lost_desc     (lost_desc),
+    .lost_take     (lost_take),
+    .llr_valid     (llr_valid),
+    .llr_ready     (llr_ready),
     .rd_slot       (rd_slot),
     .rd_en         (rd_en),
     .rd_addr       (rd_addr),
@@ -147,6 +193,7 @@ module rlt_chan #(
     .c3_beat       (c3_beat),
     .c3_first      (c3_first),
     .c3_last       (c3_last),
+    .c3_error      (c3_error),
     .c4_xor        (c4_xor),
     .c4_word0      (c4_word0),
     .c4_clear_row  (c4_clear_row),
@@ -155,6 +202,9 @@ module rlt_chan #(
     .c4_search     (c4_search),
     .c4_level      (c4_level),
     .c4_shift      (c4_shift),
+    .lost_clear_row (lost_clear_row),
+    .lost_search   (lost_search),
+    .lost_level    (lost_level),
     .seq_frm_valid (seq_frm_valid),
     .seq_frm_tag   (seq_frm_tag),
     .seq_frm_error (seq_frm_error)
@@ -162,7 +212,7 @@ module rlt_chan #(
 
   rlt_planes u_planes (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
+    .srst_n    (srst_n),
     .test_mode (test_mode),
     .rd_slot   (rd_slot),
     .rd_en     (rd_en),
@@ -205,7 +255,7 @@ module rlt_chan #(
     .MAP_LANES (MAP_LANES)
   ) u_mapper (
     .clk        (clk_core),
-    .rst_n      (rst_core_n),
+    .srst_n     (srst_n),
     .scan_en    (scan_en),
     .tab_valid  (tab_valid),
     .tab_slot   (tab_slot),
@@ -217,9 +267,11 @@ module rlt_chan #(
     .c3_beat    (c3_beat),
     .c3_first   (c3_first),
     .c3_last    (c3_last),
+    .c3_error   (c3_error),
     .beat_valid (beat_valid),
     .beat_first (beat_first),
     .beat_last  (beat_last),
+    .beat_error (beat_error),
     .beat_data  (beat_data)
   );
 
@@ -227,22 +279,23 @@ module rlt_chan #(
     .DEPTH (EGRESS_DEPTH)
   ) u_egress (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
+    .srst_n    (srst_n),
     .in_valid  (beat_valid),
     .in_first  (beat_first),
     .in_last   (beat_last),
+    .in_error  (beat_error),
     .in_data   (beat_data),
     .llr_valid (llr_valid),
     .llr_data  (llr_data),
     .llr_first (llr_first),
     .llr_last  (llr_last),
-    .llr_ready (llr_ready),
-    .taken     (beat_taken)
+    .llr_error (llr_error),
+    .llr_ready (llr_ready)
   );
 
   rlt_hist u_hist (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .srst_n         (srst_n),
     .test_mode      (test_mode),
     .flips          (flips),
     .c4_xor         (c4_xor),
@@ -253,6 +306,9 @@ module rlt_chan #(
     .c4_search      (c4_search),
     .c4_level       (c4_level),
     .c4_shift       (c4_shift),
+    .lost_clear_row (lost_clear_row),
+    .lost_search    (lost_search),
+    .lost_level     (lost_level),
     .hst_req        (hst_req),
     .hst_addr       (hst_addr),
     .hst_ack        (hst_ack),

@@ -2,51 +2,55 @@ module rlt_egress #(
   parameter int DEPTH = 4
 ) (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         srst_n,
 
   input  logic         in_valid,
   input  logic         in_first,
   input  logic         in_last,
+  input  logic         in_error,
   input  logic [255:0] in_data,
 
   output logic         llr_valid,
   output logic [255:0] llr_data,
   output logic         llr_first,
   output logic         llr_last,
-  input  logic         llr_ready,
-
-  output logic         taken
+  output logic         llr_error,
+  input  logic         llr_ready
 );
 
   localparam int PW = (DEPTH <= 2) ? 1 : (DEPTH <= 4) ? 2 : 3;
 
-  logic [257:0]  entry_q [DEPTH];
+  logic [258:0]  entry_q [DEPTH];
   logic [PW-1:0] write_ptr_q;
   logic [PW-1:0] read_ptr_q;
   logic [PW:0]   fill_q;
   logic          out_valid_q;
   logic [255:0]  out_q;
-  logic          out_first_q;
-  logic          out_last_q;
-  logic [257:0]  out_beat;
+  logic [2:0]    out_flags_q;
+  logic [258:0]  in_beat;
+  logic          head_valid;
   logic          fifo_empty;
-  logic          out_free;
-  logic          push;
-  logic          pull;
-  logic          load_out;
-  logic [257:0]  in_beat;
   logic [PW-1:0] write_next;
   logic [PW-1:0] read_next;
 
-  assign in_beat = {in_last, in_first, in_data};
-  assign fifo_empty = fill_q == '0;
+  logic          pull_taken;
+  logic          pull_held;
+  logic          push_taken;
+  logic          push_held;
+  logic          out_free;
+  logic          valid_held;
+  logic [258:0]  head_beat;
+  logic [PW-1:0] write_taken;
+  logic [PW-1:0] write_held;
+  logic [PW-1:0] read_taken;
+  logic [PW-1:0] read_held;
+  logic [PW:0]   fill_taken;
+  logic [PW:0]   fill_held;
+  logic [2:0]    flags_taken;
+  logic [2:0]    flags_held;
 
-  // llr_ready reaches only the pop side: pointers, fill and the output load
-  assign taken = out_valid_q & llr_ready;
-  assign out_free = ~out_valid_q | llr_ready;
-  assign push = in_valid & (~fifo_empty | ~out_free);
-  assign pull = out_free & ~fifo_empty;
-  assign load_out = out_free & (~fifo_empty | in_valid);
+  assign in_beat = {in_error, in_last, in_first, in_data};
+  assign fifo_empty = fill_q == '0;
 
   // the incoming beat is written to the free entry even when it goes
   // straight to the output, which keeps llr_ready off the entry enables
@@ -61,43 +65,60 @@ module rlt_egress #(
   assign write_next = (write_ptr_q == PW'(DEPTH - 1)) ? '0 : write_ptr_q + 1'b1;
   assign read_next = (read_ptr_q == PW'(DEPTH - 1)) ? '0 : read_ptr_q + 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // beat that an empty or freed output register takes
+  assign head_beat = fifo_empty ? in_beat : entry_q[read_ptr_q];
+  assign head_valid = ~fifo_empty | in_valid;
+
+  // next state with the output beat taken and with it held. both come from
+  // registers, and llr_ready only picks one.
+  assign pull_taken = ~fifo_empty;
+  assign push_taken = in_valid & ~fifo_empty;
+  assign pull_held = ~out_valid_q & ~fifo_empty;
+  assign push_held = in_valid & (out_valid_q | ~fifo_empty);
+
+  assign write_taken = push_taken ? write_next : write_ptr_q;
+  assign write_held = push_held ? write_next : write_ptr_q;
+  assign read_taken = pull_taken ? read_next : read_ptr_q;
+  assign read_held = pull_held ? read_next : read_ptr_q;
+  assign fill_taken = fill_q + (PW+1)'(push_taken) - (PW+1)'(pull_taken);
+  assign fill_held = fill_q + (PW+1)'(push_held) - (PW+1)'(pull_held);
+
+  assign valid_held = out_valid_q | head_valid;
+  assign flags_taken = head_valid ? head_beat[258:256] : out_flags_q;
+  assign flags_held = out_valid_q ? out_flags_q : flags_taken;
+
+  // the frame flags are reset, so that they are known while no beat is
+  // offered
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       write_ptr_q <= '0;
       read_ptr_q <= '0;
       fill_q <= '0;
       out_valid_q <= 1'b0;
-      out_first_q <= 1'b0;
-      out_last_q <= 1'b0;
+      out_flags_q <= 3'd0;
     end else begin
-      if (push) begin
-        write_ptr_q <= write_next;
-      end
-      if (pull) begin
-        read_ptr_q <= read_next;
-      end
-      fill_q <= fill_q + (PW+1)'(push) - (PW+1)'(pull);
-      out_valid_q <= load_out | (out_valid_q & ~llr_ready);
-      if (load_out) begin
-        out_first_q <= out_beat[256];
-        out_last_q <= out_beat[257];
-      end
+      write_ptr_q <= llr_ready ? write_taken : write_held;
+      read_ptr_q <= llr_ready ? read_taken : read_held;
+      fill_q <= llr_ready ? fill_taken : fill_held;
+      out_valid_q <= llr_ready ? head_valid : valid_held;
+      out_flags_q <= llr_ready ? flags_taken : flags_held;
     end
   end
 
-  // output register at the pins; the frame flags are reset, so that they are
-  // known while no beat is offered
-  assign out_beat = fifo_empty ? in_beat : entry_q[read_ptr_q];
+  // output register at the pins. an empty register loads the head whether
+  // or not it is valid.
+  assign out_free = ~out_valid_q | llr_ready;
 
   always_ff @(posedge clk) begin
-    if (load_out) begin
-      out_q <= out_beat[255:0];
+    if (out_free) begin
+      out_q <= head_beat[255:0];
     end
   end
 
   assign llr_valid = out_valid_q;
   assign llr_data = out_q;
-  assign llr_first = out_first_q;
-  assign llr_last = out_last_q;
+  assign llr_first = out_flags_q[0];
+  assign llr_last = out_flags_q[1];
+  assign llr_error = out_flags_q[2];
 
 endmodule

@@ -1,6 +1,6 @@
 module rlt_hist (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        srst_n,
   input  logic        test_mode,
 
   input  logic [6:0]  flips,
@@ -12,6 +12,9 @@ module rlt_hist (
   input  logic        c4_search,
   input  logic [2:0]  c4_level,
   input  logic [4:0]  c4_shift,
+  input  logic        lost_clear_row,
+  input  logic        lost_search,
+  input  logic [2:0]  lost_level,
 
   input  logic        hst_req,
   input  logic [7:0]  hst_addr,
@@ -32,6 +35,7 @@ module rlt_hist (
   logic [7:0]   write_addr_q;
   logic [255:0] written_q;
   logic [7:0]   entry_addr;
+  logic [7:0]   row_clear;
 
   logic         pending_q;
   logic [7:0]   pending_addr_q;
@@ -58,6 +62,8 @@ module rlt_hist (
   logic         port_issue;
   logic         back_written;
   logic [15:0]  back_count;
+  logic         search_start;
+  logic [2:0]   search_level;
 
   logic         ack_q;
   logic [15:0]  data_q;
@@ -83,8 +89,8 @@ module rlt_hist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       write_q <= 1'b0;
     end else begin
       write_q <= c4_write;
@@ -97,13 +103,20 @@ module rlt_hist (
     end
   end
 
-  // written flags
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // written flags. a frame's word 0 and a lost descriptor can each clear a
+  // level
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      row_clear[r] = (c4_clear_row & (c4_level == 3'(r))) | (lost_clear_row & (lost_level == 3'(r)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       written_q <= '0;
     end else begin
       for (int a = 0; a < 256; a++) begin
-        if ((c4_clear_row & (c4_level == 3'(a >> 5))) | (c4_unmark & (entry_addr == 8'(a)))) begin
+        if (row_clear[a >> 5] | (c4_unmark & (entry_addr == 8'(a)))) begin
           written_q[a] <= 1'b0;
         end else if (write_q & (write_addr_q == 8'(a))) begin
           written_q[a] <= 1'b1;
@@ -113,8 +126,8 @@ module rlt_hist (
   end
 
   // histogram read port request
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       pending_q <= 1'b0;
     end else begin
       pending_q <= hst_req | (pending_q & ~port_issue);
@@ -132,7 +145,7 @@ module rlt_hist (
   assign port_issue = ~write_q & ~search_req & pending_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!srst_n) begin
       men_q <= 1'b0;
       wen_q <= 1'b0;
       ren_q <= 1'b0;
@@ -169,8 +182,8 @@ module rlt_hist (
   end
 
   // read return pipeline
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       issue_search_q <= 1'b0;
       issue_port_q <= 1'b0;
       read_search_q <= 1'b0;
@@ -197,11 +210,16 @@ module rlt_hist (
   assign back_written = written_q[back_addr_q];
   assign back_count = back_written ? dout_q : 16'd0;
 
+  // the final frame of a sweep and its lost descriptor never meet, since
+  // a sweep has one final descriptor
+  assign search_start = c4_search | lost_search;
+  assign search_level = c4_search ? c4_level : lost_level;
+
   rlt_valley u_valley (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (c4_search),
-    .start_level (c4_level),
+    .srst_n      (srst_n),
+    .start       (search_start),
+    .start_level (search_level),
     .req         (search_req),
     .req_addr    (search_addr),
     .issued      (search_issue),
@@ -215,8 +233,8 @@ module rlt_hist (
   );
 
   // histogram port answer at the pins
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       ack_q <= 1'b0;
       data_q <= 16'd0;
       data_written_q <= 1'b0;

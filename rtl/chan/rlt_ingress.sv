@@ -3,6 +3,7 @@ module rlt_ingress #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        srst_n,
 
   input  logic        ch_rd_valid,
   input  logic [63:0] ch_rd_data,
@@ -10,12 +11,22 @@ module rlt_ingress #(
   input  logic [3:0]  ch_rd_tag,
   output logic        ch_rd_ready,
 
-  input  logic [15:0] head,
-  input  logic [14:4] second,
-  input  logic [2:0]  count,
-  output logic        pop,
+  output logic        search,
+  output logic [3:0]  search_tag,
+  output logic [2:0]  search_count,
+  input  logic        found,
+  input  logic [15:0] found_desc,
+  input  logic        lost_any,
+  input  logic        lost_fail,
+  input  logic        lost_end,
+  input  logic [2:0]  kept,
+  input  logic        final_queued,
+  input  logic        lost_valid,
+  input  logic [15:0] lost_desc,
+  output logic        lost_take,
 
-  input  logic        beat_taken,
+  input  logic        llr_valid,
+  input  logic        llr_ready,
 
   output logic        rd_slot,
   output logic        rd_en,
@@ -34,6 +45,7 @@ module rlt_ingress #(
   output logic        c3_beat,
   output logic        c3_first,
   output logic        c3_last,
+  output logic        c3_error,
 
   output logic        c4_xor,
   output logic        c4_word0,
@@ -44,6 +56,10 @@ module rlt_ingress #(
   output logic [2:0]  c4_level,
   output logic [4:0]  c4_shift,
 
+  output logic        lost_clear_row,
+  output logic        lost_search,
+  output logic [2:0]  lost_level,
+
   output logic        seq_frm_valid,
   output logic [3:0]  seq_frm_tag,
   output logic        seq_frm_error
@@ -53,8 +69,9 @@ module rlt_ingress #(
 
   logic          slot_q;
   logic          ready_q;
+  logic          ready_pin_q;
   logic          read_ready_q;
-  logic          queued_q;
+  logic [2:0]    queued_q;
   logic [7:0]    next_idx_q;
   logic [CW-1:0] credit_q;
 
@@ -62,11 +79,13 @@ module rlt_ingress #(
   logic [63:0]   e0_data_q;
   logic          e0_last_q;
   logic [3:0]    e0_tag_q;
-  logic          e0_queued_q;
+  logic [2:0]    e0_queued_q;
 
+  logic          resync_q;
   logic          word0_q;
   logic          drop_q;
   logic [7:0]    idx_q;
+  logic          failed_q;
 
   logic          frm_popped_q;
   logic          frm_ok_q;
@@ -90,19 +109,22 @@ module rlt_ingress #(
   logic          first_word;
   logic          later_word;
   logic          frame_end;
+  logic          single;
   logic          good;
   logic          word_kept;
   logic          reserve;
   logic [7:0]    idx_cur;
+  logic          idx_end;
 
-  logic [3:0]    head_tag;
-  logic          head_soft;
-  logic [2:0]    head_level;
-  logic [4:0]    head_index;
-  logic          head_first;
-  logic          head_final;
-  logic          head_follow;
-  logic          first_ok;
+  logic [3:0]    desc_tag;
+  logic          desc_soft;
+  logic [2:0]    desc_level;
+  logic [4:0]    desc_index;
+  logic          desc_first;
+  logic          desc_final;
+  logic          desc_follow;
+  logic          desc_ok;
+  logic          failed_lost;
 
   logic          frm_popped_d;
   logic          frm_ok_d;
@@ -117,28 +139,30 @@ module rlt_ingress #(
   logic          frm_use_dout_d;
   logic          frm_xor_d;
   logic          frm_beat_d;
+  logic          resync_d;
   logic          word0_d;
   logic          drop_d;
   logic [7:0]    idx_d;
+  logic          failed_d;
   logic          prev_good_d;
   logic [2:0]    prev_level_d;
   logic [4:0]    prev_shift_d;
 
-  logic [2:0]    view_count;
-  logic [14:4]   view_head;
-  logic          view_queued;
-  logic          view_follow;
   logic          next_read;
   logic          next_beat;
-  logic [CW-1:0] credit_left;
-  logic          credit_ok;
   logic          ready_d;
+  logic [CW-1:0] credit_left;
+  logic [CW-1:0] credit_taken;
+  logic          ready_held;
+  logic          ready_taken;
+  logic          read_held;
+  logic          read_taken;
 
   // west edge word register
   assign accept = ch_rd_valid & ready_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       e0_valid_q <= 1'b0;
     end else begin
       e0_valid_q <= accept;
@@ -156,40 +180,50 @@ module rlt_ingress #(
 
   assign word = e0_data_q;
 
-  // head descriptor
-  assign head_tag = head[3:0];
-  assign head_soft = head[4];
-  assign head_level = head[7:5];
-  assign head_index = head[12:8];
-  assign head_first = head[13];
-  assign head_final = head[14];
-
-  assign head_follow = ~head_soft & ~head_first & prev_good_q & (prev_level_q == head_level)
-                     & ({1'b0, prev_shift_q} + 6'd1 == {1'b0, head_index});
-  assign first_ok = e0_queued_q & (e0_tag_q == head_tag);
-
-  // word and frame decode
-  assign first_word = e0_valid_q & word0_q;
-  assign later_word = e0_valid_q & ~word0_q & ~drop_q;
-  assign frame_end = e0_valid_q & e0_last_q;
+  // word and frame decode. after a reset every word is dropped up to the
+  // last word of the marker's frame.
+  assign first_word = e0_valid_q & word0_q & ~resync_q;
+  assign later_word = e0_valid_q & ~word0_q & ~drop_q & ~resync_q;
+  assign frame_end = e0_valid_q & e0_last_q & ~resync_q;
+  assign single = first_word & e0_last_q;
   assign good = later_word & e0_last_q & frm_ok_q & (idx_q == 8'd255);
   assign idx_cur = first_word ? 8'd0 : idx_q;
+  assign idx_end = idx_cur == 8'd255;
+
+  // descriptor of word 0's tag
+  assign search = first_word;
+  assign search_tag = e0_tag_q;
+  assign search_count = e0_queued_q;
+
+  assign desc_tag = found_desc[3:0];
+  assign desc_soft = found_desc[4];
+  assign desc_level = found_desc[7:5];
+  assign desc_index = found_desc[12:8];
+  assign desc_first = found_desc[13];
+  assign desc_final = found_desc[14];
+
+  // a failed soft read discards its later passes, and a lost descriptor
+  // breaks a sweep's chain of frames
+  assign failed_lost = ~lost_end & (failed_q | lost_fail);
+  assign desc_ok = found & ~(desc_soft & ~desc_first & failed_lost);
+  assign desc_follow = ~desc_soft & ~desc_first & ~lost_any & prev_good_q & (prev_level_q == desc_level)
+                     & ({1'b0, prev_shift_q} + 6'd1 == {1'b0, desc_index});
 
   always_comb begin
     if (first_word) begin
-      frm_popped_d = e0_queued_q;
-      frm_ok_d = first_ok;
-      frm_tag_d = head_tag;
-      frm_sweep_d = ~head_soft;
-      frm_final_d = head_final;
-      frm_level_d = head_level;
-      frm_shift_d = head_index;
-      frm_slot_d = head[15];
-      frm_wr_sweep_d = ~head_soft;
-      frm_wr_bins_d = head_soft & ~head_final;
-      frm_use_dout_d = head_soft & ~head_first;
-      frm_xor_d = head_follow;
-      frm_beat_d = head_soft & head_final;
+      frm_popped_d = found;
+      frm_ok_d = desc_ok;
+      frm_tag_d = desc_tag;
+      frm_sweep_d = ~desc_soft;
+      frm_final_d = desc_final;
+      frm_level_d = desc_level;
+      frm_shift_d = desc_index;
+      frm_slot_d = found_desc[15];
+      frm_wr_sweep_d = ~desc_soft;
+      frm_wr_bins_d = desc_soft & ~desc_final;
+      frm_use_dout_d = desc_soft & ~desc_first;
+      frm_xor_d = desc_follow;
+      frm_beat_d = desc_soft & desc_final;
     end else begin
       frm_popped_d = frm_popped_q;
       frm_ok_d = frm_ok_q;
@@ -209,14 +243,27 @@ module rlt_ingress #(
 
   assign word_kept = (first_word | later_word) & frm_ok_d;
   assign reserve = word_kept & frm_beat_d;
-  assign pop = first_word & e0_queued_q;
+
+  // soft read failure: cleared when a first pass pops or a final one leaves,
+  // set by a pass that is not final and fails
+  always_comb begin
+    failed_d = failed_q;
+    if (first_word & found) begin
+      failed_d = failed_lost & ~desc_first & ~desc_final;
+    end
+    if (frame_end & frm_popped_d & ~good & ~frm_sweep_d & ~frm_final_d) begin
+      failed_d = 1'b1;
+    end
+  end
 
   // position in the frame
   always_comb begin
+    resync_d = resync_q;
     word0_d = word0_q;
     drop_d = drop_q;
     idx_d = idx_q;
     if (e0_valid_q) begin
+      resync_d = resync_q & ~(e0_last_q & (e0_tag_q == 4'd15));
       word0_d = e0_last_q;
       drop_d = ~e0_last_q & (drop_q | (later_word & (idx_q == 8'd255)));
       idx_d = e0_last_q ? 8'd0 : idx_cur + 8'd1;
@@ -235,18 +282,22 @@ module rlt_ingress #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      resync_q <= 1'b1;
       word0_q <= 1'b1;
       drop_q <= 1'b0;
       idx_q <= 8'd0;
+      failed_q <= 1'b0;
       frm_popped_q <= 1'b0;
       frm_ok_q <= 1'b0;
       prev_good_q <= 1'b0;
     end else begin
+      resync_q <= resync_d;
       word0_q <= word0_d;
       drop_q <= drop_d;
       idx_q <= idx_d;
+      failed_q <= failed_d;
       frm_popped_q <= frm_popped_d;
       frm_ok_q <= frm_ok_d;
       prev_good_q <= prev_good_d;
@@ -269,59 +320,71 @@ module rlt_ingress #(
     prev_shift_q <= prev_shift_d;
   end
 
-  // ready, the read enable and the queue snapshot are registered a cycle
-  // ahead of the acceptance, so the next word is judged on the state after
-  // this edge. a push in this cycle is left out because its frame cannot
-  // arrive before the following slot. word 0 is read before its tag is
-  // checked, and the data of a discarded frame are never used.
-  assign view_count = count - {2'd0, pop};
-  assign view_head = pop ? second : head[14:4];
-  assign view_queued = view_count != 3'd0;
-  assign view_follow = ~view_head[4] & ~view_head[13] & prev_good_d & (prev_level_d == view_head[7:5])
-                     & ({1'b0, prev_shift_d} + 6'd1 == {1'b0, view_head[12:8]});
-
+  // ready, the read enable and the queue count are registered a cycle ahead
+  // of the acceptance, so the next word is judged on the state after this
+  // edge. a push in this cycle is left out because its frame cannot arrive
+  // before the following slot. word 0 is read before its tag is searched,
+  // and the data of a discarded frame are never used.
   always_comb begin
     if (word0_d) begin
-      next_read = view_queued & ((view_head[4] & ~view_head[13]) | view_follow);
-      next_beat = view_queued & view_head[4] & view_head[14];
+      next_read = ~resync_d & (kept != 3'd0);
+      next_beat = ~resync_d & final_queued;
     end else begin
       next_read = ~drop_d & frm_ok_d & (frm_use_dout_d | frm_xor_d);
       next_beat = ~drop_d & frm_ok_d & frm_beat_d;
     end
   end
 
-  // egress credits
+  // egress credits. llr_ready only picks between two outcomes that are
+  // ready before it arrives.
   assign credit_left = credit_q - {{(CW-1){1'b0}}, reserve};
-  assign credit_ok = (credit_left != '0) | beat_taken;
+  assign credit_taken = llr_valid ? credit_left + {{(CW-1){1'b0}}, 1'b1} : credit_left;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       credit_q <= CW'(CREDITS);
     end else begin
-      credit_q <= credit_left + {{(CW-1){1'b0}}, beat_taken};
+      credit_q <= llr_ready ? credit_taken : credit_left;
     end
   end
 
-  // acceptance slots
-  assign ready_d = ~slot_q & (~next_beat | credit_ok);
+  // acceptance slots. the slot after a one-word frame is skipped, so that
+  // the reports of two frame ends and of three lost descriptors never need
+  // the same four cycles.
+  assign ready_held = ~slot_q & ~single & (~next_beat | (credit_left != '0));
+  assign ready_taken = ~slot_q & ~single & (~next_beat | (credit_left != '0) | llr_valid);
+  assign read_held = ready_held & next_read;
+  assign read_taken = ready_taken & next_read;
+  assign ready_d = llr_ready ? ready_taken : ready_held;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       slot_q <= 1'b0;
       ready_q <= 1'b0;
       read_ready_q <= 1'b0;
-      queued_q <= 1'b0;
+      queued_q <= 3'd0;
       next_idx_q <= 8'd0;
     end else begin
       slot_q <= ~slot_q;
       ready_q <= ready_d;
-      read_ready_q <= ready_d & next_read;
-      queued_q <= view_queued;
+      read_ready_q <= llr_ready ? read_taken : read_held;
+      queued_q <= kept;
       next_idx_q <= idx_d;
     end
   end
 
-  assign ch_rd_ready = ready_q;
+  // pin copy, cleared as soon as the reset pin falls
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_pin_q <= 1'b0;
+    end else if (!srst_n) begin
+      ready_pin_q <= 1'b0;
+    end else begin
+      ready_pin_q <= ready_d;
+    end
+  end
+
+  assign ch_rd_ready = ready_pin_q;
   assign rd_slot = slot_q;
   assign rd_en = ch_rd_valid & read_ready_q;
   assign rd_addr = next_idx_q;
@@ -336,6 +399,7 @@ module rlt_ingress #(
   logic       c1_slot_q;
   logic       c1_word0_q;
   logic       c1_last_q;
+  logic       c1_beat_error_q;
   logic       c1_clear_row_q;
   logic       c1_unmark_q;
   logic       c1_write_q;
@@ -356,6 +420,7 @@ module rlt_ingress #(
   logic       c2_slot_q;
   logic       c2_word0_q;
   logic       c2_last_q;
+  logic       c2_beat_error_q;
   logic       c2_clear_row_q;
   logic       c2_unmark_q;
   logic       c2_write_q;
@@ -371,6 +436,7 @@ module rlt_ingress #(
   logic       c3_beat_q;
   logic       c3_word0_q;
   logic       c3_last_q;
+  logic       c3_beat_error_q;
   logic       c3_clear_row_q;
   logic       c3_unmark_q;
   logic       c3_write_q;
@@ -398,9 +464,12 @@ module rlt_ingress #(
   logic       frm_valid_q;
   logic       frm_error_q;
   logic [3:0] frm_report_tag_q;
+  logic       lost_clear_row_q;
+  logic       lost_search_q;
+  logic [2:0] lost_level_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       c1_wr_sweep_q <= 1'b0;
       c1_wr_bins_q <= 1'b0;
       c1_xor_q <= 1'b0;
@@ -432,15 +501,13 @@ module rlt_ingress #(
       c4_write_q <= 1'b0;
       c4_search_q <= 1'b0;
       c4_end_q <= 1'b0;
-      frm_valid_q <= 1'b0;
-      frm_error_q <= 1'b0;
     end else begin
       c1_wr_sweep_q <= word_kept & frm_wr_sweep_d;
       c1_wr_bins_q <= word_kept & frm_wr_bins_d;
       c1_xor_q <= word_kept & frm_xor_d;
       c1_beat_q <= reserve;
-      c1_clear_row_q <= first_word & first_ok & ~head_soft & head_first;
-      c1_unmark_q <= first_word & first_ok & ~head_soft & ~head_first & ~head_follow;
+      c1_clear_row_q <= first_word & found & ~desc_soft & desc_first;
+      c1_unmark_q <= first_word & found & ~desc_soft & ~desc_first & ~desc_follow;
       c1_write_q <= good & frm_xor_q;
       c1_search_q <= frame_end & frm_popped_d & frm_sweep_d & frm_final_d;
       c1_end_q <= frame_end;
@@ -466,8 +533,6 @@ module rlt_ingress #(
       c4_write_q <= c3_write_q;
       c4_search_q <= c3_search_q;
       c4_end_q <= c3_end_q;
-      frm_valid_q <= c4_end_q & c4_popped_q;
-      frm_error_q <= c4_end_q & c4_error_q;
     end
   end
 
@@ -476,7 +541,8 @@ module rlt_ingress #(
     c1_idx_q <= idx_cur;
     c1_slot_q <= frm_slot_d;
     c1_word0_q <= first_word;
-    c1_last_q <= good;
+    c1_last_q <= e0_last_q | idx_end;
+    c1_beat_error_q <= e0_last_q ^ idx_end;
     c1_level_q <= frm_level_d;
     c1_shift_q <= frm_shift_d;
     c1_popped_q <= frm_popped_d;
@@ -487,6 +553,7 @@ module rlt_ingress #(
     c2_slot_q <= c1_slot_q;
     c2_word0_q <= c1_word0_q;
     c2_last_q <= c1_last_q;
+    c2_beat_error_q <= c1_beat_error_q;
     c2_level_q <= c1_level_q;
     c2_shift_q <= c1_shift_q;
     c2_popped_q <= c1_popped_q;
@@ -494,6 +561,7 @@ module rlt_ingress #(
     c2_tag_q <= c1_tag_q;
     c3_word0_q <= c2_word0_q;
     c3_last_q <= c2_last_q;
+    c3_beat_error_q <= c2_beat_error_q;
     c3_level_q <= c2_level_q;
     c3_shift_q <= c2_shift_q;
     c3_popped_q <= c2_popped_q;
@@ -507,12 +575,34 @@ module rlt_ingress #(
     c4_tag_q <= c3_tag_q;
   end
 
-  // frame status at the pins
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // frame status at the pins. a frame end has the cycle, and lost
+  // descriptors are reported in the cycles between, with their histogram
+  // actions.
+  assign lost_take = lost_valid & ~c4_end_q;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      frm_valid_q <= 1'b0;
+      frm_error_q <= 1'b0;
       frm_report_tag_q <= 4'd0;
-    end else if (c4_end_q & c4_popped_q) begin
-      frm_report_tag_q <= c4_tag_q;
+      lost_clear_row_q <= 1'b0;
+      lost_search_q <= 1'b0;
+    end else begin
+      frm_valid_q <= (c4_end_q & c4_popped_q) | lost_take;
+      frm_error_q <= (c4_end_q & c4_error_q) | lost_take;
+      if (lost_take) begin
+        frm_report_tag_q <= lost_desc[3:0];
+      end else if (c4_end_q & c4_popped_q) begin
+        frm_report_tag_q <= c4_tag_q;
+      end
+      lost_clear_row_q <= lost_take & ~lost_desc[4] & lost_desc[13];
+      lost_search_q <= lost_take & ~lost_desc[4] & lost_desc[14];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lost_take) begin
+      lost_level_q <= lost_desc[7:5];
     end
   end
 
@@ -528,6 +618,7 @@ module rlt_ingress #(
   assign c3_beat = c3_beat_q;
   assign c3_first = c3_word0_q;
   assign c3_last = c3_last_q;
+  assign c3_error = c3_beat_error_q;
 
   assign c4_xor = c4_xor_q;
   assign c4_word0 = c4_word0_q;
@@ -537,6 +628,10 @@ module rlt_ingress #(
   assign c4_search = c4_search_q;
   assign c4_level = c4_level_q;
   assign c4_shift = c4_shift_q;
+
+  assign lost_clear_row = lost_clear_row_q;
+  assign lost_search = lost_search_q;
+  assign lost_level = lost_level_q;
 
   assign seq_frm_valid = frm_valid_q;
   assign seq_frm_tag = frm_report_tag_q;

@@ -2,7 +2,7 @@ module rlt_mapper #(
   parameter int MAP_LANES = 64
 ) (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         srst_n,
   input  logic         scan_en,
 
   input  logic         tab_valid,
@@ -16,10 +16,12 @@ module rlt_mapper #(
   input  logic         c3_beat,
   input  logic         c3_first,
   input  logic         c3_last,
+  input  logic         c3_error,
 
   output logic         beat_valid,
   output logic         beat_first,
   output logic         beat_last,
+  output logic         beat_error,
   output logic [255:0] beat_data
 );
 
@@ -33,6 +35,7 @@ module rlt_mapper #(
   logic        valid_q;
   logic        first_q;
   logic        last_q;
+  logic        error_q;
   logic [255:0] llr_q;
 
   logic [31:0]        chosen [COPIES];
@@ -40,8 +43,8 @@ module rlt_mapper #(
   logic [4*LANES-1:0] mapped;
 
   // table load
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       load_valid_q <= 1'b0;
     end else begin
       load_valid_q <= tab_valid;
@@ -55,8 +58,9 @@ module rlt_mapper #(
     end
   end
 
-  assign load_enable[0] = load_valid_q & ~load_slot_q;
-  assign load_enable[1] = load_valid_q & load_slot_q;
+  // the gates also open in reset, which clears the tables synchronously
+  assign load_enable[0] = ~srst_n | (load_valid_q & ~load_slot_q);
+  assign load_enable[1] = ~srst_n | (load_valid_q & load_slot_q);
 
   // each group of eight lanes reads its own copy of each slot, and each copy
   // loads through its own clock gate, so a table bit drives at most eight loads
@@ -80,16 +84,16 @@ module rlt_mapper #(
       .gclk    (slot1_clk)
     );
 
-    always_ff @(posedge slot0_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge slot0_clk) begin
+      if (!srst_n) begin
         slot0_q <= 32'd0;
       end else begin
         slot0_q <= load_data_q;
       end
     end
 
-    always_ff @(posedge slot1_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge slot1_clk) begin
+      if (!srst_n) begin
         slot1_q <= 32'd0;
       end else begin
         slot1_q <= load_data_q;
@@ -110,8 +114,8 @@ module rlt_mapper #(
       assign lane_bin[i] = {map2[i], map1[i], map0[i]};
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
         valid_q <= 1'b0;
       end else begin
         valid_q <= c3_beat;
@@ -129,8 +133,8 @@ module rlt_mapper #(
       assign lane_bin[i] = half_q ? {map2[i+32], map1[i+32], map0[i+32]} : {map2[i], map1[i], map0[i]};
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
         half_q <= 1'b0;
         valid_q <= 1'b0;
       end else begin
@@ -153,12 +157,14 @@ module rlt_mapper #(
     if (c3_beat) begin
       first_q <= c3_first;
       last_q <= c3_last;
+      error_q <= c3_error;
     end
   end
 
   assign beat_valid = valid_q;
   assign beat_first = first_q;
   assign beat_last = last_q;
+  assign beat_error = error_q;
   assign beat_data = llr_q;
 
 endmodule

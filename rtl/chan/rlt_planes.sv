@@ -1,6 +1,6 @@
 module rlt_planes (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        srst_n,
   input  logic        test_mode,
 
   input  logic        rd_slot,
@@ -43,7 +43,7 @@ module rlt_planes (
     // address register serves both. the reset is synchronous to keep the
     // macro pins out of their timing window when it is asserted.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!srst_n) begin
         men_q <= 1'b0;
         wen_q <= 1'b0;
         ren_q <= 1'b0;

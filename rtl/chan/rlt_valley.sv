@@ -1,6 +1,6 @@
 module rlt_valley (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        srst_n,
 
   input  logic        start,
   input  logic [2:0]  start_level,
@@ -61,8 +61,8 @@ module rlt_valley (
   logic        found;
 
   // row read requests, one entry per grant
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       active_q <= 1'b0;
       issue_done_q <= 1'b0;
       issue_shift_q <= 5'd0;
@@ -89,8 +89,8 @@ module rlt_valley (
   assign req_addr = {level_q, issue_shift_q};
 
   // returned entry, registered before any arithmetic
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       in_valid_q <= 1'b0;
       in_shift_q <= 5'd0;
     end else begin
@@ -113,8 +113,8 @@ module rlt_valley (
   // entries come back in order, and entry s completes the window of
   // candidate s-1. each add is split at bit 8 over two stages to keep the
   // carry chains short.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       near_written_q <= 1'b0;
       far_written_q <= 1'b0;
       stage_valid_q <= 4'd0;
@@ -169,8 +169,8 @@ module rlt_valley (
   assign below_best = (smooth_q[17:9] < best_q[17:9])
                     | ((smooth_q[17:9] == best_q[17:9]) & (smooth_q[8:0] < best_q[8:0]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       have_q <= 1'b0;
       done_q <= 1'b0;
       best_q <= 18'd0;
@@ -198,8 +198,8 @@ module rlt_valley (
   // result at the pins
   assign found = have_q & (best_shift_q != lowest_q) & (best_shift_q != highest_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       res_valid_q <= 1'b0;
       res_level_q <= 3'd0;
       res_found_q <= 1'b0;
