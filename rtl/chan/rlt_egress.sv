@@ -19,6 +19,7 @@ module rlt_egress #(
 );
 
   localparam int PW = (DEPTH <= 2) ? 1 : (DEPTH <= 4) ? 2 : 3;
+  localparam int CONTROL = 3 * PW + 5;
 
   logic [258:0]  entry_q [DEPTH];
   logic [PW-1:0] write_ptr_q;
@@ -39,6 +40,10 @@ module rlt_egress #(
   logic          push_held;
   logic          out_free;
   logic          valid_held;
+  logic [CONTROL-1:0] control_taken;
+  logic [CONTROL-1:0] control_held;
+  logic [CONTROL-1:0] control_next;
+  logic [255:0]  out_next;
   logic [258:0]  head_beat;
   logic [PW-1:0] write_taken;
   logic [PW-1:0] write_held;
@@ -69,8 +74,8 @@ module rlt_egress #(
   assign head_beat = fifo_empty ? in_beat : entry_q[read_ptr_q];
   assign head_valid = ~fifo_empty | in_valid;
 
-  // next state with the output beat taken and with it held. both come from
-  // registers, and llr_ready only picks one.
+  // next state with the output beat taken and with it held, both from
+  // registers
   assign pull_taken = ~fifo_empty;
   assign push_taken = in_valid & ~fifo_empty;
   assign pull_held = ~out_valid_q & ~fifo_empty;
@@ -87,6 +92,21 @@ module rlt_egress #(
   assign flags_taken = head_valid ? head_beat[258:256] : out_flags_q;
   assign flags_held = out_valid_q ? out_flags_q : flags_taken;
 
+  // llr_ready only picks one of the two. Each pick is a kit mux, because
+  // synthesis would otherwise fold llr_ready into the entry muxes, several
+  // gates away from the registers.
+  assign control_taken = {write_taken, read_taken, fill_taken, head_valid, flags_taken};
+  assign control_held = {write_held, read_held, fill_held, valid_held, flags_held};
+
+  for (genvar i = 0; i < CONTROL; i++) begin : g_control
+    sg13g2_mux2_1 u_pick (
+      .A0 (control_held[i]),
+      .A1 (control_taken[i]),
+      .S  (llr_ready),
+      .X  (control_next[i])
+    );
+  end
+
   // the frame flags are reset, so that they are known while no beat is
   // offered
   always_ff @(posedge clk) begin
@@ -97,11 +117,7 @@ module rlt_egress #(
       out_valid_q <= 1'b0;
       out_flags_q <= 3'd0;
     end else begin
-      write_ptr_q <= llr_ready ? write_taken : write_held;
-      read_ptr_q <= llr_ready ? read_taken : read_held;
-      fill_q <= llr_ready ? fill_taken : fill_held;
-      out_valid_q <= llr_ready ? head_valid : valid_held;
-      out_flags_q <= llr_ready ? flags_taken : flags_held;
+      {write_ptr_q, read_ptr_q, fill_q, out_valid_q, out_flags_q} <= control_next;
     end
   end
 
@@ -109,10 +125,17 @@ module rlt_egress #(
   // or not it is valid.
   assign out_free = ~out_valid_q | llr_ready;
 
+  for (genvar i = 0; i < 256; i++) begin : g_out
+    sg13g2_mux2_1 u_pick (
+      .A0 (out_q[i]),
+      .A1 (head_beat[i]),
+      .S  (out_free),
+      .X  (out_next[i])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_q <= head_beat[255:0];
-    end
+    out_q <= out_next;
   end
 
   assign llr_valid = out_valid_q;

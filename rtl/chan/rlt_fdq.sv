@@ -30,6 +30,7 @@ module rlt_fdq (
 
   logic        marker_q;
   logic        ready_q;
+  logic        push_q;
   logic        cmd_valid_q;
   logic        cmd_valid_pin_q;
   logic [31:0] cmd_data_q;
@@ -43,17 +44,17 @@ module rlt_fdq (
   logic        cmd_valid_d;
   logic [1:0]  write_ptr;
   logic [1:0]  slot [4];
-  logic [3:0]  tag_equal;
+  logic [15:0] ordered [4];
   logic [3:0]  hit;
-  logic [1:0]  match;
+  logic [3:0]  pick;
+  logic [3:0]  ahead_end;
+  logic [3:0]  ahead_fail;
+  logic [1:0]  read_ptr_d;
   logic [3:0]  lost_new;
-  logic [3:0]  lost_all;
   logic [3:0]  lost_d;
   logic [1:0]  oldest;
   logic        ready_state;
-  logic [3:0]  write_select;
   logic [2:0]  count_left;
-  logic [2:0]  count_pushed;
 
   assign push = seq_cmd_valid & ready_q;
 
@@ -93,109 +94,126 @@ module rlt_fdq (
 
   // ready drops for one cycle after every accepted command, and stays low
   // while a lost entry waits to be reported, since a push could overwrite it
-  assign ready_state = ~marker_q & (count_left != 3'd4) & (lost_d == 4'd0);
+  assign ready_state = ~marker_q & (kept != 3'd4) & (lost_d == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       ready_q <= 1'b0;
+      push_q <= 1'b0;
     end else begin
       ready_q <= ready_state & ~push & forward_free;
+      push_q <= push;
     end
   end
 
-  // descriptor queue, oldest entry at the read pointer
+  // descriptor queue, oldest entry at the read pointer. a descriptor is
+  // written from the forwarding register a cycle after its push, which
+  // keeps seq_cmd_valid off the queue; its frame cannot come before the
+  // command has left on ch_cmd.
   assign write_ptr = read_ptr_q + count_q[1:0];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      write_select[i] = ready_q & (write_ptr == 2'(i));
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (seq_cmd_valid & write_select[i]) begin
-        entry_q[i] <= seq_cmd_data[15:0];
+      if (push_q & (write_ptr == 2'(i))) begin
+        entry_q[i] <= cmd_data_q[15:0];
       end
     end
   end
 
-  // tag search over the entries that ingress counted for the word, oldest
-  // match first
+  // entries in queue order, oldest first
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      tag_equal[i] = entry_q[i][3:0] == search_tag;
-    end
     for (int r = 0; r < 4; r++) begin
       slot[r] = read_ptr_q + 2'(r);
-      hit[r] = (3'(r) < search_count) & tag_equal[slot[r]];
+      ordered[r] = entry_q[slot[r]];
     end
   end
 
+  // tag search over the entries that ingress counted for the word, the
+  // oldest match winning
   always_comb begin
-    match = 2'd0;
-    for (int r = 3; r >= 0; r--) begin
-      if (hit[r]) begin
-        match = 2'(r);
+    for (int r = 0; r < 4; r++) begin
+      hit[r] = search & (3'(r) < search_count) & (ordered[r][3:0] == search_tag);
+    end
+    pick[0] = hit[0];
+    pick[1] = hit[1] & ~hit[0];
+    pick[2] = hit[2] & ~hit[1] & ~hit[0];
+    pick[3] = hit[3] & ~hit[2] & ~hit[1] & ~hit[0];
+  end
+
+  // effect on a soft read of the entries ahead of each position, the newest
+  // soft or final one deciding: a final entry ends the read, a soft one
+  // leaves it failed
+  always_comb begin
+    ahead_end[0] = 1'b0;
+    ahead_fail[0] = 1'b0;
+    for (int r = 0; r < 3; r++) begin
+      ahead_end[r+1] = ordered[r][14] | (~ordered[r][4] & ahead_end[r]);
+      ahead_fail[r+1] = ~ordered[r][14] & (ordered[r][4] | ahead_fail[r]);
+    end
+  end
+
+  // the match pops itself and every older entry
+  always_comb begin
+    found_desc = 16'd0;
+    lost_end = 1'b0;
+    lost_fail = 1'b0;
+    count_left = (hit == 4'd0) ? count_q : 3'd0;
+    read_ptr_d = read_ptr_q;
+    for (int r = 0; r < 4; r++) begin
+      found_desc = found_desc | ({16{pick[r]}} & ordered[r]);
+      lost_end = lost_end | (pick[r] & ahead_end[r]);
+      lost_fail = lost_fail | (pick[r] & ahead_fail[r]);
+      count_left = count_left | ({3{pick[r]}} & (count_q - 3'(r) - 3'd1));
+      if (pick[r]) begin
+        read_ptr_d = slot[r] + 2'd1;
       end
     end
   end
 
-  assign found = search & (hit != 4'd0);
-  assign found_desc = entry_q[read_ptr_q + match];
-  assign lost_any = found & (match != 2'd0);
-  assign count_left = found ? count_q - {1'b0, match} - 3'd1 : count_q;
-  assign count_pushed = count_left + 3'd1;
-  assign kept = count_left;
-
-  // effect of the lost entries on a soft read, the newest soft or final
-  // one deciding: a final entry ends the read, a soft one leaves it failed
   always_comb begin
-    lost_fail = 1'b0;
-    lost_end = 1'b0;
     lost_new = 4'd0;
     for (int r = 0; r < 3; r++) begin
-      if (found & (2'(r) < match)) begin
+      if ((pick >> (r + 1)) != 4'd0) begin
         lost_new[slot[r]] = 1'b1;
-        if (entry_q[slot[r]][14]) begin
-          lost_fail = 1'b0;
-          lost_end = 1'b1;
-        end else if (entry_q[slot[r]][4]) begin
-          lost_fail = 1'b1;
-          lost_end = 1'b0;
-        end
       end
     end
   end
+
+  assign found = hit != 4'd0;
+  assign lost_any = pick[3:1] != 3'd0;
+  assign kept = count_left + {2'd0, push_q};
 
   // a final pass anywhere in the queue may answer the next frame
   always_comb begin
-    final_queued = 1'b0;
+    final_queued = push_q & cmd_data_q[4] & cmd_data_q[14];
     for (int r = 0; r < 4; r++) begin
-      if ((3'(r) < count_q) & entry_q[slot[r]][4] & entry_q[slot[r]][14]) begin
+      if ((3'(r) < count_q) & ordered[r][4] & ordered[r][14]) begin
         final_queued = 1'b1;
       end
     end
   end
 
   // lost entries stay in place until reported, the oldest first. counting
-  // from the write pointer meets older entries ahead of newer ones.
-  assign lost_all = lost_q | lost_new;
-
+  // from the write pointer meets older entries ahead of newer ones. entries
+  // lost by this search are newer than any waiting one, and the oldest of
+  // them is the head.
   always_comb begin
     oldest = write_ptr;
     for (int r = 3; r >= 0; r--) begin
-      if (lost_all[write_ptr + 2'(r)]) begin
+      if (lost_q[write_ptr + 2'(r)]) begin
         oldest = write_ptr + 2'(r);
       end
     end
+    if (lost_q == 4'd0) begin
+      oldest = read_ptr_q;
+    end
   end
 
-  assign lost_valid = lost_all != 4'd0;
+  assign lost_valid = (lost_q != 4'd0) | lost_any;
   assign lost_desc = entry_q[oldest];
 
   always_comb begin
-    lost_d = lost_all;
+    lost_d = lost_q | lost_new;
     if (lost_take) begin
       lost_d[oldest] = 1'b0;
     end
@@ -207,10 +225,8 @@ module rlt_fdq (
       count_q <= 3'd0;
       lost_q <= 4'd0;
     end else begin
-      if (found) begin
-        read_ptr_q <= read_ptr_q + match + 2'd1;
-      end
-      count_q <= push ? count_pushed : count_left;
+      read_ptr_q <= read_ptr_d;
+      count_q <= kept;
       lost_q <= lost_d;
     end
   end

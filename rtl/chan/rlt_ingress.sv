@@ -151,12 +151,15 @@ module rlt_ingress #(
   logic          next_read;
   logic          next_beat;
   logic          ready_d;
+  logic          read_ready_d;
   logic [CW-1:0] credit_left;
   logic [CW-1:0] credit_taken;
   logic          ready_held;
   logic          ready_taken;
   logic          read_held;
   logic          read_taken;
+  logic [CW-1:0] credit_d;
+  logic          credit_spare;
 
   // west edge word register
   assign accept = ch_rd_valid & ready_q;
@@ -329,33 +332,52 @@ module rlt_ingress #(
     if (word0_d) begin
       next_read = ~resync_d & (kept != 3'd0);
       next_beat = ~resync_d & final_queued;
+    end else if (first_word) begin
+      // word 1 is judged on the descriptor alone, ahead of its checks
+      next_read = found;
+      next_beat = found & desc_soft & desc_final;
     end else begin
-      next_read = ~drop_d & frm_ok_d & (frm_use_dout_d | frm_xor_d);
-      next_beat = ~drop_d & frm_ok_d & frm_beat_d;
+      next_read = ~drop_d & frm_ok_q & (frm_use_dout_q | frm_xor_q);
+      next_beat = ~drop_d & frm_ok_q & frm_beat_q;
     end
   end
 
-  // egress credits. llr_ready only picks between two outcomes that are
-  // ready before it arrives.
+  // egress credits, one returned by each beat taken
   assign credit_left = credit_q - {{(CW-1){1'b0}}, reserve};
   assign credit_taken = llr_valid ? credit_left + {{(CW-1){1'b0}}, 1'b1} : credit_left;
-
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      credit_q <= CW'(CREDITS);
-    end else begin
-      credit_q <= llr_ready ? credit_taken : credit_left;
-    end
-  end
 
   // acceptance slots. the slot after a one-word frame is skipped, so that
   // the reports of two frame ends and of three lost descriptors never need
   // the same four cycles.
-  assign ready_held = ~slot_q & ~single & (~next_beat | (credit_left != '0));
-  assign ready_taken = ~slot_q & ~single & (~next_beat | (credit_left != '0) | llr_valid);
+  assign credit_spare = (credit_q > CW'(1)) | ((credit_q == CW'(1)) & ~reserve);
+  assign ready_held = ~slot_q & ~single & (~next_beat | credit_spare);
+  assign ready_taken = ~slot_q & ~single & (~next_beat | credit_spare | llr_valid);
   assign read_held = ready_held & next_read;
   assign read_taken = ready_taken & next_read;
-  assign ready_d = llr_ready ? ready_taken : ready_held;
+
+  // llr_ready picks each outcome through a kit mux, as in the egress
+  sg13g2_mux2_1 u_pick_ready (
+    .A0 (ready_held),
+    .A1 (ready_taken),
+    .S  (llr_ready),
+    .X  (ready_d)
+  );
+
+  sg13g2_mux2_1 u_pick_read (
+    .A0 (read_held),
+    .A1 (read_taken),
+    .S  (llr_ready),
+    .X  (read_ready_d)
+  );
+
+  for (genvar i = 0; i < CW; i++) begin : g_credit
+    sg13g2_mux2_1 u_pick (
+      .A0 (credit_left[i]),
+      .A1 (credit_taken[i]),
+      .S  (llr_ready),
+      .X  (credit_d[i])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -364,12 +386,14 @@ module rlt_ingress #(
       read_ready_q <= 1'b0;
       queued_q <= 3'd0;
       next_idx_q <= 8'd0;
+      credit_q <= CW'(CREDITS);
     end else begin
       slot_q <= ~slot_q;
       ready_q <= ready_d;
-      read_ready_q <= llr_ready ? read_taken : read_held;
+      read_ready_q <= read_ready_d;
       queued_q <= kept;
       next_idx_q <= idx_d;
+      credit_q <= credit_d;
     end
   end
 
