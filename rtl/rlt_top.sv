@@ -50,6 +50,7 @@ module rlt_top (
   output logic [1:0]   dec_llr_chan,
   output logic         dec_llr_first,
   output logic         dec_llr_last,
+  output logic         dec_llr_error,
   input  logic         dec_llr_ready,
   input  logic         dec_synd_valid,
   input  logic [1:0]   dec_synd_chan,
@@ -77,6 +78,7 @@ module rlt_top (
 );
 
   logic rst_core_sync_n;
+  logic srst_core_n;
   logic rst_reg_sync_n;
 
   // partition ports
@@ -94,6 +96,7 @@ module rlt_top (
   logic [3:0][255:0] llr_data;
   logic [3:0]        llr_first;
   logic [3:0]        llr_last;
+  logic [3:0]        llr_error;
   logic [3:0]        llr_ready;
   logic [3:0]        tab_valid;
   logic              tab_slot;
@@ -126,6 +129,7 @@ module rlt_top (
   logic [1:0]        retry_offs_chan;
   logic [7:0]        retry_offs_group;
   logic [2:0]        retry_offs_level;
+  logic [7:0]        retry_offs_mask;
   logic [7:0]        retry_offs_wdata;
   logic              retry_offs_rvalid;
   logic [1:0]        retry_offs_rchan;
@@ -147,6 +151,14 @@ module rlt_top (
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (rst_core_sync_n)
+  );
+
+  // synchronous reset of the top's core units
+  rlt_srst_sync u_srst_core (
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_sync_n),
+    .test_mode  (test_mode),
+    .srst_out_n (srst_core_n)
   );
 
   rlt_rst_sync u_rst_reg (
@@ -183,6 +195,7 @@ module rlt_top (
     .llr_data       (llr_data[0]),
     .llr_first      (llr_first[0]),
     .llr_last       (llr_last[0]),
+    .llr_error      (llr_error[0]),
     .llr_ready      (llr_ready[0]),
     .tab_valid      (tab_valid[0]),
     .tab_slot       (tab_slot),
@@ -223,6 +236,7 @@ module rlt_top (
     .llr_data       (llr_data[1]),
     .llr_first      (llr_first[1]),
     .llr_last       (llr_last[1]),
+    .llr_error      (llr_error[1]),
     .llr_ready      (llr_ready[1]),
     .tab_valid      (tab_valid[1]),
     .tab_slot       (tab_slot),
@@ -263,6 +277,7 @@ module rlt_top (
     .llr_data       (llr_data[2]),
     .llr_first      (llr_first[2]),
     .llr_last       (llr_last[2]),
+    .llr_error      (llr_error[2]),
     .llr_ready      (llr_ready[2]),
     .tab_valid      (tab_valid[2]),
     .tab_slot       (tab_slot),
@@ -303,6 +318,7 @@ module rlt_top (
     .llr_data       (llr_data[3]),
     .llr_first      (llr_first[3]),
     .llr_last       (llr_last[3]),
+    .llr_error      (llr_error[3]),
     .llr_ready      (llr_ready[3]),
     .tab_valid      (tab_valid[3]),
     .tab_slot       (tab_slot),
@@ -325,7 +341,7 @@ module rlt_top (
 
   rlt_retry u_retry (
     .clk             (clk_core),
-    .rst_n           (rst_core_sync_n),
+    .srst_n          (srst_core_n),
     .cmd_write       (cmd_write),
     .cmd_data        (cmd_data),
     .sweep_step      (sweep_step),
@@ -339,6 +355,7 @@ module rlt_top (
     .offs_chan       (retry_offs_chan),
     .offs_group      (retry_offs_group),
     .offs_level      (retry_offs_level),
+    .offs_mask       (retry_offs_mask),
     .offs_wdata      (retry_offs_wdata),
     .offs_rvalid     (retry_offs_rvalid),
     .offs_rchan      (retry_offs_rchan),
@@ -354,6 +371,7 @@ module rlt_top (
     .seq_cmd_data    (seq_cmd_data),
     .seq_cmd_ready   (seq_cmd_ready),
     .seq_frm_valid   (seq_frm_valid),
+    .seq_frm_error   (seq_frm_error),
     .seq_res_valid   (seq_res_valid),
     .seq_res_level   (seq_res_level),
     .seq_res_found   (seq_res_found),
@@ -363,6 +381,7 @@ module rlt_top (
   rlt_llrtab u_llrtab (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
+    .srst_n          (srst_core_n),
     .table_req       (table_req),
     .table_level     (table_level),
     .table_valley    (table_valley),
@@ -388,22 +407,26 @@ module rlt_top (
   rlt_arb u_arb (
     .clk           (clk_core),
     .rst_n         (rst_core_sync_n),
+    .srst_n        (srst_core_n),
     .llr_valid     (llr_valid),
     .llr_data      (llr_data),
     .llr_first     (llr_first),
     .llr_last      (llr_last),
+    .llr_error     (llr_error),
     .llr_ready     (llr_ready),
     .dec_llr_valid (dec_llr_valid),
     .dec_llr_data  (dec_llr_data),
     .dec_llr_chan  (dec_llr_chan),
     .dec_llr_first (dec_llr_first),
     .dec_llr_last  (dec_llr_last),
+    .dec_llr_error (dec_llr_error),
     .dec_llr_ready (dec_llr_ready)
   );
 
   rlt_regs u_regs (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_sync_n),
+    .srst_core_n (srst_core_n),
     .clk_reg     (clk_reg),
     .rst_reg_n   (rst_reg_sync_n),
     .reg_req     (reg_req),
@@ -436,13 +459,14 @@ module rlt_top (
 
   rlt_offs u_offs (
     .clk          (clk_core),
-    .rst_n        (rst_core_sync_n),
+    .srst_n       (srst_core_n),
     .test_mode    (test_mode),
     .retry_req    (retry_offs_req),
     .retry_write  (retry_offs_write),
     .retry_chan   (retry_offs_chan),
     .retry_group  (retry_offs_group),
     .retry_level  (retry_offs_level),
+    .retry_mask   (retry_offs_mask),
     .retry_wdata  (retry_offs_wdata),
     .retry_rvalid (retry_offs_rvalid),
     .retry_rchan  (retry_offs_rchan),

@@ -1,12 +1,14 @@
 module rlt_arb (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              srst_n,
 
   // partition beats
   input  logic [3:0]        llr_valid,
   input  logic [3:0][255:0] llr_data,
   input  logic [3:0]        llr_first,
   input  logic [3:0]        llr_last,
+  input  logic [3:0]        llr_error,
   output logic [3:0]        llr_ready,
 
   // decoder port
@@ -15,6 +17,7 @@ module rlt_arb (
   output logic [1:0]        dec_llr_chan,
   output logic              dec_llr_first,
   output logic              dec_llr_last,
+  output logic              dec_llr_error,
   input  logic              dec_llr_ready
 );
 
@@ -23,12 +26,12 @@ module rlt_arb (
   logic [3:0]   grant;
   logic [1:0]   grant_chan;
   logic         buffer_full;
-  logic [257:0] beat_low;
-  logic [257:0] beat_high;
+  logic [258:0] beat_low;
+  logic [258:0] beat_high;
 
   // Round robin from a one-hot pointer. Each choice is a flat and-or of the
   // valid bits, and the buffer's room gates only the grant, so that neither
-  // the pointer nor the occupancy sits deep in the select of the 258-bit
+  // the pointer nor the occupancy sits deep in the select of the 259-bit
   // first-level muxes, which the output buffer at the far edge waits for.
   for (genvar chan = 0; chan < 4; chan++) begin : g_choice
     localparam int PREV1 = (chan + 3) % 4;
@@ -46,8 +49,8 @@ module rlt_arb (
   assign grant_chan = {choice[2] | choice[3], choice[1] | choice[3]};
   assign llr_ready = grant;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       pointer_q <= 4'b0001;
     end else if (|grant) begin
       pointer_q <= {grant[2:0], grant[3]};
@@ -57,15 +60,15 @@ module rlt_arb (
   // first level, placed at the LLR pins of u_chan1 and u_chan2
   rlt_arb_mux u_mux01 (
     .select (choice[1]),
-    .beat_a ({llr_data[0], llr_first[0], llr_last[0]}),
-    .beat_b ({llr_data[1], llr_first[1], llr_last[1]}),
+    .beat_a ({llr_data[0], llr_first[0], llr_last[0], llr_error[0]}),
+    .beat_b ({llr_data[1], llr_first[1], llr_last[1], llr_error[1]}),
     .beat   (beat_low)
   );
 
   rlt_arb_mux u_mux23 (
     .select (choice[3]),
-    .beat_a ({llr_data[2], llr_first[2], llr_last[2]}),
-    .beat_b ({llr_data[3], llr_first[3], llr_last[3]}),
+    .beat_a ({llr_data[2], llr_first[2], llr_last[2], llr_error[2]}),
+    .beat_b ({llr_data[3], llr_first[3], llr_last[3], llr_error[3]}),
     .beat   (beat_high)
   );
 
@@ -73,6 +76,7 @@ module rlt_arb (
   rlt_arb_outbuf u_outbuf (
     .clk           (clk),
     .rst_n         (rst_n),
+    .srst_n        (srst_n),
     .push          (|grant),
     .upper         (choice[2] | choice[3]),
     .chan          (grant_chan),
@@ -84,6 +88,7 @@ module rlt_arb (
     .dec_llr_chan  (dec_llr_chan),
     .dec_llr_first (dec_llr_first),
     .dec_llr_last  (dec_llr_last),
+    .dec_llr_error (dec_llr_error),
     .dec_llr_ready (dec_llr_ready)
   );
 

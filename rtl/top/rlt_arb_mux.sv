@@ -1,8 +1,8 @@
 module rlt_arb_mux (
   input  logic         select,
-  input  logic [257:0] beat_a,
-  input  logic [257:0] beat_b,
-  output logic [257:0] beat
+  input  logic [258:0] beat_a,
+  input  logic [258:0] beat_b,
+  output logic [258:0] beat
 );
 
   assign beat = select ? beat_b : beat_a;

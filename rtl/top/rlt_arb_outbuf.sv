@@ -1,13 +1,14 @@
 module rlt_arb_outbuf (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         srst_n,
 
   // granted beat from the first-level muxes
   input  logic         push,
   input  logic         upper,
   input  logic [1:0]   chan,
-  input  logic [257:0] beat_low,
-  input  logic [257:0] beat_high,
+  input  logic [258:0] beat_low,
+  input  logic [258:0] beat_high,
   output logic         full,
 
   // decoder port
@@ -16,17 +17,20 @@ module rlt_arb_outbuf (
   output logic [1:0]   dec_llr_chan,
   output logic         dec_llr_first,
   output logic         dec_llr_last,
+  output logic         dec_llr_error,
   input  logic         dec_llr_ready
 );
 
-  logic [259:0] incoming;
-  logic [259:0] head_next;
+  logic [260:0] incoming;
+  logic [260:0] head_next;
   logic [255:0] head_data_q;
-  logic [3:0]   head_info_q;
-  logic [259:0] tail_q;
+  logic [4:0]   head_info_q;
+  logic [260:0] tail_q;
   logic         head_load;
+  logic         head_valid_next;
   logic         head_valid_q;
   logic         tail_valid_q;
+  logic         port_valid_q;
   logic         pop;
 
   assign incoming = upper ? {chan, beat_high} : {chan, beat_low};
@@ -34,36 +38,50 @@ module rlt_arb_outbuf (
   assign full = head_valid_q & tail_valid_q;
   assign head_load = ~head_valid_q | pop;
   assign head_next = tail_valid_q ? tail_q : incoming;
+  assign head_valid_next = tail_valid_q | push | (head_valid_q & ~pop);
 
   // occupancy and beat tags
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       head_valid_q <= 1'b0;
       tail_valid_q <= 1'b0;
-      head_info_q <= 4'd0;
+      head_info_q <= 5'd0;
     end else begin
       if (head_load) begin
-        head_info_q <= {head_next[259:258], head_next[1:0]};
+        head_info_q <= {head_next[260:259], head_next[2:0]};
       end
-      head_valid_q <= tail_valid_q | push | (head_valid_q & ~pop);
+      head_valid_q <= head_valid_next;
       tail_valid_q <= (tail_valid_q | (push & head_valid_q)) & ~pop;
+    end
+  end
+
+  // Copy of head_valid_q for the port, cleared as soon as the core reset
+  // falls so that the decoder takes no beat in the reset's first cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+    end else if (!srst_n) begin
+      port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= head_valid_next;
     end
   end
 
   // the tail loads on every push, so that dec_llr_ready only reaches the head
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_data_q <= head_next[257:2];
+      head_data_q <= head_next[258:3];
     end
     if (push) begin
       tail_q <= incoming;
     end
   end
 
-  assign dec_llr_valid = head_valid_q;
-  assign dec_llr_chan  = head_info_q[3:2];
+  assign dec_llr_valid = port_valid_q;
+  assign dec_llr_chan  = head_info_q[4:3];
   assign dec_llr_data  = head_data_q;
-  assign dec_llr_first = head_info_q[1];
-  assign dec_llr_last  = head_info_q[0];
+  assign dec_llr_first = head_info_q[2];
+  assign dec_llr_last  = head_info_q[1];
+  assign dec_llr_error = head_info_q[0];
 
 endmodule

@@ -1,6 +1,7 @@
 module rlt_llrtab (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             srst_n,
 
   // requests from the retry sequencer
   input  logic [3:0]       table_req,
@@ -102,6 +103,7 @@ module rlt_llrtab (
 
   // syndrome weights
   logic        synd_ready_q;
+  logic        port_ready_q;
   logic        synd_valid_q;
   logic [1:0]  synd_chan_q;
   logic [11:0] synd_weight_q;
@@ -173,8 +175,8 @@ module rlt_llrtab (
 
   assign entry = negative_q ? -{1'b0, clipped_q} : {1'b0, clipped_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       state <= IDLE;
       pointer_q <= 2'd0;
       chan_q <= 2'd0;
@@ -343,8 +345,8 @@ module rlt_llrtab (
   end
 
   // syndrome weights, taken in every cycle out of reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       synd_ready_q <= 1'b0;
       synd_valid_q <= 1'b0;
       weight_q <= '0;
@@ -364,7 +366,18 @@ module rlt_llrtab (
     end
   end
 
-  assign dec_synd_ready = synd_ready_q;
+  // copy of synd_ready_q for the port, cleared as soon as the core reset falls
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_ready_q <= 1'b0;
+    end else if (!srst_n) begin
+      port_ready_q <= 1'b0;
+    end else begin
+      port_ready_q <= 1'b1;
+    end
+  end
+
+  assign dec_synd_ready = port_ready_q;
   assign synd_weight = weight_q;
 
   for (genvar c = 0; c < 4; c++) begin : g_done

@@ -1,14 +1,15 @@
 module rlt_offs (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        srst_n,
   input  logic        test_mode,
 
-  // retry sequencer, accepted in every cycle
+  // retry sequencer, registered, accepted in every cycle
   input  logic        retry_req,
   input  logic        retry_write,
   input  logic [1:0]  retry_chan,
   input  logic [7:0]  retry_group,
   input  logic [2:0]  retry_level,
+  input  logic [7:0]  retry_mask,
   input  logic [7:0]  retry_wdata,
   output logic        retry_rvalid,
   output logic [1:0]  retry_rchan,
@@ -61,21 +62,23 @@ module rlt_offs (
   always_comb begin
     if (retry_req) begin
       access_wdata = {8{retry_wdata}};
-      access_mask = 64'hff << {retry_level, 3'b000};
+      for (int lane = 0; lane < 8; lane++) begin
+        access_mask[lane * 8 +: 8] = {8{retry_mask[lane]}};
+      end
     end else begin
       access_wdata = {2{regs_wdata}};
       access_mask = regs_half ? 64'hffffffff_00000000 : 64'h00000000_ffffffff;
     end
   end
 
-  // macro inputs, enables and addresses reset synchronously
+  // macro input registers
   for (genvar m = 0; m < 2; m++) begin : g_macro
     logic selected;
 
     assign selected = access & (access_chan[1] == 1'(m));
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!srst_n) begin
         enable_q[m] <= 1'b0;
         write_q[m] <= 1'b0;
         read_q[m] <= 1'b0;
@@ -128,8 +131,8 @@ module rlt_offs (
   );
 
   // read tags follow the access through three stages
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       read_valid_q <= 3'b000;
     end else begin
       read_valid_q <= {read_valid_q[1:0], access & ~access_write};

@@ -1,6 +1,7 @@
 module rlt_regs (
   input  logic             clk_core,
   input  logic             rst_core_n,
+  input  logic             srst_core_n,
   input  logic             clk_reg,
   input  logic             rst_reg_n,
 
@@ -69,6 +70,7 @@ module rlt_regs (
   logic        port_load;
 
   core_state_t core_state;
+  core_state_t core_next;
   logic        req_sync;
   logic        core_ack_q;
   logic        access_write_q;
@@ -172,46 +174,58 @@ module rlt_regs (
   assign offset_access = access_addr_q[11];
   assign reg_write_now = (core_state == CORE_EXEC) & access_write_q & ~offset_access;
 
+  always_comb begin
+    core_next = core_state;
+    case (core_state)
+      CORE_IDLE: begin
+        if (req_sync) begin
+          core_next = CORE_EXEC;
+        end
+      end
+      CORE_EXEC: begin
+        if (offset_access) begin
+          core_next = CORE_OFFS;
+        end else begin
+          core_next = CORE_HOLD;
+        end
+      end
+      CORE_OFFS: begin
+        if (offs_accept && access_write_q) begin
+          core_next = CORE_HOLD;
+        end else if (offs_accept) begin
+          core_next = CORE_OFFS_WAIT;
+        end
+      end
+      CORE_OFFS_WAIT: begin
+        if (offs_rvalid) begin
+          core_next = CORE_HOLD;
+        end
+      end
+      default: begin
+        if (!req_sync) begin
+          core_next = CORE_IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!srst_core_n) begin
+      core_state <= CORE_IDLE;
+    end else begin
+      core_state <= core_next;
+    end
+  end
+
+  // The acknowledge is high in CORE_HOLD. It is cleared as soon as the core
+  // reset falls, so that a request is never acknowledged inside the reset.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      core_state <= CORE_IDLE;
+      core_ack_q <= 1'b0;
+    end else if (!srst_core_n) begin
       core_ack_q <= 1'b0;
     end else begin
-      case (core_state)
-        CORE_IDLE: begin
-          if (req_sync) begin
-            core_state <= CORE_EXEC;
-          end
-        end
-        CORE_EXEC: begin
-          if (offset_access) begin
-            core_state <= CORE_OFFS;
-          end else begin
-            core_ack_q <= 1'b1;
-            core_state <= CORE_HOLD;
-          end
-        end
-        CORE_OFFS: begin
-          if (offs_accept && access_write_q) begin
-            core_ack_q <= 1'b1;
-            core_state <= CORE_HOLD;
-          end else if (offs_accept) begin
-            core_state <= CORE_OFFS_WAIT;
-          end
-        end
-        CORE_OFFS_WAIT: begin
-          if (offs_rvalid) begin
-            core_ack_q <= 1'b1;
-            core_state <= CORE_HOLD;
-          end
-        end
-        default: begin
-          if (!req_sync) begin
-            core_ack_q <= 1'b0;
-            core_state <= CORE_IDLE;
-          end
-        end
-      endcase
+      core_ack_q <= (core_next == CORE_HOLD);
     end
   end
 
@@ -266,8 +280,8 @@ module rlt_regs (
     status_set = {overrun, frame_error_q, done};
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core) begin
+    if (!srst_core_n) begin
       irq_en_q <= 12'd0;
       status_q <= 12'd0;
       irq_q <= 1'b0;
@@ -298,8 +312,8 @@ module rlt_regs (
 
     assign clear = reg_write_now && access_addr_q == 12'h00c + 12'(c);
 
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) begin
+    always_ff @(posedge clk_core) begin
+      if (!srst_core_n) begin
         error_count_q[c] <= 16'd0;
       end else if (clear) begin
         error_count_q[c] <= {15'd0, frame_error_q[c]};

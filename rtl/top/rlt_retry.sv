@@ -1,6 +1,6 @@
 module rlt_retry (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             srst_n,
 
   // register port
   input  logic [3:0]       cmd_write,
@@ -18,6 +18,7 @@ module rlt_retry (
   output logic [1:0]       offs_chan,
   output logic [7:0]       offs_group,
   output logic [2:0]       offs_level,
+  output logic [7:0]       offs_mask,
   output logic [7:0]       offs_wdata,
   input  logic             offs_rvalid,
   input  logic [1:0]       offs_rchan,
@@ -37,6 +38,7 @@ module rlt_retry (
   output logic [3:0][31:0] seq_cmd_data,
   input  logic [3:0]       seq_cmd_ready,
   input  logic [3:0]       seq_frm_valid,
+  input  logic [3:0]       seq_frm_error,
   input  logic [3:0]       seq_res_valid,
   input  logic [3:0][2:0]  seq_res_level,
   input  logic [3:0]       seq_res_found,
@@ -51,11 +53,18 @@ module rlt_retry (
   logic [3:0]      grant;
   logic [1:0]      grant_chan;
   logic [1:0]      pointer_q;
+  logic            offs_req_q;
+  logic            offs_write_q;
+  logic [1:0]      offs_chan_q;
+  logic [7:0]      offs_group_q;
+  logic [2:0]      offs_level_q;
+  logic [7:0]      offs_mask_q;
+  logic [7:0]      offs_wdata_q;
 
   for (genvar c = 0; c < 4; c++) begin : g_chan
     rlt_retry_chan u_seq (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .srst_n          (srst_n),
       .cmd_write       (cmd_write[c]),
       .cmd_data        (cmd_data),
       .sweep_step      (sweep_step),
@@ -83,6 +92,7 @@ module rlt_retry (
       .seq_cmd_data    (seq_cmd_data[c]),
       .seq_cmd_ready   (seq_cmd_ready[c]),
       .seq_frm_valid   (seq_frm_valid[c]),
+      .seq_frm_error   (seq_frm_error[c]),
       .seq_res_valid   (seq_res_valid[c]),
       .seq_res_level   (seq_res_level[c]),
       .seq_res_found   (seq_res_found[c]),
@@ -103,19 +113,37 @@ module rlt_retry (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       pointer_q <= 2'd0;
-    end else if (|chan_req) begin
-      pointer_q <= grant_chan + 2'd1;
+      offs_req_q <= 1'b0;
+    end else begin
+      offs_req_q <= |chan_req;
+      if (|chan_req) begin
+        pointer_q <= grant_chan + 2'd1;
+      end
     end
   end
 
-  assign offs_req   = |chan_req;
-  assign offs_write = chan_write[grant_chan];
-  assign offs_chan  = grant_chan;
-  assign offs_group = chan_group[grant_chan];
-  assign offs_level = chan_level[grant_chan];
-  assign offs_wdata = chan_wdata[grant_chan];
+  // The granted request is registered, byte mask decoded, for the path into
+  // u_offs. u_offs takes it in every cycle, so a grant still means taken.
+  always_ff @(posedge clk) begin
+    if (|chan_req) begin
+      offs_write_q <= chan_write[grant_chan];
+      offs_chan_q <= grant_chan;
+      offs_group_q <= chan_group[grant_chan];
+      offs_level_q <= chan_level[grant_chan];
+      offs_mask_q <= 8'd1 << chan_level[grant_chan];
+      offs_wdata_q <= chan_wdata[grant_chan];
+    end
+  end
+
+  assign offs_req   = offs_req_q;
+  assign offs_write = offs_write_q;
+  assign offs_chan  = offs_chan_q;
+  assign offs_group = offs_group_q;
+  assign offs_level = offs_level_q;
+  assign offs_mask  = offs_mask_q;
+  assign offs_wdata = offs_wdata_q;
 
 endmodule

@@ -1,6 +1,6 @@
 module rlt_retry_chan (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        srst_n,
 
   // register commands
   input  logic        cmd_write,
@@ -36,6 +36,7 @@ module rlt_retry_chan (
   output logic [31:0] seq_cmd_data,
   input  logic        seq_cmd_ready,
   input  logic        seq_frm_valid,
+  input  logic        seq_frm_error,
   input  logic        seq_res_valid,
   input  logic [2:0]  seq_res_level,
   input  logic        seq_res_found,
@@ -75,6 +76,8 @@ module rlt_retry_chan (
   logic       next_slot_q;
   logic       abort_q;
   logic       update_q;
+  logic       failed_q;
+  logic [1:0] repeats_q;
   logic [3:0] tag_q;
   logic [5:0] outstanding_q;
   logic       result_seen_q;
@@ -99,6 +102,8 @@ module rlt_retry_chan (
   logic [5:0]  cmd_frames;
   logic        issue;
   logic        report;
+  logic        failure;
+  logic        halt;
   logic        last_frame;
   logic        result_take;
   logic [6:0]  sweep_sum;
@@ -139,6 +144,10 @@ module rlt_retry_chan (
   assign report     = seq_frm_valid & (outstanding_q != 6'd0);
   assign last_frame = (index_q == frames_q - 6'd1);
 
+  // a failed pass stops the soft read until every issued frame is back
+  assign failure = report & seq_frm_error & soft_q;
+  assign halt    = failed_q | failure;
+
   // a result in the cycle of the last report is kept for RESULT
   assign result_take = seq_res_valid & ~soft_q & (seq_res_level == level_q)
                      & ((state == RESULT) | ((state == DRAIN) & (outstanding_q == 6'd1) & seq_frm_valid));
@@ -170,8 +179,8 @@ module rlt_retry_chan (
   assign cmd_index = soft_q ? index_q[4:0] : first_shift_q + index_q[4:0];
 
   // sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       state <= IDLE;
       soft_q <= 1'b0;
       level_q <= 3'd0;
@@ -186,6 +195,8 @@ module rlt_retry_chan (
       next_slot_q <= 1'b0;
       abort_q <= 1'b0;
       update_q <= 1'b0;
+      failed_q <= 1'b0;
+      repeats_q <= 2'd0;
       tag_q <= 4'd0;
       outstanding_q <= 6'd0;
       result_seen_q <= 1'b0;
@@ -203,6 +214,10 @@ module rlt_retry_chan (
         result_seen_q <= 1'b1;
       end
 
+      if (failure) begin
+        failed_q <= 1'b1;
+      end
+
       case (state)
         IDLE: begin
           if (start) begin
@@ -217,6 +232,8 @@ module rlt_retry_chan (
             soft_step_q <= (soft_step == 2'd0) ? 2'd1 : soft_step;
             abort_q <= 1'b0;
             update_q <= 1'b0;
+            failed_q <= 1'b0;
+            repeats_q <= 2'd0;
             result_seen_q <= 1'b0;
             state <= BASE_REQ;
             if (cmd_data[0]) begin
@@ -245,7 +262,7 @@ module rlt_retry_chan (
         end
 
         TERM: begin
-          if (abort_q && !update_q) begin
+          if ((abort_q || halt) && !update_q) begin
             state <= DRAIN;
           end else begin
             state <= PRODUCT;
@@ -259,6 +276,8 @@ module rlt_retry_chan (
         SUM: begin
           if (update_q) begin
             state <= WRITE;
+          end else if (halt) begin
+            state <= DRAIN;
           end else begin
             cmd_valid_q <= 1'b1;
             state <= ISSUE;
@@ -268,15 +287,24 @@ module rlt_retry_chan (
         ISSUE: begin
           if (issue) begin
             cmd_valid_q <= 1'b0;
-            tag_q <= tag_q + 4'd1;
+            // tag 15 is left to the partition's marker command
+            tag_q <= (tag_q == 4'd14) ? 4'd0 : tag_q + 4'd1;
             index_q <= index_q + 6'd1;
             state <= last_frame ? DRAIN : TERM;
+          end else if (halt) begin
+            cmd_valid_q <= 1'b0;
+            state <= DRAIN;
           end
         end
 
         DRAIN: begin
           if (outstanding_q == 6'd0) begin
-            if (soft_q) begin
+            if (soft_q && failed_q && !abort_q && repeats_q != 2'd3) begin
+              repeats_q <= repeats_q + 2'd1;
+              failed_q <= 1'b0;
+              index_q <= 6'd0;
+              state <= TERM;
+            end else if (soft_q) begin
               state <= DONE;
             end else if (abort_q) begin
               state <= CHECK_REQ;
