@@ -30,7 +30,7 @@ module rlt_arb_outbuf (
   logic         head_valid_next;
   logic         head_valid_q;
   logic         tail_valid_q;
-  logic         port_valid_q;
+  logic         valid_pin_q;
   logic         pop;
 
   assign incoming = upper ? {chan, beat_high} : {chan, beat_low};
@@ -55,15 +55,14 @@ module rlt_arb_outbuf (
     end
   end
 
-  // Copy of head_valid_q for the port, cleared as soon as the core reset
-  // falls so that the decoder takes no beat in the reset's first cycles.
+  // pin copy of head_valid_q, cleared as soon as the reset pin falls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_valid_q <= 1'b0;
+      valid_pin_q <= 1'b0;
     end else if (!srst_n) begin
-      port_valid_q <= 1'b0;
+      valid_pin_q <= 1'b0;
     end else begin
-      port_valid_q <= head_valid_next;
+      valid_pin_q <= head_valid_next;
     end
   end
 
@@ -77,7 +76,7 @@ module rlt_arb_outbuf (
     end
   end
 
-  assign dec_llr_valid = port_valid_q;
+  assign dec_llr_valid = valid_pin_q;
   assign dec_llr_chan  = head_info_q[4:3];
   assign dec_llr_data  = head_data_q;
   assign dec_llr_first = head_info_q[2];

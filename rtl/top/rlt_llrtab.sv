@@ -103,7 +103,7 @@ module rlt_llrtab (
 
   // syndrome weights
   logic        synd_ready_q;
-  logic        port_ready_q;
+  logic        synd_ready_pin_q;
   logic        synd_valid_q;
   logic [1:0]  synd_chan_q;
   logic [11:0] synd_weight_q;
@@ -366,18 +366,18 @@ module rlt_llrtab (
     end
   end
 
-  // copy of synd_ready_q for the port, cleared as soon as the core reset falls
+  // pin copy of synd_ready_q, cleared as soon as the reset pin falls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_ready_q <= 1'b0;
+      synd_ready_pin_q <= 1'b0;
     end else if (!srst_n) begin
-      port_ready_q <= 1'b0;
+      synd_ready_pin_q <= 1'b0;
     end else begin
-      port_ready_q <= 1'b1;
+      synd_ready_pin_q <= 1'b1;
     end
   end
 
-  assign dec_synd_ready = port_ready_q;
+  assign dec_synd_ready = synd_ready_pin_q;
   assign synd_weight = weight_q;
 
   for (genvar c = 0; c < 4; c++) begin : g_done

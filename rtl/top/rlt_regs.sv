@@ -65,12 +65,12 @@ module rlt_regs (
   logic        reg_ack_q;
   logic [31:0] reg_rdata_q;
   logic        reg_irq_q;
+  logic        ack_clear_n;
   logic        ack_sync;
   logic        irq_sync;
   logic        port_load;
 
   core_state_t core_state;
-  core_state_t core_next;
   logic        req_sync;
   logic        core_ack_q;
   logic        access_write_q;
@@ -94,9 +94,14 @@ module rlt_regs (
 
   // clk_reg side
 
+  // The core reset clears the acknowledge synchronizer as well. The core acts
+  // on its reset two cycles after the pin falls, and an acknowledge raised
+  // in between must not reach reg_ack.
+  assign ack_clear_n = rst_reg_n & rst_core_n;
+
   rlt_sync2 u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (rst_reg_n),
+    .rst_n (ack_clear_n),
     .d     (core_ack_q),
     .q     (ack_sync)
   );
@@ -174,58 +179,46 @@ module rlt_regs (
   assign offset_access = access_addr_q[11];
   assign reg_write_now = (core_state == CORE_EXEC) & access_write_q & ~offset_access;
 
-  always_comb begin
-    core_next = core_state;
-    case (core_state)
-      CORE_IDLE: begin
-        if (req_sync) begin
-          core_next = CORE_EXEC;
-        end
-      end
-      CORE_EXEC: begin
-        if (offset_access) begin
-          core_next = CORE_OFFS;
-        end else begin
-          core_next = CORE_HOLD;
-        end
-      end
-      CORE_OFFS: begin
-        if (offs_accept && access_write_q) begin
-          core_next = CORE_HOLD;
-        end else if (offs_accept) begin
-          core_next = CORE_OFFS_WAIT;
-        end
-      end
-      CORE_OFFS_WAIT: begin
-        if (offs_rvalid) begin
-          core_next = CORE_HOLD;
-        end
-      end
-      default: begin
-        if (!req_sync) begin
-          core_next = CORE_IDLE;
-        end
-      end
-    endcase
-  end
-
   always_ff @(posedge clk_core) begin
     if (!srst_core_n) begin
       core_state <= CORE_IDLE;
-    end else begin
-      core_state <= core_next;
-    end
-  end
-
-  // The acknowledge is high in CORE_HOLD. It is cleared as soon as the core
-  // reset falls, so that a request is never acknowledged inside the reset.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      core_ack_q <= 1'b0;
-    end else if (!srst_core_n) begin
       core_ack_q <= 1'b0;
     end else begin
-      core_ack_q <= (core_next == CORE_HOLD);
+      case (core_state)
+        CORE_IDLE: begin
+          if (req_sync) begin
+            core_state <= CORE_EXEC;
+          end
+        end
+        CORE_EXEC: begin
+          if (offset_access) begin
+            core_state <= CORE_OFFS;
+          end else begin
+            core_ack_q <= 1'b1;
+            core_state <= CORE_HOLD;
+          end
+        end
+        CORE_OFFS: begin
+          if (offs_accept && access_write_q) begin
+            core_ack_q <= 1'b1;
+            core_state <= CORE_HOLD;
+          end else if (offs_accept) begin
+            core_state <= CORE_OFFS_WAIT;
+          end
+        end
+        CORE_OFFS_WAIT: begin
+          if (offs_rvalid) begin
+            core_ack_q <= 1'b1;
+            core_state <= CORE_HOLD;
+          end
+        end
+        default: begin
+          if (!req_sync) begin
+            core_ack_q <= 1'b0;
+            core_state <= CORE_IDLE;
+          end
+        end
+      endcase
     end
   end
 
