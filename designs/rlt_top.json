@@ -69,17 +69,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,passes",
       "+test=overlap",
-      "+test=hold4",
-      "+test=faults",
-      "+test=reset_core_reg",
-      "+test=reset_reg",
-      "+test=abort",
-      "+test=passes",
-      "+test=reset_final",
-      "+test=offset_order",
-      "+test=regs"
+      "+test=hold4,offset_order",
+      "+test=faults,abort",
+      "+test=reset_core_reg,reset_reg",
+      "+test=reset_final,regs",
+      "+test=reset_stale",
+      "+test=soft_fail",
+      "+test=lost_frame",
+      "+test=sweep_stale",
+      "+test=reset_phase"
     ]
   },
   "spec": "doc/spec.rst",

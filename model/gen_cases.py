@@ -6,7 +6,7 @@ import sys
 
 from rlt_model import (CHANNELS, Engine, FlashChannel, REG_CMD, REG_ERRCNT, REG_ID, REG_IRQ_EN,
                        REG_RESULT, REG_STATUS, REG_STEP, REG_SYND, SHIFTS, cmd_register,
-                       offset_address)
+                       offset_address, valley_search)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -22,7 +22,7 @@ DENSE_VT = 530
 OP = {name: code for code, name in enumerate((
     'END', 'WAIT', 'WR', 'RD', 'MASK', 'POLL', 'EXPCMD', 'EXPTAB', 'ALTTAB', 'SYND', 'CHCFG',
     'DECCFG', 'SIGNAL', 'WAITSIG', 'WAITCMD', 'RSTCORE', 'REGSEQ', 'FLUSH', 'DRAIN', 'IRQ',
-    'FIGURE', 'RDANY', 'HELD', 'NOP', 'ORDERED', 'HOLDING'))}
+    'FIGURE', 'RDANY', 'HELD', 'NOP', 'ORDERED', 'HOLDING', 'PHASE', 'RSTWR'))}
 
 # channel model settings
 CMD_READY = 0
@@ -34,9 +34,14 @@ FAULT = 5
 RESET_MODE = 6
 CELL_SET = 7
 
-FAULT_SHORT = 1
-FAULT_TAG = 2
-FAULT_LONG = 3
+FAULT_CODES = {'short': 1, 'tag': 2, 'long': 3, 'lost': 4, 'extra': 5}
+
+# reset behaviour of the channel sequencer
+RESET_KEEP = 0
+RESET_FORGET = 1
+
+# EXPCMD flag: a repeat of a failed soft read, which keeps the table of its first attempt
+EXPECT_REPEAT = 2
 
 # decoder ready modes
 DEC_ALWAYS = 0
@@ -117,18 +122,17 @@ class Case:
         self.config(thread, channel, CELL_SET, int(dense))
         self.engine.flash[channel] = flash
 
-    def fault(self, thread, channel, kind, op, level, index, argument=0):
+    def fault(self, thread, channel, kind, op, level, index, argument=0, skip=0):
         match = (op | (level << 1) | (index << 4)) & 0x1FF
-        self.config(thread, channel, FAULT, (kind << 28) | ((argument & 0xFFF) << 16) | match)
+        self.config(thread, channel, FAULT, (FAULT_CODES[kind] << 28) | ((argument & 0xFFF) << 16)
+                    | (skip << 12) | match)
 
     # operations
     def start_sweep(self, thread, channel, level, group, first, last, faults=None):
         plan = self.engine.sweep_start(channel, level, group, first, last,
                                        {k: f[0] for k, f in (faults or {}).items()})
         for k, (kind, argument) in (faults or {}).items():
-            shift = first + k
-            code = {'short': FAULT_SHORT, 'tag': FAULT_TAG, 'long': FAULT_LONG}[kind]
-            self.fault(thread, channel, code, 0, level, shift, argument)
+            self.fault(thread, channel, kind, 0, level, first + k, argument)
         for command in plan['commands']:
             self.emit(thread, 'EXPCMD', a=channel, data=command)
         self.emit(thread, 'WR', b=REG_CMD + channel,
@@ -153,21 +157,25 @@ class Case:
 
     def start_soft(self, thread, channel, level, group, passes, faults=None, table=True,
                    offset_known=True):
-        kinds = {k: f[0] for k, f in (faults or {}).items()}
-        commands, value = self.engine.soft(channel, level, group, passes, kinds)
+        # faults: {pass: (kind, argument)} for the first attempt, or a list of them, one per
+        # attempt; every failed attempt issues each pass once, so attempt n skips n matches
+        attempts = [faults or {}] if isinstance(faults, dict) or faults is None else faults
+        commands, value = self.engine.soft(channel, level, group, passes,
+                                           [{k: f[0] for k, f in chosen.items()}
+                                            for chosen in attempts])
         self.engine.status &= ~(1 << channel)
-        for k, (kind, argument) in (faults or {}).items():
-            code = {'short': FAULT_SHORT, 'tag': FAULT_TAG, 'long': FAULT_LONG}[kind]
-            self.fault(thread, channel, code, 1, level, k, argument)
-        for command in commands:
+        for attempt, chosen in enumerate(attempts):
+            for k, (kind, argument) in chosen.items():
+                self.fault(thread, channel, kind, 1, level, k, argument, attempt)
+        for command, repeat in commands:
             if not offset_known:
                 self.emit(thread, 'MASK', data=~0x00FF0000 & FULL)
-            self.emit(thread, 'EXPCMD', a=channel, data=command)
+            self.emit(thread, 'EXPCMD', a=channel, b=EXPECT_REPEAT if repeat else 0, data=command)
         if table:
             self.emit(thread, 'EXPTAB', a=channel, data=value)
         self.emit(thread, 'WR', b=REG_CMD + channel,
                   data=cmd_register(1, level, group, passes & 7))
-        return commands
+        return [command for command, _ in commands]
 
     def finish_soft(self, thread, channel):
         self.engine.status |= 1 << channel
@@ -331,13 +339,12 @@ def faults(flash):
     case.soft(0, channel, 0, group, 3, {2: ('long', 3)})
     case.read(0, REG_ERRCNT + channel)
 
-    # core reset 100 words into a frame, which the channel then finishes
-    case.config(0, channel, RESET_MODE, 1)
+    # core reset 100 words into a frame; the channel returns the rest of it and
+    # the reads it holds, which the partition drops without a frame error
     case.start_sweep(0, channel, 0, group, 4, 27)
     case.emit(0, 'WAITCMD', a=channel, data=case.engine.channels[channel].commands - 20)
     case.emit(0, 'RSTCORE', a=channel, b=100, data=6)
     case.engine.reset_core()
-    case.engine.frame_error(channel)
     case.emit(0, 'FLUSH', a=channel)
     case.emit(0, 'DRAIN', a=channel)
     case.read(0, REG_ERRCNT + channel)
@@ -346,7 +353,6 @@ def faults(flash):
     case.read(0, REG_RESULT + channel)
     case.read(0, offset_address(channel, group, 0))
 
-    case.config(0, channel, RESET_MODE, 0)
     case.sweep(0, channel, 0, group, 4, 27)
     case.soft(0, channel, 0, group, 3)
     return case
@@ -418,12 +424,12 @@ def reset_core_reg(flash):
     case.read(0, REG_IRQ_EN)
     case.sweep(0, 0, 2, group, 10, 17)
 
-    # test mode with the resets released writes no plane row, so a short
-    # first pass later leaves the bins of the read before test mode in place
+    # test mode with the resets released: the SRAMs are disabled, so the offsets
+    # are unknown, but the reset left a zero table, so every LLR of the repeat is 0
     case.soft(0, 0, 2, group, 5)
     case.emit(0, 'REGSEQ', b=TEST_ENTER)
     case.engine.reset_core()
-    case.start_soft(0, 0, 2, group, 2, {1: ('tag', 0)}, offset_known=False)
+    case.start_soft(0, 0, 2, group, 2, {0: ('short', 100)}, offset_known=False)
     case.finish_soft(0, 0)
     case.read(0, REG_ERRCNT)
     case.emit(0, 'REGSEQ', b=TEST_LEAVE)
@@ -721,8 +727,8 @@ def regs(flash):
 
     # overrun, abort while idle, frame error
     case.write(0, REG_IRQ_EN, 0x110)
-    case.start_soft(0, 0, 2, 0x01, 7, {1: ('tag', 0)})
-    case.emit(0, 'WAITCMD', a=0, data=case.engine.channels[0].commands - 5)
+    case.start_soft(0, 0, 2, 0x01, 4, {1: ('tag', 0)})
+    case.emit(0, 'WAITCMD', a=0, data=case.engine.channels[0].commands - 6)
     case.emit(0, 'WR', b=REG_CMD, data=cmd_register(1, 3, 0x01, 2))
     case.engine.status |= 1 << 8
     case.emit(0, 'WR', b=REG_CMD + 1, data=cmd_register(0, 0, 0, abort=True))
@@ -759,6 +765,231 @@ def regs(flash):
     return case
 
 
+def reset_stale(flash):
+    case = Case('reset_stale', flash, 13)
+    channel = 0
+    level = 2
+    page_a = 0x15
+    page_b = 0x16
+    for group in (page_a, page_b):
+        case.offsets(0, channel, group)
+    standard_channels(case, 0)
+    case.decoder(0, DEC_RANDOM, 200)
+
+    # the channel holds the reads of tags 0 and 1, the first cut at word 100,
+    # and the read after the reset has tag 0 again
+    case.start_soft(0, channel, level, page_a, 2)
+    case.emit(0, 'RSTCORE', a=channel, b=100, data=6)
+    case.engine.reset_core()
+    case.emit(0, 'FLUSH', a=channel)
+    case.soft(0, channel, level + 3, page_b, 1)
+    case.read(0, REG_ERRCNT + channel)
+    case.read(0, REG_STATUS)
+
+    # a reset inside a final pass whose first beats have reached the decoder
+    assert case.sweep(0, channel, level, page_b, 6, 25)
+    case.syndrome(0, channel, 70)
+    case.start_soft(0, channel, level, page_a, 3)
+    case.emit(0, 'RSTCORE', a=channel, b=120, data=RSTCORE_FINAL | 5)
+    case.engine.reset_core()
+    case.emit(0, 'FLUSH', a=channel)
+    case.soft(0, channel, level, page_b, 1)
+    case.read(0, REG_ERRCNT + channel)
+
+    # tables again after a sweep
+    assert case.sweep(0, channel, level, page_b, 6, 25)
+    assert case.engine.table(channel, level, 1) != 0
+    case.soft(0, channel, level, page_b, 1)
+    case.soft(0, channel, level, page_a, 3)
+    case.read(0, REG_ERRCNT + channel)
+    case.read(0, REG_STATUS)
+    return case
+
+
+def soft_fail(flash):
+    case = Case('soft_fail', flash, 14)
+    channel = 1
+    level = 4
+    group = 0x2A
+    case.offsets(0, channel, group)
+    standard_channels(case, 0)
+    case.decoder(0, DEC_RANDOM, 220)
+    case.config(0, channel, GAPS, 20)
+    case.write(0, REG_IRQ_EN, 1 << (4 + channel))
+    assert case.sweep(0, channel, level, group, 6, 29)
+    case.syndrome(0, channel, 120)
+    case.irq(0)
+
+    # the second pass ends at word 99, so the third is discarded and the read repeats
+    case.soft(0, channel, level, group, 3, {1: ('short', 99)})
+    case.read(0, REG_ERRCNT + channel)
+    case.read(0, REG_STATUS)
+    case.irq(0)
+    case.write(0, REG_STATUS, 1 << (4 + channel))
+
+    # the second pass returns with a wrong tag, so its descriptor is lost
+    case.soft(0, channel, level, group, 3, {1: ('tag', 0)})
+    case.read(0, REG_ERRCNT + channel)
+
+    # final passes that end early and late, after their first beats have left
+    case.soft(0, channel, level, group, 3, {2: ('short', 150)})
+    case.soft(0, channel, level, group, 4, {3: ('long', 6)})
+    case.read(0, REG_ERRCNT + channel)
+    case.write(0, REG_ERRCNT + channel, 0)
+    case.write(0, REG_STATUS, 1 << (4 + channel))
+    case.irq(0)
+
+    # four failed attempts end the operation after three repeats
+    case.soft(0, channel, level, group, 3, [{0: ('short', 80)}, {1: ('long', 4)},
+                                            {2: ('short', 200)}, {0: ('lost', 0)}])
+    case.read(0, REG_STATUS)
+    case.read(0, REG_ERRCNT + channel)
+    case.irq(0)
+    case.soft(0, channel, level, group, 2)
+    case.read(0, REG_RESULT + channel)
+    return case
+
+
+def lost_frame(flash):
+    case = Case('lost_frame', flash, 15)
+    channel = 2
+    level = 3
+    group = 0x3C
+    case.offsets(0, channel, group)
+    standard_channels(case, 0)
+    case.decoder(0, DEC_ALWAYS)
+
+    # frame 0 ends with the reads of tags 1 to 4 in the channel, which loses frame 1;
+    # frame 2 is then processed as a first frame and 3 and 4 follow it
+    plan = case.start_sweep(0, channel, level, group, 4, 27, {1: ('lost', 0)})
+    state = case.engine.channels[channel]
+    assert state.written[level][7] and state.written[level][8] and not state.written[level][6]
+    assert case.finish_sweep(0, plan)
+    case.emit(0, 'HELD', a=channel, data=4)
+    case.read(0, REG_ERRCNT + channel)
+    held = case.engine.table(channel, level, 3)
+    state.written[level][7] = False
+    assert case.engine.table(channel, level, 3) != held
+    state.written[level][7] = True
+    case.soft(0, channel, level, group, 3)
+
+    # extra frames with an unknown tag pop nothing, so the sweep frame after one
+    # still follows the frame before it and the soft read is not repeated
+    assert case.sweep(0, channel, level, group, 4, 27, {8: ('extra', 0)})
+    assert state.written[level][12]
+    case.soft(0, channel, level, group, 3, {1: ('extra', 0)})
+    case.read(0, REG_ERRCNT + channel)
+    case.read(0, REG_STATUS)
+    return case
+
+
+def sweep_stale(flash):
+    case = Case('sweep_stale', flash, 16)
+    channel = 3
+    level = 4
+    group_a = 0x4D
+    group_b = 0x4E
+    faults = {0: ('tag', 0), 6: ('short', 120), 7: ('tag', 0), 8: ('long', 3)}
+
+    # an offset for B whose row has a valley, and another one with sweep A's flags left standing
+    for candidate in range(-40, 41, 4):
+        trial = Engine(flash)
+        trial.offsets.update({(channel, group_a, level): 0, (channel, group_b, level): candidate})
+        trial.sweep(channel, level, group_a, 2, 29)
+        kept = list(trial.channels[channel].written[level])
+        trial.sweep(channel, level, group_b, 4, 27, {k: f[0] for k, f in faults.items()})
+        state = trial.channels[channel]
+        stale = [a or b for a, b in zip(kept, state.written[level])]
+        valley = valley_search(state.counts[level], state.written[level])
+        if valley[0] and valley != valley_search(state.counts[level], stale):
+            break
+    else:
+        raise AssertionError('no offset of group B tells the two rows apart')
+
+    case.offsets(0, channel, group_a)
+    case.offsets(0, channel, group_b)
+    for group, value in ((group_a, 0), (group_b, candidate)):
+        half = level // 4
+        address = offset_address(channel, group, half)
+        row = case.engine.read(address)
+        shift = 8 * (level % 4)
+        case.write(0, address, row & ~(0xFF << shift) | ((value & 0xFF) << shift))
+    standard_channels(case, 0)
+    case.decoder(0, DEC_RANDOM, 230)
+    case.write(0, REG_STEP, 0x104)
+
+    # sweep B loses its first frame and those at shifts 10 to 12
+    assert case.sweep(0, channel, level, group_a, 2, 29)
+    assert case.sweep(0, channel, level, group_b, 4, 27, faults)
+    case.read(0, REG_ERRCNT + channel)
+    case.soft(0, channel, level, group_b, 3)
+    case.read(0, REG_RESULT + channel)
+    return case
+
+
+# reset assertion before a rising clk_core edge, in ps; a negative value is after it
+RESET_PHASES = (50, 500, 1000, 2000, 4000, -100)
+
+
+def reset_phase(flash):
+    case = Case('reset_phase', flash, 17)
+    group = 0x5A
+    level = 1
+    swept = 3
+    standard_channels(case, 0)
+    case.decoder(0, DEC_ALWAYS)
+
+    # rows that a cleared address would reach, and the rows in use
+    rows = [offset_address(channel, chosen, half) for channel in range(CHANNELS)
+            for chosen in (0, group) for half in range(2)]
+    for channel in range(CHANNELS):
+        case.offsets(0, channel, 0)
+        case.offsets(0, channel, group)
+    half = level // 4
+    target = offset_address(0, group, half)
+
+    for trial in range(2 * len(RESET_PHASES)):
+        phase = RESET_PHASES[trial % len(RESET_PHASES)]
+        delay = 8 * trial
+
+        # channel 0 ends a sweep while channel 2 runs a long one
+        plan = case.start_sweep(0, 0, level, group, 12, 19)
+        case.start_sweep(0, 2, swept, group, 0, 31)
+        before = case.engine.read(target)
+        trial_engine = copy.deepcopy(case.engine)
+        _, found = trial_engine.sweep_end(plan)
+        assert found
+        after = trial_engine.read(target)
+        assert after != before
+
+        # the reset falls while u_retry writes the offset and a register write to
+        # the other channel on the same SRAM is in flight
+        address = offset_address(1, group, trial % 2)
+        value = case.rng.getrandbits(32)
+        case.emit(0, 'PHASE', a=delay, data=phase & FULL)
+        case.emit(0, 'RSTWR', a=0, b=255, data=6)
+        case.emit(0, 'NOP', b=address, data=value)
+        case.engine.reset_core()
+        case.engine.write(address, value)
+        case.emit(0, 'FLUSH', a=0)
+        case.emit(0, 'FLUSH', a=2)
+        case.emit(0, 'DRAIN', a=2)
+
+        case.read_either(0, target, before, after)
+        case.write(0, target, before)
+        for row in rows:
+            case.read(0, row)
+
+    # operations after the last reset
+    assert case.sweep(0, 0, level, group, 4, 27)
+    case.soft(0, 0, level, group, 3)
+    assert case.sweep(0, 2, swept, group, 4, 27)
+    case.soft(0, 2, swept, group, 2)
+    for row in rows:
+        case.read(0, row)
+    return case
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     flash = [FlashChannel(seed) for seed in CELL_SEEDS]
@@ -767,7 +998,8 @@ def main():
         with open(os.path.join(CASES, name), 'w') as handle:
             handle.write('\n'.join([STAMP] + cells.hex_lines()) + '\n')
     for build in (workload, latency, overlap, hold4, faults, reset_core_reg, reset_reg, abort,
-                  passes, reset_final, offset_order, regs):
+                  passes, reset_final, offset_order, regs, reset_stale, soft_fail, lost_frame,
+                  sweep_stale, reset_phase):
         case = build(flash)
         count = case.save()
         print('%-16s %5d lines' % (case.name, count))

@@ -11,6 +11,12 @@ CHANNELS = 4
 ID_VALUE = 0x524C5401
 STEP_RESET = 0x104
 
+# u_retry counts tags modulo 15, because 15 is the marker's
+TAGS = 15
+MARKER_TAG = 15
+MARKER = 0x0000601F
+REPEATS = 3
+
 REG_ID = 0x000
 REG_IRQ_EN = 0x001
 REG_STATUS = 0x002
@@ -200,14 +206,15 @@ class Engine:
     def syndrome(self, channel, weight):
         self.channels[channel].weight = weight & 0xFFF
 
-    def frame_error(self, channel):
+    def frame_error(self, channel, count=1):
         state = self.channels[channel]
-        state.errors = min(state.errors + 1, 0xFFFF)
-        self.status |= 1 << (4 + channel)
+        if count:
+            state.errors = min(state.errors + count, 0xFFFF)
+            self.status |= 1 << (4 + channel)
 
     def next_tag(self, channel):
         state = self.channels[channel]
-        tag = state.commands & 15
+        tag = state.commands % TAGS
         state.commands += 1
         return tag
 
@@ -230,14 +237,29 @@ class Engine:
             commands.append(command_word(tag, 0, level, shift, k == 0, shift == last, 0,
                                          offset, group))
             fault = faults.get(k)
-            if fault is not None:
-                assert k > 0, 'the first frame of a sweep carries no fault'
+
+            # an extra frame ahead of this one matches no descriptor and pops nothing
+            if fault == 'extra':
                 self.frame_error(channel)
-            if fault == 'tag':
+                fault = None
+
+            # a lost descriptor leaves the queue when the next frame pops
+            if fault in ('tag', 'lost'):
+                assert shift != last, 'a lost final descriptor would never leave the queue'
+                assert not (k == 0 and state.last_good == (level, shift)), \
+                    'the next frame could follow a frame of the sweep before'
+                self.frame_error(channel, 2 if fault == 'tag' else 1)
+                if k == 0:
+                    state.written[level] = [False] * SHIFTS
                 state.last_good = None
-            elif k == 0:
+                previous_offset = None
+                continue
+
+            if fault is not None:
+                self.frame_error(channel)
+            if k == 0:
                 state.written[level] = [False] * SHIFTS
-                state.last_good = (level, shift)
+                state.last_good = None if fault else (level, shift)
             elif state.last_good == (level, shift - 1):
                 if fault is None:
                     state.counts[level][shift] = self.flash[channel].flipped(
@@ -283,7 +305,14 @@ class Engine:
                            passes, soft_step, state.weight)
 
     def soft(self, channel, level, group, passes, faults=None):
-        faults = faults or {}
+        """Commands of a soft read and its repeats, as (word, repeat) pairs, and its table.
+
+        faults holds one {pass: kind} for each attempt that meets a fault. A failed
+        attempt issues every pass, which holds while no pass fails more than four
+        passes before the last, so that u_retry has issued them all before it learns
+        of the failure."""
+        if isinstance(faults, dict) or faults is None:
+            faults = [faults or {}]
         state = self.channels[channel]
         passes = passes or 1
         base = self.offsets[(channel, group, level)]
@@ -293,14 +322,31 @@ class Engine:
         slot = state.slot
         state.slot ^= 1
         commands = []
-        for k in range(passes):
-            offset = sat8(base + (k - passes // 2) * soft_step * step)
-            tag = self.next_tag(channel)
-            commands.append(command_word(tag, 1, level, k, k == 0, k == passes - 1, slot,
-                                         offset, group))
-            if k in faults:
-                self.frame_error(channel)
+        for attempt in range(REPEATS + 1):
+            chosen = faults[attempt] if attempt < len(faults) else {}
+            failed = False
+            for k in range(passes):
+                offset = sat8(base + (k - passes // 2) * soft_step * step)
+                tag = self.next_tag(channel)
+                commands.append((command_word(tag, 1, level, k, k == 0, k == passes - 1, slot,
+                                              offset, group), attempt > 0))
+                fault = chosen.get(k)
+                if fault == 'extra':
+                    self.frame_error(channel)
+                    fault = None
+                if fault is not None and not failed:
+                    assert passes <= k + 5, 'u_retry could stop issuing passes at any time'
+                if fault in ('tag', 'lost'):
+                    assert k < passes - 1, 'a lost final pass would never leave the queue'
+                    self.frame_error(channel, 2 if fault == 'tag' else 1)
+                    failed = True
+                elif failed:
+                    self.frame_error(channel)
+                elif fault is not None:
+                    self.frame_error(channel)
+                    failed = True
             state.last_good = None
+            if not failed:
+                break
         self.status |= 1 << channel
         return commands, table
-

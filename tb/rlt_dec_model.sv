@@ -10,6 +10,7 @@ module rlt_dec_model (
   input  logic [1:0]       dec_llr_chan,
   input  logic             dec_llr_first,
   input  logic             dec_llr_last,
+  input  logic             dec_llr_error,
   output logic             dec_llr_ready,
   output logic             dec_synd_valid,
   output logic [1:0]       dec_synd_chan,
@@ -20,6 +21,7 @@ module rlt_dec_model (
   input  logic [3:0][255:0] beat_data,
   input  logic [3:0]       beat_first,
   input  logic [3:0]       beat_last,
+  input  logic [3:0]       beat_error,
   input  logic [3:0][63:0] beat_cycle
 );
 
@@ -27,11 +29,13 @@ module rlt_dec_model (
     logic [255:0] data;
     logic         first;
     logic         last;
+    logic         error;
     logic [63:0]  cycle;
   } beat_t;
 
   localparam int SETTLED = 10;
   localparam int HOLD = 4;
+  localparam int QUIET_EDGES = 4;
 
   beat_t        expected [4][$];
 
@@ -49,10 +53,13 @@ module rlt_dec_model (
   bit           enabled = 0;
   int           errors = 0;
   bit           pending = 0;
-  logic [259:0] pending_beat = '0;
+  logic [260:0] pending_beat = '0;
   bit           open_frame [4];
+  bit           cut [4];
   int           count [4];
   int           frames [4];
+  int           error_frames [4];
+  int           dropped [4];
   int           beats [4];
   int           latency_max = 0;
   bit           dropped_before = 0;
@@ -81,8 +88,11 @@ module rlt_dec_model (
   initial begin
     for (int c = 0; c < 4; c++) begin
       open_frame[c] = 0;
+      cut[c] = 0;
       count[c] = 0;
       frames[c] = 0;
+      error_frames[c] = 0;
+      dropped[c] = 0;
       beats[c] = 0;
     end
     dec_llr_ready = 0;
@@ -98,6 +108,13 @@ module rlt_dec_model (
     mode = new_mode;
     parameter_value = value;
     hold_end = 0;
+  endtask
+
+  // settings of a new test
+  task automatic restore();
+    configure(0, 0);
+    latency_max = 0;
+    backlog = 0;
   endtask
 
   task automatic send_weight(input int channel, input logic [11:0] weight);
@@ -129,11 +146,12 @@ module rlt_dec_model (
            && expected[channel].size() == backlog;
   endfunction
 
-  // core reset withdraws every beat in flight
+  // core reset withdraws every beat in flight and can cut a frame, which the
+  // next first beat of its channel then drops
   always @(negedge rst_core_n) begin
     for (int c = 0; c < 4; c++) begin
       expected[c].delete();
-      open_frame[c] = 0;
+      cut[c] = open_frame[c];
     end
     pending = 0;
     order_seen = 0;
@@ -182,8 +200,16 @@ module rlt_dec_model (
     c = int'(dec_llr_chan);
     check_order(c);
     beats[c] = beats[c] + 1;
+
+    // frame structure: 256 beats ending with last, or fewer or 256 ending with last and error
     if (dec_llr_first) begin
+      if (open_frame[c]) begin
+        if (!cut[c])
+          error($sformatf("ch%0d frame open after %0d beats without a reset", c, count[c]));
+        dropped[c] = dropped[c] + 1;
+      end
       open_frame[c] = 1;
+      cut[c] = 0;
       count[c] = 0;
     end else if (!open_frame[c]) begin
       error($sformatf("ch%0d beat without first after the end of a frame", c));
@@ -191,12 +217,16 @@ module rlt_dec_model (
     count[c] = count[c] + 1;
     if (count[c] > 256)
       error($sformatf("ch%0d frame longer than 256 beats", c));
-    if (dec_llr_last) begin
+    if (dec_llr_last && dec_llr_error) begin
+      open_frame[c] = 0;
+      error_frames[c] = error_frames[c] + 1;
+    end else if (dec_llr_last) begin
       if (count[c] != 256)
-        error($sformatf("ch%0d last on beat %0d", c, count[c]));
+        error($sformatf("ch%0d last without error on beat %0d", c, count[c]));
       open_frame[c] = 0;
       frames[c] = frames[c] + 1;
-    end else if (count[c] >= 256) begin
+    end else if (count[c] == 256) begin
+      error($sformatf("ch%0d beat 256 without last", c));
       open_frame[c] = 0;
     end
 
@@ -205,9 +235,11 @@ module rlt_dec_model (
       return;
     end
     want = expected[c].pop_front();
-    if (dec_llr_first != want.first || dec_llr_last != want.last)
-      error($sformatf("ch%0d beat %0d first/last %0b%0b, expected %0b%0b", c, count[c],
-                      dec_llr_first, dec_llr_last, want.first, want.last));
+    if (dec_llr_first != want.first || dec_llr_last != want.last
+        || (dec_llr_last && dec_llr_error != want.error))
+      error($sformatf("ch%0d beat %0d first/last/error %0b%0b%0b, expected %0b%0b%0b", c, count[c],
+                      dec_llr_first, dec_llr_last, dec_llr_error, want.first, want.last,
+                      want.error));
     if (dec_llr_data != want.data) begin
       for (int lane = 0; lane < 64; lane++) begin
         if (dec_llr_data[4 * lane +: 4] != want.data[4 * lane +: 4]) begin
@@ -225,13 +257,14 @@ module rlt_dec_model (
   always @(posedge clk_core) begin
     bit quiet;
     cycle = cycle + 1;
-    quiet = !rst_core_n || (since_reset < 2 && !test_mode);
+    quiet = !rst_core_n || (since_reset < QUIET_EDGES && !test_mode);
     if (cycle > 2)
       enabled = 1;
 
     for (int c = 0; c < 4; c++) begin
       if (beat_valid[c] && !quiet)
-        expected[c].push_back({beat_data[c], beat_first[c], beat_last[c], beat_cycle[c]});
+        expected[c].push_back({beat_data[c], beat_first[c], beat_last[c], beat_error[c],
+                               beat_cycle[c]});
       if (expected[c].size() > backlog)
         backlog = expected[c].size();
     end
@@ -241,19 +274,20 @@ module rlt_dec_model (
         error("dec_llr_valid high while the core is in reset");
       if (quiet && dec_synd_ready)
         error("dec_synd_ready high while the core is in reset");
-      if (!quiet && since_reset >= 3 && !dec_synd_ready)
+      if (!quiet && since_reset > QUIET_EDGES && !dec_synd_ready)
         error("dec_synd_ready low outside reset");
       if (pending && !quiet && (!dec_llr_valid
-          || {dec_llr_data, dec_llr_chan, dec_llr_first, dec_llr_last} != pending_beat))
+          || {dec_llr_data, dec_llr_chan, dec_llr_first, dec_llr_last, dec_llr_error}
+             != pending_beat))
         error("beat withdrawn or changed before its transfer");
       if (!quiet && dec_llr_valid && dec_llr_ready)
         check_beat();
-      if (!quiet && !offered && !dec_llr_valid && (dec_llr_first || dec_llr_last))
-        error("dec_llr_first or dec_llr_last set before the first beat after reset");
+      if (!quiet && !offered && !dec_llr_valid && (dec_llr_first || dec_llr_last || dec_llr_error))
+        error("dec_llr_first, dec_llr_last or dec_llr_error set before the first beat after reset");
     end
     offered = rst_core_n && (offered || dec_llr_valid);
     pending = enabled && !quiet && dec_llr_valid && !dec_llr_ready;
-    pending_beat = {dec_llr_data, dec_llr_chan, dec_llr_first, dec_llr_last};
+    pending_beat = {dec_llr_data, dec_llr_chan, dec_llr_first, dec_llr_last, dec_llr_error};
     since_reset = rst_core_n ? (since_reset < 1000 ? since_reset + 1 : since_reset) : 0;
   end
 

@@ -20,12 +20,29 @@ module rlt_seq_model #(
   output logic [255:0] beat_data,
   output logic         beat_first,
   output logic         beat_last,
+  output logic         beat_error,
   output logic [63:0]  beat_cycle
 );
 
   localparam int FAULT_SHORT = 1;
   localparam int FAULT_TAG = 2;
   localparam int FAULT_LONG = 3;
+  localparam int FAULT_LOST = 4;
+  localparam int FAULT_EXTRA = 5;
+
+  localparam int RESET_KEEP = 0;
+  localparam int RESET_FORGET = 1;
+
+  localparam logic [31:0] MARKER = 32'h0000601F;
+  localparam logic [3:0]  MARKER_TAG = 4'd15;
+  localparam int TAGS = 15;
+  localparam int QUIET_EDGES = 4;
+  localparam int READY_EDGES = 12;
+
+  // how the partition takes a frame
+  localparam int FRAME_PROCESSED = 0;
+  localparam int FRAME_UNMATCHED = 1;
+  localparam int FRAME_FAILED = 2;
 
   typedef struct packed {
     logic [31:0] cmd;
@@ -33,7 +50,8 @@ module rlt_seq_model #(
     logic [63:0] accepted;
     logic [3:0]  fault;
     logic [11:0] argument;
-    logic        orphan;
+    logic        stale;
+    logic        extra_sent;
   } read_t;
 
   logic [767:0] cells [0:255];
@@ -42,10 +60,12 @@ module rlt_seq_model #(
 
   logic [31:0]  expected_cmds [$];
   logic [31:0]  expected_masks [$];
+  bit           expected_repeats [$];
   logic [31:0]  expected_tables [$];
   logic [31:0]  alt_tables [0:32];
   bit           alt_armed = 0;
   read_t        held [$];
+  read_t        queue [$];
 
   // settings
   int           ready_mode = 0;
@@ -54,11 +74,11 @@ module rlt_seq_model #(
   int           hold = 4;
   int           lookahead = 1;
   int           gap_chance = 0;
-  int           reset_mode = 0;
+  int           reset_mode = RESET_KEEP;
   bit           dense = 0;
   logic [31:0]  armed [$];
 
-  // state
+  // channel side
   longint       cycle = 0;
   int           since_reset = 0;
   bit           enabled = 0;
@@ -71,33 +91,49 @@ module rlt_seq_model #(
   bit           cmd_pending = 0;
   logic [31:0]  pending_cmd = 0;
   bit           ready_before = 0;
-  bit           waiting_ready = 0;
+  bit           ready_seen = 0;
+  bit           marker_due = 1;
 
   bit           frame_active = 0;
+  bit           extra_frame = 0;
   bit           offering = 0;
   bit           gap_pending = 0;
-  int           paced_index = -1;
-  longint       paced_cycle = 0;
   int           word_index = 0;
   int           frame_length = 256;
   logic [3:0]   frame_tag = 0;
-  bit           frame_discard = 0;
   read_t        current;
   logic [31:0]  soft_table = 0;
+
+  // partition side, as the ports show it
+  bit           dropping = 1;
+  bit           marker_done = 0;
+  bit           in_frame = 0;
+  int           frame_word = 0;
+  int           frame_kind = FRAME_PROCESSED;
+  read_t        frame_desc;
+  bit           soft_failed = 0;
+  int           frame_errors = 0;
+  int           paced_index = -1;
+  longint       paced_cycle = 0;
 
   longint       frame_start = 0;
   bit           frame_start_valid = 0;
   int           frame_cycles = 0;
   int           frames_done = 0;
   int           llr_frames = 0;
+  int           error_frames = 0;
 
   logic [31:0]  random_state = 32'h1234567 + CHANNEL * 32'h9E3779B9;
 
-  function automatic int unsigned random8();
+  function automatic logic [31:0] random32();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
-    return {24'h0, random_state[15:8]};
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random8();
+    return {24'h0, random32()[15:8]};
   endfunction
 
   function automatic void error(input string text);
@@ -117,6 +153,7 @@ module rlt_seq_model #(
     $readmemh($sformatf("tests/cases/cells_ch%0d.hex", CHANNEL), cells);
     $readmemh("tests/cases/cells_dense.hex", dense_cells);
     current = '0;
+    frame_desc = '0;
     rd_valid = 0;
     rd_data = '0;
     rd_last = 0;
@@ -126,13 +163,15 @@ module rlt_seq_model #(
     beat_data = '0;
     beat_first = 0;
     beat_last = 0;
+    beat_error = 0;
     beat_cycle = '0;
   end
 
   // bench interface
-  task automatic expect_cmd(input logic [31:0] value, input logic [31:0] mask);
+  task automatic expect_cmd(input logic [31:0] value, input logic [31:0] mask, input bit repeat_read);
     expected_cmds.push_back(value);
     expected_masks.push_back(mask);
+    expected_repeats.push_back(repeat_read);
   endtask
 
   task automatic expect_table(input logic [31:0] value);
@@ -161,17 +200,53 @@ module rlt_seq_model #(
     endcase
   endtask
 
+  // settings of a new test
+  task automatic restore();
+    if (armed.size() != 0)
+      error($sformatf("%0d armed faults never met their command", armed.size()));
+    armed.delete();
+    ready_mode = 0;
+    ready_chance = 256;
+    latency = 8;
+    hold = 4;
+    lookahead = 1;
+    gap_chance = 0;
+    reset_mode = RESET_KEEP;
+    dense = 0;
+    max_held = 0;
+    frame_cycles = 0;
+  endtask
+
   task automatic flush(input int limit);
     aborted_frames = op_commands;
     if (limit != 0 && (op_commands < 1 || op_commands >= limit))
       error($sformatf("aborted operation issued %0d frames", op_commands));
     expected_cmds.delete();
     expected_masks.delete();
+    expected_repeats.delete();
     expected_tables.delete();
   endtask
 
   function automatic bit idle();
     return held.size() == 0 && !frame_active;
+  endfunction
+
+  // the frame on the channel belongs to a command sent since the last reset
+  function automatic bit live_frame();
+    return frame_active && !extra_frame && !current.stale && current.cmd != MARKER;
+  endfunction
+
+  // trigger of a core reset: word of a frame of the given kind (1 final soft
+  // pass, 2 final sweep frame, 0 any)
+  function automatic bit reached(input int word, input int kind);
+    logic [31:0] cmd;
+    cmd = current.cmd;
+    return live_frame() && word_index >= word
+           && (kind == 0 || (kind == 1 && cmd[4] && cmd[14]) || (kind == 2 && !cmd[4] && cmd[14]));
+  endfunction
+
+  function automatic logic [3:0] unknown_tag(input logic [3:0] tag);
+    return 4'((int'(tag) + 7) % TAGS);
   endfunction
 
   // read word of the flash cells
@@ -193,26 +268,46 @@ module rlt_seq_model #(
     read_t entry;
     logic [31:0] expected;
     logic [31:0] mask;
+    bit repeat_read;
+    bit taken;
+
+    entry = '0;
+    entry.cmd = cmd;
+    entry.accepted = cycle;
+    last_cmd_cycle = cycle;
+
+    // the marker goes ahead of every command after a reset
+    if (marker_due) begin
+      marker_due = 0;
+      if (cmd == MARKER) begin
+        held.push_back(entry);
+        return;
+      end
+      error($sformatf("command %08h sent before the marker", cmd));
+    end else if (cmd[3:0] == MARKER_TAG) begin
+      error($sformatf("command %08h with the marker's tag", cmd));
+    end
+
+    repeat_read = 0;
     if (expected_cmds.size() == 0) begin
       error($sformatf("unexpected command %08h", cmd));
     end else begin
       expected = expected_cmds.pop_front();
       mask = expected_masks.pop_front();
+      repeat_read = expected_repeats.pop_front();
       if ((cmd[31:4] & mask[31:4]) != (expected[31:4] & mask[31:4]))
         error($sformatf("command %08h, expected %08h (mask %08h)", cmd, expected, mask));
     end
-    if (cmd[3:0] != commands[3:0])
-      error($sformatf("command %08h has tag %0d, expected %0d", cmd, cmd[3:0], commands % 16));
+    if (int'(cmd[3:0]) != commands % TAGS)
+      error($sformatf("command %08h has tag %0d, expected %0d", cmd, cmd[3:0], commands % TAGS));
     commands = commands + 1;
-    if (cmd[13])
+    if (cmd[13] && !repeat_read)
       op_commands = 0;
     op_commands = op_commands + 1;
 
-    entry = '0;
-    entry.cmd = cmd;
-    entry.accepted = cycle;
+    // a repeat keeps the table of its first attempt
     if (cmd[4]) begin
-      if (cmd[13]) begin
+      if (cmd[13] && !repeat_read) begin
         if (alt_armed) begin
           if (aborted_frames < 1 || aborted_frames > 32)
             error($sformatf("no table for %0d aborted frames", aborted_frames));
@@ -227,72 +322,112 @@ module rlt_seq_model #(
       end
       entry.table_word = soft_table;
     end
+
+    // armed faults: [31:28] kind, [27:16] argument, [15:12] matches to skip, [8:0] match
+    taken = 0;
     for (int n = 0; n < armed.size(); n++) begin
-      if (armed[n][8:0] == cmd[12:4]) begin
+      if (armed[n][8:0] != cmd[12:4])
+        continue;
+      if (armed[n][15:12] != 0) begin
+        armed[n][15:12] = armed[n][15:12] - 1;
+      end else if (!taken) begin
         entry.fault = armed[n][31:28];
         entry.argument = armed[n][27:16];
         armed.delete(n);
-        break;
+        n = n - 1;
+        taken = 1;
       end
     end
+
     held.push_back(entry);
+    queue.push_back(entry);
     if (held.size() > max_held)
       max_held = held.size();
-    last_cmd_cycle = cycle;
   endtask
 
-  // frame start
+  // frame start on the channel
   task automatic try_start();
-    if (frame_active || held.size() == 0)
+    if (frame_active)
+      return;
+
+    // a lost read never returns
+    while (held.size() != 0 && int'(held[0].fault) == FAULT_LOST) begin
+      void'(held.pop_front());
+      frame_start_valid = 0;
+    end
+    if (held.size() == 0)
       return;
     if (cycle - held[0].accepted < longint'(latency))
       return;
     if (held.size() < lookahead && cycle - last_cmd_cycle < 64)
       return;
+
     current = held[0];
     frame_active = 1;
+    extra_frame = 0;
     word_index = 0;
     gap_pending = 0;
     frame_length = 256;
     frame_tag = current.cmd[3:0];
-    frame_discard = 0;
+    if (current.fault != 0)
+      frame_start_valid = 0;
     case (int'(current.fault))
       FAULT_SHORT: frame_length = int'(current.argument) + 1;
       FAULT_LONG: frame_length = 256 + int'(current.argument);
-      FAULT_TAG: begin
-        frame_tag = frame_tag ^ 4'h9;
-        frame_discard = 1;
+      FAULT_TAG: frame_tag = unknown_tag(frame_tag);
+      FAULT_EXTRA: begin
+        if (!current.extra_sent) begin
+          extra_frame = 1;
+          frame_tag = unknown_tag(frame_tag);
+          held[0].extra_sent = 1;
+        end
       end
       default: ;
     endcase
   endtask
 
-  // word accepted by the partition
-  task automatic take_word(input logic [63:0] bits);
-    logic [31:0] cmd;
-    logic [255:0] llr;
-    logic [2:0] bin;
-    int w;
-    w = word_index;
-    cmd = current.cmd;
-    if (current.orphan || frame_discard) begin
+  // partition: a descriptor that leaves the queue without a frame
+  task automatic lose(input read_t desc);
+    frame_errors = frame_errors + 1;
+    if (desc.cmd[4])
+      soft_failed = 1;
+    if (desc.cmd[14])
+      soft_failed = 0;
+  endtask
+
+  // partition: word 0 selects the descriptor by its tag
+  task automatic start_frame(input logic [3:0] tag);
+    int index;
+    index = -1;
+    for (int n = 0; n < queue.size(); n++) begin
+      if (queue[n].cmd[3:0] == tag) begin
+        index = n;
+        break;
+      end
+    end
+    if (index < 0) begin
+      frame_kind = FRAME_UNMATCHED;
       frame_start_valid = 0;
       return;
     end
+    for (int n = 0; n < index; n++)
+      lose(queue.pop_front());
+    frame_desc = queue.pop_front();
+    if (frame_desc.cmd[13])
+      soft_failed = 0;
+    frame_kind = (frame_desc.cmd[4] && soft_failed) ? FRAME_FAILED : FRAME_PROCESSED;
+    if (frame_desc.cmd[14])
+      soft_failed = 0;
+  endtask
 
-    // frame period within one operation
-    if (w == 0) begin
-      if (current.fault != 0) begin
-        frame_start_valid = 0;
-      end else begin
-        if (!cmd[13] && frame_start_valid && cycle - frame_start > longint'(frame_cycles))
-          frame_cycles = int'(cycle - frame_start);
-        frame_start = cycle;
-        frame_start_valid = 1;
-      end
-    end
-    if (w > 255)
-      return;
+  // partition: one word of a frame that it processes
+  task automatic process_word(input int w, input logic [63:0] bits, input bit last);
+    logic [31:0] cmd;
+    logic [255:0] llr;
+    logic [2:0] bin;
+    bit ends;
+    bit failed;
+    cmd = frame_desc.cmd;
 
     // the planes are disabled in test mode and keep their rows
     if (!cmd[4]) begin
@@ -310,38 +445,100 @@ module rlt_seq_model #(
       else
         bin = {plane[2][w][lane], plane[1][w][lane], plane[0][w][lane]} + {2'b00, bits[lane]};
       if (cmd[14])
-        llr[4 * lane +: 4] = current.table_word[4 * bin +: 4];
+        llr[4 * lane +: 4] = frame_desc.table_word[4 * bin +: 4];
       else if (!test_mode)
         {plane[2][w][lane], plane[1][w][lane], plane[0][w][lane]} = bin;
     end
+
+    // a short frame ends on its last word, a long one on word 255
     if (cmd[14]) begin
+      ends = last || w == 255;
+      failed = (last && w != 255) || (w == 255 && !last);
       beat_valid <= 1;
       beat_data <= llr;
       beat_first <= (w == 0);
-      beat_last <= (w == 255) && (current.fault == 0);
+      beat_last <= ends;
+      beat_error <= ends && failed;
       beat_cycle <= cycle;
-      if (w == 255 && current.fault == 0)
+      if (ends && failed)
+        error_frames = error_frames + 1;
+      else if (ends)
         llr_frames = llr_frames + 1;
     end
   endtask
 
-  // core reset
+  // partition: a word accepted at the port
+  task automatic take_word(input logic [63:0] bits, input logic [3:0] tag, input bit last);
+    int w;
+
+    // after a reset every word up to the marker's last is dropped
+    if (dropping) begin
+      if (tag == MARKER_TAG && last) begin
+        dropping = 0;
+        marker_done = 1;
+      end
+      paced_index = -1;
+      return;
+    end
+
+    if (!in_frame) begin
+      in_frame = 1;
+      frame_word = 0;
+      start_frame(tag);
+    end
+    w = frame_word;
+
+    // a frame without LLR beats takes no egress place and keeps the full word rate
+    if (frame_kind == FRAME_PROCESSED && w > 0 && w <= 255 && w == paced_index
+        && !(frame_desc.cmd[4] && frame_desc.cmd[14]) && cycle - paced_cycle != 2)
+      error($sformatf("word %0d of a frame without beats accepted %0d cycles after the last", w,
+                      cycle - paced_cycle));
+
+    if (frame_kind == FRAME_PROCESSED && w == 0) begin
+      if (!frame_desc.cmd[13] && frame_start_valid && cycle - frame_start > longint'(frame_cycles))
+        frame_cycles = int'(cycle - frame_start);
+      frame_start = cycle;
+      frame_start_valid = 1;
+    end
+
+    if (frame_kind == FRAME_PROCESSED && w <= 255)
+      process_word(w, bits, last);
+
+    if (last) begin
+      if (frame_kind != FRAME_PROCESSED || w != 255) begin
+        frame_errors = frame_errors + 1;
+        frame_start_valid = 0;
+        if (frame_kind == FRAME_PROCESSED && frame_desc.cmd[4])
+          soft_failed = 1;
+      end
+      in_frame = 0;
+    end
+    frame_word = frame_word + 1;
+  endtask
+
+  // core reset: the channel keeps the reads it has accepted, the partition drops
+  // their frames up to the end of the marker's
   always @(negedge rst_core_n) begin
-    paced_index = -1;
     commands = 0;
     op_commands = 0;
     cmd_pending = 0;
     frame_start_valid = 0;
-    waiting_ready = 0;
-    if (reset_mode == 1 && frame_active) begin
-      current.orphan = 1;
-      held.delete();
-      held.push_back(current);
-      waiting_ready = offering;
-    end else begin
+    ready_seen = 0;
+    marker_due = 1;
+    marker_done = 0;
+    dropping = 1;
+    in_frame = 0;
+    soft_failed = 0;
+    frame_errors = 0;
+    queue.delete();
+    if (reset_mode == RESET_FORGET) begin
       held.delete();
       frame_active = 0;
       offering = 0;
+    end else begin
+      for (int n = 0; n < held.size(); n++)
+        held[n].stale = 1;
+      current.stale = 1;
     end
   end
 
@@ -350,8 +547,8 @@ module rlt_seq_model #(
     bit quiet;
     cycle = cycle + 1;
     beat_valid <= 0;
-    // test mode bypasses the reset synchronizer
-    quiet = !rst_core_n || (since_reset < 2 && !test_mode);
+    // test mode bypasses the reset synchronizers
+    quiet = !rst_core_n || (since_reset < QUIET_EDGES && !test_mode);
     if (cycle > 2)
       enabled = 1;
 
@@ -364,12 +561,12 @@ module rlt_seq_model #(
         error("rd_ready high in two consecutive cycles");
       if (cmd_pending && !quiet && (!cmd_valid || cmd_data != pending_cmd))
         error($sformatf("command %08h withdrawn or changed before its transfer", pending_cmd));
-      if (waiting_ready && rst_core_n && since_reset >= 8)
-        error("rd_ready not raised within eight cycles of the reset");
+      if (rst_core_n && since_reset == READY_EDGES && offering && !ready_seen)
+        error($sformatf("rd_ready not raised within %0d cycles of the reset", READY_EDGES));
     end
     ready_before = rd_ready;
-    if (rd_ready || !offering)
-      waiting_ready = 0;
+    if (rd_ready && rst_core_n)
+      ready_seen = 1;
 
     if (enabled && !quiet && cmd_valid && cmd_ready)
       take_command(cmd_data);
@@ -377,22 +574,19 @@ module rlt_seq_model #(
     pending_cmd = cmd_data;
 
     if (enabled && !quiet && rd_valid && rd_ready) begin
-      // a frame without LLR beats takes no egress place and keeps the full word rate
-      if (word_index > 0 && word_index == paced_index && !(current.cmd[4] && current.cmd[14])
-          && cycle - paced_cycle != 2)
-        error($sformatf("word %0d of a frame without beats accepted %0d cycles after the last",
-                        word_index, cycle - paced_cycle));
-      take_word(rd_data);
+      take_word(rd_data, rd_tag, rd_last);
       offering = 0;
       word_index = word_index + 1;
       if (rd_last) begin
-        void'(held.pop_front());
+        if (!extra_frame)
+          void'(held.pop_front());
         frame_active = 0;
+        extra_frame = 0;
         frames_done = frames_done + 1;
       end else begin
         gap_pending = random8() < gap_chance;
       end
-      paced_index = gap_pending ? -1 : word_index;
+      paced_index = gap_pending ? -1 : frame_word;
       paced_cycle = cycle;
     end
     if (rst_core_n)
@@ -400,17 +594,22 @@ module rlt_seq_model #(
     since_reset = rst_core_n ? (since_reset < 1000 ? since_reset + 1 : since_reset) : 0;
   end
 
-  // drive
+  // drive; data, tag and last are noise while no word is offered
   always @(negedge clk_core) begin
     if (frame_active && !offering) begin
-      if (gap_pending) begin
+      if (gap_pending)
         gap_pending = 0;
-      end else begin
+      else
         offering = 1;
-        rd_data = read_word(word_index, current.cmd);
-        rd_last = (word_index == frame_length - 1);
-        rd_tag = frame_tag;
-      end
+    end
+    if (offering) begin
+      rd_data = read_word(word_index, current.cmd);
+      rd_last = (word_index == frame_length - 1);
+      rd_tag = frame_tag;
+    end else begin
+      rd_data = {random32(), random32()};
+      rd_last = random32()[4];
+      rd_tag = random32()[11:8];
     end
     rd_valid = offering;
     case (ready_mode)

@@ -29,6 +29,8 @@ module rlt_tb;
   localparam int OP_NOP = 23;
   localparam int OP_ORDERED = 24;
   localparam int OP_HOLDING = 25;
+  localparam int OP_PHASE = 26;
+  localparam int OP_RSTWR = 27;
 
   localparam int CORE_MID = 1;
   localparam int CORE_THEN = 2;
@@ -44,11 +46,18 @@ module rlt_tb;
 
   localparam int PROGRAM_SIZE = 4096;
   localparam int ERROR_LIMIT = 20;
+  localparam int QUIET_EDGES = 4;
+
+  // triggers of a core reset
+  localparam int ANY_FRAME = 0;
+  localparam int FINAL_PASS = 1;
+  localparam int FINAL_SWEEP = 2;
 
   real          period_ns = 8.695;
   realtime      half_core;
   string        test = "workload";
-  int           watchdog_us = 2000;
+  string        tests [$];
+  int           watchdog_us = 5000;
 
   logic         clk_core = 0;
   logic         clk_reg = 0;
@@ -68,6 +77,7 @@ module rlt_tb;
   logic [3:0][255:0] beat_data;
   logic [3:0]        beat_first;
   logic [3:0]        beat_last;
+  logic [3:0]        beat_error;
   logic [3:0][63:0]  beat_cycle;
 
   // decoder
@@ -76,6 +86,7 @@ module rlt_tb;
   logic [1:0]   dec_llr_chan;
   logic         dec_llr_first;
   logic         dec_llr_last;
+  logic         dec_llr_error;
   logic         dec_llr_ready;
   logic         dec_synd_valid;
   logic [1:0]   dec_synd_chan;
@@ -107,13 +118,16 @@ module rlt_tb;
   int           figures = 0;
   int           frame_limit = 0;
   int           latency_limit = 0;
+  int           run_figures = 0;
+  int           frame_figure = 0;
+  int           latency_figure = 0;
   int           core_edges = 0;
   logic         core_quiet;
-  bit           started = 0;
-  int           threads_done = 0;
   int           bm_skip = 0;
   int           seq_mode = 0;
   int           seq_value = 0;
+  int           phase_delay = 0;
+  real          phase_ns = 0.0;
   longint       core_cycle = 0;
   logic [31:0]  random_state = 32'h6A09E667;
 
@@ -159,6 +173,7 @@ module rlt_tb;
     .dec_llr_chan    (dec_llr_chan),
     .dec_llr_first   (dec_llr_first),
     .dec_llr_last    (dec_llr_last),
+    .dec_llr_error   (dec_llr_error),
     .dec_llr_ready   (dec_llr_ready),
     .dec_synd_valid  (dec_synd_valid),
     .dec_synd_chan   (dec_synd_chan),
@@ -196,6 +211,7 @@ module rlt_tb;
       .beat_data  (beat_data[c]),
       .beat_first (beat_first[c]),
       .beat_last  (beat_last[c]),
+      .beat_error (beat_error[c]),
       .beat_cycle (beat_cycle[c])
     );
   end
@@ -209,6 +225,7 @@ module rlt_tb;
     .dec_llr_chan    (dec_llr_chan),
     .dec_llr_first   (dec_llr_first),
     .dec_llr_last    (dec_llr_last),
+    .dec_llr_error   (dec_llr_error),
     .dec_llr_ready   (dec_llr_ready),
     .dec_synd_valid  (dec_synd_valid),
     .dec_synd_chan   (dec_synd_chan),
@@ -218,6 +235,7 @@ module rlt_tb;
     .beat_data       (beat_data),
     .beat_first      (beat_first),
     .beat_last       (beat_last),
+    .beat_error      (beat_error),
     .beat_cycle      (beat_cycle)
   );
 
@@ -260,11 +278,11 @@ module rlt_tb;
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n)
       core_edges <= 0;
-    else if (core_edges < 3)
+    else if (core_edges < QUIET_EDGES)
       core_edges <= core_edges + 1;
   end
 
-  assign core_quiet = !rst_core_n || (core_edges < 2 && !test_mode);
+  assign core_quiet = !rst_core_n || (core_edges < QUIET_EDGES && !test_mode);
 
   // crossing bus, two cycles through every reset
   function automatic logic [31:0] random32();
@@ -295,12 +313,13 @@ module rlt_tb;
     bm_wdata_in = {random32()[15:0], random32(), random32(), random32(), random32()};
 
   // channel access by index
-  task automatic chan_expect_cmd(input int c, input logic [31:0] value, input logic [31:0] mask);
+  task automatic chan_expect_cmd(input int c, input logic [31:0] value, input logic [31:0] mask,
+                                 input bit repeat_read);
     case (c)
-      0: g_chan[0].u_seq.expect_cmd(value, mask);
-      1: g_chan[1].u_seq.expect_cmd(value, mask);
-      2: g_chan[2].u_seq.expect_cmd(value, mask);
-      default: g_chan[3].u_seq.expect_cmd(value, mask);
+      0: g_chan[0].u_seq.expect_cmd(value, mask, repeat_read);
+      1: g_chan[1].u_seq.expect_cmd(value, mask, repeat_read);
+      2: g_chan[2].u_seq.expect_cmd(value, mask, repeat_read);
+      default: g_chan[3].u_seq.expect_cmd(value, mask, repeat_read);
     endcase
   endtask
 
@@ -331,6 +350,15 @@ module rlt_tb;
     endcase
   endtask
 
+  task automatic chan_restore(input int c);
+    case (c)
+      0: g_chan[0].u_seq.restore();
+      1: g_chan[1].u_seq.restore();
+      2: g_chan[2].u_seq.restore();
+      default: g_chan[3].u_seq.restore();
+    endcase
+  endtask
+
   task automatic chan_flush(input int c, input int limit);
     case (c)
       0: g_chan[0].u_seq.flush(limit);
@@ -355,6 +383,15 @@ module rlt_tb;
       1: return g_chan[1].u_seq.idle();
       2: return g_chan[2].u_seq.idle();
       default: return g_chan[3].u_seq.idle();
+    endcase
+  endfunction
+
+  function automatic bit chan_marked(input int c);
+    case (c)
+      0: return g_chan[0].u_seq.marker_done;
+      1: return g_chan[1].u_seq.marker_done;
+      2: return g_chan[2].u_seq.marker_done;
+      default: return g_chan[3].u_seq.marker_done;
     endcase
   endfunction
 
@@ -394,34 +431,47 @@ module rlt_tb;
     endcase
   endfunction
 
-  function automatic bit chan_trigger(input int c, input int word, input bit final_pass);
-    bit active;
-    int index;
-    logic [31:0] cmd;
+  function automatic int chan_error_frames(input int c);
     case (c)
-      0: begin
-        active = g_chan[0].u_seq.frame_active;
-        index = g_chan[0].u_seq.word_index;
-        cmd = g_chan[0].u_seq.current.cmd;
-      end
-      1: begin
-        active = g_chan[1].u_seq.frame_active;
-        index = g_chan[1].u_seq.word_index;
-        cmd = g_chan[1].u_seq.current.cmd;
-      end
-      2: begin
-        active = g_chan[2].u_seq.frame_active;
-        index = g_chan[2].u_seq.word_index;
-        cmd = g_chan[2].u_seq.current.cmd;
-      end
-      default: begin
-        active = g_chan[3].u_seq.frame_active;
-        index = g_chan[3].u_seq.word_index;
-        cmd = g_chan[3].u_seq.current.cmd;
-      end
+      0: return g_chan[0].u_seq.error_frames;
+      1: return g_chan[1].u_seq.error_frames;
+      2: return g_chan[2].u_seq.error_frames;
+      default: return g_chan[3].u_seq.error_frames;
     endcase
-    return active && index >= word && (!final_pass || (cmd[4] && cmd[14]));
   endfunction
+
+  function automatic int chan_frames_done(input int c);
+    case (c)
+      0: return g_chan[0].u_seq.frames_done;
+      1: return g_chan[1].u_seq.frames_done;
+      2: return g_chan[2].u_seq.frames_done;
+      default: return g_chan[3].u_seq.frames_done;
+    endcase
+  endfunction
+
+  function automatic bit chan_reached(input int c, input int word, input int kind);
+    case (c)
+      0: return g_chan[0].u_seq.reached(word, kind);
+      1: return g_chan[1].u_seq.reached(word, kind);
+      2: return g_chan[2].u_seq.reached(word, kind);
+      default: return g_chan[3].u_seq.reached(word, kind);
+    endcase
+  endfunction
+
+  // a reset while a channel still holds the marker read of the reset before would
+  // end the drop at the older marker's frame, so every reset waits for them all
+  task automatic await_markers();
+    int waited;
+    waited = 0;
+    while (!(chan_marked(0) && chan_marked(1) && chan_marked(2) && chan_marked(3))
+           && waited < 100000) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+    if (waited >= 100000)
+      error($sformatf("marker frames not returned before a reset: %0b%0b%0b%0b", chan_marked(3),
+                      chan_marked(2), chan_marked(1), chan_marked(0)));
+  endtask
 
   // register access, with the reset sequences that a REGSEQ line arms
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -433,6 +483,7 @@ module rlt_tb;
     read_data = '0;
     case (mode)
       CORE_MID: begin
+        await_markers();
         u_host.acquire();
         @(negedge clk_reg);
         u_host.raise(write, address, data);
@@ -458,6 +509,7 @@ module rlt_tb;
         u_host.release_lock();
       end
       CORE_DURING: begin
+        await_markers();
         u_host.acquire();
         @(negedge clk_reg);
         rst_core_n = 0;
@@ -473,6 +525,7 @@ module rlt_tb;
       end
       // the request is held through the core reset, so the core carries it out again
       CORE_ACKED: begin
+        await_markers();
         u_host.acquire();
         @(negedge clk_reg);
         u_host.raise(write, address, data);
@@ -527,6 +580,7 @@ module rlt_tb;
     seq_value = value;
     case (mode)
       CORE_THEN: begin
+        await_markers();
         @(negedge clk_core);
         #1.1;
         rst_core_n = 0;
@@ -543,6 +597,7 @@ module rlt_tb;
         u_host.release_lock();
       end
       TEST_SHIFT: begin
+        await_markers();
         u_host.acquire();
         @(negedge clk_core);
         rst_core_n = 0;
@@ -568,6 +623,7 @@ module rlt_tb;
         u_host.release_lock();
       end
       TEST_ENTER: begin
+        await_markers();
         u_host.acquire();
         @(negedge clk_core);
         rst_core_n = 0;
@@ -582,6 +638,7 @@ module rlt_tb;
         u_host.release_lock();
       end
       TEST_LEAVE: begin
+        await_markers();
         u_host.acquire();
         @(negedge clk_core);
         rst_core_n = 0;
@@ -602,9 +659,10 @@ module rlt_tb;
 
   task automatic core_reset(input int c, input int word, input logic [31:0] value);
     int waited;
+    await_markers();
     waited = 0;
     if (word != 32'hFFF) begin
-      while (!chan_trigger(c, word, value[31]) && waited < 200000) begin
+      while (!chan_reached(c, word, value[31] ? FINAL_PASS : ANY_FRAME) && waited < 200000) begin
         @(negedge clk_core);
         waited = waited + 1;
       end
@@ -616,6 +674,33 @@ module rlt_tb;
     repeat (int'(value[15:0])) @(negedge clk_core);
     rst_core_n = 1;
     repeat (4) @(negedge clk_core);
+  endtask
+
+  // core reset at a set point of the clock period, some cycles after a sweep's final
+  // frame reaches a word, while a register write raised a cycle earlier is in flight
+  task automatic phase_reset(input int c, input int word, input int cycles,
+                             input logic [11:0] address, input logic [31:0] data);
+    int waited;
+    logic [31:0] read_data;
+    await_markers();
+    waited = 0;
+    while (!chan_reached(c, word, FINAL_SWEEP) && waited < 200000) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+    if (waited >= 200000)
+      error($sformatf("ch%0d never reached word %0d of a final sweep frame", c, word));
+    repeat (phase_delay) @(negedge clk_core);
+    u_host.acquire();
+    @(posedge clk_core);
+    u_host.raise(1, address, data);
+    #(2.0 * half_core - phase_ns);
+    rst_core_n = 0;
+    repeat (cycles) @(negedge clk_core);
+    rst_core_n = 1;
+    u_host.wait_ack(read_data);
+    u_host.lower();
+    u_host.release_lock();
   endtask
 
   task automatic drain(input int c);
@@ -676,7 +761,7 @@ module rlt_tb;
           mask = '1;
         end
         OP_EXPCMD: begin
-          chan_expect_cmd(a, data, mask);
+          chan_expect_cmd(a, data, mask, b[1]);
           mask = '1;
         end
         OP_EXPTAB: chan_expect_table(a, data);
@@ -733,36 +818,102 @@ module rlt_tb;
             error($sformatf("grant order checked on %0d beats, expected at least %0d",
                             u_dec.order_checks, data));
         end
+        OP_PHASE: begin
+          phase_delay = a;
+          phase_ns = real'($signed(data)) / 1000.0;
+        end
+        OP_RSTWR: begin
+          i = i + 1;
+          phase_reset(a, b, int'(data), program_lines[i][43:32], program_lines[i][31:0]);
+        end
         default: error($sformatf("unknown operation %0d on line %0d", op, i));
       endcase
     end
     error($sformatf("thread %0d has no end", thread));
   endtask
 
-  // program threads, started once the reset is released
-  for (genvar t = 0; t < 5; t++) begin : g_thread
-    initial begin
-      wait (started);
-      run_thread(t);
-      threads_done = threads_done + 1;
-    end
-  end
-
-  initial begin
+  // one test: its program's threads, then the checks of its end
+  task automatic run_test(input string name);
     int frame_cycles;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
+    int good_frames;
+    int failed_frames;
+    test = name;
     for (int i = 0; i < PROGRAM_SIZE; i++)
       program_lines[i] = '0;
     for (int i = 0; i < 256; i++)
       signals[i] = 0;
-    bm_history[0] = '0;
-    bm_history[1] = '0;
-    $readmemh({"tests/cases/prog_", test, ".hex"}, program_lines);
+    $readmemh({"tests/cases/prog_", name, ".hex"}, program_lines);
     if (program_lines[0] == '0) begin
-      $display("BENCH FAIL: no program for test %s", test);
+      $display("BENCH FAIL: no program for test %s", name);
       $finish;
     end
+    figures = 0;
+    for (int c = 0; c < 4; c++)
+      chan_restore(c);
+    u_dec.restore();
+
+    fork
+      run_thread(0);
+      run_thread(1);
+      run_thread(2);
+      run_thread(3);
+      run_thread(4);
+    join
+    for (int c = 0; c < 4; c++)
+      drain(c);
+    repeat (20) @(negedge clk_core);
+
+    frame_cycles = 0;
+    for (int c = 0; c < 4; c++) begin
+      good_frames = chan_llr_frames(c);
+      failed_frames = chan_error_frames(c);
+      if (u_dec.frames[c] != good_frames)
+        error($sformatf("ch%0d decoder took %0d complete frames, expected %0d", c, u_dec.frames[c],
+                        good_frames));
+      if (u_dec.error_frames[c] != failed_frames)
+        error($sformatf("ch%0d decoder took %0d frames with an error, expected %0d", c,
+                        u_dec.error_frames[c], failed_frames));
+      if (chan_frame_cycles(c) > frame_cycles)
+        frame_cycles = chan_frame_cycles(c);
+    end
+    $display({"%s: %0d core cycles, frames %0d %0d %0d %0d, decoder frames %0d %0d %0d %0d, ",
+              "with error %0d %0d %0d %0d, %0d grants in order"}, name, core_cycle,
+             chan_frames_done(0), chan_frames_done(1), chan_frames_done(2), chan_frames_done(3),
+             u_dec.frames[0], u_dec.frames[1], u_dec.frames[2], u_dec.frames[3],
+             u_dec.error_frames[0], u_dec.error_frames[1], u_dec.error_frames[2],
+             u_dec.error_frames[3], u_dec.order_checks);
+
+    if (figures[0]) begin
+      if (frame_cycles > frame_limit)
+        error($sformatf("frames of one operation %0d cycles apart, limit %0d", frame_cycles,
+                        frame_limit));
+      if (frame_cycles > frame_figure)
+        frame_figure = frame_cycles;
+    end
+    if (figures[1]) begin
+      if (u_dec.latency_max > latency_limit)
+        error($sformatf("LLR latency %0d cycles, limit %0d", u_dec.latency_max, latency_limit));
+      if (u_dec.latency_max > latency_figure)
+        latency_figure = u_dec.latency_max;
+    end
+    run_figures = run_figures | figures;
+  endtask
+
+  // tests of one run, named in a comma-separated list, each from a reset of both sides
+  initial begin
+    string list;
+    int from;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    bm_history[0] = '0;
+    bm_history[1] = '0;
 
     #100.3;
     rst_reg_n = 1;
@@ -770,37 +921,29 @@ module rlt_tb;
     rst_core_n = 1;
     repeat (10) @(negedge clk_core);
 
-    started = 1;
-    wait (threads_done == 5);
-    for (int c = 0; c < 4; c++)
-      drain(c);
-    repeat (20) @(negedge clk_core);
-
-    frame_cycles = 0;
-    for (int c = 0; c < 4; c++) begin
-      if (u_dec.frames[c] != chan_llr_frames(c))
-        error($sformatf("ch%0d decoder took %0d complete frames, expected %0d", c, u_dec.frames[c],
-                        chan_llr_frames(c)));
-      if (chan_frame_cycles(c) > frame_cycles)
-        frame_cycles = chan_frame_cycles(c);
+    foreach (tests[n]) begin
+      if (n > 0) begin
+        await_markers();
+        @(negedge clk_core);
+        rst_core_n = 0;
+        rst_reg_n = 0;
+        repeat (6) @(negedge clk_core);
+        rst_reg_n = 1;
+        repeat (3) @(negedge clk_core);
+        rst_core_n = 1;
+        repeat (10) @(negedge clk_core);
+      end
+      run_test(tests[n]);
     end
-    $display({"%s: %0d core cycles, frames %0d %0d %0d %0d, decoder frames %0d %0d %0d %0d, ",
-              "%0d grants in order"}, test, core_cycle, g_chan[0].u_seq.frames_done,
-             g_chan[1].u_seq.frames_done, g_chan[2].u_seq.frames_done, g_chan[3].u_seq.frames_done,
-             u_dec.frames[0], u_dec.frames[1], u_dec.frames[2], u_dec.frames[3], u_dec.order_checks);
-    if (figures[0])
-      $display("FIGURE frame_cycles %0d", frame_cycles);
-    if (figures[1])
-      $display("FIGURE llr_latency_cycles %0d", u_dec.latency_max);
-    if (figures[0] && frame_cycles > frame_limit)
-      error($sformatf("frames of one operation %0d cycles apart, limit %0d", frame_cycles,
-                      frame_limit));
-    if (figures[1] && u_dec.latency_max > latency_limit)
-      error($sformatf("LLR latency %0d cycles, limit %0d", u_dec.latency_max, latency_limit));
+
+    if (run_figures[0])
+      $display("FIGURE frame_cycles %0d", frame_figure);
+    if (run_figures[1])
+      $display("FIGURE llr_latency_cycles %0d", latency_figure);
     if (total_errors() == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors in %s", total_errors(), test);
+      $display("BENCH FAIL: %0d errors in %s", total_errors(), list);
     $finish;
   end
 

@@ -18,7 +18,7 @@ The `scan_*` and `xcheck_*` files are hand-written bad inputs of the project's o
 
 ## Programs
 
-`prog_TEST.hex` is the program of the bench run `+test=TEST`. Each line is one 64-bit operation.
+`prog_TEST.hex` is the program of the bench test `TEST`. A bench run names one test or a comma-separated list (`+test=latency,passes`), which it runs in order, each from a reset of both sides with the channel and decoder settings at their defaults. Each line of a program is one 64-bit operation.
 
 | Bits | Field |
 |---|---|
@@ -38,7 +38,7 @@ The threads run concurrently and share the register host, which serves them in o
 | 3 | RD | register read of address `b`, compared with `data` under the mask of a preceding MASK |
 | 4 | MASK | mask of the next RD, POLL or EXPCMD |
 | 5 | POLL | read address `b` until the masked value equals `data` |
-| 6 | EXPCMD | next command expected on channel `a`, compared under the mask of a preceding MASK (the tag is checked against the bench's own count) |
+| 6 | EXPCMD | next command expected on channel `a`, compared under the mask of a preceding MASK (the tag is checked against the bench's own count); `b` bit 1 marks a repeat of a failed soft read, which keeps the table of its first attempt |
 | 7 | EXPTAB | LLR table of the next soft read of channel `a`, entry `b` in bits `4*b+3:4*b` |
 | 8 | ALTTAB | table of the next soft read of channel `a` if the aborted operation before it issued `b` frames |
 | 9 | SYND | syndrome weight `data` for channel `a` on the decoder port |
@@ -46,7 +46,7 @@ The threads run concurrently and share the register host, which serves them in o
 | 11 | DECCFG | decoder ready pattern `b` with parameter `data` |
 | 12, 13 | SIGNAL, WAITSIG | set and wait for flag `a` between threads |
 | 14 | WAITCMD | wait until channel `a` has taken `data` commands since its last reset |
-| 15 | RSTCORE | core reset of `data[15:0]` cycles once channel `a` reaches word `b` (of a final pass if `data[31]`) |
+| 15 | RSTCORE | core reset of `data[15:0]` cycles once channel `a` reaches word `b` of a frame sent since the last reset (of a final pass if `data[31]`) |
 | 16 | REGSEQ | reset sequence `b` around the next register access, or a change of test mode |
 | 17 | FLUSH | drop the expected commands of channel `a` after an abort or reset |
 | 18 | DRAIN | wait until channel `a` and its LLR beats are done |
@@ -57,11 +57,23 @@ The threads run concurrently and share the register host, which serves them in o
 | 23 | NOP | carries data for the line before |
 | 24 | ORDERED | the decoder must have checked the arbiter's grant order on at least `data` beats |
 | 25 | HOLDING | the decoder must still be holding the end of a frame of channel `a`, with that channel's egress buffer and the arbiter buffer full |
+| 26 | PHASE | the next RSTWR resets `a` cycles after its trigger, `data` ps (signed) before a rising clk_core edge; a negative value falls after the edge |
+| 27 | RSTWR | core reset of `data` cycles once channel `a` reaches word `b` of a sweep's final frame, with a register write raised one cycle before it, to the address and data of the next line |
 
-A fault armed by CHCFG applies to the frame of the next command whose bits 12:4 (index, level and operation) match. It makes the frame end early, end late, or carry a wrong tag.
+A fault armed by CHCFG (setting 5, data `[31:28]` kind, `[27:16]` argument, `[15:12]` matches to skip, `[8:0]` match) applies to the frame of a command whose bits 12:4 (index, level and operation) match, after the given number of matching commands. A repeated soft read issues the same bits again, so the skip count places a fault in a later attempt.
+
+| Kind | Fault |
+|---|---|
+| 1 | the frame ends early, with the last-word flag on word `argument` |
+| 2 | the frame carries a tag that matches no queued descriptor |
+| 3 | the frame ends late, `argument` words after word 255 |
+| 4 | the channel loses the read and returns no frame |
+| 5 | an extra frame with a tag that matches no descriptor comes ahead of the frame |
+
+The channel model keeps the reads it has accepted across a core reset and returns them afterwards, the rest of a cut frame first, unless CHCFG setting 6 is 1, which makes it drop them. It expects the marker command (0x0000601F) first after every reset and returns its frame like any other. The partition drops every word up to the marker's last, and the bench waits for every channel's marker frame before it starts another core reset, since a marker read still held would end the drop too early.
 
 REGSEQ 11 raises a request, waits for `reg_ack`, and then holds the request through a core reset of eight cycles before it lowers it. The core carries the request out again after the reset, and `reg_ack` must stay high until the request falls.
 
-DECCFG pattern 4 keeps the decoder slow (ready in a quarter of the cycles) until the last beats of a frame just fill the arbiter buffer and the partition's egress buffer, and then holds ready low for `data` cycles. The fill is the largest number of beats of one channel outstanding so far in the run. A sweep started in that time must still run at one word every second cycle.
+DECCFG pattern 4 keeps the decoder slow (ready in a quarter of the cycles) until the last beats of a frame just fill the arbiter buffer and the partition's egress buffer, and then holds ready low for `data` cycles. The fill is the largest number of beats of one channel outstanding so far in the test. A sweep started in that time must still run at one word every second cycle.
 
 REGSEQ 9 enters test mode with both resets low and then releases them from their pins, and REGSEQ 10 leaves it the same way. While test mode is on, the core clock runs at 25 MHz and every SRAM is disabled, so the channel model leaves its copy of the planes unchanged.
