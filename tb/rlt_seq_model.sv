@@ -200,10 +200,14 @@ module rlt_seq_model #(
     endcase
   endtask
 
-  // settings of a new test
-  task automatic restore();
+  task automatic check_armed();
     if (armed.size() != 0)
       error($sformatf("%0d armed faults never met their command", armed.size()));
+    armed.delete();
+  endtask
+
+  // settings of a new test
+  task automatic restore();
     armed.delete();
     ready_mode = 0;
     ready_chance = 256;

@@ -359,6 +359,15 @@ module rlt_tb;
     endcase
   endtask
 
+  task automatic chan_check_armed(input int c);
+    case (c)
+      0: g_chan[0].u_seq.check_armed();
+      1: g_chan[1].u_seq.check_armed();
+      2: g_chan[2].u_seq.check_armed();
+      default: g_chan[3].u_seq.check_armed();
+    endcase
+  endtask
+
   task automatic chan_flush(input int c, input int limit);
     case (c)
       0: g_chan[0].u_seq.flush(limit);
@@ -862,6 +871,10 @@ module rlt_tb;
     for (int c = 0; c < 4; c++)
       drain(c);
     repeat (20) @(negedge clk_core);
+
+    // faults left armed mean a scenario did not run as written
+    for (int c = 0; c < 4; c++)
+      chan_check_armed(c);
 
     frame_cycles = 0;
     for (int c = 0; c < 4; c++) begin
