@@ -889,12 +889,15 @@ module rlt_tb;
       if (chan_frame_cycles(c) > frame_cycles)
         frame_cycles = chan_frame_cycles(c);
     end
-    $display({"%s: %0d core cycles, frames %0d %0d %0d %0d, decoder frames %0d %0d %0d %0d, ",
-              "with error %0d %0d %0d %0d, %0d grants in order"}, name, core_cycle,
-             chan_frames_done(0), chan_frames_done(1), chan_frames_done(2), chan_frames_done(3),
-             u_dec.frames[0], u_dec.frames[1], u_dec.frames[2], u_dec.frames[3],
+    $display("%s: %0d core cycles, frames %0d %0d %0d %0d, decoder frames %0d %0d %0d %0d", name,
+             core_cycle, chan_frames_done(0), chan_frames_done(1), chan_frames_done(2),
+             chan_frames_done(3), u_dec.frames[0], u_dec.frames[1], u_dec.frames[2],
+             u_dec.frames[3]);
+    $display("%s: decoder frames failed %0d %0d %0d %0d, cut %0d %0d %0d %0d", name,
              u_dec.error_frames[0], u_dec.error_frames[1], u_dec.error_frames[2],
-             u_dec.error_frames[3], u_dec.order_checks);
+             u_dec.error_frames[3], u_dec.dropped[0], u_dec.dropped[1], u_dec.dropped[2],
+             u_dec.dropped[3]);
+    $display("%s: grant order checked on %0d beats", name, u_dec.order_checks);
 
     if (figures[0]) begin
       if (frame_cycles > frame_limit)
