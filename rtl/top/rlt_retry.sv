@@ -125,8 +125,9 @@ module rlt_retry (
     end
   end
 
-  // The granted request is registered, byte mask decoded, for the path into
-  // u_offs. u_offs takes it in every cycle, so a grant still means taken.
+  // The granted request is registered with its byte mask decoded, which keeps
+  // the arbitration off the paths into the SRAM input registers. u_offs takes
+  // this request in every cycle, so a grant still means the request is taken.
   always_ff @(posedge clk) begin
     if (|chan_req) begin
       offs_write_q <= chan_write[grant_chan];
