@@ -1,6 +1,7 @@
 module rlt_regs (
   input  logic             clk_core,
   input  logic             rst_core_n,
+  input  logic             srst_core_n,
   input  logic             clk_reg,
   input  logic             rst_reg_n,
 
@@ -64,6 +65,7 @@ module rlt_regs (
   logic        reg_ack_q;
   logic [31:0] reg_rdata_q;
   logic        reg_irq_q;
+  logic        ack_clear_n;
   logic        ack_sync;
   logic        irq_sync;
   logic        port_load;
@@ -92,9 +94,14 @@ module rlt_regs (
 
   // clk_reg side
 
+  // The core reset clears the acknowledge synchronizer as well. The core acts
+  // on its reset two cycles after the pin falls, and an acknowledge raised
+  // in between must not reach reg_ack.
+  assign ack_clear_n = rst_reg_n & rst_core_n;
+
   rlt_sync2 u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (rst_reg_n),
+    .rst_n (ack_clear_n),
     .d     (core_ack_q),
     .q     (ack_sync)
   );
@@ -172,8 +179,8 @@ module rlt_regs (
   assign offset_access = access_addr_q[11];
   assign reg_write_now = (core_state == CORE_EXEC) & access_write_q & ~offset_access;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core) begin
+    if (!srst_core_n) begin
       core_state <= CORE_IDLE;
       core_ack_q <= 1'b0;
     end else begin
@@ -266,8 +273,8 @@ module rlt_regs (
     status_set = {overrun, frame_error_q, done};
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core) begin
+    if (!srst_core_n) begin
       irq_en_q <= 12'd0;
       status_q <= 12'd0;
       irq_q <= 1'b0;
@@ -298,8 +305,8 @@ module rlt_regs (
 
     assign clear = reg_write_now && access_addr_q == 12'h00c + 12'(c);
 
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) begin
+    always_ff @(posedge clk_core) begin
+      if (!srst_core_n) begin
         error_count_q[c] <= 16'd0;
       end else if (clear) begin
         error_count_q[c] <= {15'd0, frame_error_q[c]};
