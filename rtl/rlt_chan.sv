@@ -70,7 +70,7 @@ module rlt_chan #(
   logic         lost_valid;
   logic [15:0]  lost_desc;
   logic         lost_take;
-  logic         lost_clear_row;
+  logic         lost_clear;
   logic         lost_search;
   logic [2:0]   lost_level;
 
@@ -118,8 +118,8 @@ module rlt_chan #(
   logic         beat_error;
   logic [255:0] beat_data;
 
-  // synchronous core reset; only the ch_rd_ready and ch_cmd_valid pin
-  // copies also clear on rst_core_n at once
+  // synchronous core reset. only the pin copies of ch_rd_ready and
+  // ch_cmd_valid clear at once on rst_core_n.
   rlt_srst_sync u_srst (
     .clk        (clk_core),
     .rst_in_n   (rst_core_n),
@@ -202,7 +202,7 @@ module rlt_chan #(
     .c4_search     (c4_search),
     .c4_level      (c4_level),
     .c4_shift      (c4_shift),
-    .lost_clear_row (lost_clear_row),
+    .lost_clear    (lost_clear),
     .lost_search   (lost_search),
     .lost_level    (lost_level),
     .seq_frm_valid (seq_frm_valid),
@@ -306,7 +306,7 @@ module rlt_chan #(
     .c4_search      (c4_search),
     .c4_level       (c4_level),
     .c4_shift       (c4_shift),
-    .lost_clear_row (lost_clear_row),
+    .lost_clear     (lost_clear),
     .lost_search    (lost_search),
     .lost_level     (lost_level),
     .hst_req        (hst_req),

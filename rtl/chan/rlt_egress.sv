@@ -92,7 +92,7 @@ module rlt_egress #(
   assign flags_taken = head_valid ? head_beat[258:256] : out_flags_q;
   assign flags_held = out_valid_q ? out_flags_q : flags_taken;
 
-  // llr_ready only picks one of the two. Each pick is a kit mux, because
+  // llr_ready only picks one of the two. each pick is a kit mux, because
   // synthesis would otherwise fold llr_ready into the entry muxes, several
   // gates away from the registers.
   assign control_taken = {write_taken, read_taken, fill_taken, head_valid, flags_taken};

@@ -12,7 +12,7 @@ module rlt_hist (
   input  logic        c4_search,
   input  logic [2:0]  c4_level,
   input  logic [4:0]  c4_shift,
-  input  logic        lost_clear_row,
+  input  logic        lost_clear,
   input  logic        lost_search,
   input  logic [2:0]  lost_level,
 
@@ -107,7 +107,7 @@ module rlt_hist (
   // level
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      row_clear[r] = (c4_clear_row & (c4_level == 3'(r))) | (lost_clear_row & (lost_level == 3'(r)));
+      row_clear[r] = (c4_clear_row & (c4_level == 3'(r))) | (lost_clear & (lost_level == 3'(r)));
     end
   end
 

@@ -56,7 +56,7 @@ module rlt_ingress #(
   output logic [2:0]  c4_level,
   output logic [4:0]  c4_shift,
 
-  output logic        lost_clear_row,
+  output logic        lost_clear,
   output logic        lost_search,
   output logic [2:0]  lost_level,
 
@@ -488,7 +488,7 @@ module rlt_ingress #(
   logic       frm_valid_q;
   logic       frm_error_q;
   logic [3:0] frm_report_tag_q;
-  logic       lost_clear_row_q;
+  logic       lost_clear_q;
   logic       lost_search_q;
   logic [2:0] lost_level_q;
 
@@ -609,7 +609,7 @@ module rlt_ingress #(
       frm_valid_q <= 1'b0;
       frm_error_q <= 1'b0;
       frm_report_tag_q <= 4'd0;
-      lost_clear_row_q <= 1'b0;
+      lost_clear_q <= 1'b0;
       lost_search_q <= 1'b0;
     end else begin
       frm_valid_q <= (c4_end_q & c4_popped_q) | lost_take;
@@ -619,7 +619,7 @@ module rlt_ingress #(
       end else if (c4_end_q & c4_popped_q) begin
         frm_report_tag_q <= c4_tag_q;
       end
-      lost_clear_row_q <= lost_take & ~lost_desc[4] & lost_desc[13];
+      lost_clear_q <= lost_take & ~lost_desc[4] & lost_desc[13];
       lost_search_q <= lost_take & ~lost_desc[4] & lost_desc[14];
     end
   end
@@ -653,7 +653,7 @@ module rlt_ingress #(
   assign c4_level = c4_level_q;
   assign c4_shift = c4_shift_q;
 
-  assign lost_clear_row = lost_clear_row_q;
+  assign lost_clear = lost_clear_q;
   assign lost_search = lost_search_q;
   assign lost_level = lost_level_q;
 
