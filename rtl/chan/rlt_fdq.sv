@@ -1,6 +1,7 @@
 module rlt_fdq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        srst_n,
 
   input  logic        seq_cmd_valid,
   input  logic [31:0] seq_cmd_data,
@@ -9,92 +10,229 @@ module rlt_fdq (
   output logic [31:0] ch_cmd_data,
   input  logic        ch_cmd_ready,
 
-  input  logic        pop,
-  output logic [15:0] head,
-  output logic [14:4] second,
-  output logic [2:0]  count
+  input  logic        search,
+  input  logic [3:0]  search_tag,
+  input  logic [2:0]  search_count,
+  output logic        found,
+  output logic [15:0] found_desc,
+  output logic        lost_any,
+  output logic        lost_fail,
+  output logic        lost_end,
+  output logic [2:0]  kept,
+  output logic        final_queued,
+
+  output logic        lost_valid,
+  output logic [15:0] lost_desc,
+  input  logic        lost_take
 );
 
+  localparam logic [31:0] MARKER = 32'h0000601F;
+
+  logic        marker_q;
   logic        ready_q;
+  logic        push_q;
   logic        cmd_valid_q;
+  logic        cmd_valid_pin_q;
   logic [31:0] cmd_data_q;
-  logic [3:0]  write_sel_q;
+  logic [15:0] entry_q [4];
   logic [1:0]  read_ptr_q;
   logic [2:0]  count_q;
-  logic [15:0] entry_q [4];
+  logic [3:0]  lost_q;
+
   logic        push;
   logic        forward_free;
-  logic        stays_full;
-  logic [1:0]  second_ptr;
-  logic [2:0]  count_held;
-  logic [2:0]  count_pushed;
+  logic        cmd_valid_d;
+  logic [1:0]  write_ptr;
+  logic [1:0]  slot [4];
+  logic [15:0] ordered [4];
+  logic [3:0]  hit;
+  logic [3:0]  pick;
+  logic [3:0]  ahead_end;
+  logic [3:0]  ahead_fail;
+  logic [1:0]  read_ptr_d;
+  logic [3:0]  lost_new;
+  logic [3:0]  lost_d;
+  logic [1:0]  oldest;
+  logic        ready_state;
+  logic [2:0]  count_left;
 
   assign push = seq_cmd_valid & ready_q;
 
-  // forwarding register
+  // forwarding register, which holds the marker from reset until the
+  // channel takes it
   assign forward_free = ~cmd_valid_q | ch_cmd_ready;
+  assign cmd_valid_d = push | ~forward_free | (marker_q & ~cmd_valid_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      marker_q <= 1'b1;
       cmd_valid_q <= 1'b0;
     end else begin
-      cmd_valid_q <= push | ~forward_free;
+      marker_q <= marker_q & ~(cmd_valid_q & ch_cmd_ready);
+      cmd_valid_q <= cmd_valid_d;
+    end
+  end
+
+  // pin copy, cleared as soon as the reset pin falls
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_valid_pin_q <= 1'b0;
+    end else if (!srst_n) begin
+      cmd_valid_pin_q <= 1'b0;
+    end else begin
+      cmd_valid_pin_q <= cmd_valid_d;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (!srst_n) begin
+      cmd_data_q <= MARKER;
+    end else if (push) begin
       cmd_data_q <= seq_cmd_data;
     end
   end
 
-  // ready drops for one cycle after every accepted command
-  assign stays_full = (count_q == 3'd4) & ~pop;
+  // ready drops for one cycle after every accepted command, and stays low
+  // while a lost entry waits to be reported, since a push could overwrite it
+  assign ready_state = ~marker_q & (kept != 3'd4) & (lost_d == 4'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       ready_q <= 1'b0;
+      push_q <= 1'b0;
     end else begin
-      ready_q <= ~push & forward_free & ~stays_full;
+      ready_q <= ready_state & ~push & forward_free;
+      push_q <= push;
     end
   end
 
-  // descriptor queue
+  // descriptor queue, oldest entry at the read pointer. a descriptor is
+  // written from the forwarding register a cycle after its push, which
+  // keeps seq_cmd_valid off the queue; its frame cannot come before the
+  // command has left on ch_cmd.
+  assign write_ptr = read_ptr_q + count_q[1:0];
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (push & write_sel_q[i]) begin
-        entry_q[i] <= seq_cmd_data[15:0];
+      if (push_q & (write_ptr == 2'(i))) begin
+        entry_q[i] <= cmd_data_q[15:0];
       end
     end
   end
 
-  // both outcomes of a push are ready before seq_cmd_valid arrives
-  assign count_held = pop ? count_q - 3'd1 : count_q;
-  assign count_pushed = pop ? count_q : count_q + 3'd1;
+  // entries in queue order, oldest first
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      slot[r] = read_ptr_q + 2'(r);
+      ordered[r] = entry_q[slot[r]];
+    end
+  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_sel_q <= 4'b0001;
+  // tag search over the entries that ingress counted for the word, the
+  // oldest match winning
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      hit[r] = search & (3'(r) < search_count) & (ordered[r][3:0] == search_tag);
+    end
+    pick[0] = hit[0];
+    pick[1] = hit[1] & ~hit[0];
+    pick[2] = hit[2] & ~hit[1] & ~hit[0];
+    pick[3] = hit[3] & ~hit[2] & ~hit[1] & ~hit[0];
+  end
+
+  // effect on a soft read of the entries ahead of each position, the newest
+  // soft or final one deciding: a final entry ends the read, a soft one
+  // leaves it failed
+  always_comb begin
+    ahead_end[0] = 1'b0;
+    ahead_fail[0] = 1'b0;
+    for (int r = 0; r < 3; r++) begin
+      ahead_end[r+1] = ordered[r][14] | (~ordered[r][4] & ahead_end[r]);
+      ahead_fail[r+1] = ~ordered[r][14] & (ordered[r][4] | ahead_fail[r]);
+    end
+  end
+
+  // the match pops itself and every older entry
+  always_comb begin
+    found_desc = 16'd0;
+    lost_end = 1'b0;
+    lost_fail = 1'b0;
+    count_left = (hit == 4'd0) ? count_q : 3'd0;
+    read_ptr_d = read_ptr_q;
+    for (int r = 0; r < 4; r++) begin
+      found_desc = found_desc | ({16{pick[r]}} & ordered[r]);
+      lost_end = lost_end | (pick[r] & ahead_end[r]);
+      lost_fail = lost_fail | (pick[r] & ahead_fail[r]);
+      count_left = count_left | ({3{pick[r]}} & (count_q - 3'(r) - 3'd1));
+      if (pick[r]) begin
+        read_ptr_d = slot[r] + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    lost_new = 4'd0;
+    for (int r = 0; r < 3; r++) begin
+      if ((pick >> (r + 1)) != 4'd0) begin
+        lost_new[slot[r]] = 1'b1;
+      end
+    end
+  end
+
+  assign found = hit != 4'd0;
+  assign lost_any = pick[3:1] != 3'd0;
+  assign kept = count_left + {2'd0, push_q};
+
+  // a final pass anywhere in the queue may answer the next frame
+  always_comb begin
+    final_queued = push_q & cmd_data_q[4] & cmd_data_q[14];
+    for (int r = 0; r < 4; r++) begin
+      if ((3'(r) < count_q) & ordered[r][4] & ordered[r][14]) begin
+        final_queued = 1'b1;
+      end
+    end
+  end
+
+  // lost entries stay in place until reported, the oldest first. counting
+  // from the write pointer meets older entries ahead of newer ones. entries
+  // lost by this search are newer than any waiting one, and the oldest of
+  // them is the head.
+  always_comb begin
+    oldest = write_ptr;
+    for (int r = 3; r >= 0; r--) begin
+      if (lost_q[write_ptr + 2'(r)]) begin
+        oldest = write_ptr + 2'(r);
+      end
+    end
+    if (lost_q == 4'd0) begin
+      oldest = read_ptr_q;
+    end
+  end
+
+  assign lost_valid = (lost_q != 4'd0) | lost_any;
+  assign lost_desc = entry_q[oldest];
+
+  always_comb begin
+    lost_d = lost_q | lost_new;
+    if (lost_take) begin
+      lost_d[oldest] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       read_ptr_q <= 2'd0;
       count_q <= 3'd0;
+      lost_q <= 4'd0;
     end else begin
-      if (push) begin
-        write_sel_q <= {write_sel_q[2:0], write_sel_q[3]};
-      end
-      if (pop) begin
-        read_ptr_q <= read_ptr_q + 2'd1;
-      end
-      count_q <= push ? count_pushed : count_held;
+      read_ptr_q <= read_ptr_d;
+      count_q <= kept;
+      lost_q <= lost_d;
     end
   end
 
-  assign second_ptr = read_ptr_q + 2'd1;
-  assign head = entry_q[read_ptr_q];
-  assign second = entry_q[second_ptr][14:4];
-  assign count = count_q;
-
   assign seq_cmd_ready = ready_q;
-  assign ch_cmd_valid = cmd_valid_q;
+  assign ch_cmd_valid = cmd_valid_pin_q;
   assign ch_cmd_data = cmd_data_q;
 
 endmodule
