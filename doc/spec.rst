@@ -509,7 +509,13 @@ lanes and 17,581 at 64, without buffers. The difference is small, because
 the two-cycle mapping needs a half-select mux per lane and a fifth egress
 entry, which take back most of what the narrower table lookup saves. The
 partition stays about 14% over the plan at either setting. The top's own
-logic is 13,601 cells.
+logic was 13,601 cells.
+
+The frame-fault handling of the second review (tag search, lost
+descriptors, soft-read repeats, the marker read) and the synchronous core
+reset brought the partition to 17,218 logic cells and the top to 14,047,
+so the estimates are corrected to 17,200 per partition and 14,000 for the
+top. Both stay far inside their limits.
 
 With 32 lanes the low 32 LLRs of a word are mapped at E4 and the high 32
 at E5, the beat leaves the partition at E6, and the decoder can take it at
