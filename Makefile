@@ -13,8 +13,8 @@ chan_env := DESIGN=rlt_chan BUILD_DIR=$(CHAN)
 top_env := DESIGN=rlt_top BUILD_DIR=$(TOP)
 
 .PHONY: all pictures synth-chan floorplan-chan pdn-chan global-place-chan place-chan views-chan views-chan-placed \
-        cts-chan global-route-chan route-chan final-chan gds-chan \
-        cts-top global-route-top route-top final-top gds-top congestion-top \
+        cts-chan global-route-chan route-chan eco-chan final-chan gds-chan \
+        cts-top global-route-top route-top eco-top final-top gds-top congestion-top \
         synth-top floorplan-top pdn-top global-place-top place-top \
         check-floorplan check-floorplan-top check-cases check-cases-top \
         early-chan early-top signoff-sources test clean
@@ -186,9 +186,17 @@ route-chan: global-route-chan
 	  flow/config/rlt_chan/place.tcl flow/config/rlt_chan/route.tcl constraints/rlt_chan.func.sdc \
 	  -- openroad -exit flow/route.tcl
 
-final-chan: route-chan
+# setup and hold repaired on the extracted wires of the routed database
+eco-chan: route-chan
+	@$(chan_env) $(STAGE) $(CHAN)/5_3_eco.stamp $(CHAN)/logs/5_3_eco.log \
+	  $(CHAN)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_chan/place.tcl flow/config/rlt_chan/cts.tcl flow/config/rlt_chan/route.tcl flow/config/rlt_chan/eco.tcl \
+	  constraints/rlt_chan.func.sdc \
+	  -- sh -c 'openroad -exit flow/eco_extract.tcl && openroad -exit flow/eco.tcl'
+
+final-chan: eco-chan
 	@$(chan_env) $(STAGE) $(CHAN)/6_final.stamp $(CHAN)/logs/6_final.log \
-	  $(CHAN)/5_2_route.odb flow/finish.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  $(CHAN)/5_3_eco.odb flow/finish.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_chan/cts.tcl flow/config/rlt_chan/route.tcl constraints/rlt_chan.func.sdc \
 	  -- openroad -exit flow/finish.tcl
 
@@ -232,9 +240,17 @@ route-top: global-route-top
 	  flow/config/rlt_top/place.tcl flow/config/rlt_top/route.tcl constraints/rlt_top.func.sdc \
 	  -- openroad -exit flow/route.tcl
 
-final-top: route-top
+eco-top: route-top
+	@$(top_env) $(STAGE) $(TOP)/5_3_eco.stamp $(TOP)/logs/5_3_eco.log \
+	  $(TOP)/5_2_route.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib \
+	  flow/eco_extract.tcl flow/eco.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_top/place.tcl flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl flow/config/rlt_top/eco.tcl \
+	  constraints/rlt_top.func.sdc \
+	  -- sh -c 'openroad -exit flow/eco_extract.tcl && openroad -exit flow/eco.tcl'
+
+final-top: eco-top
 	@$(top_env) $(STAGE) $(TOP)/6_final.stamp $(TOP)/logs/6_final.log \
-	  $(TOP)/5_2_route.odb flow/finish.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  $(TOP)/5_3_eco.odb flow/finish.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl constraints/rlt_top.func.sdc \
 	  -- openroad -exit flow/finish.tcl
 

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/timing.tcl
 source flow/checks.tcl
 set ::clock_tree_built 1
-read_stage $build/5_2_route.odb
+read_stage $build/5_3_eco.odb
 set reports $build/reports
 file mkdir $reports
 

@@ -188,7 +188,8 @@ place_pins_along $bus_in top $bus_start 1 $pins(north_south_layers)
 place_pins_along [ports_matching bm_wdata_out*] bottom $bus_start 1 $pins(north_south_layers)
 
 # register port, clocks, resets and test pins south, east of the SRAMs
-set south_end [place_pins_along [ports_matching $pins(south)] bottom [expr {$band_east + 40.0}] 1 $pins(north_south_layers)]
+set south_end [place_pins_along [ports_matching $pins(south)] bottom [expr {$band_east + 40.0}] 1 $pins(north_south_layers) \
+  $pins(south_step)]
 if {$south_end > $bus_start} {
   utl::error FLW 23 "south pins run into the crossing bus"
 }

@@ -24,5 +24,8 @@ set floorplan(output_fence) {200.0 450.0}
 
 set pins(decoder) {dec_llr_valid dec_llr_first dec_llr_last dec_llr_error dec_llr_chan* dec_llr_data* dec_llr_ready dec_synd_valid dec_synd_chan* dec_synd_weight* dec_synd_ready}
 set pins(south) {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* reg_irq clk_reg rst_reg_n rst_core_n test_mode scan_en scan_in* scan_out*}
+# four tracks (1.92 um) apart, so that the port buffers do not stack
+# along the 60 um strip under the offset SRAMs
+set pins(south_step) 4
 set pins(east_west_layers) {Metal3 Metal5}
 set pins(north_south_layers) {Metal2 Metal4}

@@ -2,7 +2,9 @@ set route(clock_layers) {Metal3 TopMetal1}
 
 # Global-route capacity held back on each layer. Metal2 takes most, since
 # crowding it slows detailed routing most.
-set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal3 keeps more than in the partition, since the partitions' pins and
+# the strip under the offset SRAMs run out of horizontal tracks first.
+set route(adjustments) {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set route(congestion_iterations) 50
 set route(slew_margin) 40
 set route(cap_margin) 50
