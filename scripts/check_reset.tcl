@@ -12,10 +12,10 @@ set allowed {
   rlt_top  {u_rst_core.stage?_q_reg}       clk_core {}             "synchronizer of rst_core_n, asserted with the pin"
   rlt_top  {u_rst_reg.stage?_q_reg}        clk_reg  {}             "synchronizer of rst_reg_n, asserted with the pin"
   rlt_top  {u_regs.*}                      clk_reg  {}             "register port's clk_reg side and its synchronizers, which drive no memory"
-  rlt_top  {u_arb.u_outbuf.head_valid_q_reg} clk_core dec_llr_valid  "port copy, so that no beat is offered once rst_core_n falls"
-  rlt_top  {u_llrtab.synd_ready_q_reg}     clk_core dec_synd_ready "port copy, so that no syndrome is taken once rst_core_n falls"
-  rlt_chan {u_ingress.ready_q_reg}         clk_core ch_rd_ready    "port copy, so that no read word is taken once the reset falls"
-  rlt_chan {u_fdq.cmd_valid_q_reg}         clk_core ch_cmd_valid   "port copy, so that no command is offered once the reset falls"
+  rlt_top  {u_arb.u_outbuf.*_pin_q_reg}    clk_core dec_llr_valid  "copy that drops the beat as soon as rst_core_n falls"
+  rlt_top  {u_llrtab.*_pin_q_reg}          clk_core dec_synd_ready "copy that drops ready as soon as rst_core_n falls"
+  rlt_chan {u_ingress.ready_pin_q_reg}     clk_core ch_rd_ready    "copy that drops ready as soon as the reset falls"
+  rlt_chan {u_fdq.cmd_valid_pin_q_reg}     clk_core ch_cmd_valid   "copy that drops the command as soon as the reset falls"
 }
 
 # clock ports by level, and the hardened blocks that a netlist may leave unlinked
@@ -76,11 +76,12 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist R
 # cells from a register's output to the ports that it reaches, or "logic"
 # once it meets a cell that is no buffer or inverter
 proc copy_loads {pin} {
+  set source [get_full_name [get_cells -of_objects $pin]]
   set ports {}
   foreach cell [get_fanout -from $pin -flat -only_cells] {
     set name [get_full_name $cell]
-    if {$name eq "" || [get_property $cell is_buffer] || [get_property $cell is_inverter]} continue
-    if {[get_property $cell is_hierarchical]} continue
+    if {$name in [list "" $source] || [get_property $cell is_hierarchical]} continue
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} continue
     return logic
   }
   foreach endpoint [get_fanout -from $pin -flat -endpoints_only] {

@@ -10,6 +10,14 @@ The `floorplan_*` files are not generated. Each is a hand-written bad input of t
 
 The `scan_*` and `xcheck_*` files are hand-written bad inputs of the project's own scan shift simulation (`make scan-flush-cases`) and four-state reset check (`make xcheck-cases`). A `scan_*` file is a Tcl script that damages the placed database before its netlist is written; an `xcheck_*` file is a sed script that removes a reset from a copy of the RTL file named in its `# file:` line. The first lines of each say the check it must fail (`# check:`), the level (`# design:`, the partition when absent) and the message it must print (`# expect:`).
 
+The `reset_*`, `flat_timing_*` and `figures_*` files are hand-written bad inputs of the project's own checks of both levels, run by `make check-reset-cases`, `make flat-timing-cases` and `make level-figures-cases`. Each must make its check fail with the message of its `expect:` line, a regular expression, and names the level in a `design:` line where the check needs one.
+
+| Files | Check | Bad input |
+|---|---|---|
+| `reset_*.v` | reset structure (`scripts/check_reset.tcl`) | a small gate-level netlist of the named level, read in place of the synthesized one |
+| `flat_timing_*.tcl` | flat timing (`scripts/flat_timing.tcl`) | Tcl sourced once the constraints are read, before the parasitics |
+| `figures_*.tcl` | level figures (`scripts/level_figures.tcl`) | Tcl that damages the final database of the named level once it is read |
+
 ## Cell voltages
 
 `cells_chN.hex` holds the 16,384 flash cells of channel N, one line for each read word. Line `n` (after the comment line) is a 768-bit number in which bits `12*i+11:12*i` are the threshold voltage of cell `64*n+i`, the cell that lane `i` of word `n` reads. A cell reads 1 when its voltage is below `192*L + 288` plus the signed offset of the command, for read level `L`. The voltages form nine states around the eight levels, and each channel and state has its own centre and width. The valley between two states therefore lies a few steps away from the level's reference, so that a sweep finds it and moves the offset.
