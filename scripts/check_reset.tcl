@@ -7,15 +7,15 @@ set netlist(rlt_top) [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIS
 # Flops whose asynchronous clear or preset may be driven, by level, with the
 # clock that each must be on. A port copy must drive its port, through
 # buffers only, and nothing else.
-#   level     pattern                     clock     port            reason
+# level    pattern                            clock    port           reason
 set allowed {
-  rlt_top  {u_rst_core.stage?_q_reg}       clk_core {}             "synchronizer of rst_core_n, asserted with the pin"
-  rlt_top  {u_rst_reg.stage?_q_reg}        clk_reg  {}             "synchronizer of rst_reg_n, asserted with the pin"
-  rlt_top  {u_regs.*}                      clk_reg  {}             "register port's clk_reg side and its synchronizers, which drive no memory"
-  rlt_top  {u_arb.u_outbuf.*_pin_q_reg}    clk_core dec_llr_valid  "copy that drops the beat as soon as rst_core_n falls"
-  rlt_top  {u_llrtab.*_pin_q_reg}          clk_core dec_synd_ready "copy that drops ready as soon as rst_core_n falls"
-  rlt_chan {u_ingress.ready_pin_q_reg}     clk_core ch_rd_ready    "copy that drops ready as soon as the reset falls"
-  rlt_chan {u_fdq.cmd_valid_pin_q_reg}     clk_core ch_cmd_valid   "copy that drops the command as soon as the reset falls"
+  rlt_top  {u_rst_core.stage?_q_reg}          clk_core {}             "synchronizer of rst_core_n, asserted with the pin"
+  rlt_top  {u_rst_reg.stage?_q_reg}           clk_reg  {}             "synchronizer of rst_reg_n, asserted with the pin"
+  rlt_top  {u_regs.*}                         clk_reg  {}             "register port's clk_reg side and its synchronizers, which drive no memory"
+  rlt_top  {u_arb.u_outbuf.valid_pin_q_reg}   clk_core dec_llr_valid  "copy that drops the beat as soon as rst_core_n falls"
+  rlt_top  {u_llrtab.synd_ready_pin_q_reg}    clk_core dec_synd_ready "copy that drops ready as soon as rst_core_n falls"
+  rlt_chan {u_ingress.ready_pin_q_reg}        clk_core ch_rd_ready    "copy that drops ready as soon as the reset falls"
+  rlt_chan {u_fdq.cmd_valid_pin_q_reg}        clk_core ch_cmd_valid   "copy that drops the command as soon as the reset falls"
 }
 
 # clock ports by level, and the hardened blocks that a netlist may leave unlinked
