@@ -12,6 +12,7 @@ set allowed {
   rlt_top  {u_rst_core.stage?_q_reg}          clk_core {}             "synchronizer of rst_core_n, asserted with the pin"
   rlt_top  {u_rst_reg.stage?_q_reg}           clk_reg  {}             "synchronizer of rst_reg_n, asserted with the pin"
   rlt_top  {u_regs.*}                         clk_reg  {}             "register port's clk_reg side and its synchronizers, which drive no memory"
+  rlt_top  {u_regs.u_req_sync.stage?_q_reg}   clk_core {}             "register port's request synchronizer, which drives no memory"
   rlt_top  {u_arb.u_outbuf.valid_pin_q_reg}   clk_core dec_llr_valid  "copy that drops the beat as soon as rst_core_n falls"
   rlt_top  {u_llrtab.synd_ready_pin_q_reg}    clk_core dec_synd_ready "copy that drops ready as soon as rst_core_n falls"
   rlt_chan {u_ingress.ready_pin_q_reg}        clk_core ch_rd_ready    "copy that drops ready as soon as the reset falls"
