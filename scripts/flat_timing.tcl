@@ -1,0 +1,261 @@
+source flow/config/platform.tcl
+sta::set_thread_count 4
+
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+
+set corner [setting CORNER slow]
+set chan_build [setting CHAN_BUILD build/chan]
+set top_build [setting TOP_BUILD build/top]
+set file(chan_netlist) [setting CHAN_NETLIST $chan_build/final.v]
+set file(top_netlist) [setting TOP_NETLIST $top_build/final.v]
+set file(chan_spef) [setting CHAN_SPEF $chan_build/6_final_$corner.spef]
+set file(top_spef) [setting TOP_SPEF $top_build/6_final_$corner.spef]
+set file(sdc) [setting SDC constraints/rlt_top.func.sdc]
+set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
+
+set limit(unannotated) 0
+set limit(unlinked) 0
+
+set failed 0
+proc result {verdict text} {
+  global failed
+  if {$verdict eq "FAIL"} {
+    set failed 1
+  }
+  puts "$verdict $text"
+}
+
+proc verdict {good} {
+  return [expr {$good ? "PASS" : "FAIL"}]
+}
+
+# kit views of the corner
+set macros {}
+foreach level {rlt_chan rlt_top} {
+  source flow/config/$level/synth.tcl
+  lappend macros {*}$synth(macros)
+}
+set file(cell_lib) $platform(cell_lib,$corner)
+set libraries [list $file(cell_lib)]
+foreach macro [lsort -unique $macros] {
+  lappend libraries [sram_file $macro lib $corner]
+}
+
+puts "corner $corner"
+set missing 0
+foreach key {chan_netlist top_netlist chan_spef top_spef sdc} {
+  if {![file exists $file($key)]} {
+    result FAIL "missing $key $file($key)"
+    incr missing
+  }
+}
+foreach library $libraries {
+  if {![file exists $library]} {
+    result FAIL "missing Liberty $library"
+    incr missing
+  }
+}
+if {$missing == 0} {
+  result PASS "inputs present"
+}
+foreach key {chan_netlist top_netlist sdc} {
+  if {![file exists $file($key)]} {
+    puts FAIL
+    exit 1
+  }
+}
+
+foreach library $libraries {
+  read_liberty $library
+}
+
+# both levels, the partition as the module behind its four instances
+read_verilog $file(chan_netlist)
+read_verilog $file(top_netlist)
+link_design rlt_top
+
+set unlinked {}
+foreach inst [get_cells -hierarchical *] {
+  if {[get_property $inst is_hierarchical] || [get_property $inst liberty_cell] ne ""} continue
+  lappend unlinked [get_full_name $inst]
+}
+result [verdict [expr {[llength $unlinked] <= $limit(unlinked)}]] \
+  "unlinked instances [llength $unlinked] (limit $limit(unlinked)) [lrange $unlinked 0 4]"
+
+set found {}
+foreach partition $partitions {
+  set inst [get_cells -quiet $partition]
+  if {[llength $inst] == 1 && [get_property $inst ref_name] eq "rlt_chan" && [get_property $inst is_hierarchical]} {
+    lappend found $partition
+  }
+}
+result [verdict [expr {[llength $found] == [llength $partitions]}]] "partitions linked to the netlist [join $found {, }]"
+
+# The func SDC as the flow reads it once the tree is built. Every warning
+# while it is read is an error, so that a name that matches nothing stops
+# the run.
+set ::clock_tree_built 1
+rename ::sta::sta_warn ::sta::sta_warn_lenient
+proc ::sta::sta_warn {id message} {
+  error "while reading $::file(sdc): $message"
+}
+set sdc_failed [catch {read_sdc $file(sdc)} message]
+rename ::sta::sta_warn {}
+rename ::sta::sta_warn_lenient ::sta::sta_warn
+if {$sdc_failed} {
+  result FAIL "constraints $file(sdc): $message"
+  puts FAIL
+  exit 1
+}
+set spef_copies $partitions
+
+# a bad case changes the constraints or the parasitics to be read
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  puts "case $::env(CASE)"
+  source $::env(CASE)
+}
+set_propagated_clock [all_clocks]
+
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  puts "port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
+}
+
+# The top's parasitics go first: each partition's port nets are then added
+# to the top's networks at the partition pins, where reading the top last
+# would replace them.
+proc read_parasitics {spef path} {
+  sta::redirect_string_begin
+  if {$path eq ""} {
+    set status [catch {read_spef $spef} message]
+  } else {
+    set status [catch {read_spef -path $path $spef} message]
+  }
+  set text [sta::redirect_string_end]
+  if {$status} {
+    error $message
+  }
+  set warnings [regexp -all -line {^Warning} $text]
+  if {$warnings} {
+    puts $text
+  }
+  return $warnings
+}
+
+set spef_warnings 0
+set read 0
+if {[file exists $file(top_spef)]} {
+  incr spef_warnings [read_parasitics $file(top_spef) ""]
+  incr read
+}
+if {[file exists $file(chan_spef)]} {
+  foreach partition $spef_copies {
+    incr spef_warnings [read_parasitics $file(chan_spef) $partition]
+    incr read
+  }
+}
+result [verdict [expr {$spef_warnings == 0 && $read == 5}]] "parasitics read for [expr {$read == 5 ? "both levels" : "$read of 5 netlists"}], $spef_warnings warnings"
+
+# Drivers that no SPEF annotates, apart from those that drive nothing, such
+# as the clock tree's dummy loads
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set heading ""
+set listed {unannotated {} partial {}}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partially]} {
+    set heading [expr {$partially eq "" ? "unannotated" : "partial"}]
+    set counted($heading) $count
+  } elseif {$heading ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    dict lappend listed $heading $name
+  } elseif {$heading eq "partial" && [regexp {^  \S+$} $line]} {
+    continue
+  } elseif {[string trim $line] ne ""} {
+    set heading unparsed
+  }
+}
+if {$heading eq "unparsed" || ![info exists counted(unannotated)] || ![info exists counted(partial)]
+    || $counted(unannotated) != [llength [dict get $listed unannotated]]
+    || $counted(partial) != [llength [dict get $listed partial]]} {
+  result FAIL "parasitic annotation report not understood: [lrange [split $annotation \n] 0 9]"
+} elseif {$counted(unannotated) + $counted(partial) > 1000} {
+  result FAIL "unannotated drivers $counted(unannotated), partially annotated $counted(partial)"
+} else {
+  set loaded {}
+  set dangling 0
+  foreach name [concat [dict get $listed unannotated] [dict get $listed partial]] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports $name]
+    }
+    if {[llength [get_fanout -from $pin -flat -pin_levels 1]] > 1} {
+      lappend loaded $name
+    } else {
+      incr dangling
+    }
+  }
+  result [verdict [expr {[llength $loaded] <= $limit(unannotated)}]] \
+    "unannotated drivers with loads [llength $loaded] (limit $limit(unannotated)), without loads $dangling [lrange $loaded 0 4]"
+}
+
+# paths through the partitions' pins, which neither level's own timing
+# sees whole
+set boundary [get_pins -quiet [lmap partition $partitions {string cat $partition /*}]]
+
+proc worst_path {side args} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $ends]} {
+    return {}
+  }
+  return [lindex $ends 0]
+}
+
+proc describe {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  return "$start to $end"
+}
+
+# the arguments that give report_checks the same path
+proc same_path {path_end} {
+  set start [get_property $path_end startpoint]
+  if {[get_property $start is_port]} {
+    set from [get_ports [get_full_name $start]]
+  } else {
+    set from [get_cells -of_objects $start]
+  }
+  return [list -from $from -to [get_property $path_end endpoint]]
+}
+
+set reports {}
+foreach {label side} {setup max hold min} {
+  foreach {scope through} [list all {} crossing [list -through $boundary]] {
+    set path_end [worst_path $side {*}$through]
+    if {$path_end eq ""} {
+      result FAIL "$label $scope no path found"
+      continue
+    }
+    set slack [get_property $path_end slack]
+    result [verdict [expr {$slack >= 0}]] [format "%s %-8s worst %8.3f ns  %s" $label $scope $slack [describe $path_end]]
+    lappend reports $label $scope $side [concat [same_path $path_end] $through]
+  }
+  foreach partition $partitions {
+    set path_end [worst_path $side -through [get_pins $partition/*]]
+    if {$path_end eq ""} {
+      result FAIL "$label $partition no path through its pins"
+      continue
+    }
+    set slack [get_property $path_end slack]
+    result [verdict [expr {$slack >= 0}]] [format "%s %-8s worst %8.3f ns  through its pins" $label $partition $slack]
+  }
+}
+
+foreach {label scope side selection} $reports {
+  puts "\nworst $label path, $scope"
+  report_checks -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 {*}$selection
+}
+
+puts [expr {$failed ? "FAIL" : "PASS"}]
+exit $failed
