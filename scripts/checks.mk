@@ -86,4 +86,71 @@ xcheck-cases:
 	  echo "$$case: reset check fails with '$$expect', as expected"; \
 	done
 
+
+# Own checks of both levels, each ending on a PASS or FAIL line: the reset
+# structure of the synthesized netlists, flat timing and the level figures
+# of the final databases. Their sources are built first only where they
+# come from this build folder.
+CHECKS := build/checks
+STA := sta -no_init -no_splash -exit
+
+RESET_CHAN_NETLIST ?= $(CHAN)/1_synth.v
+RESET_TOP_NETLIST ?= $(TOP)/1_synth.v
+FLAT_CHAN ?= $(CHAN)
+FLAT_TOP ?= $(TOP)
+FIGURES_CHAN ?= $(CHAN)
+FIGURES_TOP ?= $(TOP)
+
+.PHONY: check-reset check-reset-cases flat-timing flat-timing-cases level-figures level-figures-cases
+
+check-reset: $(if $(filter $(CHAN)/1_synth.v,$(RESET_CHAN_NETLIST)),synth-chan) \
+             $(if $(filter $(TOP)/1_synth.v,$(RESET_TOP_NETLIST)),synth-top)
+	@mkdir -p $(CHECKS)
+	@CHAN_NETLIST=$(RESET_CHAN_NETLIST) TOP_NETLIST=$(RESET_TOP_NETLIST) $(STA) scripts/check_reset.tcl \
+	  > $(CHECKS)/check_reset.log 2>&1; status=$$?; cat $(CHECKS)/check_reset.log; exit $$status
+
+flat-timing: $(if $(filter $(CHAN),$(FLAT_CHAN)),final-chan) $(if $(filter $(TOP),$(FLAT_TOP)),final-top)
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in slow fast; do \
+	  CORNER=$$corner CHAN_BUILD=$(FLAT_CHAN) TOP_BUILD=$(FLAT_TOP) $(STA) scripts/flat_timing.tcl \
+	    > $(CHECKS)/flat_timing_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|corner|port budgets)' $(CHECKS)/flat_timing_$$corner.log; \
+	done; exit $$status
+
+level-figures: $(if $(filter $(CHAN),$(FIGURES_CHAN)),final-chan) $(if $(filter $(TOP),$(FIGURES_TOP)),final-top)
+	@mkdir -p $(CHECKS)
+	@status=0; for level in chan top; do \
+	  folder=$$([ $$level = chan ] && echo $(FIGURES_CHAN) || echo $(FIGURES_TOP)); \
+	  DESIGN=rlt_$$level BUILD_DIR=$$folder CHAN_BUILD=$(FIGURES_CHAN) openroad -exit -threads 4 scripts/level_figures.tcl \
+	    > $(CHECKS)/level_figures_$$level.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|rlt_)' $(CHECKS)/level_figures_$$level.log; \
+	done; exit $$status
+
+# Each bad input must fail its check with the message that its '# expect:'
+# line gives. The first argument is the file pattern, the second the
+# command that runs one case, given as 'case' and 'log'.
+define own_cases
+	@mkdir -p $(CHECKS)/cases
+	@for case in $(1); do \
+	  expect=$$(sed -n 's,^\(#\|//\) expect: ,,p' $$case); \
+	  design=$$(sed -n 's,^\(#\|//\) design: ,,p' $$case); \
+	  log=$(CHECKS)/cases/$$(basename $$case).log; \
+	  if [ -z "$$expect" ]; then echo "$$case: no '# expect:' line"; exit 1; fi; \
+	  if $(2) > $$log 2>&1; then echo "$$case: the check passed a bad input, see $$log"; exit 1; fi; \
+	  grep -Eq "$$expect" $$log || { echo "$$case: no '$$expect', see $$log"; exit 1; }; \
+	  echo "$$case: fails with '$$expect', as expected"; \
+	done
+endef
+
+check-reset-cases:
+	$(call own_cases,tests/cases/reset_*.v,LEVELS=$$design CHAN_NETLIST=$$case TOP_NETLIST=$$case $(STA) scripts/check_reset.tcl)
+
+flat-timing-cases: $(if $(filter $(CHAN),$(FLAT_CHAN)),final-chan) $(if $(filter $(TOP),$(FLAT_TOP)),final-top)
+	$(call own_cases,tests/cases/flat_timing_*.tcl,CASE=$$case CHAN_BUILD=$(FLAT_CHAN) TOP_BUILD=$(FLAT_TOP) $(STA) scripts/flat_timing.tcl)
+
+level-figures-cases: $(if $(filter $(CHAN),$(FIGURES_CHAN)),final-chan) $(if $(filter $(TOP),$(FIGURES_TOP)),final-top)
+	$(call own_cases,tests/cases/figures_*.tcl,CASE=$$case DESIGN=$$design \
+	  BUILD_DIR=$$([ $$design = rlt_top ] && echo $(FIGURES_TOP) || echo $(FIGURES_CHAN)) CHAN_BUILD=$(FIGURES_CHAN) \
+	  openroad -exit -threads 4 scripts/level_figures.tcl)
+
 .DEFAULT_GOAL := $(dft_default_goal)
