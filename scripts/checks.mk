@@ -100,6 +100,9 @@ FLAT_CHAN ?= $(CHAN)
 FLAT_TOP ?= $(TOP)
 FIGURES_CHAN ?= $(CHAN)
 FIGURES_TOP ?= $(TOP)
+RESET_CASES ?= $(wildcard tests/cases/reset_*.v)
+FLAT_CASES ?= $(wildcard tests/cases/flat_timing_*.tcl)
+FIGURES_CASES ?= $(wildcard tests/cases/figures_*.tcl)
 
 .PHONY: check-reset check-reset-cases flat-timing flat-timing-cases level-figures level-figures-cases
 
@@ -126,11 +129,12 @@ level-figures: $(if $(filter $(CHAN),$(FIGURES_CHAN)),final-chan) $(if $(filter 
 	  grep -E '^(PASS|FAIL|rlt_)' $(CHECKS)/level_figures_$$level.log; \
 	done; exit $$status
 
-# Each bad input must fail its check with the message that its '# expect:'
-# line gives. The first argument is the file pattern, the second the
-# command that runs one case, given as 'case' and 'log'.
+# Each bad input must fail its check with the message that its 'expect:'
+# line gives. The first argument lists the cases, the second is the command
+# that runs one, given as 'case', with 'design' from its 'design:' line.
 define own_cases
 	@mkdir -p $(CHECKS)/cases
+	@if [ -z "$(strip $(1))" ]; then echo "no bad cases"; exit 1; fi
 	@for case in $(1); do \
 	  expect=$$(sed -n 's,^\(#\|//\) expect: ,,p' $$case); \
 	  design=$$(sed -n 's,^\(#\|//\) design: ,,p' $$case); \
@@ -143,13 +147,13 @@ define own_cases
 endef
 
 check-reset-cases:
-	$(call own_cases,tests/cases/reset_*.v,LEVELS=$$design CHAN_NETLIST=$$case TOP_NETLIST=$$case $(STA) scripts/check_reset.tcl)
+	$(call own_cases,$(RESET_CASES),LEVELS=$$design CHAN_NETLIST=$$case TOP_NETLIST=$$case $(STA) scripts/check_reset.tcl)
 
 flat-timing-cases: $(if $(filter $(CHAN),$(FLAT_CHAN)),final-chan) $(if $(filter $(TOP),$(FLAT_TOP)),final-top)
-	$(call own_cases,tests/cases/flat_timing_*.tcl,CASE=$$case CHAN_BUILD=$(FLAT_CHAN) TOP_BUILD=$(FLAT_TOP) $(STA) scripts/flat_timing.tcl)
+	$(call own_cases,$(FLAT_CASES),CASE=$$case CHAN_BUILD=$(FLAT_CHAN) TOP_BUILD=$(FLAT_TOP) $(STA) scripts/flat_timing.tcl)
 
 level-figures-cases: $(if $(filter $(CHAN),$(FIGURES_CHAN)),final-chan) $(if $(filter $(TOP),$(FIGURES_TOP)),final-top)
-	$(call own_cases,tests/cases/figures_*.tcl,CASE=$$case DESIGN=$$design \
+	$(call own_cases,$(FIGURES_CASES),CASE=$$case DESIGN=$$design \
 	  BUILD_DIR=$$([ $$design = rlt_top ] && echo $(FIGURES_TOP) || echo $(FIGURES_CHAN)) CHAN_BUILD=$(FIGURES_CHAN) \
 	  openroad -exit -threads 4 scripts/level_figures.tcl)
 

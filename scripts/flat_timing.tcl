@@ -82,7 +82,7 @@ foreach inst [get_cells -hierarchical *] {
   lappend unlinked [get_full_name $inst]
 }
 result [verdict [expr {[llength $unlinked] <= $limit(unlinked)}]] \
-  "unlinked instances [llength $unlinked] (limit $limit(unlinked)) [lrange $unlinked 0 4]"
+  [string trim "unlinked instances [llength $unlinked] (limit $limit(unlinked)) [lrange $unlinked 0 4]"]
 
 set found {}
 foreach partition $partitions {
@@ -197,7 +197,7 @@ if {$heading eq "unparsed" || ![info exists counted(unannotated)] || ![info exis
     }
   }
   result [verdict [expr {[llength $loaded] <= $limit(unannotated)}]] \
-    "unannotated drivers with loads [llength $loaded] (limit $limit(unannotated)), without loads $dangling [lrange $loaded 0 4]"
+    [string trim "unannotated drivers with loads [llength $loaded] (limit $limit(unannotated)), without loads $dangling [lrange $loaded 0 4]"]
 }
 
 # paths through the partitions' pins, which neither level's own timing
