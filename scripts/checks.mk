@@ -117,7 +117,7 @@ flat-timing: $(if $(filter $(CHAN),$(FLAT_CHAN)),final-chan) $(if $(filter $(TOP
 	@status=0; for corner in slow fast; do \
 	  CORNER=$$corner CHAN_BUILD=$(FLAT_CHAN) TOP_BUILD=$(FLAT_TOP) $(STA) scripts/flat_timing.tcl \
 	    > $(CHECKS)/flat_timing_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|corner|port budgets)' $(CHECKS)/flat_timing_$$corner.log; \
+	  grep -E '^(PASS|FAIL|corner|port budgets|clk_core arrival)' $(CHECKS)/flat_timing_$$corner.log; \
 	done; exit $$status
 
 level-figures: $(if $(filter $(CHAN),$(FIGURES_CHAN)),final-chan) $(if $(filter $(TOP),$(FIGURES_TOP)),final-top)

@@ -200,6 +200,25 @@ if {$heading eq "unparsed" || ![info exists counted(unannotated)] || ![info exis
     [string trim "unannotated drivers with loads [llength $loaded] (limit $limit(unannotated)), without loads $dangling [lrange $loaded 0 4]"]
 }
 
+# Clock arrival at the registers and SRAMs of each level, late at this
+# corner, which shows how the top's tree meets the partitions' trees.
+set arrivals {}
+foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk_core]] {
+  set name [get_full_name $pin]
+  set level [expr {[string match u_chan?/* $name] ? "partition" : "top"}]
+  set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $macros ? "SRAM clock pins" : "registers"}]
+  dict lappend arrivals "$level $kind" [get_property $pin arrival_max_rise]
+}
+foreach group {{top registers} {partition registers} {top SRAM clock pins} {partition SRAM clock pins}} {
+  if {![dict exists $arrivals $group]} {
+    result FAIL "clk_core arrival at $group: none found"
+    continue
+  }
+  set values [dict get $arrivals $group]
+  puts [format "clk_core arrival at %s, %d pins: min %.3f mean %.3f max %.3f ns" $group [llength $values] \
+    [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
 # paths through the partitions' pins, which neither level's own timing
 # sees whole
 set boundary [get_pins -quiet [lmap partition $partitions {string cat $partition /*}]]
