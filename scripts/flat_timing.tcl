@@ -118,6 +118,9 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# In the flat netlist the SDC's mean clock arrival counts the partitions'
+# registers and the SRAMs as well, so the port budgets may count from
+# another register than in the top's own timing.
 foreach {key pin} [array get ::clock_arrival::chosen] {
   puts "port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
 }
@@ -157,8 +160,7 @@ if {[file exists $file(chan_spef)]} {
 }
 result [verdict [expr {$spef_warnings == 0 && $read == 5}]] "parasitics read for [expr {$read == 5 ? "both levels" : "$read of 5 netlists"}], $spef_warnings warnings"
 
-# Drivers that no SPEF annotates, apart from those that drive nothing, such
-# as the clock tree's dummy loads
+# unannotated drivers, less those that drive nothing (the tree's dummy loads)
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
