@@ -354,8 +354,8 @@ it into a synchronous reset for every clk_core flop. Only the flops behind
 ``chC_rd_ready``, ``chC_cmd_valid``, ``dec_llr_valid`` and
 ``dec_synd_ready`` are cleared asynchronously, so that no port accepts a
 transfer once the pin has fallen. They are copies of internal flops and
-feed no other logic. The clk_reg side keeps its asynchronous reset, since
-it drives no memory.
+feed no other logic. The clk_reg side and the register port's
+synchronizers keep their asynchronous reset, since they drive no memory.
 
 .. list-table::
    :header-rows: 1
