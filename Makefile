@@ -151,7 +151,7 @@ signoff-sources:
 	signoff run signoff/rlt_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff/rlt_chan
 	signoff run signoff/rlt_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/rlt_top
 
-test: signoff-sources check-floorplan check-cases early-chan early-top xcheck xcheck-cases scan-flush-chan
+test: signoff-sources check-floorplan check-cases early-chan early-top xcheck xcheck-cases scan-flush-chan check-reset check-reset-cases
 
 clean:
 	rm -rf $(CHAN) $(TOP)
