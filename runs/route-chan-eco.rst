@@ -1,0 +1,60 @@
+===================================
+Partition route with the ECO stage
+===================================
+
+``make gds-chan`` took the partition from the RTL of the second review's
+fixes (commit c797934) through placement, tree, route and GDS in 37
+minutes on 8 threads, and the ECO stage of commit 011e14c then repaired
+the routed database. An earlier run of the same flow from a clean build
+folder on commit f3f32a4 (the RTL before those fixes) took 42 minutes and
+gave the same database as that commit's record, so the partition rebuilds
+from committed files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own extraction)
+     - f3f32a4, clean build
+     - c797934, routed
+     - after the ECO
+   * - setup WNS / TNS at slow (ns)
+     - -0.446 / -1.898
+     - -0.131 / -0.694
+     - +0.012 / 0
+   * - hold WNS at slow / fast (ns)
+     - 0.145 / 0.066
+     - 0.163 / 0.030
+     - 0.162 / 0.030
+   * - hold buffers (share of cell area)
+     - 159 (0.30%)
+     - 238 (0.44%)
+     - 238 (0.44%)
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+Placement setup went from -0.275 ns to -0.002 ns once ``llr_ready``
+reached each egress register through one kit mux. After routing, the two
+worst paths started at input ports, which ``repair_timing`` leaves alone::
+
+  Startpoint: tab_valid (input port clocked by clk_core)
+  Endpoint: u_mapper.load_data_q[16]_reg
+       1    0.10    0.96    0.83    9.93 v _22109_/Y (sg13g2_nand2_1)
+                                 -0.13   slack (VIOLATED)
+  Startpoint: seq_cmd_valid (input port clocked by clk_core)
+  Endpoint: u_fdq.cmd_data_q[19]_reg
+                                 -0.11   slack (VIOLATED)
+
+The ECO stage extracts the routed wires in a session of its own (the
+extraction drops the router's patches from the database it reads), reads
+the slow and fast SPEF, and repairs setup and hold with a 30 ps margin. It
+resized 10 cells, one of them back, so 9 cells changed and their 17 nets
+were routed again, with no router violation and no antenna violation. A
+first version crashed in ``repair_timing`` (signal 11 in
+``GlobalRouter::addDirtyNet``), because the resizer reports each change to
+the global router, which holds no routes in a new session;
+``global_route -start_incremental`` ahead of the repair serves it.
+
+The run of the ECO stage on a copy of the routed database and the one in
+the build gave the same slack to the picosecond.
