@@ -34,7 +34,7 @@ FAULT = 5
 RESET_MODE = 6
 CELL_SET = 7
 
-FAULT_CODES = {'short': 1, 'tag': 2, 'long': 3, 'lost': 4, 'extra': 5}
+FAULT_CODES = {'short': 1, 'tag': 2, 'long': 3, 'lost': 4, 'extra': 5, 'trail': 6}
 
 # reset behaviour of the channel sequencer
 RESET_KEEP = 0
@@ -880,6 +880,15 @@ def lost_frame(flash):
     case.soft(0, channel, level, group, 3, {1: ('extra', 0)})
     case.read(0, REG_ERRCNT + channel)
     case.read(0, REG_STATUS)
+
+    # two reads lost in a row leave the queue together when the frame after them pops
+    assert case.sweep(0, channel, level, group, 4, 27, {5: ('lost', 0), 6: ('lost', 0)})
+    assert not state.written[level][11] and state.written[level][12]
+
+    # an extra frame behind the last one of an operation finds the queue empty
+    case.soft(0, channel, level, group, 1, {0: ('trail', 0)})
+    case.soft(0, channel, level, group, 2)
+    case.read(0, REG_ERRCNT + channel)
     return case
 
 
@@ -891,17 +900,19 @@ def sweep_stale(flash):
     group_b = 0x4E
     faults = {0: ('tag', 0), 6: ('short', 120), 7: ('tag', 0), 8: ('long', 3)}
 
-    # an offset for B whose row has a valley, and another one with sweep A's flags left standing
+    # an offset for B whose row has a valley, and another one when the lost first
+    # descriptor leaves sweep A's flags standing
+    kinds = {k: f[0] for k, f in faults.items()}
     for candidate in range(-40, 41, 4):
-        trial = Engine(flash)
-        trial.offsets.update({(channel, group_a, level): 0, (channel, group_b, level): candidate})
-        trial.sweep(channel, level, group_a, 2, 29)
-        kept = list(trial.channels[channel].written[level])
-        trial.sweep(channel, level, group_b, 4, 27, {k: f[0] for k, f in faults.items()})
-        state = trial.channels[channel]
-        stale = [a or b for a, b in zip(kept, state.written[level])]
-        valley = valley_search(state.counts[level], state.written[level])
-        if valley[0] and valley != valley_search(state.counts[level], stale):
+        results = []
+        for keep in (False, True):
+            trial = Engine(flash)
+            trial.offsets.update({(channel, group_a, level): 0,
+                                  (channel, group_b, level): candidate})
+            trial.sweep(channel, level, group_a, 2, 29)
+            plan = trial.sweep_start(channel, level, group_b, 4, 27, kinds, keep_flags=keep)
+            results.append(trial.sweep_end(plan))
+        if results[0][1] and results[0] != results[1]:
             break
     else:
         raise AssertionError('no offset of group B tells the two rows apart')
@@ -924,6 +935,11 @@ def sweep_stale(flash):
     case.read(0, REG_ERRCNT + channel)
     case.soft(0, channel, level, group_b, 3)
     case.read(0, REG_RESULT + channel)
+
+    # a final frame that ends late still starts the valley search
+    case.sweep(0, channel, level, group_b, 4, 27, {23: ('long', 5)})
+    case.read(0, REG_ERRCNT + channel)
+    case.soft(0, channel, level, group_b, 3)
     return case
 
 

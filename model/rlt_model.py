@@ -219,8 +219,11 @@ class Engine:
         return tag
 
     # sweep
-    def sweep_start(self, channel, level, group, first, last, faults=None, frames=None):
-        # frames cuts an aborted sweep to the frames it issued
+    def sweep_start(self, channel, level, group, first, last, faults=None, frames=None,
+                    keep_flags=False):
+        # frames cuts an aborted sweep to the frames it issued; keep_flags leaves the
+        # level's flags standing when the first descriptor is lost, as a partition
+        # would that clears them only on a processed first frame
         faults = faults or {}
         state = self.channels[channel]
         last = max(first, last)
@@ -238,8 +241,9 @@ class Engine:
                                          offset, group))
             fault = faults.get(k)
 
-            # an extra frame ahead of this one matches no descriptor and pops nothing
-            if fault == 'extra':
+            # an extra frame ahead of this one or behind it matches no descriptor and
+            # pops nothing
+            if fault in ('extra', 'trail'):
                 self.frame_error(channel)
                 fault = None
 
@@ -249,7 +253,7 @@ class Engine:
                 assert not (k == 0 and state.last_good == (level, shift)), \
                     'the next frame could follow a frame of the sweep before'
                 self.frame_error(channel, 2 if fault == 'tag' else 1)
-                if k == 0:
+                if k == 0 and not keep_flags:
                     state.written[level] = [False] * SHIFTS
                 state.last_good = None
                 previous_offset = None
@@ -331,7 +335,7 @@ class Engine:
                 commands.append((command_word(tag, 1, level, k, k == 0, k == passes - 1, slot,
                                               offset, group), attempt > 0))
                 fault = chosen.get(k)
-                if fault == 'extra':
+                if fault in ('extra', 'trail'):
                     self.frame_error(channel)
                     fault = None
                 if fault is not None and not failed:

@@ -29,6 +29,7 @@ module rlt_seq_model #(
   localparam int FAULT_LONG = 3;
   localparam int FAULT_LOST = 4;
   localparam int FAULT_EXTRA = 5;
+  localparam int FAULT_TRAIL = 6;
 
   localparam int RESET_KEEP = 0;
   localparam int RESET_FORGET = 1;
@@ -386,8 +387,25 @@ module rlt_seq_model #(
           held[0].extra_sent = 1;
         end
       end
+      FAULT_TRAIL: begin
+        if (current.extra_sent) begin
+          extra_frame = 1;
+          frame_tag = unknown_tag(frame_tag);
+        end
+      end
       default: ;
     endcase
+  endtask
+
+  // end of a frame on the channel; an extra frame ahead of a read or a read
+  // with one behind it stays held for the other frame
+  task automatic end_read();
+    if (held.size() == 0)
+      return;
+    if (int'(held[0].fault) == FAULT_TRAIL && !extra_frame)
+      held[0].extra_sent = 1;
+    else if (!(int'(held[0].fault) == FAULT_EXTRA && extra_frame))
+      void'(held.pop_front());
   endtask
 
   // partition: a descriptor that leaves the queue without a frame
@@ -582,8 +600,7 @@ module rlt_seq_model #(
       offering = 0;
       word_index = word_index + 1;
       if (rd_last) begin
-        if (!extra_frame)
-          void'(held.pop_front());
+        end_read();
         frame_active = 0;
         extra_frame = 0;
         frames_done = frames_done + 1;

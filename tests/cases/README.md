@@ -69,6 +69,7 @@ A fault armed by CHCFG (setting 5, data `[31:28]` kind, `[27:16]` argument, `[15
 | 3 | the frame ends late, `argument` words after word 255 |
 | 4 | the channel loses the read and returns no frame |
 | 5 | an extra frame with a tag that matches no descriptor comes ahead of the frame |
+| 6 | an extra frame with a tag that matches no descriptor follows the frame |
 
 The channel model keeps the reads it has accepted across a core reset and returns them afterwards, the rest of a cut frame first, unless CHCFG setting 6 is 1, which makes it drop them. It expects the marker command (0x0000601F) first after every reset and returns its frame like any other. The partition drops every word up to the marker's last, and the bench waits for every channel's marker frame before it starts another core reset, since a marker read still held would end the drop too early.
 
