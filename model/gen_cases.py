@@ -22,7 +22,7 @@ DENSE_VT = 530
 OP = {name: code for code, name in enumerate((
     'END', 'WAIT', 'WR', 'RD', 'MASK', 'POLL', 'EXPCMD', 'EXPTAB', 'ALTTAB', 'SYND', 'CHCFG',
     'DECCFG', 'SIGNAL', 'WAITSIG', 'WAITCMD', 'RSTCORE', 'REGSEQ', 'FLUSH', 'DRAIN', 'IRQ',
-    'FIGURE', 'RDANY', 'HELD', 'NOP', 'ORDERED', 'HOLDING', 'PHASE', 'RSTWR'))}
+    'FIGURE', 'RDANY', 'HELD', 'NOP', 'ORDERED', 'HOLDING', 'PHASE', 'RSTWR', 'BOTH'))}
 
 # channel model settings
 CMD_READY = 0
@@ -847,6 +847,21 @@ def soft_fail(flash):
     case.irq(0)
     case.soft(0, channel, level, group, 2)
     case.read(0, REG_RESULT + channel)
+
+    # a discarded final pass needs no egress place, so it keeps the full word rate
+    # while the decoder holds the last beats of the frame before it
+    case.decoder(0, DEC_RANDOM, 60)
+    case.soft(0, channel, level, group, 1)
+    case.decoder(0, DEC_HOLD, 3000)
+    case.start_soft(0, channel, level, group, 1)
+    case.engine.status |= 1 << channel
+    case.wait_done(0, channel)
+    case.start_soft(0, channel, level, group, 2, {0: ('short', 40)})
+    case.emit(0, 'WAIT', data=1400)
+    case.emit(0, 'HOLDING', a=channel)
+    case.finish_soft(0, channel)
+    case.decoder(0, DEC_ALWAYS)
+    case.read(0, REG_ERRCNT + channel)
     return case
 
 
@@ -884,6 +899,10 @@ def lost_frame(flash):
     # two reads lost in a row leave the queue together when the frame after them pops
     assert case.sweep(0, channel, level, group, 4, 27, {5: ('lost', 0), 6: ('lost', 0)})
     assert not state.written[level][11] and state.written[level][12]
+
+    # a sweep of another level leaves the flags of the level whose reads were lost
+    case.sweep(0, channel, level + 2, group, 4, 27)
+    assert case.engine.table(channel, level, 1) != 0
 
     # an extra frame behind the last one of an operation finds the queue empty
     case.soft(0, channel, level, group, 1, {0: ('trail', 0)})
@@ -946,6 +965,11 @@ def sweep_stale(flash):
 # reset assertion before a rising clk_core edge, in ps; a negative value is after it
 RESET_PHASES = (50, 500, 1000, 2000, 4000, -100)
 
+# u_retry writes a sweep's offset about this many cycles after the final frame's
+# last word is offered; the resets fall in the cycles around it, and BOTH checks
+# that some trials came before the write and some after it
+OFFSET_WRITE_DELAY = 52
+
 
 def reset_phase(flash):
     case = Case('reset_phase', flash, 17)
@@ -961,15 +985,20 @@ def reset_phase(flash):
     for channel in range(CHANNELS):
         case.offsets(0, channel, 0)
         case.offsets(0, channel, group)
-    half = level // 4
-    target = offset_address(0, group, half)
+    target = offset_address(0, group, level // 4)
 
-    for trial in range(2 * len(RESET_PHASES)):
+    # the shortest sweep of channel 0 that finds a valley
+    for first in range(SHIFTS - 5):
+        trial_engine = copy.deepcopy(case.engine)
+        if trial_engine.sweep(0, level, group, first, first + 5)[2]:
+            break
+
+    for trial in range(4 * len(RESET_PHASES)):
         phase = RESET_PHASES[trial % len(RESET_PHASES)]
-        delay = 8 * trial
+        delay = OFFSET_WRITE_DELAY - 2 + trial // len(RESET_PHASES)
 
         # channel 0 ends a sweep while channel 2 runs a long one
-        plan = case.start_sweep(0, 0, level, group, 12, 19)
+        plan = case.start_sweep(0, 0, level, group, first, first + 5)
         case.start_sweep(0, 2, swept, group, 0, 31)
         before = case.engine.read(target)
         trial_engine = copy.deepcopy(case.engine)
@@ -989,14 +1018,17 @@ def reset_phase(flash):
         case.engine.write(address, value)
         case.emit(0, 'FLUSH', a=0)
         case.emit(0, 'FLUSH', a=2)
-        case.emit(0, 'DRAIN', a=2)
-
         case.read_either(0, target, before, after)
         case.write(0, target, before)
-        for row in rows:
-            case.read(0, row)
+        case.read(0, address)
+    case.emit(0, 'BOTH')
 
-    # operations after the last reset
+    # rows that no trial writes keep their bytes, and the operations after the
+    # last reset run as usual
+    for channel in range(CHANNELS):
+        case.emit(0, 'DRAIN', a=channel)
+    for row in rows:
+        case.read(0, row)
     assert case.sweep(0, 0, level, group, 4, 27)
     case.soft(0, 0, level, group, 3)
     assert case.sweep(0, 2, swept, group, 4, 27)
@@ -1004,7 +1036,6 @@ def reset_phase(flash):
     for row in rows:
         case.read(0, row)
     return case
-
 
 def main():
     os.makedirs(CASES, exist_ok=True)

@@ -510,9 +510,10 @@ module rlt_seq_model #(
     end
     w = frame_word;
 
-    // a frame without LLR beats takes no egress place and keeps the full word rate
-    if (frame_kind == FRAME_PROCESSED && w > 0 && w <= 255 && w == paced_index
-        && !(frame_desc.cmd[4] && frame_desc.cmd[14]) && cycle - paced_cycle != 2)
+    // a frame without LLR beats, discarded or not, takes no egress place and keeps
+    // the full word rate
+    if (w > 0 && w <= 255 && w == paced_index && cycle - paced_cycle != 2
+        && !(frame_kind == FRAME_PROCESSED && frame_desc.cmd[4] && frame_desc.cmd[14]))
       error($sformatf("word %0d of a frame without beats accepted %0d cycles after the last", w,
                       cycle - paced_cycle));
 

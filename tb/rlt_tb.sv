@@ -31,6 +31,7 @@ module rlt_tb;
   localparam int OP_HOLDING = 25;
   localparam int OP_PHASE = 26;
   localparam int OP_RSTWR = 27;
+  localparam int OP_BOTH = 28;
 
   localparam int CORE_MID = 1;
   localparam int CORE_THEN = 2;
@@ -128,6 +129,8 @@ module rlt_tb;
   int           seq_value = 0;
   int           phase_delay = 0;
   real          phase_ns = 0.0;
+  int           either_first = 0;
+  int           either_second = 0;
   longint       core_cycle = 0;
   logic [31:0]  random_state = 32'h6A09E667;
 
@@ -808,7 +811,11 @@ module rlt_tb;
         OP_RDANY: begin
           i = i + 1;
           reg_access(0, b[11:0], '0, read_data, complete);
-          if (complete && read_data != data && read_data != program_lines[i][31:0])
+          if (complete && read_data == data)
+            either_first = either_first + 1;
+          else if (complete && read_data == program_lines[i][31:0])
+            either_second = either_second + 1;
+          else if (complete)
             error($sformatf("register %03h reads %08h, expected %08h or %08h", b, read_data,
                             data, program_lines[i][31:0]));
         end
@@ -835,6 +842,13 @@ module rlt_tb;
           i = i + 1;
           phase_reset(a, b, int'(data), program_lines[i][43:32], program_lines[i][31:0]);
         end
+        OP_BOTH: begin
+          if (either_first == 0 || either_second == 0)
+            error($sformatf("reads with two outcomes gave the first %0d times, the second %0d",
+                            either_first, either_second));
+          either_first = 0;
+          either_second = 0;
+        end
         default: error($sformatf("unknown operation %0d on line %0d", op, i));
       endcase
     end
@@ -857,6 +871,8 @@ module rlt_tb;
       $finish;
     end
     figures = 0;
+    either_first = 0;
+    either_second = 0;
     for (int c = 0; c < 4; c++)
       chan_restore(c);
     u_dec.restore();
