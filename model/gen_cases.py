@@ -848,18 +848,19 @@ def soft_fail(flash):
     case.soft(0, channel, level, group, 2)
     case.read(0, REG_RESULT + channel)
 
-    # a discarded final pass needs no egress place, so it keeps the full word rate
-    # while the decoder holds the last beats of the frame before it
+    # a frame that matches no descriptor needs no egress place, so an extra frame
+    # behind a one-pass read keeps the full word rate while the decoder holds the
+    # read's last beats
     case.decoder(0, DEC_RANDOM, 60)
-    case.soft(0, channel, level, group, 1)
+    for _ in range(3):
+        case.soft(0, channel, level, group, 1)
     case.decoder(0, DEC_HOLD, 3000)
-    case.start_soft(0, channel, level, group, 1)
+    case.start_soft(0, channel, level, group, 1, {0: ('trail', 0)})
     case.engine.status |= 1 << channel
     case.wait_done(0, channel)
-    case.start_soft(0, channel, level, group, 2, {0: ('short', 40)})
-    case.emit(0, 'WAIT', data=1400)
+    case.emit(0, 'WAIT', data=700)
     case.emit(0, 'HOLDING', a=channel)
-    case.finish_soft(0, channel)
+    case.emit(0, 'DRAIN', a=channel)
     case.decoder(0, DEC_ALWAYS)
     case.read(0, REG_ERRCNT + channel)
     return case
