@@ -901,6 +901,13 @@ def lost_frame(flash):
     assert case.sweep(0, channel, level, group, 4, 27, {5: ('lost', 0), 6: ('lost', 0)})
     assert not state.written[level][11] and state.written[level][12]
 
+    # three reads lost at once by a frame that ends at its word 0, so that four
+    # reports fall within a few cycles
+    case.sweep(0, channel, level, group, 4, 27, {5: ('lost', 0), 6: ('lost', 0), 7: ('lost', 0),
+                                                 8: ('short', 0)})
+    case.read(0, REG_ERRCNT + channel)
+    assert case.sweep(0, channel, level, group, 4, 27, {5: ('lost', 0), 6: ('lost', 0)})
+
     # a sweep of another level leaves the flags of the level whose reads were lost
     case.sweep(0, channel, level + 2, group, 4, 27)
     assert case.engine.table(channel, level, 1) != 0
