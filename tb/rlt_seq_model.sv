@@ -29,6 +29,7 @@ module rlt_seq_model #(
   localparam int FAULT_LONG = 3;
   localparam int FAULT_LOST = 4;
   localparam int FAULT_EXTRA = 5;
+  localparam int FAULT_TRAIL = 6;
 
   localparam int RESET_KEEP = 0;
   localparam int RESET_FORGET = 1;
@@ -386,8 +387,25 @@ module rlt_seq_model #(
           held[0].extra_sent = 1;
         end
       end
+      FAULT_TRAIL: begin
+        if (current.extra_sent) begin
+          extra_frame = 1;
+          frame_tag = unknown_tag(frame_tag);
+        end
+      end
       default: ;
     endcase
+  endtask
+
+  // end of a frame on the channel; an extra frame ahead of a read or a read
+  // with one behind it stays held for the other frame
+  task automatic end_read();
+    if (held.size() == 0)
+      return;
+    if (int'(held[0].fault) == FAULT_TRAIL && !extra_frame)
+      held[0].extra_sent = 1;
+    else if (!(int'(held[0].fault) == FAULT_EXTRA && extra_frame))
+      void'(held.pop_front());
   endtask
 
   // partition: a descriptor that leaves the queue without a frame
@@ -492,9 +510,10 @@ module rlt_seq_model #(
     end
     w = frame_word;
 
-    // a frame without LLR beats takes no egress place and keeps the full word rate
-    if (frame_kind == FRAME_PROCESSED && w > 0 && w <= 255 && w == paced_index
-        && !(frame_desc.cmd[4] && frame_desc.cmd[14]) && cycle - paced_cycle != 2)
+    // a frame without LLR beats, discarded or not, takes no egress place and keeps
+    // the full word rate
+    if (w > 0 && w <= 255 && w == paced_index && cycle - paced_cycle != 2
+        && !(frame_kind == FRAME_PROCESSED && frame_desc.cmd[4] && frame_desc.cmd[14]))
       error($sformatf("word %0d of a frame without beats accepted %0d cycles after the last", w,
                       cycle - paced_cycle));
 
@@ -582,8 +601,7 @@ module rlt_seq_model #(
       offering = 0;
       word_index = word_index + 1;
       if (rd_last) begin
-        if (!extra_frame)
-          void'(held.pop_front());
+        end_read();
         frame_active = 0;
         extra_frame = 0;
         frames_done = frames_done + 1;

@@ -67,6 +67,7 @@ The threads run concurrently and share the register host, which serves them in o
 | 25 | HOLDING | the decoder must still be holding the end of a frame of channel `a`, with that channel's egress buffer and the arbiter buffer full |
 | 26 | PHASE | the next RSTWR resets `a` cycles after its trigger, `data` ps (signed) before a rising clk_core edge; a negative value falls after the edge |
 | 27 | RSTWR | core reset of `data` cycles once channel `a` reaches word `b` of a sweep's final frame, with a register write raised one cycle before it, to the address and data of the next line |
+| 28 | BOTH | the RDANY reads since the last BOTH must have returned each of their two values at least once |
 
 A fault armed by CHCFG (setting 5, data `[31:28]` kind, `[27:16]` argument, `[15:12]` matches to skip, `[8:0]` match) applies to the frame of a command whose bits 12:4 (index, level and operation) match, after the given number of matching commands. A repeated soft read issues the same bits again, so the skip count places a fault in a later attempt.
 
@@ -77,6 +78,7 @@ A fault armed by CHCFG (setting 5, data `[31:28]` kind, `[27:16]` argument, `[15
 | 3 | the frame ends late, `argument` words after word 255 |
 | 4 | the channel loses the read and returns no frame |
 | 5 | an extra frame with a tag that matches no descriptor comes ahead of the frame |
+| 6 | an extra frame with a tag that matches no descriptor follows the frame |
 
 The channel model keeps the reads it has accepted across a core reset and returns them afterwards, the rest of a cut frame first, unless CHCFG setting 6 is 1, which makes it drop them. It expects the marker command (0x0000601F) first after every reset and returns its frame like any other. The partition drops every word up to the marker's last, and the bench waits for every channel's marker frame before it starts another core reset, since a marker read still held would end the drop too early.
 
