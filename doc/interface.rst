@@ -550,7 +550,10 @@ and the last-word flag, which ends the marker's frame. Frames that answer
 commands sent before the reset are dropped whole in this way, even one cut
 by the reset, and none is counted as a frame error. ``seq_cmd_ready`` rises
 once the marker command has been sent, so commands of ``u_retry`` can be
-queued meanwhile.
+queued meanwhile. ``rst_core_n`` must not fall again before the marker's
+frame has been accepted, unless the channel sequencers are reset with it,
+because an earlier marker's frame would end the drop while frames of reads
+sent between the two resets are still to come.
 
 ``dec_llr_first``, ``dec_llr_last`` and ``dec_llr_error`` are 0 from the
 reset until the first beat is offered. ``dec_synd_ready`` rises on the first

@@ -170,7 +170,7 @@ level's row:
 
 The valley lies at the middle of interval ``v``, that is at shift
 ``v - 0.5``. The first entry of a sweep is never written, so a sweep needs
-at least five shifts to report a valley.
+at least six shifts to report a valley.
 
 Retry sequencer
 ===============
