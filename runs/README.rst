@@ -147,6 +147,36 @@ fill.
      - 8,630 after 10 rounds
      - not run
      - 5,866,252
+   * - ``release-chan``
+     - f3f32a4, clean build folder
+     - rlt_chan
+     - GDS
+     - -0.446
+     - -1.898
+     - 0.145 (fast 0.066)
+     - 0
+     - 0
+     - 786,774
+   * - ``congestion-top``
+     - 82166cd and 07035a0, placed partition views
+     - rlt_top
+     - global route of the placement, 10 rounds
+     - 
+     - 
+     - 
+     - 7,233, then 23,289, then 7
+     - not routed
+     - not kept
+   * - ``route-chan-eco``
+     - c797934, flow of 011e14c
+     - rlt_chan
+     - GDS, after the ECO stage
+     - 0.012 (-0.131 before the ECO)
+     - 0
+     - 0.162 (fast 0.030)
+     - 0
+     - 0
+     - 799,683
 
 Records
 =======
@@ -165,3 +195,7 @@ Records
 - ``signoff-chan.rst``: the whole sign-off run on that partition.
 - ``clock-tree-top.rst``: the top's trunk and tree, and the congestion of
   its first global route (``rlt_top_congestion.png``).
+- ``congestion-top.rst``: the top's global route against the floorplan
+  (review finding 8), and the changes that cleared it.
+- ``route-chan-eco.rst``: the partition with the second review's fixes,
+  routed, and the ECO stage on its routed database.

@@ -74,3 +74,49 @@ reset), and the decoder model now checks that ``dec_llr_first`` and
 ``dec_llr_last`` are 0 from a core reset to the first beat, which catches
 it. The partition then catches 27 of 30 and 18 of 20 (``so_chan_mut5``,
 commit after 972992b with that check).
+
+Second review
+=============
+
+The frame-fault and reset changes of the second review brought five new
+bench runs (``reset_stale``, ``soft_fail``, ``lost_frame``,
+``sweep_stale``, ``reset_phase``). The bench allows twelve runs, so the
+twelve earlier tests now share seven runs, each test starting from a reset
+of both sides (``+test=latency,passes``). Mutation on the merged RTL
+(commit 2ed3355 of the bench) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - rlt_chan
+     - 99.7%
+     - 99.0%
+     - 28 of 30
+     - 15 of 20
+   * - rlt_top
+     - 99.2%
+     - 98.6%
+     - 28 of 30
+     - 18 of 20
+
+Four earlier survivors were caught by new cases (a lost descriptor's row
+cleared outside a loss, egress places reserved for a discarded frame's
+words, and two more in the same logic). The survivors left are argued
+unseen at the ports. A tag reloaded on every word changes nothing, since
+the channel holds the tag for the whole frame. A final pass that writes
+its bins back, and plane 2 enabled in test mode, are overwritten before
+any read, because every plane read follows a write of the same row in the
+same attempt and a failed read restarts from its first pass. A lost
+descriptor with the final flag cannot leave the queue while ``u_retry``
+waits for every issued frame. Lost-descriptor reports one cycle late,
+a valley-search busy flag that never clears (its request is already
+masked), a table-slot register reloaded every cycle (words are two cycles
+apart), a forced offset round-robin bit (order between channels is free),
+and the mapper's ``last_q`` and ``drop_q`` with their reset inverted (both
+loaded before use) complete the list. The loss-report delay was aimed at
+by a case with three descriptors lost at once, which did not expose it.

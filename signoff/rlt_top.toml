@@ -6,6 +6,12 @@ synth = "build/top/1_synth.v"
 odb = "build/top/final.odb"
 gds = "build/top/final.gds"
 
+# The kit's extra rules run on one core and take hours over the whole die,
+# so the top's deck run leaves them out, as a release run does for a
+# design of over 10,000 cells. The partition's own run keeps them.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rlt_top.func.sdc"]
