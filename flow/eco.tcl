@@ -29,6 +29,9 @@ foreach {layer adjustment} $route(adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+if {$eco(repair_design)} {
+  repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
+}
 repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 size_input_paths slow
 repair_timing -hold -hold_margin $eco(hold_margin) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
