@@ -99,8 +99,9 @@ Serious findings
      - The first-level muxes sit at the LLR pins of ``u_chan1`` and
        ``u_chan2``, and the output buffer at the east edge beside the
        channel between them.
-     - congestion map of the top's first global route (flow run, not yet
-       made)
+     - runs/congestion-top.rst: overflow 7,233 at the planned floorplan,
+       7 once the channel ports crossed the west margin straight, none in
+       the top's final route (runs/route-top.rst)
    * - 9
      - An SRAM clock lead of 0.8 ns leaves data changing 1.13 ns after
        ``A_CLK`` against a hold requirement of up to 1.16 ns plus 0.05 ns
@@ -108,9 +109,9 @@ Serious findings
      - serious
      - A lead of about 1.1 ns at the slow corner with clock slew under
        0.2 ns at the SRAM pins; the read path keeps about 3.5 ns.
-     - hold slack at every SRAM input pin at slow and fast after the
-       partition's clock tree, and the hold-buffer share (flow runs, not
-       yet made)
+     - runs/route-chan-eco.rst: worst hold at the 251 SRAM inputs 0.234
+       ns slow and 0.156 ns fast after the tree, no hold buffer on them;
+       hold buffers 0.44% of cell area (``make level-figures``)
    * - 10
      - Balancing ``u_bmpipe`` to the partitions' insertion delay (about
        2.4 to 2.7 ns) was computed to leave the bus's output segment no
@@ -120,8 +121,8 @@ Serious findings
        registers, so a shared insertion delay cancels, and an early tap
        would break the 300 ps rule for port registers. ``u_bmpipe`` stays
        on the balanced tree and the output buffer moves to the east edge.
-     - sign-off timing of the ``bm_`` and ``dec_`` port paths and the
-       port-register skew at slow and fast (flow runs, not yet made)
+     - runs/signoff-final.rst: the top's sign-off slack and port-register
+       skew at slow, typical and fast
 
 Minor findings
 ==============

@@ -58,3 +58,32 @@ the global router, which holds no routes in a new session;
 
 The run of the ECO stage on a copy of the routed database and the one in
 the build gave the same slack to the picosecond.
+
+SRAM inputs
+===========
+
+This is the run of review finding 9. After the tree, and again on the
+final database, no hold buffer sits on any of the 251 SRAM input pins,
+and their hold slack stays positive at both corners. Clock slew at the
+SRAM pins is about 40 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree (placement parasitics)
+     - Final database (extracted)
+   * - worst hold slack at an SRAM input, slow / fast (ns)
+     - 0.234 / 0.156
+     - 0.162 / 0.105
+   * - SRAM clock lead over the facing registers, slow (ns)
+     - 
+     - 0.94 (histogram), 1.06 to 1.08 (planes)
+   * - hold buffers on SRAM inputs
+     - 0
+     - 0
+
+The histogram SRAM's lead is 0.94 ns, short of the planned 1.1 ns, and its
+inputs still hold with 0.16 ns at slow. At the top the two offset SRAMs'
+280 inputs hold with 0.258 ns at slow and 0.149 ns at fast, with 3 hold
+buffers on them.
