@@ -177,6 +177,16 @@ fill.
      - 0
      - 0
      - 799,683
+   * - ``route-top``
+     - fd5de4e RTL, flow of 811f5fc, views of ``route-chan-eco``
+     - rlt_top
+     - GDS, after the ECO stage
+     - 0.087 (-1.271 before the ECO)
+     - 0
+     - 0.238 (fast 0.030)
+     - 0
+     - 0
+     - 6,015,343
 
 Records
 =======
@@ -199,3 +209,6 @@ Records
   (review finding 8), and the changes that cleared it.
 - ``route-chan-eco.rst``: the partition with the second review's fixes,
   routed, and the ECO stage on its routed database.
+- ``route-top.rst``: the top's route to GDS and its ECO stage.
+- ``signoff-final.rst``: the whole sign-off of both levels after the RTL
+  freeze.

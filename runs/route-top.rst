@@ -36,9 +36,9 @@ Stages
      - no router violation after 8 rounds (50 minutes), one antenna
        violation left after three rounds of diodes
    * - after the ECO
-     - TOPECO
-     - 
-     - 
+     - +0.087
+     - 0.238 / 0.030
+     - 251 hold buffers (0.52% of cell area), no router violation
 
 The first global route with the partition's final views kept an overflow
 of 64 on Metal3 and Metal5, in the strip under the offset SRAMs, where the
