@@ -426,15 +426,16 @@ The strip of three planes with their halos gives a partition width of
 2,423.52 um. The starting utilization of 54% (cells and macros over the
 partition area) is taken over the cell area that placement starts with,
 after scan flops, port buffers and tie cells, plus the 307,669 um2 of the
-four macros. With 388,523 um2 of cells this gives a height of 532.98 um
-(run ``place-lanes32`` in runs/). The plan's first estimate was about
-445 um, for about 270,000 um2 of cells.
+four macros. With the 402,793 um2 of cells of the frozen RTL this gives a
+height of 544.32 um. The plan's first estimate was about 445 um, for about
+270,000 um2 of cells.
 
 The die keeps the 1.3 to 1 outline. Four partitions, three 30 um channels
 (29.82 um on the track grid) and the south band set its height, and the
-width follows: 3,263.52 by 2,513.70 um. The east column is then about
-780 um wide instead of the planned 360 um, so it has room for the
-arbiter's buses and the crossing bus. The outline is fixed at RTL freeze.
+width follows: 3,322.56 by 2,559.06 um (8,502,630 um2). The east column is
+then about 840 um wide instead of the planned 360 um, so it has room for
+the arbiter's buses and the crossing bus. This outline is the one fixed
+at the RTL freeze.
 
 Power and clock trees
 =====================
