@@ -433,7 +433,7 @@ height of 544.32 um. The plan's first estimate was about 445 um, for about
 The die keeps the 1.3 to 1 outline. Four partitions, three 30 um channels
 (29.82 um on the track grid) and the south band set its height, and the
 width follows: 3,322.56 by 2,559.06 um (8,502,630 um2). The east column is
-then about 840 um wide instead of the planned 360 um, so it has room for
+then about 850 um wide instead of the planned 360 um, so it has room for
 the arbiter's buses and the crossing bus. This outline is the one fixed
 at the RTL freeze.
 

@@ -44,4 +44,102 @@ no DRC marker, LVS clean, 17,540 cells at synthesis and 27,117 placed.
 Top
 ===
 
-TOPRESULT
+The top's run finished 26 of its checks. Its DRC and LVS decks, and the
+levels check that follows them, were still running when the run was
+stopped after about 1 hour 50 minutes, so it reached no verdict. The DRC
+deck ran without the kit's extra rules, as a release run does above
+10,000 cells, and had spent 50 minutes reading the 185 MB layout, partly
+because the partitions' GDS brings 13 million text shapes, before it
+began its rule checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - setup slack, func (ns)
+     - 0.222
+     - 1.991
+     - 2.827
+   * - hold slack, func (ns)
+     - 0.293
+     - 0.156
+     - 0.066
+   * - setup slack, shift (ns)
+     - 0.352
+     - 3.739
+     - 5.584
+   * - hold slack, shift (ns)
+     - 0.301
+     - 0.156
+     - 0.066
+
+Slack passed on all 39 items, with every port budget, the ``bm_`` and
+``dec_`` port paths and the port-register skew among them, which is the
+run of review finding 10. Static drop was 0.13% on VDD and 0.22% on VSS,
+on top of the partition's 0.11%. Structure, equivalence, placement, grid,
+routing, power, IR, macros, clocks, the SDC checks, bench, coverage,
+mutants and gate-level simulation passed. Three checks failed::
+
+  fail nets: 1 nets break an antenna rule: net8847 on Metal2 at
+  u_bmpipe.stage1_q[37]_reg/D (ratio 342.30, at most 200.00)
+  fail slew/func/slow_1p08V_125C: 2 pins over; worst wire3910/A 2.65 ns
+  (at most 2.507), _15919_/Y 2.648 ns (at most 2.507)
+  fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_clk_reg/X
+  16 (at most 8)
+  fail unlisted/func: 2 crossings with no [[crossing]] entry:
+  u_rst_core.stage2_q_reg (clk_core) to u_regs.u_ack_sync.stage2_q_reg
+  (clk_reg)
+
+The antenna net is a repair buffer's single Metal2 run of 390 um into the
+crossing bus's first stage (runs/route-top.rst). The two slew misses came
+with the ECO's reroute, and the clk_reg tree's root drives 16 leaf
+buffers, as the tree builder made it for 90 registers. Each needs another
+pass of the top's route or tree, and each stands in signoff/pending.
+
+The crossing is the core reset clearing the register port's acknowledge
+synchronizer. The synchronizer's input, the core's acknowledge, is held
+low by the core's synchronous reset for two more clk_core edges after the
+clear is released, so the release changes no flop. The entry now stands
+in signoff/rlt_top.toml, and ``signoff run --only crossings`` passes with
+it; the whole run was not repeated.
+
+Flat timing
+===========
+
+``make flat-timing`` read both final netlists with each level's SPEF, one
+corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Fast
+   * - worst setup, and through the partitions' pins
+     - +0.076
+     - +2.854
+   * - worst hold, and through the partitions' pins
+     - +0.093
+     - -0.116
+
+Each partition has a hold miss at fast through its pins, from -0.025 ns
+(``u_chan0``) to -0.116 ns (``u_chan2``). The worst is a channel input into
+a partition's input register::
+
+  Startpoint: ch2_rd_data[60] (input port clocked by clk_core)
+  Endpoint: u_chan2/u_ingress.e0_data_q[60]_reg
+                                    -0.116   slack (VIOLATED)
+
+In the flat netlist the port budgets count from a register of
+``u_chan0``'s table copies, clocked at 1.340 ns at fast, where the top's
+own run counts from its registers' mean of 1.432 ns. Against that
+reference about -0.02 ns would remain. The ingress registers sit at the
+partition's west edge, 2.4 mm from its clock pin, and are clocked about
+0.27 ns after the partition's mean, which the partition's timing view does
+not carry to the top. The misses of the other partitions were not broken
+down by startpoint, so it is not shown here whether any path between a
+top register and a partition register misses as well. The miss stands in
+signoff/pending.
