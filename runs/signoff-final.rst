@@ -139,7 +139,8 @@ own run counts from its registers' mean of 1.432 ns. Against that
 reference about -0.02 ns would remain. The ingress registers sit at the
 partition's west edge, 2.4 mm from its clock pin, and are clocked about
 0.27 ns after the partition's mean, which the partition's timing view does
-not carry to the top. The misses of the other partitions were not broken
-down by startpoint, so it is not shown here whether any path between a
-top register and a partition register misses as well. The miss stands in
+not carry to the top. A query on the same flat session at fast counted
+the startpoints of every endpoint that misses hold: all 290 start at
+input ports, and no path from a register misses, so every register path
+across the partitions' pins meets hold at fast. The miss stands in
 signoff/pending.
