@@ -1,0 +1,359 @@
+# A second ECO round on the routed database of the first (5_3_eco.odb),
+# for the misses that the first round's own reroute leaves, judged on the
+# extracted wires of that reroute:
+#   - a clock buffer that drives more sinks than Liberty's fanout limit gets
+#     clones beside it, fed from its own input net, and its sinks are shared
+#     out among them by position;
+#   - a net over the slew limit on the extracted wires gets a buffer beside
+#     its driver (repair_design, run here, changed nothing on such nets);
+#   - a net that breaks an antenna rule gets a buffer along its run, between
+#     its driver and the pin whose gate collects the charge, so that each
+#     part of the run charges a gate of its own;
+#   - then setup and hold, as in the first round, with a larger hold margin
+#     on the inputs named in eco(input_hold_extra).
+# Only the changed cells move, and only their nets are routed again. The
+# result replaces 5_3_eco.odb, which the final stage reads.
+#
+# With ECO_EXTRACT set, the session extracts the routed wires and stops:
+# the extraction drops the router's patches from the database that it
+# reads, so the repair reads the parasitics in a session of its own.
+source flow/common.tcl
+source flow/timing.tcl
+source flow/checks.tcl
+set ::clock_tree_built 1
+read_stage $build/5_3_eco.odb
+set block [ord::get_db_block]
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_extracted {slow fast} $build/5_3_round.spef
+  exit
+}
+set_routing_layers -signal [join $route(layers) -] -clock [join $route(clock_layers) -]
+set reports $build/reports
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_round_$corner.spef
+}
+report_corner_summary $reports/5_3_round.before.timing.txt
+write_report $reports/5_3_round.before.checks.txt {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+check_antennas -report_file $reports/5_3_round.before.antennas.txt
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc iterm_x {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set x [[[$iterm getInst] getBBox] xCenter]
+  }
+  return $x
+}
+
+# Clock buffers of the tree builder (clkbuf_*) over the fanout limit: the
+# sinks, in order of x, are cut into groups of at most the limit, the
+# first stays on the buffer and each other group gets a clone of the
+# buffer at the same place, on the same input net.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set out [output_iterm $inst]
+    set in [input_iterm $inst]
+    if {$out eq "NULL" || $in eq "NULL"} continue
+    set net [$out getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list [iterm_x $iterm] $iterm]
+      }
+    }
+    set count [llength $sinks]
+    if {$count <= $limit} continue
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set sinks [lsort -real -index 0 $sinks]
+    utl::report "eco round: [$inst getName] drives $count sinks, split into $groups groups"
+    for {set group 1} {$group < $groups} {incr group} {
+      set name [$inst getName]_split$group
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      lassign [$inst getLocation] x y
+      $clone setLocation $x $y
+      $clone setOrient [$inst getOrient]
+      $clone setPlacementStatus PLACED
+      set clone_net [odb::dbNet_create $block [$net getName]_split$group]
+      $clone_net setSigType CLOCK
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL"} {
+        $clone_net setNonDefaultRule $rule
+      }
+      [input_iterm $clone] connect [$in getNet]
+      [output_iterm $clone] connect $clone_net
+      foreach entry [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      lappend added $clone
+    }
+  }
+  return $added
+}
+
+# Nets that break an antenna rule, with the pins that collect the charge,
+# from check_antennas' report.
+proc antenna_violations {file} {
+  set channel [open $file]
+  set net ""
+  set pin ""
+  set found {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        close $channel
+        utl::error FLW 60 "antenna report $file: a violation outside a net and pin"
+      }
+      if {[list $net $pin] ni $found} {
+        lappend found [list $net $pin]
+      }
+    }
+  }
+  close $channel
+  return $found
+}
+
+# A buffer along the net, at the given share of the way from the driver to
+# the pin, drives the pin; the driver then charges only the buffer's gate
+# through the first part of the run.
+proc split_antenna_nets {violations master share} {
+  set block [ord::get_db_block]
+  set added {}
+  set index 0
+  foreach violation $violations {
+    lassign $violation net_name pin_name
+    set net [$block findNet $net_name]
+    set sink NULL
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst ne "NULL"} {
+      set sink [$inst findITerm [file tail $pin_name]]
+    }
+    if {$net eq "NULL" || $sink eq "NULL"} {
+      utl::error FLW 61 "antenna net $net_name or pin $pin_name not found"
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      utl::error FLW 62 "antenna net $net_name has no driving cell"
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$sink getAvgXY] found sx sy
+    set x [expr {int($dx + $share * ($sx - $dx))}]
+    set y [expr {int($dy + $share * ($sy - $dy))}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] antenna_split$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block ${net_name}_antenna_split$index]
+    [input_iterm $buffer] connect $net
+    [output_iterm $buffer] connect $split_net
+    $sink disconnect
+    $sink connect $split_net
+    utl::report "eco round: $net_name split by a $master at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um before $pin_name"
+    lappend added $buffer
+    incr index
+  }
+  return $added
+}
+
+# Pins over the slew limit, from report_check_types' list of violators.
+proc slew_violations {file} {
+  set channel [open $file]
+  set section ""
+  set found {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
+    if {[string match *VIOLATED* $line]} {
+      if {$section eq "" || ![regexp {^(\S+)\s} $line -> pin]} {
+        close $channel
+        utl::error FLW 63 "check report $file: a violation outside a section"
+      }
+      if {$section eq "slew"} {
+        lappend found $pin
+      }
+    }
+  }
+  close $channel
+  return $found
+}
+
+# A net whose driver can't hold the slew over its wires gets a buffer right
+# beside the driver, which then drives only the buffer's gate; the buffer
+# drives the run to the loads.
+proc buffer_slew_nets {pins master} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin $pins {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL"} {
+      utl::error FLW 64 "net of $pin not found"
+    }
+    if {$db_net ni $nets} {
+      lappend nets $db_net
+    }
+  }
+  set added {}
+  set index 0
+  foreach net $nets {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] == 0} {
+      utl::error FLW 65 "slew net [$net getName] has no driving cell or no load"
+    }
+    lassign [$driver getAvgXY] found x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] slew_split$index]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block [$net getName]_slew_split$index]
+    foreach load $loads {
+      $load disconnect
+      $load connect $split_net
+    }
+    [input_iterm $buffer] connect $net
+    [output_iterm $buffer] connect $split_net
+    utl::report "eco round: [$net getName] buffered by a $master beside [iterm_name $driver]"
+    lappend added $buffer
+    incr index
+  }
+  return $added
+}
+
+remove_fillers
+foreach {layer adjustment} $route(adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set clones [split_clock_fanout $eco(clock_fanout)]
+set touched_nets {}
+foreach clone $clones {
+  foreach iterm [$clone getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched_nets $net
+    }
+  }
+}
+set splits [split_antenna_nets [antenna_violations $reports/5_3_round.before.antennas.txt] \
+  $eco(antenna_buffer) $eco(antenna_share)]
+lappend splits {*}[buffer_slew_nets [slew_violations $reports/5_3_round.before.checks.txt] $eco(slew_buffer)]
+foreach buffer $splits {
+  foreach iterm [$buffer getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched_nets $net
+    }
+  }
+}
+repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# Inputs that reach a partition's registers near its far edge get a larger
+# hold margin than the partition's timing view asks for: their budget in
+# this session only is made earlier by the extra margin, against the same
+# reference register as in the constraints.
+foreach {pattern extra} $eco(input_hold_extra) {
+  set ports [get_ports $pattern -filter "direction == input"]
+  if {[llength $ports] == 0} {
+    utl::error FLW 66 "eco(input_hold_extra): no input port matches $pattern"
+  }
+  set_input_delay {*}$::core -min [expr {-$extra}] $ports
+  utl::report "eco round: [llength $ports] inputs $pattern held [format %.3f $extra] ns earlier for hold repair"
+}
+repair_timing -hold -hold_margin $eco(hold_margin) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+utl::report "eco round: [llength $changed] cells added or resized"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set nets $touched_nets
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lappend nets $net
+  }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "eco round: [llength $nets] nets routed again"
+
+global_route -end_incremental
+filler_placement $route(fill_cells)
+global_connect
+detailed_route -output_drc $reports/5_3_round_drc.rpt -output_maze $build/logs/5_3_round_maze.log \
+  -droute_end_iter $route(end_iteration) -drc_report_iter_step 10 -verbose 1
+set violations [check_antennas -report_file $reports/5_3_round_antennas.txt]
+utl::report "eco round: $violations antenna violations after routing"
+
+global_connect
+check_supplies
+write_db $build/5_3_eco.odb
