@@ -187,6 +187,16 @@ fill.
      - 0
      - 0
      - 6,015,343
+   * - ``route-top``, second ECO round
+     - fd5de4e RTL, flow of d67b043, views of ``route-chan-eco``
+     - rlt_top
+     - GDS, after the ECO stage's second round
+     - 0.087
+     - 0
+     - 0.238 (fast 0.030)
+     - 0
+     - 0
+     - 6,015,436
 
 Records
 =======
@@ -209,6 +219,7 @@ Records
   (review finding 8), and the changes that cleared it.
 - ``route-chan-eco.rst``: the partition with the second review's fixes,
   routed, and the ECO stage on its routed database.
-- ``route-top.rst``: the top's route to GDS and its ECO stage.
+- ``route-top.rst``: the top's route to GDS and its ECO stage, with its
+  second round.
 - ``signoff-final.rst``: the whole sign-off of both levels after the RTL
   freeze.

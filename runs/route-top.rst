@@ -6,7 +6,8 @@ Top route with its ECO stage
 placement, the trunk and tree, global and detailed routing and the ECO
 stage to GDS, on the final views of the partition of
 runs/route-chan-eco.rst. The flow is that of commit 011e14c with the ECO's
-slew and load repair of the commit that adds this record.
+slew and load repair of the commit that first added this record; the
+second ECO round below is that of commit d67b043.
 
 Stages
 ======
@@ -35,10 +36,16 @@ Stages
      - 0.170 / -0.004
      - no router violation after 8 rounds (50 minutes), one antenna
        violation left after three rounds of diodes
-   * - after the ECO
+   * - after the ECO's first round
      - +0.087
      - 0.238 / 0.030
-     - 251 hold buffers (0.52% of cell area), no router violation
+     - 251 hold buffers (0.52% of cell area), no router violation; one
+       antenna net, two slew pins, clk_reg root at fanout 16
+   * - after the ECO's second round (final)
+     - +0.087
+     - 0.238 / 0.030
+     - 252 hold buffers, no router violation, no antenna violation, no
+       slew, load or fanout violator
 
 The first global route with the partition's final views kept an overflow
 of 64 on Metal3 and Metal5, in the strip under the offset SRAMs, where the
@@ -74,3 +81,50 @@ repair buffer 390 um north of the first stage down to
 against 200. The three rounds of repair put three diodes beside the flop,
 which did not bring the ratio under the limit, because the Metal2 run
 itself is too long. A buffer halfway along that net would cut it.
+
+Second ECO round
+================
+
+The first round's reroute left three misses that the top's sign-off run
+reported: the antenna net above, two pins over the slew limit (2.65 ns
+against 2.507 ns at slow, on a 300 um run driven by ``_15919_``, an
+``sg13g2_o21ai_1``, which has no larger size), and the root of the clk_reg
+tree, ``clkbuf_0_clk_reg``, driving 16 leaf buffers against Liberty's
+fanout limit of 8. The tree builder made that root: the clk_reg sinks
+span only 520 by 150 um, and it put all 16 clusters under one buffer.
+
+``flow/eco_round.tcl`` runs at the end of the top's ECO stage. It
+extracts the first round's routed wires in a session of its own, then,
+in a second session:
+
+- splits each ``clkbuf_*`` over the fanout limit. The sinks are cut by
+  position into groups of at most eight, and each group after the first
+  gets a clone of the buffer on the same input net. Here two buffers of
+  eight leaves each, the clone one row below the root;
+- cuts each antenna net with an ``sg13g2_buf_8`` four fifths of the way
+  from the driver to the pin that collects the charge. Here net8847 is
+  cut 79 um north of ``u_bmpipe.stage1_q[37]``;
+- puts an ``sg13g2_buf_4`` beside the driver of each net over the slew
+  limit. In a trial, repair_design in this session found the two pins
+  and changed nothing on their net;
+- repairs setup (none failing) and hold at fast (one buffer), and routes
+  the 8 nets of the 4 changed cells again.
+
+The round ends with no antenna violation and no router violation. The
+final stage's report lists no slew, load or fanout violator. Timing is
+unchanged to the picosecond: setup +0.087 ns at slow, hold +0.238 /
++0.030 ns at slow / fast. A trial on a scratch copy of the first
+round's database gave the same final database, byte for byte, as the
+flow's own run.
+
+A second trial of the round tried to close flat timing's hold miss at
+fast on the channel inputs (runs/signoff-final.rst) at the top. It made
+the channel inputs' hold budget 0.17 ns earlier for the repair only.
+Hold repair then inserted 674 buffers for 262 endpoints, between the
+channel ports and the partitions' west pins. The 20 um west margin there
+is already full of the ports' front buffers, so the legalizer moved
+those buffers up to 292 um, with 5% more wire. The incremental global
+route had not ended after ten minutes, and the trial was stopped. That
+margin belongs inside the partition, beside its ingress registers. The
+flow leaves it out (``eco(input_hold_extra)`` is empty), and the miss
+stays in signoff/pending.

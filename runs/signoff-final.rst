@@ -3,7 +3,8 @@ Sign-off of both levels after the RTL freeze
 =========================================
 
 The whole sign-off ran on the partition of runs/route-chan-eco.rst and
-the top of runs/route-top.rst, from the RTL frozen at commit fd5de4e::
+the top of runs/route-top.rst (after its second ECO round, flow of commit
+d67b043), from the RTL frozen at commit fd5de4e::
 
   signoff run signoff/rlt_chan.toml --out build/signoff/rlt_chan -j 6 --record
   signoff run signoff/rlt_top.toml --out build/signoff/rlt_top -j 8 --record
@@ -44,13 +45,10 @@ no DRC marker, LVS clean, 17,540 cells at synthesis and 27,117 placed.
 Top
 ===
 
-The top's run finished 26 of its checks. Its DRC and LVS decks, and the
-levels check that follows them, were still running when the run was
-stopped after about 1 hour 50 minutes, so it reached no verdict. The DRC
-deck ran without the kit's extra rules, as a release run does above
-10,000 cells, and had spent 50 minutes reading the 185 MB layout, partly
-because the partitions' GDS brings 13 million text shapes, before it
-began its rule checks.
+``SIGNOFF PASS rlt_top: 30 passed`` in 30 minutes, on the GDS of the
+second ECO round (runs/route-top.rst). The partition's views, netlist and
+GDS are those of its own passing run above. The DRC deck took 25
+minutes and LVS 25, both running beside the other checks.
 
 .. list-table::
    :header-rows: 1
@@ -66,51 +64,59 @@ began its rule checks.
    * - hold slack, func (ns)
      - 0.293
      - 0.156
-     - 0.066
+     - 0.067
    * - setup slack, shift (ns)
-     - 0.352
-     - 3.739
-     - 5.584
+     - 0.344
+     - 3.734
+     - 5.582
    * - hold slack, shift (ns)
      - 0.301
      - 0.156
-     - 0.066
+     - 0.067
 
-Slack passed on all 39 items, with every port budget, the ``bm_`` and
-``dec_`` port paths and the port-register skew among them, which is the
-run of review finding 10. Static drop was 0.13% on VDD and 0.22% on VSS,
-on top of the partition's 0.11%. Structure, equivalence, placement, grid,
-routing, power, IR, macros, clocks, the SDC checks, bench, coverage,
-mutants and gate-level simulation passed. Three checks failed::
+Slack passed on all 39 items, among them every port budget, the ``bm_``
+and ``dec_`` port paths and the port-register skew (0.229 ns). That is
+the run of review finding 10. Clock latency was 3.53 ns at slow, skew
+0.688 ns and clock slew 63 ps. The electrical check passed all 19 items,
+with no slew, load or fanout violator; the clk_reg root now drives eight
+sinks. The antenna check passed: the net that broke the rule at ratio 342
+is now cut by a buffer. Static drop was 0.22% (2.70 mV), on top of the
+partition's 0.11%. Power was 203.3 mW on the workload, 170.3 mW of it in
+the SRAMs, with each partition counted at its own 42.56 mW.
 
-  fail nets: 1 nets break an antenna rule: net8847 on Metal2 at
-  u_bmpipe.stage1_q[37]_reg/D (ratio 342.30, at most 200.00)
-  fail slew/func/slow_1p08V_125C: 2 pins over; worst wire3910/A 2.65 ns
-  (at most 2.507), _15919_/Y 2.648 ns (at most 2.507)
-  fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_clk_reg/X
-  16 (at most 8)
-  fail unlisted/func: 2 crossings with no [[crossing]] entry:
-  u_rst_core.stage2_q_reg (clk_core) to u_regs.u_ack_sync.stage2_q_reg
-  (clk_reg)
+DRC found no marker and LVS matched, with the partition and the offset
+SRAM as black boxes (the partition passed its own decks above). Two parts
+of the kit's decks were not run, as the run prints:
 
-The antenna net is a repair buffer's single Metal2 run of 390 um into the
-crossing bus's first stage (runs/route-top.rst). The two slew misses came
-with the ECO's reroute, and the clk_reg tree's root drives 16 leaf
-buffers, as the tree builder made it for 90 registers. Each needs another
-pass of the top's route or tree, and each stands in signoff/pending.
+- the extra rules, which the configuration leaves out of a design of
+  over 10,000 cells, as a release run does;
+- the density rules, which judge a layout after metal fill. Neither
+  level draws metal fill, so density was checked at neither.
 
-The crossing is the core reset clearing the register port's acknowledge
-synchronizer. The synchronizer's input, the core's acknowledge, is held
-low by the core's synchronous reset for two more clk_core edges after the
-clear is released, so the release changes no flop. The entry now stands
-in signoff/rlt_top.toml, and ``signoff run --only crossings`` passes with
-it; the whole run was not repeated.
+The crossings check passed with the reset entry of the run before. The
+mutants check passed (28 of 30, 18 of 20 control) with the survivors of
+runs/mutants.rst. The levels check passed against the partition's run.
+
+An earlier whole run, on the GDS of the first ECO round, finished 26
+checks and failed three before its decks ended, which stopped it at the
+end of a session:
+
+- antenna: net8847, ratio 342.30 on Metal2 against 200;
+- electrical: slew on wire3910/A and _15919_/Y, 2.65 ns against 2.507
+  ns; the clk_reg root at fanout 16 against 8;
+- crossings: no entry for the core reset into the acknowledge
+  synchronizer.
+
+The second ECO round (runs/route-top.rst) took the first two away. The
+third was the configuration's, and its entry went in before this run.
+Before this run, ``--only drc`` and ``--only lvs`` on the first round's
+GDS passed in 21 and 18 minutes.
 
 Flat timing
 ===========
 
 ``make flat-timing`` read both final netlists with each level's SPEF, one
-corner a session:
+corner a session, on the top of the second ECO round:
 
 .. list-table::
    :header-rows: 1
@@ -123,24 +129,26 @@ corner a session:
      - +2.854
    * - worst hold, and through the partitions' pins
      - +0.093
-     - -0.116
+     - -0.112
 
 Each partition has a hold miss at fast through its pins, from -0.025 ns
-(``u_chan0``) to -0.116 ns (``u_chan2``). The worst is a channel input into
-a partition's input register::
+(``u_chan0``) to -0.112 ns (``u_chan2`` and ``u_chan3``). The worst is a
+channel input into a partition's input register::
 
-  Startpoint: ch2_rd_data[60] (input port clocked by clk_core)
-  Endpoint: u_chan2/u_ingress.e0_data_q[60]_reg
-                                    -0.116   slack (VIOLATED)
+  Startpoint: ch2_rd_data[10] (input port clocked by clk_core)
+  Endpoint: u_chan2/u_ingress.e0_data_q[10]_reg
+                                    -0.112   slack (VIOLATED)
 
 In the flat netlist the port budgets count from a register of
 ``u_chan0``'s table copies, clocked at 1.340 ns at fast, where the top's
 own run counts from its registers' mean of 1.432 ns. Against that
 reference about -0.02 ns would remain. The ingress registers sit at the
 partition's west edge, 2.4 mm from its clock pin, and are clocked about
-0.27 ns after the partition's mean, which the partition's timing view does
-not carry to the top. A query on the same flat session at fast counted
-the startpoints of every endpoint that misses hold: all 290 start at
-input ports, and no path from a register misses, so every register path
-across the partitions' pins meets hold at fast. The miss stands in
-signoff/pending.
+0.27 ns after the partition's mean; the top, timing the partition by its
+view, reads those paths 0.146 ns better than the flat netlist does. A
+query in the same flat session at fast counted the startpoints of every
+endpoint that misses hold: all 289 start at input ports, and none at a
+register. So every register path across the partitions' pins meets hold
+at fast. The miss stands in signoff/pending. A repair of it at the top
+failed for want of room (runs/route-top.rst); the margin has to go into
+the partition, beside its ingress registers.

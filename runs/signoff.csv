@@ -13,3 +13,18 @@ rlt_chan,setup_slack_ns,0.056382
 rlt_chan,synth_cells,17540
 rlt_chan,timed_endpoints,16057
 rlt_chan,wire_length_um,1.80452e+06
+rlt_top,bench_frame_cycles,512
+rlt_top,bench_llr_latency_cycles,8
+rlt_top,cell_area_um2,438550
+rlt_top,core_area_um2,8.45302e+06
+rlt_top,die_area_um2,8.50263e+06
+rlt_top,excepted_endpoints,1968
+rlt_top,exceptions,16
+rlt_top,hold_slack_ns,0.066719
+rlt_top,max_delays_ns,8.695
+rlt_top,period_ns,8.695
+rlt_top,power_mw,203.323
+rlt_top,setup_slack_ns,0.221642
+rlt_top,synth_cells,14487
+rlt_top,timed_endpoints,12856
+rlt_top,wire_length_um,3.57087e+06
