@@ -93,13 +93,13 @@ pdn-top: floorplan-top
 
 global-place-top: pdn-top
 	@$(top_env) $(STAGE) $(TOP)/3_1_global_place.stamp $(TOP)/logs/3_1_global_place.log \
-	  $(TOP)/2_2_pdn.odb flow/global_place.tcl flow/scan.tcl flow/pins.tcl flow/checks.tcl $(OPENROAD_COMMON) \
-	  flow/config/rlt_top/place.tcl constraints/rlt_top.func.sdc \
+	  $(TOP)/2_2_pdn.odb $(CHAN)/rlt_chan_slow.lib flow/global_place.tcl flow/scan.tcl flow/pins.tcl flow/checks.tcl \
+	  $(OPENROAD_COMMON) flow/config/rlt_top/place.tcl constraints/rlt_top.func.sdc \
 	  -- openroad -exit flow/global_place.tcl
 
 place-top: global-place-top
 	@$(top_env) $(STAGE) $(TOP)/3_place.stamp $(TOP)/logs/3_place.log \
-	  $(TOP)/3_1_global_place.odb flow/place.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  $(TOP)/3_1_global_place.odb $(CHAN)/rlt_chan_slow.lib flow/place.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_top/place.tcl constraints/rlt_top.func.sdc \
 	  -- openroad -exit flow/place.tcl
 
@@ -220,10 +220,11 @@ route-chan: global-route-chan
 # setup and hold repaired on the extracted wires of the routed database
 eco-chan: route-chan
 	@$(chan_env) $(STAGE) $(CHAN)/5_3_eco.stamp $(CHAN)/logs/5_3_eco.log \
-	  $(CHAN)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  $(CHAN)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_round.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_chan/place.tcl flow/config/rlt_chan/cts.tcl flow/config/rlt_chan/route.tcl flow/config/rlt_chan/eco.tcl \
 	  constraints/rlt_chan.func.sdc \
-	  -- sh -c 'openroad -exit flow/eco_extract.tcl && openroad -exit flow/eco.tcl'
+	  -- sh -c 'openroad -exit flow/eco_extract.tcl && openroad -exit flow/eco.tcl \
+	            && ECO_EXTRACT=1 openroad -exit flow/eco_round.tcl && openroad -exit flow/eco_round.tcl'
 
 final-chan: eco-chan
 	@$(chan_env) $(STAGE) $(CHAN)/6_final.stamp $(CHAN)/logs/6_final.log \
@@ -260,14 +261,14 @@ cts-top: place-top
 
 global-route-top: cts-top
 	@$(top_env) $(STAGE) $(TOP)/5_1_grt.stamp $(TOP)/logs/5_1_grt.log \
-	  $(TOP)/4_cts.odb flow/global_route.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  $(TOP)/4_cts.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib flow/global_route.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_top/place.tcl flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl \
 	  constraints/rlt_top.func.sdc \
 	  -- openroad -exit flow/global_route.tcl
 
 route-top: global-route-top
 	@$(top_env) $(STAGE) $(TOP)/5_2_route.stamp $(TOP)/logs/5_2_route.log \
-	  $(TOP)/5_1_grt.odb flow/route.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  $(TOP)/5_1_grt.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib flow/route.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_top/place.tcl flow/config/rlt_top/route.tcl constraints/rlt_top.func.sdc \
 	  -- openroad -exit flow/route.tcl
 
@@ -282,8 +283,8 @@ eco-top: route-top
 
 final-top: eco-top
 	@$(top_env) $(STAGE) $(TOP)/6_final.stamp $(TOP)/logs/6_final.log \
-	  $(TOP)/5_3_eco.odb flow/finish.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
-	  flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl constraints/rlt_top.func.sdc \
+	  $(TOP)/5_3_eco.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib flow/finish.tcl flow/timing.tcl flow/checks.tcl \
+	  $(OPENROAD_COMMON) flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl constraints/rlt_top.func.sdc \
 	  -- openroad -exit flow/finish.tcl
 
 gds-top: final-top gds-chan

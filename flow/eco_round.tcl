@@ -154,9 +154,11 @@ proc antenna_violations {file} {
 # through the first part of the run.
 proc split_antenna_nets {violations master share} {
   set block [ord::get_db_block]
+  global antenna_splits
   set added {}
-  set index 0
   foreach violation $violations {
+    set index $antenna_splits
+    incr antenna_splits
     lassign $violation net_name pin_name
     set net [$block findNet $net_name]
     set sink NULL
@@ -190,7 +192,6 @@ proc split_antenna_nets {violations master share} {
     $sink connect $split_net
     utl::report "eco round: $net_name split by a $master at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um before $pin_name"
     lappend added $buffer
-    incr index
   }
   return $added
 }
@@ -265,6 +266,7 @@ proc buffer_slew_nets {pins master} {
   return $added
 }
 
+set antenna_splits 0
 remove_fillers
 foreach {layer adjustment} $route(adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -293,19 +295,33 @@ foreach buffer $splits {
   }
 }
 repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-# Inputs that reach a partition's registers near its far edge get a larger
-# hold margin than the partition's timing view asks for: their budget in
-# this session only is made earlier by the extra margin, against the same
-# reference register as in the constraints.
+# Inputs named in eco(input_hold_extra) get a larger hold margin: their
+# budget in this session only is made earlier by the extra margin, against
+# the reference register that the constraints keep in the variable named
+# by eco(input_reference).
 foreach {pattern extra} $eco(input_hold_extra) {
   set ports [get_ports $pattern -filter "direction == input"]
   if {[llength $ports] == 0} {
     utl::error FLW 66 "eco(input_hold_extra): no input port matches $pattern"
   }
-  set_input_delay {*}$::core -min [expr {-$extra}] $ports
+  set_input_delay {*}[set ::$eco(input_reference)] -min [expr {-$extra}] $ports
   utl::report "eco round: [llength $ports] inputs $pattern held [format %.3f $extra] ns earlier for hold repair"
 }
+# repair_timing's own count of inserted hold buffers (RSZ-0032) fell short
+# of the holdN cells that it added in this session, so they are counted
+# by name as well.
+proc hold_buffer_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set hold_before [hold_buffer_count]
 repair_timing -hold -hold_margin $eco(hold_margin) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+utl::report "eco round: inserted [expr {[hold_buffer_count] - $hold_before}] hold buffers, counted by name"
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -353,6 +369,49 @@ detailed_route -output_drc $reports/5_3_round_drc.rpt -output_maze $build/logs/5
   -droute_end_iter $route(end_iteration) -drc_report_iter_step 10 -verbose 1
 set violations [check_antennas -report_file $reports/5_3_round_antennas.txt]
 utl::report "eco round: $violations antenna violations after routing"
+
+# Long nets of the new cells can break an antenna rule once routed. Each
+# pass cuts them with a buffer, as above, and routes their nets again.
+for {set pass 1} {$violations > 0 && $pass <= $eco(antenna_passes)} {incr pass} {
+  remove_fillers
+  global_route -start_incremental
+  set buffers [split_antenna_nets [antenna_violations $reports/5_3_round_antennas.txt] \
+    $eco(antenna_buffer) $eco(antenna_share)]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set nets {}
+  foreach buffer $buffers {
+    foreach iterm [$buffer getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  filler_placement $route(fill_cells)
+  global_connect
+  detailed_route -output_drc $reports/5_3_round_drc.rpt -output_maze $build/logs/5_3_round_maze.log \
+    -droute_end_iter $route(end_iteration) -drc_report_iter_step 10 -verbose 1
+  set violations [check_antennas -report_file $reports/5_3_round_antennas.txt]
+  utl::report "eco round: $violations antenna violations after antenna pass $pass"
+}
 
 global_connect
 check_supplies

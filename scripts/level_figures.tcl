@@ -112,14 +112,29 @@ result [verdict [expr {$density <= $limit(density)}]] \
 
 # Hold buffers are those that repair_timing -hold adds, which it names
 # holdN. The logs' count of inserted buffers bounds them, so that a change
-# of that naming shows.
+# of that naming shows. The ECO stage's second round counts its own by
+# name, since repair_timing's count (RSZ-0032) fell short there; that count
+# then stands in for the repair_timing line just before it.
 set inserted 0
 foreach log $logs {
   set channel [open $log]
-  foreach {match count} [regexp -all -inline {RSZ-0032\] Inserted (\d+) hold buffers} [read $channel]] {
-    incr inserted $count
+  set counts {}
+  foreach {match kind count} [regexp -all -inline \
+      {(RSZ-0032\] Inserted|eco round: inserted) (\d+) hold buffers} [read $channel]] {
+    if {[string match eco* $kind]} {
+      if {[llength $counts] == 0} {
+        close $channel
+        error "$log: the ECO round's hold-buffer count follows no repair_timing count"
+      }
+      set counts [lreplace $counts end end $count]
+    } else {
+      lappend counts $count
+    }
   }
   close $channel
+  foreach count $counts {
+    incr inserted $count
+  }
 }
 result [verdict [expr {$hold_count <= $inserted}]] \
   "$design hold buffers $hold_count by name, of $inserted that the logs report inserted"

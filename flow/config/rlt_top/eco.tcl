@@ -14,16 +14,21 @@ set eco(clock_fanout) 8
 # leaves that pin a short run, and the driver a run into a large gate.
 set eco(antenna_buffer) sg13g2_buf_8
 set eco(antenna_share) 0.8
+set eco(antenna_passes) 3
 # An o21ai_1, which has no larger size, drove a 300 um run at 2.65 ns of
 # slew after the first round's reroute.
 set eco(slew_buffer) sg13g2_buf_4
-# Flat timing at fast found channel inputs 0.116 ns short of hold at the
-# partitions' ingress registers, which sit at the partition's west edge and
-# are clocked about 0.27 ns after its mean; the partition's view reads them
-# 0.146 ns better than the flat netlist does. A trial of this round with
-# {ch* 0.17} inserted 674 hold buffers for 262 endpoints, which the
-# legalizer had to move up to 292 um out of the full 20 um west margin
-# (5% more wire), and the incremental global route had not ended after
-# ten minutes. The margin belongs inside the partition, beside its ingress
-# registers, so it is not used here.
-set eco(input_hold_extra) {}
+# Flat timing at fast counts the port budgets from the early clock arrival
+# of the flat netlist's reference register, a register behind a clock gate
+# in u_chan0, and reads the paths from inputs about 0.12 ns worse than this
+# level's own timing does. With the partition's channel inputs repaired in
+# its own round, the buffer manager's write data into u_bmpipe (144
+# endpoints, worst -0.049 ns) and the decoder's syndrome inputs into
+# u_llrtab (worst -0.014 ns) still missed there, so those inputs get
+# 0.12 ns more hold margin. A trial with {ch* 0.17} here inserted 674 hold
+# buffers for 262 endpoints, which the legalizer had to move up to 292 um
+# out of the full 20 um west margin (5% more wire); the incremental global
+# route had not ended after ten minutes. The partition's own ECO round
+# takes the channel inputs' margin beside its ingress registers instead.
+set eco(input_hold_extra) {bm_wdata_in* 0.12 dec_* 0.12}
+set eco(input_reference) core
