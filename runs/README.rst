@@ -197,6 +197,28 @@ fill.
      - 0
      - 0
      - 6,015,436
+   * - ``route-chan-eco``, trial second round
+     - branch ``wt-flat`` (40656a0)
+     - rlt_chan
+     - GDS, after a second ECO round with 0.22 ns more hold margin on the
+       channel inputs; not in the flow
+     - 0.026
+     - 0
+     - 0.162 (fast 0.033)
+     - 0
+     - 0
+     - 801,661
+   * - ``route-top``, trial on that partition
+     - branch ``wt-flat`` (40656a0)
+     - rlt_top
+     - stopped in the ECO stage's second round: GRT-0232 after 427 hold
+       buffers on ``bm_wdata_in`` and ``dec_`` paths
+     - 
+     - 
+     - 
+     - too high to route
+     - not routed
+     - not kept
 
 Records
 =======
@@ -218,7 +240,8 @@ Records
 - ``congestion-top.rst``: the top's global route against the floorplan
   (review finding 8), and the changes that cleared it.
 - ``route-chan-eco.rst``: the partition with the second review's fixes,
-  routed, and the ECO stage on its routed database.
+  routed, and the ECO stage on its routed database; a trial of a second
+  round with a channel-input hold margin.
 - ``route-top.rst``: the top's route to GDS and its ECO stage, with its
   second round.
 - ``signoff-final.rst``: the whole sign-off of both levels after the RTL

@@ -87,3 +87,39 @@ The histogram SRAM's lead is 0.94 ns, short of the planned 1.1 ns, and its
 inputs still hold with 0.16 ns at slow. At the top the two offset SRAMs'
 280 inputs hold with 0.258 ns at slow and 0.149 ns at fast, with 3 hold
 buffers on them.
+
+Trial: a second ECO round on the partition
+==========================================
+
+Flat timing at fast (runs/signoff-final.rst) reads the channel inputs up
+to 0.112 ns short of hold at the ingress registers. The partition's own
+timing passes the same path with 0.089 ns. The flat run counts the port
+budgets from the early clock arrival of a reference register behind a
+clock gate in ``u_chan0``. It checks against the late arrival of the
+ingress register at another partition's west edge, 0.373 ns apart at
+fast. In the partition alone, the gap from its own reference to the same
+register is 0.127 ns.
+
+A trial on branch ``wt-flat`` (commit 40656a0) ended the partition's ECO
+stage with the top's second round (``flow/eco_round.tcl``). The round
+made the 71 channel inputs' hold budget 0.22 ns earlier, for its repair
+only. Figures of that trial (flow's own extraction):
+
+- hold repair inserted 217 buffers for 75 endpoints. repair_timing itself
+  reported 14, which is why the round now counts them by name;
+- the legalizer moved none more than 19 um, beside the ingress registers;
+- the 418 nets of the 218 changed cells routed again with no router or
+  antenna violation;
+- setup rose from +0.012 to +0.026 ns at slow (one cell resized), and
+  hold was 0.162 / 0.033 ns at slow / fast;
+- hold buffers came to 455 (0.84% of cell area), none on the 251 SRAM
+  inputs, whose hold was unchanged.
+
+Flat timing of that partition with the top of runs/route-top.rst met hold
+on every channel input at fast, worst +0.007 ns (``ch2_rd_data[12]``). The
+top's own inputs still missed: ``bm_wdata_in`` into ``u_bmpipe`` (144
+endpoints, worst -0.049 ns) and ``dec_synd_weight`` into ``u_llrtab``
+(worst -0.013 ns). The top's try at those is in runs/route-top.rst; it
+failed in global routing. So the partition's round did not join the flow:
+both levels keep the databases of their passing sign-off runs, and the
+miss stays in signoff/pending.

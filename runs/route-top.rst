@@ -128,3 +128,20 @@ route had not ended after ten minutes, and the trial was stopped. That
 margin belongs inside the partition, beside its ingress registers. The
 flow leaves it out (``eco(input_hold_extra)`` is empty), and the miss
 stays in signoff/pending.
+
+On the trial partition of runs/route-chan-eco.rst (branch ``wt-flat``),
+the top was routed again. This round then gave its ``bm_wdata_in`` and
+``dec_`` inputs 0.12 ns more hold margin. It first cut four antenna nets,
+three of them new with that route. Hold repair then inserted 427 buffers
+for 155 endpoints, and the incremental global route of their 866 nets
+stopped with GRT-0232 (congestion too high). The buffer manager's write
+data crosses the east column, the congested strip of review finding 8.
+That trial was stopped, and the flow's top keeps an empty
+``eco(input_hold_extra)``.
+
+The trial also showed that the top's placement, global route, route and
+final stages read the partition's Liberty views without listing them
+among their inputs. New views reran the clock tree, whose database came
+out the same, and global routing, whose hold repair reads the views, was
+then skipped. Since commit f4d9b34 they list them. The databases of this
+record were built with the same views as before that change.

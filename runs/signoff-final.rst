@@ -139,16 +139,25 @@ channel input into a partition's input register::
   Endpoint: u_chan2/u_ingress.e0_data_q[10]_reg
                                     -0.112   slack (VIOLATED)
 
+A query in the same flat session at fast counted the startpoints of
+every endpoint that misses hold: all 289 start at input ports, and none
+at a register. So every register path across the partitions' pins meets
+hold at fast. Grouped by port and endpoint, in a second query:
+
+- the channel inputs into the partitions' ingress registers, worst
+  -0.112 ns;
+- ``bm_wdata_in`` into ``u_bmpipe``'s first stage, worst -0.049 ns;
+- ``dec_synd_weight`` into ``u_llrtab``, worst -0.013 ns.
+
 In the flat netlist the port budgets count from a register of
-``u_chan0``'s table copies, clocked at 1.340 ns at fast, where the top's
-own run counts from its registers' mean of 1.432 ns. Against that
-reference about -0.02 ns would remain. The ingress registers sit at the
-partition's west edge, 2.4 mm from its clock pin, and are clocked about
-0.27 ns after the partition's mean; the top, timing the partition by its
-view, reads those paths 0.146 ns better than the flat netlist does. A
-query in the same flat session at fast counted the startpoints of every
-endpoint that misses hold: all 289 start at input ports, and none at a
-register. So every register path across the partitions' pins meets hold
-at fast. The miss stands in signoff/pending. A repair of it at the top
-failed for want of room (runs/route-top.rst); the margin has to go into
-the partition, beside its ingress registers.
+``u_chan0``'s table copies, behind a clock gate. Its early clock arrival
+is 1.339 ns at fast, where the top's own run counts from its registers'
+mean of 1.432 ns. The worst path's capture register, at ``u_chan2``'s
+west edge, sees its clock at 1.713 ns (late), 0.373 ns after the
+reference. The partition alone puts that register 0.127 ns after its
+own reference, and passes the path with 0.089 ns.
+
+The miss stands in signoff/pending. Two trials to repair it are in
+runs/route-chan-eco.rst and runs/route-top.rst. A 0.22 ns margin on the
+partition's channel inputs closed those, but the top's own inputs could
+not take theirs. Neither trial is in the flow.
