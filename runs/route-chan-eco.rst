@@ -115,6 +115,11 @@ only. Figures of that trial (flow's own extraction):
 - hold buffers came to 455 (0.84% of cell area), none on the 251 SRAM
   inputs, whose hold was unchanged.
 
+A whole ``signoff run`` on that trial partition gave ``SIGNOFF PASS
+rlt_chan: 28 passed``: setup +0.073 ns at slow, hold +0.080 ns at fast,
+42.7 mW. Its figures are not in runs/signoff.csv, which holds the flow's
+own runs.
+
 Flat timing of that partition with the top of runs/route-top.rst met hold
 on every channel input at fast, worst +0.007 ns (``ch2_rd_data[12]``). The
 top's own inputs still missed: ``bm_wdata_in`` into ``u_bmpipe`` (144

@@ -115,7 +115,9 @@ final stage's report lists no slew, load or fanout violator. Timing is
 unchanged to the picosecond: setup +0.087 ns at slow, hold +0.238 /
 +0.030 ns at slow / fast. A trial on a scratch copy of the first
 round's database gave the same final database, byte for byte, as the
-flow's own run.
+flow's own run. So did the whole ECO stage (both rounds) rerun from the
+routed database with the scripts of commit 2a4f7ec, whose round also has
+the antenna passes and the count of hold buffers by name.
 
 A second trial of the round tried to close flat timing's hold miss at
 fast on the channel inputs (runs/signoff-final.rst) at the top. It made
