@@ -14,10 +14,10 @@ top_env := DESIGN=rlt_top BUILD_DIR=$(TOP)
 
 .PHONY: all pictures synth-chan floorplan-chan pdn-chan global-place-chan place-chan views-chan views-chan-placed \
         cts-chan global-route-chan route-chan eco-chan final-chan gds-chan \
-        cts-top global-route-top route-top eco-top final-top gds-top congestion-top \
+        cts-top chain-top global-route-top route-top eco-top final-top gds-top congestion-top \
         synth-top floorplan-top pdn-top global-place-top place-top \
         check-floorplan check-floorplan-top check-cases check-cases-top \
-        early-chan early-top signoff-sources test clean signoff
+        early-chan early-top signoff-sources test clean signoff release
 
 all: place-top
 
@@ -156,18 +156,18 @@ test: signoff-sources check-floorplan check-cases early-chan early-top xcheck xc
 clean:
 	rm -rf $(CHAN) $(TOP)
 
-# Every level from its sources to GDS, then the sign-off command and the
-# project's own checks on the final netlists. It takes hours, so it runs
-# outside CI. Every part runs even when an earlier one fails.
-FINAL_DFT := DFT_CHAN_ODB=$(CHAN)/final.odb DFT_TOP_ODB=$(TOP)/final.odb
+# Every level from its sources to GDS, the kit's late update by ECO on
+# both frozen levels, the sign-off command on the four configurations and
+# the project's own checks on the final netlists, side by side where they
+# don't wait for each other (scripts/signoff_all.sh). It takes hours, so it
+# runs outside CI. Every part runs even when another fails. The sign-off
+# runs record their figures in runs/signoff.csv; 'make release' then runs
+# the same with the release bars, comparing the figures with that record.
+signoff:
+	@bash scripts/signoff_all.sh
 
-signoff: gds-top
-	@status=0; \
-	signoff run signoff/rlt_chan.toml --out build/signoff/rlt_chan --record || status=1; \
-	signoff run signoff/rlt_top.toml --out build/signoff/rlt_top --record || status=1; \
-	$(MAKE) -k check-reset flat-timing level-figures || status=1; \
-	$(MAKE) -k $(FINAL_DFT) scan-flush-chan scan-flush-top xcheck-netlist || status=1; \
-	exit $$status
+release:
+	@SIGNOFF_FLAGS=--release bash scripts/signoff_all.sh
 
 include scripts/handoff.mk
 
@@ -244,9 +244,20 @@ cts-top: place-top
 	  constraints/rlt_top.func.sdc \
 	  -- openroad -exit flow/cts.tcl
 
-global-route-top: cts-top
+# The delay chain ahead of the top's tree, sized again on a global route
+# of the tree, in a session of its own, against the partition's routed
+# clock arrival.
+chain-top: cts-top
+	@$(top_env) $(STAGE) $(TOP)/4_cts_chain.stamp $(TOP)/logs/4_cts_chain.log \
+	  $(TOP)/4_cts.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib $(CHAN)/reports/6_final.clock.txt \
+	  flow/chain.tcl flow/timing.tcl $(OPENROAD_COMMON) \
+	  flow/config/rlt_top/place.tcl flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl \
+	  constraints/rlt_top.func.sdc \
+	  -- openroad -exit flow/chain.tcl
+
+global-route-top: chain-top
 	@$(top_env) $(STAGE) $(TOP)/5_1_grt.stamp $(TOP)/logs/5_1_grt.log \
-	  $(TOP)/4_cts.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib flow/global_route.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  $(TOP)/4_cts_chain.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib flow/global_route.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_top/place.tcl flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl \
 	  constraints/rlt_top.func.sdc \
 	  -- openroad -exit flow/global_route.tcl

@@ -33,7 +33,7 @@ ECO_FROM=$(1) ECO_SPEF=$(2)/$(3).spef openroad -exit eco/extract.tcl \
 	  && ECO_FROM=$(1) ECO_SPEF=$(2)/$(3).spef ECO_NAME=$(3) openroad -exit eco/eco.tcl
 endef
 
-update-eco-chan: $(frozen_chan_target)
+update-eco-chan: $(frozen_chan_target) $(KIT_UPDATE)/banned.txt
 	@mkdir -p $(CHAN_ECO)
 	@$(chan_eco_env) $(STAGE) $(CHAN_ECO)/1_eco.stamp $(CHAN_ECO)/logs/1_eco.log \
 	  $(FROZEN_CHAN)/final.odb eco/extract.tcl eco/eco.tcl flow/checks.tcl $(ECO_COMMON) $(CHAN_ECO_SETTINGS) \
@@ -65,7 +65,7 @@ update-gds-chan: update-final-chan
 	  -rd lefs="$(UPDATE_LEFS) $(foreach sram,$(CHAN_SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)" \
 	  -rd gds="$(CELL_GDS) $(foreach sram,$(CHAN_SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)"
 
-update-eco-top: $(frozen_top_target) update-views-chan
+update-eco-top: $(frozen_top_target) update-views-chan $(KIT_UPDATE)/banned.txt
 	@mkdir -p $(TOP_ECO)
 	@$(top_eco_env) $(STAGE) $(TOP_ECO)/1_eco.stamp $(TOP_ECO)/logs/1_eco.log \
 	  $(FROZEN_TOP)/final.odb $(CHAN_ECO_VIEWS) eco/extract.tcl eco/eco.tcl flow/checks.tcl $(ECO_COMMON) $(TOP_ECO_SETTINGS) \

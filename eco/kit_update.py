@@ -30,7 +30,7 @@ def platform_settings():
 source flow/config/platform.tcl
 set channel [open flow/timing.tcl]
 foreach line [split [read $channel] \n] {
-  if {[regexp {^set extraction\(rules\) } $line]} {
+  if {[regexp {^set extraction\((rules|scale,[a-z]+)\) } $line]} {
     eval $line
   }
 }
@@ -41,6 +41,9 @@ foreach corner {slow typ fast} {
 puts "tech_lef\t$platform(tech_lef)"
 puts "cell_lef\t$platform(cell_lef)"
 puts "rules\t$extraction(rules)"
+foreach corner {slow typ fast} {
+  puts "scale,$corner\t$extraction(scale,$corner)"
+}
 puts "layer_rc\t[join $platform(layer_rc) " "]"
 puts "signal_rc\t$platform(signal_rc)"
 puts "clock_rc\t$platform(clock_rc)"
@@ -399,30 +402,47 @@ def routing_levels(tech_lef):
 # every table of Metal1 to Metal5 are scaled, their coupling to the TopMetal
 # layers above included, while the TopMetal layers' own tables stay as they
 # are. RESOVER tables hold resistance against two spacings and are left alone.
-def update_rules(path, levels, out):
+def update_rules(path, levels, out, spread):
     scaled_levels = {levels[name] for name in SCALED_LAYERS}
     if max(scaled_levels) >= max(levels.values()):
         fail("Metal1 to Metal5 are not below the TopMetal layers in the technology LEF")
-    lines, rows, table = [], 0, None
     with open(path) as handle:
-        for line in handle:
+        source = handle.readlines()
+
+    def scaled(corner_scale):
+        lines, rows, table = [], 0, None
+        for line in source:
             words = line.split()
             if words[:1] == ["Metal"]:
                 table = (int(words[1]), words[2])
             elif words[:1] in (["END"], ["DIST"], ["WIDTH"]):
                 pass
             elif table and len(words) == 4 and all(re.fullmatch(r"[-+0-9.eE]+", word) for word in words):
-                if table[0] in scaled_levels and table[1] != "RESOVER":
-                    words[1] = f"{float(words[1]) * CAPACITANCE_SCALE:.9g}"
-                    words[2] = f"{float(words[2]) * CAPACITANCE_SCALE:.9g}"
-                    line = " ".join(words) + "\n"
-                    rows += 1
+                if table[1] != "RESOVER":
+                    scale = corner_scale * (CAPACITANCE_SCALE if table[0] in scaled_levels else 1.0)
+                    if scale != 1.0:
+                        words[1] = f"{float(words[1]) * scale:.9g}"
+                        words[2] = f"{float(words[2]) * scale:.9g}"
+                        line = " ".join(words) + "\n"
+                    if table[0] in scaled_levels:
+                        rows += 1
             elif words and table:
                 fail(f"{path}: unparsed line in the table {table}: {line.strip()}")
             lines.append(line)
-    if rows == 0:
-        fail(f"{path}: no capacitance row of Metal1 to Metal5 found")
-    write(os.path.join(out, "IHP_rcx_patterns_eco.rules"), "".join(lines))
+        if rows == 0:
+            fail(f"{path}: no capacitance row of Metal1 to Metal5 found")
+        return "".join(lines), rows
+
+    # The flow's rules, which its timing scales by corner as the SPEF's
+    # C_UNIT, and one set a corner for sign-off, which applies no corner
+    # spread to a corner that names its own rules: every layer's capacitance
+    # there carries that corner's factor as well (flow/timing.tcl,
+    # extraction(scale,CORNER), the spread that sign-off gives the kit's
+    # rules at each corner).
+    text, rows = scaled(1.0)
+    write(os.path.join(out, "IHP_rcx_patterns_eco.rules"), text)
+    for corner in CORNERS:
+        write(os.path.join(out, f"IHP_rcx_patterns_eco_{corner}.rules"), scaled(spread[corner])[0])
     return rows
 
 
@@ -480,13 +500,16 @@ def main():
 
     update_liberty(libraries, banned, out)
     update_lef(settings["cell_lef"], banned, out)
-    rows = update_rules(settings["rules"], routing_levels(settings["tech_lef"]), out)
+    spread = {corner: float(settings[f"scale,{corner}"]) for corner in CORNERS}
+    rows = update_rules(settings["rules"], routing_levels(settings["tech_lef"]), out, spread)
     update_layer_rc(settings, out)
     print(f"extraction rules: capacitance x{CAPACITANCE_SCALE} on {rows} rows of Metal1 to Metal5")
+    print("sign-off's rules a corner, every layer's capacitance times the corner's spread: "
+          + ", ".join(f"{corner} x{spread[corner]}" for corner in CORNERS))
 
     write(os.path.join(out, "banned.txt"), "".join(name + "\n" for name in banned))
     print(f"written to {out}: banned.txt, sg13g2_stdcell_{{slow,typ,fast}}.lib, sg13g2_stdcell.lef, "
-          "IHP_rcx_patterns_eco.rules, layer_rc.tcl")
+          "IHP_rcx_patterns_eco.rules, IHP_rcx_patterns_eco_{slow,typ,fast}.rules, layer_rc.tcl")
 
 
 if __name__ == "__main__":

@@ -318,7 +318,8 @@ proc trunk_level {input pins x name} {
   [$buffer findITerm X] connect $net
   if {[llength $pins] == 1} {
     lassign [center [[lindex $pins 0] getBBox]] pin_x pin_y
-    $buffer setLocation [expr {round(($pin_x + $x) / 2)}] $pin_y
+    set micron [$block getDbUnitsPerMicron]
+    $buffer setLocation [expr {round($pin_x + $cts(trunk_leaf_offset) * $micron)}] $pin_y
     [lindex $pins 0] connect $net
     return
   }

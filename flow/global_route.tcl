@@ -2,7 +2,9 @@ source flow/common.tcl
 source flow/timing.tcl
 source flow/checks.tcl
 set ::clock_tree_built 1
-read_stage $build/4_cts.odb
+# The top starts from the tree whose delay chain was sized again on the
+# global routes (flow/chain.tcl); a partition from its tree.
+read_stage [expr {[llength $cts(blocks)] ? "$build/4_cts_chain.odb" : "$build/4_cts.odb"}]
 set_routing_layers -signal [join $route(layers) -] -clock [join $route(clock_layers) -]
 foreach {layer adjustment} $route(adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment

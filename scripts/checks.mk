@@ -1,7 +1,7 @@
 # the Makefile's default goal stays whatever the place of the include
 dft_default_goal := $(.DEFAULT_GOAL)
 
-DFT := build/dft
+DFT ?= build/dft
 DFT_CHAN_ODB ?= build/chan/3_place.odb
 DFT_TOP_ODB ?= build/top/3_place.odb
 DFT_CHAN_CHAINS ?= build/chan/scan_chains.txt
@@ -91,13 +91,14 @@ xcheck-cases:
 # structure of the synthesized netlists, flat timing and the level figures
 # of the final databases. Their sources are built first only where they
 # come from this build folder.
-CHECKS := build/checks
+CHECKS ?= build/checks
 STA := sta -no_init -no_splash -exit
 
 RESET_CHAN_NETLIST ?= $(CHAN)/1_synth.v
 RESET_TOP_NETLIST ?= $(TOP)/1_synth.v
 FLAT_CHAN ?= $(CHAN)
 FLAT_TOP ?= $(TOP)
+FLAT_CELL_LIB ?=
 FIGURES_CHAN ?= $(CHAN)
 FIGURES_TOP ?= $(TOP)
 RESET_CASES ?= $(wildcard tests/cases/reset_*.v)
@@ -115,7 +116,7 @@ check-reset: $(if $(filter $(CHAN)/1_synth.v,$(RESET_CHAN_NETLIST)),synth-chan) 
 flat-timing: $(if $(filter $(CHAN),$(FLAT_CHAN)),final-chan) $(if $(filter $(TOP),$(FLAT_TOP)),final-top)
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in slow fast; do \
-	  CORNER=$$corner CHAN_BUILD=$(FLAT_CHAN) TOP_BUILD=$(FLAT_TOP) $(STA) scripts/flat_timing.tcl \
+	  CORNER=$$corner CELL_LIB=$(FLAT_CELL_LIB) CHAN_BUILD=$(FLAT_CHAN) TOP_BUILD=$(FLAT_TOP) $(STA) scripts/flat_timing.tcl \
 	    > $(CHECKS)/flat_timing_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|corner|port budgets|clk_core arrival)' $(CHECKS)/flat_timing_$$corner.log; \
 	done; exit $$status

@@ -37,13 +37,14 @@ foreach level {rlt_chan rlt_top} {
   source flow/config/$level/synth.tcl
   lappend macros {*}$synth(macros)
 }
-set file(cell_lib) $platform(cell_lib,$corner)
+# CELL_LIB names other cell views, with CORNER in place of the corner
+set file(cell_lib) [string map [list CORNER $corner] [setting CELL_LIB $platform(cell_lib,$corner)]]
 set libraries [list $file(cell_lib)]
 foreach macro [lsort -unique $macros] {
   lappend libraries [sram_file $macro lib $corner]
 }
 
-puts "corner $corner"
+puts "corner $corner, cells $file(cell_lib)"
 set missing 0
 foreach key {chan_netlist top_netlist chan_spef top_spef sdc} {
   if {![file exists $file($key)]} {

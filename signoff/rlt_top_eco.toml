@@ -15,24 +15,26 @@ odb = "$eco/final.odb"
 gds = "$eco/final.gds"
 
 # the kit's late update: cells without the banned ones, and wire
-# capacitance 12% higher on Metal1 to Metal5
+# capacitance 12% higher on Metal1 to Metal5. Sign-off gives a corner with
+# its own rules no spread, so each corner's rules carry the spread that it
+# gives the kit's rules (capacitance x1.12 at slow, x0.88 at fast).
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
 lib = "build/kit_update/sg13g2_stdcell_slow.lib"
-rcx = "build/kit_update/IHP_rcx_patterns_eco.rules"
+rcx = "build/kit_update/IHP_rcx_patterns_eco_slow.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
 role = "typical"
 lib = "build/kit_update/sg13g2_stdcell_typ.lib"
-rcx = "build/kit_update/IHP_rcx_patterns_eco.rules"
+rcx = "build/kit_update/IHP_rcx_patterns_eco_typ.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
 lib = "build/kit_update/sg13g2_stdcell_fast.lib"
-rcx = "build/kit_update/IHP_rcx_patterns_eco.rules"
+rcx = "build/kit_update/IHP_rcx_patterns_eco_fast.rules"
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "build/kit_update/sg13g2_stdcell.lef"]

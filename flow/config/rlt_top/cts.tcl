@@ -10,13 +10,18 @@ set cts(wire_layer) Metal5
 
 # The partitions hang on a symmetric trunk from the clock port, and the
 # top's own tree waits for their insertion delay, one delay buffer at a time.
-# The trunk runs in the east column, past the 30 um channel beside the
-# partitions, which has no room for its buffers.
+# The trunk's spine runs between the arbiter mux fences and the bus stages,
+# where vertical tracks are free. Along the partitions' east edges their pin
+# escapes fill the vertical tracks, and the global router detoured one half
+# of a spine there by 900 um (0.14 ns at fast). Each partition's last
+# buffer sits beside its clock pin.
 set cts(blocks) {rlt_chan}
 set cts(block_view) build/chan/rlt_chan_slow.lib
+set cts(block_report) build/chan/reports/6_final.clock.txt
 set cts(block_clock_pin) clk_core
 set cts(trunk_buffer) sg13g2_buf_16
-set cts(trunk_offset) 45.0
+set cts(trunk_offset) 280.0
+set cts(trunk_leaf_offset) 15.0
 set cts(delay_buffer) sg13g2_buf_4
 set cts(delay_step) 0.13
 
