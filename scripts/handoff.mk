@@ -55,19 +55,16 @@ $(handoff_copied):
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The typical parasitics are those of the final stage where it wrote them.
-# Otherwise they come from the slow and fast files, which are one
-# extraction at two capacitance scales.
+# The typical parasitics are the final stage's extraction itself, which
+# it writes at the typical corner's scale (1.0) before the slow and fast
+# copies take theirs (read_extracted in flow/timing.tcl).
 define handoff_typical
-ifneq ($(wildcard $(2)/6_final_typ.spef),)
-$(HANDOFF)/$(1)_typ.spef: $(2)/6_final_typ.spef $(handoff_sources)
+$(HANDOFF)/$(1)_typ.spef: $(2)/6_final.spef flow/timing.tcl $(handoff_sources)
 	@mkdir -p $$(@D)
+	@grep -q '^set extraction(scale,typ) 1.0$$$$' flow/timing.tcl \
+	  || { echo "flow/timing.tcl: the typical corner's scale is not 1.0"; exit 1; }
+	@grep -q '^\*C_UNIT 1 PF' $$< || { echo "$$<: C_UNIT is not 1 PF"; exit 1; }
 	cp $$< $$@
-else
-$(HANDOFF)/$(1)_typ.spef: $(2)/6_final_slow.spef $(2)/6_final_fast.spef scripts/handoff_spef.py flow/timing.tcl $(handoff_sources)
-	@mkdir -p $$(@D)
-	python3 scripts/handoff_spef.py $(2)/6_final_slow.spef $(2)/6_final_fast.spef $$@
-endif
 endef
 $(eval $(call handoff_typical,rlt_chan,$(HANDOFF_CHAN)))
 $(eval $(call handoff_typical,rlt_top,$(HANDOFF_TOP)))
