@@ -23,7 +23,7 @@ frozen_chan_target := $(if $(filter $(CHAN),$(FROZEN_CHAN)),gds-chan)
 frozen_top_target := $(if $(filter $(TOP),$(FROZEN_TOP)),gds-top)
 
 .PHONY: update-eco-chan update-final-chan update-views-chan update-gds-chan update-eco-top update-final-top update-gds-top \
-        update-signoff-chan update-signoff-top update-replace update-replace-cases decks-extra-top
+        update-signoff-chan update-signoff-top update-replace update-replace-cases decks-extra-top gds-same gds-same-cases
 
 # An ECO round extracts its start with the update's rules in one session,
 # then repairs and reroutes it in another. The second round takes what
@@ -123,3 +123,20 @@ decks-extra-top:
 	  || { echo "signoff/rlt_top_eco.toml: no 'extra_rules = false' or no name line to change"; exit 1; }
 	signoff run $(DECKS_EXTRA)/rlt_top_eco_extra.toml --only drc -j 1 -D frozen=$(FROZEN_TOP) -D eco=$(ECO_TOP) \
 	  --out build/signoff/rlt_top_eco_extra
+
+# Two GDS files with the same layout, time stamps aside (GDS_A, GDS_B), so
+# that a deck run on one copy stands for the other. Its bad case is the
+# frozen partition against its ECO, which differ by the ECO's cells.
+GDS_A ?= $(TOP_ECO)/final.gds
+GDS_B ?=
+
+gds-same:
+	$(PYTHON_EXE) scripts/gds_same.py $(GDS_A) $(GDS_B)
+
+gds-same-cases:
+	@mkdir -p $(CHECKS)
+	@$(PYTHON_EXE) scripts/gds_same.py $(CHAN)/final.gds $(CHAN_ECO)/final.gds > $(CHECKS)/gds_same_case.log 2>&1; \
+	  status=$$?; cat $(CHECKS)/gds_same_case.log; \
+	  if [ $$status = 0 ]; then echo "the frozen and ECO partitions read the same: the check passed a bad input"; exit 1; fi; \
+	  grep -q '^FAIL different' $(CHECKS)/gds_same_case.log || { echo "no 'FAIL different'"; exit 1; }; \
+	  echo "frozen against ECO partition: fails with 'FAIL different', as expected"

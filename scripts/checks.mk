@@ -101,6 +101,8 @@ FLAT_TOP ?= $(TOP)
 FLAT_CELL_LIB ?=
 FIGURES_CHAN ?= $(CHAN)
 FIGURES_TOP ?= $(TOP)
+FIGURES_CHAN_FROZEN ?=
+FIGURES_TOP_FROZEN ?=
 RESET_CASES ?= $(wildcard tests/cases/reset_*.v)
 FLAT_CASES ?= $(wildcard tests/cases/flat_timing_*.tcl)
 FIGURES_CASES ?= $(wildcard tests/cases/figures_*.tcl)
@@ -125,7 +127,8 @@ level-figures: $(if $(filter $(CHAN),$(FIGURES_CHAN)),final-chan) $(if $(filter 
 	@mkdir -p $(CHECKS)
 	@status=0; for level in chan top; do \
 	  folder=$$([ $$level = chan ] && echo $(FIGURES_CHAN) || echo $(FIGURES_TOP)); \
-	  DESIGN=rlt_$$level BUILD_DIR=$$folder CHAN_BUILD=$(FIGURES_CHAN) openroad -exit -threads 4 scripts/level_figures.tcl \
+	  frozen=$$([ $$level = chan ] && echo "$(FIGURES_CHAN_FROZEN)" || echo "$(FIGURES_TOP_FROZEN)"); \
+	  DESIGN=rlt_$$level BUILD_DIR=$$folder FROZEN_BUILD=$$frozen CHAN_BUILD=$(FIGURES_CHAN) openroad -exit -threads 4 scripts/level_figures.tcl \
 	    > $(CHECKS)/level_figures_$$level.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|rlt_)' $(CHECKS)/level_figures_$$level.log; \
 	done; exit $$status

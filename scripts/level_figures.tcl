@@ -37,7 +37,16 @@ foreach {block folder} [array get views] {
     lappend inputs $folder/${block}_$corner.lib
   }
 }
+# An ECO folder's database also holds the frozen level's hold buffers,
+# so the frozen folder's logs (FROZEN_BUILD) count with the ECO's own.
 set logs [glob -nocomplain $build/logs/*.log]
+if {[info exists ::env(FROZEN_BUILD)] && $::env(FROZEN_BUILD) ne ""} {
+  set frozen_logs [glob -nocomplain $::env(FROZEN_BUILD)/logs/*.log]
+  if {![llength $frozen_logs]} {
+    error "FROZEN_BUILD $::env(FROZEN_BUILD) holds no logs"
+  }
+  lappend logs {*}$frozen_logs
+}
 set missing {}
 foreach file $inputs {
   if {![file exists $file]} {

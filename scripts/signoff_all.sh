@@ -54,7 +54,8 @@ eco_checks() {
   $make check-banned || status=1
   $make -k CHECKS=build/checks_eco FLAT_CHAN=build/chan_eco FLAT_TOP=build/top_eco \
     FLAT_CELL_LIB=build/kit_update/sg13g2_stdcell_CORNER.lib flat-timing || status=1
-  $make -k CHECKS=build/checks_eco FIGURES_CHAN=build/chan_eco FIGURES_TOP=build/top_eco level-figures || status=1
+  $make -k CHECKS=build/checks_eco FIGURES_CHAN=build/chan_eco FIGURES_TOP=build/top_eco \
+    FIGURES_CHAN_FROZEN=build/chan FIGURES_TOP_FROZEN=build/top level-figures || status=1
   $make -k DFT=build/dft_eco DFT_CHAN_ODB=build/chan_eco/final.odb DFT_TOP_ODB=build/top_eco/final.odb \
     scan-flush-chan scan-flush-top xcheck-netlist || status=1
   return $status
