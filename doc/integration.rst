@@ -19,21 +19,21 @@ Figures name the run that made them. Three runs are cited:
    * - Run
      - Command and commit
      - Record
+   * - whole run
+     - ``make signoff`` of commit 22dd780 from a clean checkout: both
+       levels built, the kit's late update applied by ECO, ``signoff
+       run`` on the frozen and the ECO configurations, own checks
+     - runs/closure.rst, runs/eco-chan.rst, runs/eco-top.rst
    * - hand-off run
-     - ``make handoff`` and ``make handoff-check`` on commit 14f5cda, on
-       the frozen final databases
-     - Hand-off views of the frozen databases
-   * - sign-off run
-     - ``signoff run`` of both levels, RTL of commit fd5de4e, flow of
-       commit d67b043
-     - Sign-off of both levels after the RTL freeze
+     - ``make handoff``, ``make handoff-check`` and ``make handoff-cases``
+       on commit 316b986, from the whole run's ECO folders
+     - runs/handoff.rst
    * - top tree run
      - ``make cts-top`` on the placement of commit 58cf02b
      - Clock tree and first route of the top
 
 The released views are those of the ECO stage for the kit's late update
-(see Late kit update below). Their own hand-off run will replace the
-hand-off figures here.
+(see Late kit update below).
 
 Hand-off views
 ==============
@@ -71,9 +71,10 @@ SPEF ends at the partition pins, so timing of the top from its netlist
 reads ``rlt_chan`` by its Liberty views, as the read-back does.
 
 The corners are the kit's: slow at 1.08 V and 125 C, typical at 1.20 V and
-25 C, fast at 1.32 V and -40 C (the SRAMs' fast views at -55 C). The slow
-and fast SPEF carry the extracted capacitance at 1.12 and 0.88 times the
-typical.
+25 C, fast at 1.32 V and -40 C (the SRAMs' fast views at -55 C). The SPEF
+are the ECO's extraction with the update's rules (Metal1 to Metal5
+capacitance 12% up): the typical file is that extraction itself, and the
+slow and fast files carry it at 1.12 and 0.88 times (``*C_UNIT``).
 
 The hand-off SDC must be used in place of the source SDC. The source
 SDC measures its port budgets on the built tree with the sign-off
@@ -104,18 +105,20 @@ Clocks
 
 Each partition builds its own tree from its clock pin at the middle of its
 east edge. The top clocks the four partition pins from a symmetric trunk,
-and its own registers wait for the partitions' insertion delay behind a
-chain of ``sg13g2_buf_4``, so that both levels' registers see clk_core at
-about the same time (specification, Power and clock trees). In the top
-tree run the trunk reached the four pins within 1 ps at slow, and eight
-buffers brought the top's registers to the 2.306 ns insertion delay of the
-partition's slow view.
+whose spine runs between the arbiter mux fences and the bus stages, and
+its own registers wait for the partitions' insertion delay behind a chain
+of ``sg13g2_buf_4``, so that both levels' registers see clk_core at about
+the same time (specification, Power and clock trees). The chain is sized
+again on a global route of the built tree, against each partition's clock
+pin plus the mean arrival of its registers in its own final timing; in
+the whole run of commit 22dd780 that took two of its buffers out.
 
-The mean arrival below is that of the port budgets: each register's
-arrival midway between early and late, averaged over the registers.
-Late arrival is the slow corner's and early arrival the fast corner's.
-SRAM clock pins and the partitions' clock pins are not registers and are
-left out of every mean.
+The figures below are those of the released (ECO) databases on the
+update's extraction, from the hand-off run (runs/handoff.rst). The mean
+arrival is that of the port budgets: each register's arrival midway
+between early and late, averaged over the registers. Late arrival is the
+slow corner's and early arrival the fast corner's. SRAM clock pins and the
+partitions' clock pins are not registers and are left out of every mean.
 
 .. list-table::
    :header-rows: 1
@@ -124,55 +127,43 @@ left out of every mean.
      - Slow
      - Typical
      - Fast
-     - Run
    * - rlt_top, clk_core port to its registers, mean
-     - 3.529
-     - 2.232
-     - 1.527
-     - hand-off run
+     - 3.385
+     - 2.137
+     - 1.459
    * - rlt_top, clk_core to its registers, late at slow and early at
        fast, min / mean / max
-     - 3.491 / 3.733 / 4.218
+     - 3.336 / 3.581 / 4.114
      - 
-     - 1.336 / 1.432 / 1.703
-     - hand-off run
-   * - rlt_top, clk_core port to the partition clock pins
-     - 1.148 (u_chan0), 1.151, 1.353, 1.310 (u_chan3)
+     - 1.271 / 1.368 / 1.669
+   * - rlt_top, clk_core port to the partition clock pins, late at slow
+       and early at fast
+     - 0.942 (u_chan0), 0.943, 1.016, 0.990 (u_chan3)
      - 
-     - 0.445, 0.447, 0.569, 0.542
-     - hand-off run
+     - 0.348, 0.349, 0.379, 0.360
    * - rlt_chan, clk_core pin to its registers, mean
-     - 2.386
-     - 1.511
-     - 1.030
-     - hand-off run
+     - 2.460
+     - 1.556
+     - 1.057
    * - rlt_chan, late at slow and early at fast, min / mean / max
-     - 2.479 / 2.531 / 2.593
+     - 2.553 / 2.608 / 2.677
      - 
-     - 0.899 / 0.962 / 1.013
-     - hand-off run
+     - 0.918 / 0.988 / 1.042
    * - rlt_top, clk_reg port to its registers, mean
-     - 0.467
-     - 0.305
-     - 0.209
-     - hand-off run
-   * - clock latency and skew at slow, rlt_chan / rlt_top
-     - 2.39 and 0.124 / 3.53 and 0.688
-     - 
-     - 
-     - sign-off run
+     - 0.487
+     - 0.317
+     - 0.218
 
-On the extracted final database the trunk reaches ``u_chan2`` and
-``u_chan3`` 0.16 to 0.20 ns later at slow, and 0.10 to 0.12 ns later at
-fast, than ``u_chan0`` and ``u_chan1``. The top's timing passes with it,
-since every path between partitions passes a top register. Flat timing
-across the hierarchy sees it (see Open items).
+Sign-off's clock latency and skew at slow, on the update's extraction,
+are 2.46 and 0.133 ns for rlt_chan and 3.39 and 0.736 ns for rlt_top.
 
-The whole run of commit 2c74e9d (runs/closure.rst) gives the same
-picture. There the top's registers meet the partitions' registers within
-10 ps at slow and 35 ps at fast, late mean against late mean (3.734
-against 3.744 ns, and 1.621 against 1.656 ns), and the partition clock
-inputs see clk_core at 1.149, 1.152, 1.357 and 1.317 ns at slow.
+Flat timing across both levels (``make flat-timing``, kit's extraction,
+frozen databases of the whole run) puts the top's registers 52 ps after
+the partitions' registers at slow and 33 ps after at fast, late mean
+against late mean (3.488 against 3.436 ns, 1.514 against 1.481 ns). The
+chain moves in steps of 0.13 ns at slow, so the aim of 50 ps is missed by
+2 ps; the lateness favours the tightest flat path, from a partition's
+egress into the top's output buffer, whose capture register is the top's.
 
 SRAM clocks
 -----------
@@ -190,16 +181,16 @@ views and need nothing from the chip.
      - Fast
      - Run
    * - rlt_chan, planes 0 to 2
-     - 1.060 to 1.081
-     - 0.434 to 0.486
+     - 1.071 to 1.105
+     - 0.440 to 0.499
      - hand-off run
    * - rlt_chan, histogram
-     - 0.940
-     - 0.389
+     - 0.954
+     - 0.393
      - hand-off run
    * - rlt_top, offset 0 and 1
-     - 0.967 and 1.076
-     - 0.449 and 0.482
+     - 0.960 and 1.028
+     - 0.436 and 0.465
      - hand-off run
 
 Port budgets
@@ -220,21 +211,21 @@ corner:
      - Run
    * - rlt_top
      - clk_core
-     - ``u_bmpipe.stage1_q[127]_reg/CLK``
+     - ``u_arb.u_outbuf.tail_q[162]_reg/CLK``
      - hand-off run
    * - rlt_top
      - clk_reg
-     - ``u_regs.held_addr_q[5]_reg/CLK``
+     - ``u_regs.held_wdata_q[13]_reg/CLK``
      - hand-off run
    * - rlt_chan
      - clk_core
-     - ``u_egress.entry_q[2][253]_reg/CLK``
+     - ``u_mapper.llr_q[125]_reg/CLK``
      - hand-off run
 
 A budget is the time that the path may take outside the block, from that
 clock arrival. The chip's registers on these paths must therefore see
-their clock at the block's mean arrival (3.53 ns after clk_core at slow,
-1.53 ns at fast), or the budgets must be moved by the difference.
+their clock at the block's mean arrival (3.385 ns after clk_core at slow,
+1.459 ns at fast), or the budgets must be moved by the difference.
 
 .. list-table::
    :header-rows: 1
@@ -373,9 +364,9 @@ the chip routes nothing across the block.
 
 The static drop may be 3% of the supply on each rail, of which 1.5% is
 the partition's and 1.5% the top's (specification, Power and clock
-trees). In the sign-off run the partition dropped 1.36 mV (0.11%) and the
-top 2.70 mV (0.22%) on top of it, with 42.6 mW for each partition and
-203.3 mW for the whole block on the workload, 170.3 mW of it in the SRAMs.
+trees). In the whole run, on the update's extraction, the partition
+dropped 1.40 mV (0.117%) and the top 2.76 mV (0.230%) on top of it, with 43.4 mW
+for each partition and 207.5 mW for the whole block on the workload.
 
 Pin orders
 ==========
@@ -433,9 +424,10 @@ instance remains at any level and every target holds on the new
 extraction, with hold buffers under 10% of cell area
 (specification, Late kit update).
 
-The released views are the ECO stage's. Its instance counts, compared
-with the frozen database by instance name, master and location, are
-those of the ECO run at each level, with its command and commit:
+The released views are the ECO stage's. Its instance counts are those
+of sign-off's ``frozen`` check in the whole run, against the frozen
+database by instance name, master and location; the partition's count
+holds in each of its four instances:
 
 .. list-table::
    :header-rows: 1
@@ -445,43 +437,51 @@ those of the ECO run at each level, with its command and commit:
      - Removed
      - Resized
      - Moved
-     - ECO run
    * - rlt_chan
-     - 
-     - 
-     - 
-     - 
-     - 
-   * - rlt_top
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 3
+     - 0
+     - 48
+     - 37
+   * - rlt_top, its own cells
+     - 0
+     - 0
+     - 74
+     - 31
+   * - whole block (rlt_top and four rlt_chan)
+     - 12
+     - 0
+     - 266
+     - 179
+
+Neither frozen level held a banned cell, so every change is a repair on
+the new extraction: sizing on the partitions' and arbiter's long nets,
+one hold buffer and two antenna splits in the partition. Ports, pins, pin
+order, outline, logic and clock tree are unchanged at both levels, and so
+are the supply straps on the top layer of each (TopMetal1 in the
+partition, TopMetal2 at the top). On the update's extraction the
+partition passes with +0.057 ns of setup at slow and +0.051 ns of hold at
+fast, and the top with +0.058 and +0.052 ns; flat timing of the ECO
+netlists on the update's cell views and extraction passes with +0.035 ns
+of setup at slow and +0.023 ns of hold at fast.
 
 Not checked
 ===========
 
 The kit's density rules were run at neither level, because neither
 level draws metal fill. The chip's fill must cover the block and be
-checked there. The kit's extra DRC rules were run on the partition only.
-The top's configuration leaves them out of a design of over 10,000
-cells, as a release run does (sign-off run).
+checked there. The kit's extra DRC rules ran in the partition's sign-off
+runs and once on the top's released GDS (see runs/closure.rst).
 
 Open items
 ==========
 
-Flat timing across both levels misses setup at slow by 10 ps on one path,
-from ``u_chan3/u_egress.out_valid_q_reg`` into the top's output buffer,
-in the whole run of commit 2c74e9d (runs/closure.rst). The trunk's later
-clock at ``u_chan2`` and ``u_chan3`` causes most of it. The partition's
-slow view also reads its clock insertion 0.08 ns short of the flat
-netlist, so the top's own timing sees paths out of a partition about
-0.08 ns early and passed this one with +0.142 ns. Hold at fast passes in
-flat timing with +0.054 ns.
+The top's registers see clk_core 52 ps after the partitions' registers
+at slow, late mean against late mean, 2 ps past the aim of 50 ps (see
+Clocks). Flat timing passes at both corners with it.
 
-On the hand-off SPEF and SDC the partition misses setup at slow by
-0.023 ns, from ``seq_cmd_valid`` into ``u_fdq.cmd_data_q[19]_reg``
-(hand-off run). The sign-off run passed the same database with
-+0.056 ns on its own extraction. Both figures are of the frozen
-partition, and the ECO's extraction will change them.
+The block's own flow reads the SDC before the extracted parasitics in its
+repair stages, so those stages pick their port-budget reference register
+on estimates; sign-off, the ECO stage, flat timing and the hand-off read
+them in the right order.
+
+The bench does not exercise a second core reset before the marker frame.

@@ -1,6 +1,239 @@
 =========================================
-Whole run from a clean checkout
+Closure: whole runs from a clean checkout
 =========================================
+
+Whole run of commit 22dd780
+===========================
+
+``make signoff`` ran from a fresh clone of commit 22dd780 with an empty
+build folder. It rebuilt both levels to GDS, ran the kit's late update
+by ECO on both frozen levels (runs/eco-chan.rst, runs/eco-top.rst), ran
+the sign-off command on all four configurations with ``--record`` and the
+project's own checks on the frozen and the ECO netlists. Parts that don't
+wait for each other ran side by side (``scripts/signoff_all.sh``); the
+flow's OpenROAD sessions ran at 8 threads, the ECO's at 4, each sign-off
+run at 5 cores. It took 3 hours 38 minutes (23:32 to 03:10 UTC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Start, end
+     - Result
+   * - rlt_chan, sources to views and GDS
+     - 23:32, 00:21
+     - setup +0.026 ns, hold +0.033 ns (flow's own timing)
+   * - rlt_top, synthesis to GDS
+     - 00:21, 01:51
+     - setup +0.028 ns, hold +0.041 ns (flow's own timing)
+   * - ``signoff run signoff/rlt_chan.toml``
+     - 00:21, 01:24
+     - ``SIGNOFF PASS rlt_chan: 29 passed``
+   * - partition ECO, its views and GDS
+     - 00:21, 01:21
+     - setup +0.056 ns, hold +0.041 ns (flow's own timing)
+   * - ``signoff run signoff/rlt_chan_eco.toml``
+     - 01:21, 02:22
+     - ``SIGNOFF PASS rlt_chan_eco: 30 passed``
+   * - ``signoff run signoff/rlt_top.toml``
+     - 01:51, 02:35
+     - ``SIGNOFF PASS rlt_top: 30 passed``
+   * - own checks on the frozen netlists
+     - 01:51, 02:05
+     - all pass (below)
+   * - top ECO and GDS
+     - 01:51, 02:27
+     - setup +0.058 ns, hold +0.041 ns (flow's own timing)
+   * - ``signoff run signoff/rlt_top_eco.toml``
+     - 02:27, 03:10
+     - ``SIGNOFF PASS rlt_top_eco: 31 passed``
+   * - own checks on the ECO netlists
+     - 02:27, 02:43
+     - all pass but level figures, a fault of that check's count
+       (below), which passes after its fix
+
+The partition's databases equal those of the whole run of commit 2c74e9d
+below (final netlist and clock report byte for byte), since nothing that
+they read changed. The top differs by the clock trunk and the delay
+chain's stage (below), and its final netlist and DEF equal those of the
+trunk trial (branch wt-trunk), so that trial's figures are this run's.
+
+Sign-off figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rlt_chan
+     - rlt_top
+   * - setup slack at slow, func / shift (ns)
+     - +0.073 / +23.495
+     - +0.145 / +0.422
+   * - hold slack at fast, func / shift (ns)
+     - +0.080 / +0.080
+     - +0.086 / +0.086
+   * - hold slack at slow, func (ns)
+     - +0.199
+     - +0.280
+   * - clock latency, skew, port-register skew (ns)
+     - 2.387, 0.124, 0.067
+     - 3.298, 0.695, 0.223
+   * - placed cells, cell area
+     - 27,334, 493,992 um2
+     - 26,387, 438,192 um2
+   * - hold buffers (``make level-figures``)
+     - 455, 0.84% of cell area
+     - 239, 0.49%
+   * - power on the workload, static drop
+     - 42.7 mW, 1.36 mV (0.11%)
+     - 203.6 mW, 2.68 mV (0.22%)
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+
+Both verdicts include the outline goals (die area 8,502,630 um2 at an
+aspect of 1.298 for the top, 1,319,170 um2 for the partition).
+``runs/signoff.csv`` was renewed from this run.
+
+The top's clock
+---------------
+
+The trunk's spine now runs between the arbiter mux fences and the bus
+stages (``trunk_offset`` 280 um in ``flow/config/rlt_top/cts.tcl``), where
+upright tracks are free, and each partition's last trunk buffer sits
+15 um beside its clock pin. The delay chain ahead of the top's own tree is
+sized again in a stage of its own (``make chain-top``, ``flow/chain.tcl``)
+on a global route of the built tree, against the partitions' registers:
+each partition's clock pin plus the mean arrival of its registers in its
+own final timing (``build/chan/reports/6_final.clock.txt``, 2.530 ns at
+slow). Its report::
+
+  clock chain: top registers at 3.762 ns, blocks' registers at 3.496 ns, 2 delay buffers taken out
+
+Global route then read +0.078 ns of setup at slow and +0.033 ns of hold at
+fast, and the final database +0.028 and +0.041 ns.
+
+Flat timing (``make flat-timing``) on the final netlists and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole run of 2c74e9d
+     - This run
+   * - setup at slow, worst
+     - -0.010 ns, ``u_chan3/u_egress.out_valid_q_reg`` to
+       ``u_arb.u_outbuf.head_data_q[141]_reg``
+     - **+0.005 ns**, ``u_chan0/u_egress.out_valid_q_reg`` to
+       ``u_arb.u_outbuf.head_data_q[253]_reg``
+   * - hold at fast, worst
+     - +0.054 ns
+     - +0.020 ns, ``bm_wdata_in[8]`` to ``u_bmpipe.stage1_q[8]_reg``
+   * - hold at slow / setup at fast, worst
+     - +0.162 / +2.716 ns
+     - +0.162 / +2.790 ns
+   * - partition clock inputs, late at slow
+     - 1.149, 1.152, 1.357, 1.317 ns
+     - 0.909, 0.911, 0.977, 0.953 ns
+   * - partition clock inputs, late at fast
+     - 0.504, 0.507, 0.645, 0.617 ns
+     - 0.383, 0.384, 0.415, 0.394 ns
+
+Clock arrival by group, late min / mean / max in ns (early in the logs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slow
+     - Fast
+   * - all 17,543 registers
+     - 3.252 / 3.443 / 3.987
+     - 1.398 / 1.485 / 1.834
+   * - partition registers (15,120)
+     - 3.354 / 3.436 / 3.539
+     - 1.398 / 1.481 / 1.565
+   * - top registers (2,423)
+     - 3.252 / 3.488 / 3.987
+     - 1.407 / 1.514 / 1.834
+   * - partition port registers (452)
+     - 3.356 / 3.411 / 3.491
+     - 1.440 / 1.473 / 1.526
+   * - top port registers (568)
+     - 3.252 / 3.461 / 3.535
+     - 1.407 / 1.497 / 1.544
+   * - reference pin (early / late)
+     - 3.053 / 3.443 (``u_chan1/u_mapper.llr_q[175]_reg``)
+     - 1.305 / 1.484
+
+The top's registers' late mean against the partitions' registers':
+
+.. list-table::
+   :header-rows: 1
+
+   * - Databases
+     - Slow
+     - Fast
+   * - earlier sign-off (runs/signoff-final.rst)
+     - -0.009 ns
+     - -0.034 ns
+   * - whole run of 2c74e9d
+     - -0.010 ns
+     - -0.035 ns
+   * - this run
+     - +0.052 ns
+     - +0.033 ns
+
+At fast the top meets the partitions within 50 ps; at slow it is 52 ps
+late, 2 ps past that aim. The chain moves in steps of one
+``sg13g2_buf_4`` (0.13 ns at slow): the chain stage's own reading was
+0.266 ns of surplus, two steps, and one more step would set the top
+about 0.08 ns early. The remaining lateness is on the side that helps the
+one tight path, from a partition's egress into the top's output buffer
+(+0.005 ns), whose capture register is the top's. The clock inputs of
+the four partitions now lie within 68 ps of each other at slow and 32 ps
+at fast, against 208 and 141 ps before.
+
+Own checks
+----------
+
+On the frozen netlists: reset structure PASS at both levels; flat timing
+PASS at slow and fast (above); level figures PASS (partition density
+0.516 of the free rows, top 0.170; hold buffers 455, 0.84% of cell area,
+and 239, 0.49%; channels 29.82 um); scan flush (4 of 4 partition chains, 20 of 20 top
+chains) and four-state reset check (0 of 16 control outputs unknown)
+PASS.
+
+On the ECO netlists (runs/eco-top.rst): no banned instance at either
+level; flat timing on the update's cell views and extraction PASS at slow
+(setup +0.035 ns) and fast (hold +0.023 ns); scan flush and four-state
+reset check PASS. The level figures failed in the run on a fault of their
+own count: an ECO folder's logs hold only the ECO's own hold buffers (1
+and 0), while its database keeps the frozen level's. Commit 316b986 counts
+the frozen folder's logs too, and on the same databases the check passes
+(456 and 239 hold buffers, 0.84% and 0.49% of cell area). ``make
+signoff`` therefore ended with exit status 1 on this one part, with all
+four verdict lines SIGNOFF PASS::
+
+  SIGNOFF PASS rlt_chan_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS rlt_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS rlt_top_eco: 31 passed; not applicable: rebuilt, faults, record
+  SIGNOFF PASS rlt_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``runs/signoff.csv`` holds that run's figures of all four configurations
+(commit 64df0cf).
+
+Release run
+-----------
+
+``make release`` on the same build, at commit 64df0cf, had not finished
+when this was written.
+
+
+Whole run of commit 2c74e9d
+===========================
+
 
 ``make signoff`` ran from a fresh clone of commit 2c74e9d with an empty
 build folder, in 3 hours 54 minutes. It rebuilt both levels to GDS, ran
@@ -41,7 +274,7 @@ Both verdicts include the outline goals of the RTL freeze (die area
 partition).
 
 Sign-off figures
-================
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +319,7 @@ were run at neither level and its extra rules at the partition only, as
 in runs/signoff-final.rst.
 
 Flat timing's reference register
-================================
+--------------------------------
 
 ``make flat-timing`` missed hold at fast by up to 0.112 ns on paths from
 the top's input ports (runs/signoff-final.rst). Its session read the top's
@@ -129,7 +362,7 @@ The check still fails a changed constraint (``flat_timing_period``), which
 now changes the clock after the SDC has been read.
 
 Clock arrival by group
-======================
+----------------------
 
 ``make flat-timing`` now prints the early and late clock arrival of every
 group at its corner. From the whole run (ns):
@@ -184,7 +417,7 @@ capacity, against 3 to 12 between the arbiter mux fences and the bus
 stages).
 
 Flat timing's remaining miss
-============================
+----------------------------
 
 At slow, one path misses by 10 ps::
 
@@ -247,7 +480,7 @@ margins are thin. The trial is not in the flow and has had no sign-off
 run; it is the next change for this item.
 
 Faults of the project's checks
-==============================
+------------------------------
 
 The level figures check failed the top with ``hold buffers 211 by name, of
 186 that the logs report inserted``. The ECO stage's second round counts

@@ -2,6 +2,71 @@
 Partition ECO for the kit's update
 ==================================
 
+Whole run of commit 22dd780
+===========================
+
+``make signoff`` of commit 22dd780 from a clean checkout
+(runs/closure.rst) ran the stage on that run's frozen partition, with
+the generator's views, OpenROAD at 4 threads. The frozen partition and
+the ECO's final netlist equal byte for byte those of the run on commit
+15f8c49 below, so its diagnosis holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (kit)
+     - Frozen on the update
+     - After the ECO
+   * - setup at slow, flow's timing (ns)
+     - +0.026
+     - -0.161
+     - +0.056
+   * - hold at fast, flow's timing (ns)
+     - +0.033
+     - +0.029
+     - +0.041
+   * - setup at slow / hold at fast, sign-off (ns)
+     - +0.073 / +0.080
+     - not run
+     - +0.057 / +0.051
+   * - wire capacitance at slow / typical / fast, sign-off (pF)
+     - 344.82 / 307.88 / 270.93
+     - 
+     - 385.69 / 344.37 / 303.04
+   * - hold buffers (share of cell area)
+     - 455 (0.84%)
+     - 
+     - 456 (0.84%)
+   * - power, static drop
+     - 42.7 mW, 0.113%
+     - 
+     - 43.4 mW, 0.117%
+
+The first round sized 40 cells (one flop to ``sg13g2_sdfrbpq_2``), added
+one hold buffer and split two nets that broke an antenna rule after the
+reroute; the second sized 9. Sign-off's ``frozen`` check gives the
+instance counts against the frozen database: **3 added, 0 removed, 48
+resized, 37 moved**, 0.19% of the placed cells (goal ``eco_cell_share``
+at most 5%). Ports, pins, pin order, outline, logic, clock tree and the
+TopMetal1 straps are unchanged (``frozen`` 7 of 7).
+
+``signoff run signoff/rlt_chan_eco.toml --record`` gave::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  drc          3 of 3 items passed, 3638 s
+  figures: ... cell_area_um2=4.9492e+05 wire_length_um=1.807e+06 power_mw=43.423 period_ns=8.695
+           setup_slack_ns=0.057078 hold_slack_ns=0.050524 ... eco_cell_share=0.0018656
+  SIGNOFF PASS rlt_chan_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The whole-partition capacitance at typical rose by 11.85% (307.88 to
+344.37 pF), a little under 12% because TopMetal1 and TopMetal2 keep theirs.
+The sample nets of runs/kit-update.rst read 1.1200 on Metal1 to Metal5 and
+1.0000 on the TopMetal layers.
+
+Earlier runs
+============
+
 The kit's late update bans ``sg13g2_buf_1``, ``sg13g2_inv_1``, the three
 ``sg13g2_dlygate4sd*_1`` delay cells and ``sg13g2_a22oi_1``, and raises the
 extracted wire capacitance of Metal1 to Metal5 by 12%. The ECO stage
@@ -23,7 +88,7 @@ scaled by 1.12, and ``set_layer_rc`` values 12% up. The stage must run
 again once the generator's files replace them.
 
 Banned cells
-============
+------------
 
 The frozen partition holds none of the six cells: the platform has kept
 them out of synthesis and repair since the floorplan, and its 238 hold
@@ -40,7 +105,7 @@ afterwards. The bad case with a banned cell that has no larger size stops
 the step (``make update-replace-cases``).
 
 Timing on the update's wires
-============================
+----------------------------
 
 On the update's extraction the frozen partition misses setup at slow by
 0.154 ns in the flow's timing. All 19 failing endpoints are reached from
@@ -78,7 +143,7 @@ with 0.63 ns of slew. The second round sized one more cell on it and
 ended at +0.051 ns in the flow's timing.
 
 Results
-=======
+-------
 
 Flow figures are the ECO's own timing (both corners in one session, the
 update's extraction). Sign-off figures come from ``signoff run
@@ -157,7 +222,7 @@ against 0.044 ns before the update, so its setup margin of 0.05 ns is
 conservative here.
 
 Sign-off
-========
+--------
 
 The first run (``chan_eco_tl``) passed every check it ran but ``frozen``,
 whose configuration then also held Metal1: the 86 ``Via1`` of the
@@ -190,7 +255,7 @@ the stand-in views and from the frozen database of the earlier sign-off,
 not from the design that the ECO will start from.
 
 On the whole run's partition
-============================
+----------------------------
 
 The stage ran again on the partition of the whole run of commit 2c74e9d
 (runs/closure.rst), with the generator's views (``make kit-update``) in
@@ -216,3 +281,22 @@ corner saw the frozen slow capacitance and the fast corner 27% more than
 the frozen fast. The update's rules must be written once for each corner,
 with the corner's own scale and the update's 12% on top, before this
 configuration can judge the update.
+
+The generator now writes the update's rules once for each corner
+(``IHP_rcx_patterns_eco_{slow,typ,fast}.rules``): every layer's
+capacitance carries the corner's spread (1.12 at slow, 1.0 at typical,
+0.88 at fast, ``extraction(scale,CORNER)`` in ``flow/timing.tcl``, the
+``C_UNIT`` that sign-off gives the kit's rules), and Metal1 to Metal5 the
+update's 1.12 on top. Both ECO configurations name them. On commit
+22dd780, ``signoff run signoff/rlt_chan_eco.toml -D frozen=<clone of
+2c74e9d>/build/chan --only timing`` on the same ECO database
+(``chan_eco_timing``) passed its 8 checks and read::
+
+  wire_capacitance_slow_1p08V_125C_pf  385.69   (344.37 x 1.12)
+  wire_capacitance_typ_1p20V_25C_pf    344.37
+  wire_capacitance_fast_1p32V_m40C_pf  303.04   (344.37 x 0.88)
+  setup_slack_ns 0.057 (slow, func)    hold_slack_ns 0.051 (fast)
+
+Each corner's SPEF has ``C_UNIT 1 PF``, so the spread is in the rules. The
+slow setup of +0.057 ns now agrees with the flow's own +0.056 ns; the
++0.203 ns above was read with the slow corner's wires 12% light.

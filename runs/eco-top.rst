@@ -2,6 +2,117 @@
 Top ECO for the kit's update
 =============================
 
+Whole run of commit 22dd780
+===========================
+
+``make signoff`` of commit 22dd780 from a clean checkout
+(runs/closure.rst) ran the top's stage on that run's frozen top, with the
+partition ECO's views (runs/eco-chan.rst) and OpenROAD at 4 threads. Its
+final netlist and DEF equal byte for byte those of a trial of the same
+stage on the trunk trial's top (branch wt-trunk), and ``make gds-same``
+reads the two GDS files as the same layout.
+
+On the update's extraction and the partitions' new views the frozen top
+missed setup at slow by 0.500 ns on 177 endpoints (TNS -30.0 ns). Every
+failing path runs from a partition's ``llr_*`` outputs through the
+arbiter's muxes into ``u_arb.u_outbuf``::
+
+  Startpoint: u_chan0 (rising edge-triggered flip-flop clocked by clk_core)
+  Endpoint: u_arb.u_outbuf.head_data_q[253]_reg
+     2    0.07    0.10    3.97    4.91 v u_chan0/llr_valid (rlt_chan)
+     ...
+     1    0.12    1.16    1.12    9.67 v _13007_/Y (sg13g2_nand2b_1)
+     1    0.08    1.22    1.09   10.76 ^ _13008_/Y (sg13g2_o21ai_1)
+                                 -0.50   slack (VIOLATED)
+
+The partition's output now leaves 3.97 ns after its clock pin at slow
+(its own wires 12% heavier), and the two small gates that drive the long
+nets from the mux fences to the output buffer switch with over 1.1 ns of
+slew on the heavier wires. The first round sized 73 cells up on these
+paths and rerouted 194 nets; no antenna rule broke. The second round read
++0.045 ns, sized one more cell and rerouted two nets. No driver needed a
+buffer beside it and no hold buffer was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (kit)
+     - Frozen on the update
+     - After the ECO
+   * - setup at slow, flow's timing (ns)
+     - +0.028
+     - -0.500 (177 endpoints)
+     - +0.058
+   * - hold at fast, flow's timing (ns)
+     - +0.041
+     - +0.041
+     - +0.041
+   * - setup at slow func / shift, sign-off (ns)
+     - +0.145 / +0.422
+     - not run
+     - +0.058 / +0.163
+   * - hold at fast / slow, sign-off (ns)
+     - +0.086 / +0.280
+     - 
+     - +0.052 / +0.229
+   * - clock latency, skew, port-register skew at slow, sign-off (ns)
+     - 3.298, 0.695, 0.223
+     - 
+     - 3.385, 0.736, 0.232
+   * - wire capacitance at slow / typical / fast, sign-off (pF)
+     - 695.49 / 620.97 / 546.45
+     - 
+     - 777.21 / 693.94 / 610.67
+   * - hold buffers (share of cell area)
+     - 239 (0.49%)
+     - 
+     - 239 (0.49%)
+   * - power, static drop
+     - 203.6 mW, 0.223%
+     - 
+     - 207.5 mW, 0.230%
+
+Sign-off's ``frozen`` check gives the instance counts against the frozen
+top: **0 added, 0 removed, 74 resized, 31 moved** (0.28% of its placed
+cells, goal ``eco_cell_share`` at most 5%), with ports, pins, pin order,
+outline, logic, clock tree and the TopMetal2 straps unchanged (7 of 7).
+With the four partitions' 3 added, 48 resized and 37 moved each, the
+block's ECO added 12 instances, removed none, resized 266 and moved 179.
+
+``signoff run signoff/rlt_top_eco.toml --record`` gave::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  levels       1 of 1 items passed   (build/signoff/rlt_chan_eco/report.json says PASS)
+  figures: ... cell_area_um2=4.3853e+05 wire_length_um=3.5655e+06 power_mw=207.48 period_ns=8.695
+           setup_slack_ns=0.058155 hold_slack_ns=0.051549 ... eco_cell_share=0.0028044
+  SIGNOFF PASS rlt_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The decks ran without the kit's extra rules, as at every top run; the
+extra rules ran once on the same layout (``make decks-extra-top``,
+runs/closure.rst).
+
+Own checks on the ECO netlists
+------------------------------
+
+- banned cells (``make check-banned``): none among 73,974 instances of
+  rlt_chan and 190,083 of rlt_top;
+- flat timing on the update's cell views and the ECO's SPEF: setup
+  +0.035 ns at slow (``u_chan0/u_egress.out_valid_q_reg`` to
+  ``u_arb.u_outbuf.head_data_q[134]_reg``), hold +0.023 ns at fast
+  (``bm_wdata_in[8]``), hold +0.176 ns at slow, setup +2.720 ns at fast;
+- scan flush 4 of 4 partition chains and 20 of 20 top chains, four-state
+  reset check 0 of 16 control outputs unknown;
+- level figures: the run's check failed on its own count, since the ECO
+  folders' logs hold only the ECO's hold buffers (1 and 0) while the
+  databases keep the frozen levels' 455 and 239. Commit 316b986 counts
+  the frozen folders' logs too (``FROZEN_BUILD``), and on the same
+  databases it passes: 456 of 456 and 239 of 239 hold buffers, 0.84% and
+  0.49% of cell area, density 0.517 and 0.170, channels 29.82 um.
+
+Earlier runs
+============
+
 The top's ECO (``eco/eco.mk``) starts from the frozen routed top and
 times the four partitions by the views of their own ECO
 (``build/chan_eco``, runs/eco-chan.rst). It runs the same two rounds as
@@ -24,7 +135,7 @@ are stale as well. The update's views were the same stand-ins as for the
 partition.
 
 Timing on the update's wires
-============================
+----------------------------
 
 On the update's extraction and the partitions' new views the frozen top
 misses setup at slow by 0.435 ns, on 169 endpoints (0.381 ns with the
@@ -63,7 +174,7 @@ detailed routing resolved. One net then broke an antenna rule and was split by a
 buffer.
 
 Results
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +234,7 @@ named after their round, gave the same figures; its cells named
 ``eco1_*`` and ``eco2_*``.
 
 Sign-off
-========
+--------
 
 The frozen top on the update's views was timed with ``signoff run
 signoff/rlt_top_eco.toml -D frozen=/var/cache/rlt_prev/top -D
@@ -152,7 +263,7 @@ Power rose from 203.3 mW to 207.3 mW, and the drop is 0.232% of the
 supply (0.225% before).
 
 Not run
-=======
+-------
 
 The top's function checks (bench, coverage, mutants, gatesim), rtl, drc
 and lvs were not run on the ECO, and ``runs/signoff.csv`` has no row for

@@ -164,10 +164,25 @@ wire keeps its capacitance. The whole top went from 622.5 to 696.1 pF
 (1.1181). The partition, which routes on Metal1 to Metal5 only, gave 1.1200
 on all 27,432 nets (307.3 to 344.2 pF).
 
+Rules a corner for sign-off
+===========================
+
+Sign-off applies no corner spread to a corner that names its own rules
+(runs/eco-chan.rst): with one file for all corners, each read 344.37 pF on
+the ECO partition. The generator now also writes
+``IHP_rcx_patterns_eco_slow.rules``, ``_typ`` and ``_fast``, in which every
+layer's capacitance carries the corner's spread (1.12, 1.0, 0.88, read
+from ``extraction(scale,CORNER)`` in ``flow/timing.tcl``, the ``C_UNIT``
+that sign-off gives the kit's rules) and Metal1 to Metal5 the update's
+1.12 on top; the typical file equals ``IHP_rcx_patterns_eco.rules``, which
+the flow's own extraction keeps. The ECO configurations name them. In the
+whole run of commit 22dd780 sign-off read 385.69, 344.37 and 303.04 pF on
+the ECO partition and 777.21, 693.94 and 610.67 pF on the ECO top, against
+344.82, 307.88, 270.93 and 695.49, 620.97, 546.45 pF on the frozen levels
+(ratios 1.1185 and 1.1175 at every corner, under 1.12 because the TopMetal
+layers keep theirs).
+
 Not run
 =======
 
-No ECO database was checked, because none was built here. Sign-off was
-not run with the generated views, and whether it applies its corner RC
-spread on top of a corner's own rules was not checked. The layer RC
-estimates were not compared with extraction.
+The layer RC estimates were not compared with extraction.
