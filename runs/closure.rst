@@ -224,6 +224,16 @@ four verdict lines SIGNOFF PASS::
 ``runs/signoff.csv`` holds that run's figures of all four configurations
 (commit 64df0cf).
 
+Decks with the kit's extra rules at the top
+-------------------------------------------
+
+``make decks-extra-top`` ran sign-off's drc with the kit's extra rules on
+one core (``-j 1``), on the trial top ECO whose GDS ``make gds-same``
+reads as this run's released layout. Sign-off runs the kit's maximal
+deck flat. It was stopped after 2 hours 50 minutes, at 30 GB of the
+machine's 47, while the release run's four sign-off runs started beside
+it, and gave no result. The top's extra rules are therefore not checked.
+
 Release run
 -----------
 
