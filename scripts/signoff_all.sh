@@ -7,8 +7,9 @@
 #   partition to GDS
 #   then  top to GDS  |  partition sign-off  |  partition ECO, its views,
 #                                               then its sign-off
-#   then  top sign-off  |  own checks, frozen  |  top ECO, then its sign-off
-#                                                 and the own checks, ECO
+#   then  top sign-off, once the partition's has ended  |  own checks,
+#         frozen  |  top ECO, then its sign-off (once the partition ECO's
+#         has ended) and the own checks, ECO
 #
 # Every part runs even when another fails, and the exit status is 1 if any
 # failed. Each part's output is in build/logs/signoff_all/PART.log, and the
@@ -33,6 +34,13 @@ run() {
   echo "$status" > "$logs/$part.status"
   echo "$(date -u +%H:%M:%S) end   $part: $([ $status = 0 ] && echo passed || echo "FAILED (exit $status)")"
   return $status
+}
+
+# after PART: waits until that part has ended (its status file exists)
+after() {
+  while [ ! -f "$logs/$1.status" ]; do
+    sleep 20
+  done
 }
 
 signoff_run() {
@@ -71,14 +79,20 @@ chan_eco=$!
 wait $chan_eco
 if [ "$(cat "$logs/chan_eco.status")" = 0 ]; then
   run chan_eco_signoff signoff_run rlt_chan_eco &
+else
+  echo 1 > "$logs/chan_eco_signoff.status"
 fi
 wait $top
 
-run top_signoff signoff_run rlt_top &
+# A top's sign-off reads its partition's report (build/signoff/rlt_chan*/
+# report.json) for the partition's decks and its 'levels' check, and a
+# sign-off run empties its folder when it starts, so each top waits for
+# its partition's run to end.
+(after chan_signoff; run top_signoff signoff_run rlt_top) &
 run frozen_checks frozen_checks &
 run top_eco $make update-gds-top
 if [ "$(cat "$logs/top_eco.status")" = 0 ]; then
-  run top_eco_signoff signoff_run rlt_top_eco &
+  (after chan_eco_signoff; run top_eco_signoff signoff_run rlt_top_eco) &
   run eco_checks eco_checks &
 fi
 wait
