@@ -237,8 +237,62 @@ it, and gave no result. The top's extra rules are therefore not checked.
 Release run
 -----------
 
-``make release`` on the same build, at commit 64df0cf, had not finished
-when this was written.
+``make release`` ran on the same clone and build after commit 64df0cf had
+brought in the renewed ``runs/signoff.csv`` (``SIGNOFF_CORES=4``). Nothing
+that a stage reads changed between 22dd780 and 64df0cf, so every stage
+was up to date and the run built nothing. The release bars compare each
+level's figures with the record and leave the kit's extra rules out of a
+design of over 10,000 cells, partition included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Start, end
+     - Result
+   * - own checks, frozen netlists
+     - 03:12, 03:22
+     - all pass
+   * - own checks, ECO netlists
+     - 03:12, 03:22
+     - all pass, level figures included (456 of 456 and 239 of 239 hold
+       buffers counted)
+   * - ``signoff run signoff/rlt_chan.toml --release``
+     - 03:12, 03:47
+     - ``SIGNOFF PASS rlt_chan: 30 passed``, record 16 of 16
+   * - ``signoff run signoff/rlt_chan_eco.toml --release``
+     - 03:12, 03:47
+     - ``SIGNOFF PASS rlt_chan_eco: 31 passed``, record 17 of 17
+   * - ``signoff run signoff/rlt_top.toml --release``, in make release
+     - 03:12, stopped at 04:18
+     - lvs ERROR: ``inside/rlt_chan: nothing shows that this macro is
+       clean``
+   * - ``signoff run signoff/rlt_top_eco.toml --release``, in make release
+     - 03:12, stopped at 04:18
+     - lvs ERROR, the same
+
+The two top runs started beside their partitions' runs. A top's lvs takes
+the partition's layout as clean from that partition's sign-off report
+(``build/signoff/rlt_chan/report.json``), and a sign-off run empties its
+folder when it starts, so the tops found no report. In the record run the
+partitions' runs had ended first. Commit e742b13 makes each top wait for
+its partition's run. The two top runs were then started again by hand on
+the same build, after both partitions' release runs had passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Start, end
+     - Result
+   * - ``signoff run signoff/rlt_top.toml --release -j 7``
+     - 04:18, 04:54
+     - ``SIGNOFF PASS rlt_top: 31 passed``, record 18 of 18, lvs 11 of 11,
+       levels 1 of 1
+   * - ``signoff run signoff/rlt_top_eco.toml --release -j 7``
+     - 04:18, 04:56
+     - ``SIGNOFF PASS rlt_top_eco: 32 passed``, record 19 of 19, lvs 11 of
+       11, levels 1 of 1
 
 
 Whole run of commit 2c74e9d
@@ -504,3 +558,13 @@ top). Its bad case now expects a round count outside any session.
 The bench gained a case for the lost-report survivor after this run
 (runs/mutants.rst, commit 8271a40). Its bench, coverage and mutant checks
 were run on that commit at both levels, and no layout input changed.
+
+All four configurations pass the release bars on the design of commit
+22dd780, with their figures within the record. The release waits only on
+the top's decks with the kit's extra rules, which have no result yet
+(above): a marker there must be fixed before the release is declared.
+A second run of the top's extra rules, the kit's maximal deck run by hand
+in its deep (hierarchical) mode on one core on the released top GDS
+(``klayout -b -r .../sg13g2_maximal.drc -rd run_mode=deep -rd threads=1
+-rd no_recommended=false``), started at 03:14 and had not ended at 05:00
+after 80 minutes of processor time.
