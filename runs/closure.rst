@@ -276,7 +276,7 @@ the partition's layout as clean from that partition's sign-off report
 (``build/signoff/rlt_chan/report.json``), and a sign-off run empties its
 folder when it starts, so the tops found no report. In the record run the
 partitions' runs had ended first. Commit e742b13 makes each top wait for
-its partition's run. The two top runs were then started again by hand on
+its partition's run. The two top runs were then started again on their own, on
 the same build, after both partitions' release runs had passed:
 
 .. list-table::
@@ -563,7 +563,7 @@ All four configurations pass the release bars on the design of commit
 22dd780, with their figures within the record. The release waits only on
 the top's decks with the kit's extra rules, which have no result yet
 (above): a marker there must be fixed before the release is declared.
-A second run of the top's extra rules, the kit's maximal deck run by hand
+A second run of the top's extra rules, the kit's maximal deck run directly
 in its deep (hierarchical) mode on one core on the released top GDS
 (``klayout -b -r .../sg13g2_maximal.drc -rd run_mode=deep -rd threads=1
 -rd no_recommended=false``), started at 03:14 and had not ended at 05:00
