@@ -107,11 +107,14 @@ update-replace-cases: $(frozen_chan_target)
 	$(call own_cases,$(REPLACE_CASES),$(chan_eco_env) ECO_FROM=$(FROZEN_CHAN)/final.odb CASE=$$case \
 	  openroad -exit eco/check_replace.tcl)
 
-# The top's decks once with the kit's extra rules, on one core, on the
-# ECO's GDS (or another folder's, named as ECO_TOP). The configuration is
-# the top ECO's with the extra rules on, written here from it.
+# The top's decks once with the kit's extra rules on the ECO's GDS (or
+# another folder's, named as ECO_TOP). The configuration is the top ECO's
+# with the extra rules on, written here from it. DECKS_EXTRA_CORES sets
+# the deck's threads: on one core the flat deck had not ended after
+# 2 h 50 min, at 30 GB (runs/closure.rst, "Decks with the kit's extra rules").
 ECO_TOP ?= $(TOP_ECO)
 DECKS_EXTRA := build/decks_extra
+DECKS_EXTRA_CORES ?= 1
 
 decks-extra-top:
 	@mkdir -p $(DECKS_EXTRA)
@@ -121,7 +124,7 @@ decks-extra-top:
 	@grep -q '^extra_rules = true$$' $(DECKS_EXTRA)/rlt_top_eco_extra.toml \
 	  && grep -q '^name = "rlt_top_eco_extra"$$' $(DECKS_EXTRA)/rlt_top_eco_extra.toml \
 	  || { echo "signoff/rlt_top_eco.toml: no 'extra_rules = false' or no name line to change"; exit 1; }
-	signoff run $(DECKS_EXTRA)/rlt_top_eco_extra.toml --only drc -j 1 -D frozen=$(FROZEN_TOP) -D eco=$(ECO_TOP) \
+	signoff run $(DECKS_EXTRA)/rlt_top_eco_extra.toml --only drc -j $(DECKS_EXTRA_CORES) -D frozen=$(FROZEN_TOP) -D eco=$(ECO_TOP) \
 	  --out build/signoff/rlt_top_eco_extra
 
 # Two GDS files with the same layout, time stamps aside (GDS_A, GDS_B), so
