@@ -470,7 +470,8 @@ Not checked
 The kit's density rules were run at neither level, because neither
 level draws metal fill. The chip's fill must cover the block and be
 checked there. The kit's extra DRC rules ran in the partition's sign-off
-runs and once on the top's released GDS (see runs/closure.rst).
+runs, and once on the top's released GDS with the partitions as black
+boxes: 862 rules, no marker (``make decks-extra-top``, runs/closure.rst).
 
 Open items
 ==========

@@ -227,12 +227,51 @@ four verdict lines SIGNOFF PASS::
 Decks with the kit's extra rules at the top
 -------------------------------------------
 
-``make decks-extra-top`` ran sign-off's drc with the kit's extra rules on
-one core (``-j 1``), on the trial top ECO whose GDS ``make gds-same``
-reads as this run's released layout. Sign-off runs the kit's maximal
-deck flat. It was stopped after 2 hours 50 minutes, at 30 GB of the
-machine's 47, while the release run's four sign-off runs started beside
-it, and gave no result. The top's extra rules are therefore not checked.
+The top's release bars leave the kit's extra rules out (a design of over
+10,000 cells), so they ran once on their own, on the released top ECO
+GDS, with ``make decks-extra-top``. It writes
+``build/decks_extra/rlt_top_eco_extra.toml`` from
+``signoff/rlt_top_eco.toml`` with ``extra_rules = true`` and runs
+``signoff run ... --only drc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``-j 1``, on the trial top ECO whose GDS ``make gds-same`` reads as
+       the released layout
+     - no result: sign-off ran the kit's maximal deck as one flat process
+       on one core; it was stopped after 2 hours 50 minutes, at 30 GB of
+       the machine's 47, to leave room for the release run
+   * - the kit's maximal deck run directly in its deep mode, one thread,
+       on the released GDS
+     - no result: stopped twice unfinished (80 minutes of processor time
+       in the first session, 65 in the second); not a sign-off check
+   * - ``DECKS_EXTRA_CORES=8 DECKS_EXTRA_PATIENCE=6``, commit ce33dee,
+       on the released GDS (``build/top_eco/final.gds`` of the whole run,
+       SHA-256 a19917e9..., the file of the release run below)
+     - **drc PASS, 3 of 3 items, 0 markers, 862 KLayout rules**, 3,878 s
+       (05:20 to 06:25 UTC)
+
+With eight cores sign-off splits the maximal deck into six parts of
+their own (each flat, one thread, 1.0 to 2.8 GB) beside the main deck's
+parts, where one core had run it as one process of 30 GB and more. The
+parts took 673 to 2,537 s. Sign-off's lines::
+
+  PASS  drc          3 of 3 items passed, 3878 s
+          note: black boxes, not checked inside: rlt_chan (passed in build/signoff/rlt_chan_eco/report.json)
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+          note: density was not checked
+  SIGNOFF PARTIAL rlt_top_eco_extra (not signed off): 1 passed; not run: lock, design, ...
+
+The items are ``gds/wires`` (0 shapes of the database missing from the
+GDS), ``gds/cells`` (0 cells differ) and ``deck`` (862 rules, 0
+markers). The partitions are black boxes here, their metal checked for
+spacing and shorts against the top's; their inside passed the extra rules
+in rlt_chan_eco's record run of the whole run above (01:21 to 02:22), on
+the same partition GDS. No marker was found, so there is nothing to fix
+before the release.
 
 Release run
 -----------
@@ -558,13 +597,3 @@ top). Its bad case now expects a round count outside any session.
 The bench gained a case for the lost-report survivor after this run
 (runs/mutants.rst, commit 8271a40). Its bench, coverage and mutant checks
 were run on that commit at both levels, and no layout input changed.
-
-All four configurations pass the release bars on the design of commit
-22dd780, with their figures within the record. The release waits only on
-the top's decks with the kit's extra rules, which have no result yet
-(above): a marker there must be fixed before the release is declared.
-A second run of the top's extra rules, the kit's maximal deck run directly
-in its deep (hierarchical) mode on one core on the released top GDS
-(``klayout -b -r .../sg13g2_maximal.drc -rd run_mode=deep -rd threads=1
--rd no_recommended=false``), started at 03:14 and had not ended at 05:00
-after 80 minutes of processor time.

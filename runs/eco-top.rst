@@ -89,8 +89,8 @@ block's ECO added 12 instances, removed none, resized 266 and moved 179.
   SIGNOFF PASS rlt_top_eco: 31 passed; not applicable: rebuilt, faults, record
 
 The decks ran without the kit's extra rules, as at every top run; the
-extra rules ran once on the same layout (``make decks-extra-top``,
-runs/closure.rst).
+extra rules ran once on the released layout (``make decks-extra-top``):
+drc PASS, 862 rules, no marker (runs/closure.rst).
 
 Own checks on the ECO netlists
 ------------------------------
