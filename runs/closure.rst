@@ -333,6 +333,45 @@ the same build, after both partitions' release runs had passed:
      - ``SIGNOFF PASS rlt_top_eco: 32 passed``, record 19 of 19, lvs 11 of
        11, levels 1 of 1
 
+A second ``make release`` ran on the same clone and build at commit
+ce33dee (``SIGNOFF_CORES=6``), which holds the wait of commit e742b13.
+Commits 64df0cf to ce33dee change records and the sign-off scripts only,
+so again no stage was redone. It ran in one go, each top after its
+partition, in 59 minutes (06:25 to 07:25 UTC), and ``make release``
+exited 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Start, end
+     - Result
+   * - own checks, frozen netlists
+     - 06:26, 06:35
+     - all pass: flat timing setup +0.005 ns at slow, hold +0.020 ns at
+       fast; level figures (455 and 239 hold buffers); scan flush 4 of 4
+       and 20 of 20 chains; four-state reset check 0 of 16 outputs unknown
+   * - own checks, ECO netlists
+     - 06:26, 06:35
+     - all pass: no banned instance among 73,974 and 190,083; flat timing
+       setup +0.035 ns at slow, hold +0.023 ns at fast; level figures (456
+       and 239); scan flush 4 of 4 and 20 of 20; 0 of 16 outputs unknown
+   * - ``signoff run signoff/rlt_chan.toml --release``
+     - 06:25, 06:47
+     - ``SIGNOFF PASS rlt_chan: 30 passed``, record 16 of 16
+   * - ``signoff run signoff/rlt_chan_eco.toml --release``
+     - 06:26, 06:48
+     - ``SIGNOFF PASS rlt_chan_eco: 31 passed``, record 17 of 17
+   * - ``signoff run signoff/rlt_top.toml --release``
+     - 06:47, 07:23
+     - ``SIGNOFF PASS rlt_top: 31 passed``, record 18 of 18
+   * - ``signoff run signoff/rlt_top_eco.toml --release``
+     - 06:48, 07:24
+     - ``SIGNOFF PASS rlt_top_eco: 32 passed``, record 19 of 19
+
+With the top's extra rules passed above, release 1.0 is the design of
+commit 22dd780 after the ECO, as built by this whole run.
+
 
 Whole run of commit 2c74e9d
 ===========================
