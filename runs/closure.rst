@@ -246,8 +246,8 @@ GDS, with ``make decks-extra-top``. It writes
        the machine's 47, to leave room for the release run
    * - the kit's maximal deck run directly in its deep mode, one thread,
        on the released GDS
-     - no result: stopped twice unfinished (80 minutes of processor time
-       in the first session, 65 in the second); not a sign-off check
+     - no result: stopped twice unfinished, after 80 and about 70
+       minutes of processor time; not a sign-off check
    * - ``DECKS_EXTRA_CORES=8 DECKS_EXTRA_PATIENCE=6``, commit ce33dee,
        on the released GDS (``build/top_eco/final.gds`` of the whole run,
        SHA-256 a19917e9..., the file of the release run below)
