@@ -162,3 +162,18 @@ level-figures-cases: $(if $(filter $(CHAN),$(FIGURES_CHAN)),final-chan) $(if $(f
 	  openroad -exit -threads 4 scripts/level_figures.tcl)
 
 .DEFAULT_GOAL := $(dft_default_goal)
+
+# Power by group, unit, register bank, SRAM and bus: the workload run of the
+# bench on the RTL of POWER_SRC, traced, against sign-off's power tables of
+# the released configurations (runs/power.rst)
+POWER ?= build/power
+POWER_SRC ?= .
+POWER_CHAN ?= build/signoff/rlt_chan_eco
+POWER_TOP ?= build/signoff/rlt_top_eco
+
+.PHONY: power-report
+power-report:
+	python3 scripts/power_trace.py build $(POWER_SRC) $(POWER)
+	python3 scripts/power_trace.py report $(POWER)/workload.vcd $(POWER_CHAN) rlt_chan > $(POWER)/rlt_chan.rst
+	python3 scripts/power_trace.py report $(POWER)/workload.vcd $(POWER_TOP) rlt_top > $(POWER)/rlt_top.rst
+	@echo "power tables in $(POWER)/rlt_chan.rst and $(POWER)/rlt_top.rst"

@@ -101,3 +101,8 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 figure = "eco_cell_share"
 value = "(cells_added + cells_removed + cells_resized) / placed_cells"
 max = 0.05
+
+# release 1.1: workload power 20% below release 1.0's 43.42 mW
+[[goal]]
+figure = "power_mw"
+max = 34.7

@@ -142,3 +142,8 @@ reason = "asynchronous assertion, release through two stages in clk_reg"
 figure = "eco_cell_share"
 value = "(cells_added + cells_removed + cells_resized) / placed_cells"
 max = 0.05
+
+# release 1.1: workload power 20% below release 1.0's 207.48 mW
+[[goal]]
+figure = "power_mw"
+max = 166.0

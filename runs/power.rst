@@ -1,0 +1,240 @@
+=====================
+Power on the workload
+=====================
+
+Power is sign-off's own figure: the final netlist with its extracted
+parasitics at the typical corner, with the activity of the bench's
+workload run (28,696 cycles of clk_core at 8.695 ns, 48, 48, 46 and 46
+frames on the four channels). The partition's run is that of ``u_chan0``,
+and the top counts each partition with the power of the partition's own
+run. The tables are printed by ``make power-report``
+(``scripts/power_trace.py``) from the sign-off folders of the released
+configurations and a trace of the same workload run on the RTL. Flops,
+clock gates and macros carry their unit's name, while logic cells are
+flattened, so they stand together in one row. A bank's loads are the
+share of cycles in which it takes a new value.
+
+Release 1.0
+===========
+
+Sign-off runs of the released configurations (``rlt_chan_eco``,
+``rlt_top_eco``) in ``make release`` at commit ce33dee, on the databases
+of the whole run of commit 22dd780 (runs/closure.rst). Trace of the RTL of
+commit b149353, which is that of the release.
+
+Partition
+---------
+
+Groups (sign-off's power check, mW)
+
+===================  =====
+figure               mW   
+===================  =====
+power                43.42
+clock_power          16.55
+sequential_power     17.55
+combinational_power  2.46 
+macro_power          6.86 
+===================  =====
+
+Units: flops, clock gates and macros by instance name; logic cells are flat
+
+=====================================================  =====  =====  ====
+unit                                                   flops  gates  mW  
+=====================================================  =====  =====  ====
+u_planes                                               205    0      8.01
+u_egress                                               1565   0      7.76
+u_hist                                                 619    0      3.02
+u_binupd                                               488    0      2.50
+other cells (logic, repeaters, hold and port buffers)  0      0      2.46
+u_mapper                                               551    8      1.45
+u_ingress                                              241    0      1.23
+u_fdq                                                  107    0      0.46
+u_srst                                                 2      0      0.01
+=====================================================  =====  =====  ====
+
+Clock tree
+
+=================================  =======  ===========================  =====
+part                               buffers  cells                        mW   
+=================================  =======  ===========================  =====
+delay chain ahead of the own tree  4        4 buf_4                      0.07 
+SRAM early taps                    37       37 buf_8                     0.65 
+tree leaves                        441      441 buf_16                   10.88
+tree upper levels and gated nets   193      193 buf_16                   4.70 
+tree balance loads and delays      14       12 buf_16, 1 buf_2, 1 buf_8  0.25 
+=================================  =======  ===========================  =====
+
+Register banks (28696 cycles; share of cycles with a new value)
+
+==========================  =====  =====  ======
+bank                        flops  mW     loads 
+==========================  =====  =====  ======
+u_egress.entry_q            1295   6.430  0.0091
+u_egress.out_q              256    1.252  0.0176
+u_mapper.llr_q              256    1.249  0.0178
+u_hist.written_q            256    1.244  0.0009
+u_binupd.word_q             64     0.402  0.4282
+u_planes.g_plane[0].dout_q  64     0.375  0.3293
+u_ingress.e0_data_q         64     0.369  0.4282
+u_binupd.writeback0_q       64     0.365  0.3382
+u_planes.g_plane[2].dout_q  64     0.354  0.3036
+u_planes.g_plane[1].dout_q  64     0.314  0.1555
+u_binupd.writeback2_q       64     0.313  0.0625
+u_binupd.writeback1_q       64     0.309  0.0830
+u_binupd.map0_q             64     0.307  0.0268
+u_binupd.map1_q             64     0.302  0.0198
+197 smaller banks           1075   3.958        
+==========================  =====  =====  ======
+
+SRAM enables (share of cycles high)
+
+==================================  =====  =====  =====  ====
+macro                               A_MEN  A_REN  A_WEN  mW  
+==================================  =====  =====  =====  ====
+u_hist.u_sram.u_macro               0.005  0.004  0.001  0.00
+u_planes.g_plane[0].u_sram.u_macro  0.776  0.384  0.393  3.60
+u_planes.g_plane[1].u_sram.u_macro  0.527  0.384  0.143  1.63
+u_planes.g_plane[2].u_sram.u_macro  0.527  0.384  0.143  1.63
+==================================  =====  =====  =====  ====
+
+Wide buses (toggles per bit and cycle; share of cycles with any change)
+
+=====================  ====  ===========  =======
+bus                    bits  toggle rate  changes
+=====================  ====  ===========  =======
+LLR output (llr_data)  256   0.0044       0.0176 
+=====================  ====  ===========  =======
+
+
+Top level
+---------
+
+Groups (sign-off's power check, mW)
+
+===================  ======
+figure               mW    
+===================  ======
+power                207.48
+clock_power          15.24 
+sequential_power     13.00 
+combinational_power  5.56  
+macro_power          173.69
+===================  ======
+
+Units: flops, clock gates and macros by instance name; logic cells are flat
+
+=====================================================  =====  =====  ======
+unit                                                   flops  gates  mW    
+=====================================================  =====  =====  ======
+4 partitions, each with the power of its own run       0      0      173.69
+other cells (logic, repeaters, hold and port buffers)  0      0      5.67  
+u_retry                                                797    0      3.63  
+u_arb                                                  529    0      2.81  
+u_bmpipe                                               288    0      2.80  
+u_llrtab                                               364    0      1.69  
+u_offs                                                 253    0      1.18  
+u_regs                                                 276    0      1.02  
+u_srst_core                                            2      0      0.01  
+u_rst_core                                             2      0      0.01  
+u_rst_reg                                              2      0      0.00  
+=====================================================  =====  =====  ======
+
+Clock tree
+
+=================================  =======  ========================================================  ====
+part                               buffers  cells                                                     mW  
+=================================  =======  ========================================================  ====
+clock trunk to the partitions      9        7 buf_16, 2 buf_8                                         0.27
+delay chain ahead of the own tree  7        7 buf_4                                                   0.07
+SRAM early taps                    22       22 buf_8                                                  0.45
+tree leaves                        328      328 buf_16                                                8.17
+tree upper levels and gated nets   171      171 buf_16                                                5.53
+tree balance loads and delays      85       20 buf_16, 20 buf_2, 9 buf_8, 8 inv_2, 26 inv_4, 2 inv_8  0.48
+=================================  =======  ========================================================  ====
+
+Register banks (28696 cycles; share of cycles with a new value)
+
+================================  =====  =====  ======
+bank                              flops  mW     loads 
+================================  =====  =====  ======
+u_bmpipe.stage1_q                 144    1.414  1.0000
+u_bmpipe.stage2_q                 144    1.386  0.9999
+u_arb.u_outbuf.head_data_q        256    1.369  0.1355
+u_arb.u_outbuf.tail_q             261    1.221  0.0778
+u_offs.rdata_q                    128    0.606  0.0008
+u_llrtab.lg_q                     80     0.378  0.0022
+u_regs.error_count_q              64     0.318  0.0000
+u_offs.wdata_q                    64     0.284  0.0004
+u_retry.g_chan[2].u_seq.valley_q  40     0.235  0.0001
+u_llrtab.weight_q                 48     0.228  0.0001
+u_retry.g_chan[0].u_seq.valley_q  40     0.198  0.0001
+u_retry.g_chan[3].u_seq.valley_q  40     0.197  0.0001
+u_retry.g_chan[1].u_seq.valley_q  40     0.196  0.0001
+u_llrtab.bound_q                  38     0.164  0.0003
+202 smaller banks                 1126   4.809        
+================================  =====  =====  ======
+
+SRAM enables (share of cycles high)
+
+========================  =====  =====  =====  ====
+macro                     A_MEN  A_REN  A_WEN  mW  
+========================  =====  =====  =====  ====
+u_offs.u_offset0.u_macro  0.001  0.000  0.000  0.00
+u_offs.u_offset1.u_macro  0.001  0.000  0.000  0.00
+========================  =====  =====  =====  ====
+
+Wide buses (toggles per bit and cycle; share of cycles with any change)
+
+===============================  ====  ===========  =======
+bus                              bits  toggle rate  changes
+===============================  ====  ===========  =======
+LLR bus of u_chan0               256   0.0044       0.0176 
+LLR bus of u_chan1               256   0.0024       0.0178 
+LLR bus of u_chan2               256   0.0069       0.0503 
+LLR bus of u_chan3               256   0.0026       0.0535 
+arbiter output (dec_llr_data)    256   0.0545       0.1355 
+crossing bus in (bm_wdata_in)    144   0.5000       1.0000 
+crossing bus stage 1             144   0.5000       1.0000 
+crossing bus out (bm_wdata_out)  144   0.5000       0.9999 
+===============================  ====  ===========  =======
+
+
+Where the power goes
+--------------------
+
+In the partition the clock drives almost everything. Each of the 3,780
+flops takes about 4.9 uW from its clock pin, whether it loads or not, and
+the 441 leaf buffers of the tree are all sg13g2_buf_16 that drive eight
+flops each (the kit's fanout limit of 8), about 25 uW apiece. The tree
+builder chose the largest buffer for its leaves and its trunk because the
+buffer list allowed it, so 16.5 mW goes into the tree and 17.6 mW into
+the flops, against 2.5 mW of logic. The four banks on the output path
+(egress entries, egress and mapper output, histogram write flags) hold
+2,063 flops and take a new value in under 2% of the cycles, so 10.2 mW
+of flop power and about 260 leaf buffers are spent on data that stands
+still. The valley search, the histogram state and the descriptor queue
+hold in more than 99% of the cycles as well. Plane 0 is written in 39%
+of the cycles against 14% for planes 1 and 2, and its 3.6 mW is the
+largest single macro figure.
+
+The top's own cells take 33.8 mW: 14.9 mW in its tree (328 leaf and 171
+upper sg13g2_buf_16), 13.0 mW in flops and 5.7 mW in logic and repeaters.
+The crossing bus stages load in every cycle, since the bench drives the
+bus with new data in every cycle and the bus has no valid, so they can't
+be gated. The arbiter's output buffer loads in 14% and 8% of the cycles,
+and the banks of the retry sequencer, the table builder, the offset unit
+and the register file in well under 1%. The trunk to the partitions
+(0.27 mW) and the delay chain (0.07 mW) are small.
+
+So the changes for release 1.1 are, in order of their share:
+
+- the clock tree's buffers sized to their loads at both levels;
+- clock gates on the banks that hold in most cycles, in front of the
+  tree, so that the leaves below a closed gate stand still too;
+- memory enables only on the accesses that the function needs;
+- data held still on the wide buses where it is not valid.
+
+The partition must lose 8.7 mW and the top 41.5 mW. Four partitions at
+34.7 mW and the top's own cells at 33.8 mW would still give 172.6 mW, so
+the top's own cells must lose at least 6.6 mW of their own.
