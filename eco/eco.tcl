@@ -13,7 +13,7 @@ set name $::env(ECO_NAME)
 # name can't start with the round's digit.
 regexp {^(\d+)} $name -> round
 set prefix eco$round
-read_update_stage $source
+read_update_stage $source later
 set block [ord::get_db_block]
 set_routing_layers -signal [join $route(layers) -] -clock [join $route(clock_layers) -]
 set reports $build/reports
@@ -22,6 +22,7 @@ file mkdir $reports
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
+read_stage_constraints
 report_corner_summary $reports/$name.before.timing.txt
 write_report $reports/$name.before.paths.txt {
   report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout}

@@ -6,8 +6,9 @@ source flow/timing.tcl
 source eco/update.tcl
 set source $::env(ECO_FROM)
 set spef $::env(ECO_SPEF)
-read_update_stage $source
+read_update_stage $source later
 read_extracted {slow fast} $spef
+read_stage_constraints
 
 set reports $build/reports
 file mkdir $reports

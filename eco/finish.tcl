@@ -23,7 +23,7 @@ odb::read_db $frozen_db $start
 set frozen [instance_table [[$frozen_db getChip] getBlock]]
 odb::dbDatabase_destroy $frozen_db
 
-read_update_stage $source
+read_update_stage $source later
 set block [ord::get_db_block]
 global_connect
 check_placement -verbose
@@ -87,6 +87,7 @@ odb::write_db $final_db $build/final.odb
 odb::dbDatabase_destroy $final_db
 
 read_extracted {slow fast} $build/6_final.spef
+read_stage_constraints
 report_corner_summary $reports/6_final.timing.txt
 report_hold_buffers $reports/6_final.hold_buffers.txt
 if {[llength $cts(early_macros)]} {

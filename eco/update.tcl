@@ -44,13 +44,16 @@ proc banned_instances {} {
   return $found
 }
 
-proc read_update_stage {odb} {
+# As read_stage: with 'later', the constraints wait for the SPEF
+proc read_update_stage {odb {constraints now}} {
   global design views
   read_corners {slow fast}
   read_db $odb
   apply_dont_use
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
-  read_constraints constraints/$design.func.sdc
+  if {$constraints eq "now"} {
+    read_stage_constraints
+  }
   set_update_estimates
 }

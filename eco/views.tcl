@@ -12,8 +12,8 @@ apply_dont_use
 
 set ::timing_view 1
 set ::clock_tree_built 1
-read_constraints constraints/$design.func.sdc
 read_extracted $corner $build/6_views.spef
+read_constraints constraints/$design.func.sdc
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/timing.tcl
 source flow/checks.tcl
 set ::clock_tree_built 1
-read_stage $build/5_2_route.odb
+read_stage $build/5_2_route.odb later
 set_routing_layers -signal [join $route(layers) -] -clock [join $route(clock_layers) -]
 set reports $build/reports
 file mkdir $reports
@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_eco_$corner.spef
 }
+read_stage_constraints
 report_corner_summary $reports/5_3_eco.before.timing.txt
 
 set masters [dict create]

@@ -21,7 +21,7 @@ source flow/common.tcl
 source flow/timing.tcl
 source flow/checks.tcl
 set ::clock_tree_built 1
-read_stage $build/5_3_eco.odb
+read_stage $build/5_3_eco.odb later
 set block [ord::get_db_block]
 if {[info exists ::env(ECO_EXTRACT)]} {
   read_extracted {slow fast} $build/5_3_round.spef
@@ -32,6 +32,7 @@ set reports $build/reports
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_round_$corner.spef
 }
+read_stage_constraints
 report_corner_summary $reports/5_3_round.before.timing.txt
 write_report $reports/5_3_round.before.checks.txt {
   report_check_types -max_slew -max_capacitance -max_fanout -violators

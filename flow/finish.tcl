@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/timing.tcl
 source flow/checks.tcl
 set ::clock_tree_built 1
-read_stage $build/5_3_eco.odb
+read_stage $build/5_3_eco.odb later
 set reports $build/reports
 file mkdir $reports
 
@@ -17,6 +17,7 @@ write_def $build/final.def
 write_verilog -remove_cells $route(fill_cells) $build/final.v
 
 read_extracted {slow fast} $build/6_final.spef
+read_stage_constraints
 report_corner_summary $reports/6_final.timing.txt
 report_clock_arrival $reports/6_final.clock.txt
 report_hold_buffers $reports/6_final.hold_buffers.txt

@@ -15,16 +15,27 @@ proc read_corners {corners} {
   }
 }
 
-proc read_stage {odb} {
-  global design
+# A stage that times on extracted parasitics reads its SPEF before the
+# constraints (read_stage ODB later, read_spef, read_stage_constraints).
+# The SDC takes the register nearest the mean clock arrival as its port
+# budgets' reference while it is read, on the wires that the timer holds
+# at that moment.
+proc read_stage {odb {constraints now}} {
   read_corners {slow fast}
   read_db $odb
   apply_dont_use
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
   }
-  read_constraints constraints/$design.func.sdc
+  if {$constraints eq "now"} {
+    read_stage_constraints
+  }
   set_wire_estimates
+}
+
+proc read_stage_constraints {} {
+  global design
+  read_constraints constraints/$design.func.sdc
 }
 
 proc corner_slack {corner side} {

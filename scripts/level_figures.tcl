@@ -66,10 +66,11 @@ if {[llength $missing]} {
 puts "$design database $odb"
 
 set ::clock_tree_built 1
-read_stage $odb
+read_stage $odb later
 foreach corner {slow fast} {
   read_spef -corner $corner ${spef_prefix}_$corner.spef
 }
+read_stage_constraints
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 

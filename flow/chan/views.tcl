@@ -12,13 +12,13 @@ set ::timing_view 1
 if {$source ne "3_place"} {
   set ::clock_tree_built 1
 }
-read_constraints constraints/$design.func.sdc
 if {$source eq "3_place"} {
   set_wire_estimates
   estimate_parasitics -placement
 } else {
   read_extracted $corner $build/6_views.spef
 }
+read_constraints constraints/$design.func.sdc
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
