@@ -37,11 +37,9 @@ endif
 define handoff_copies
 $(HANDOFF)/$(1).gds: $(2)/final.gds $(handoff_sources)
 $(HANDOFF)/$(1).v: $(2)/final.v $(handoff_sources)
-$(HANDOFF)/$(1)_slow.spef: $(2)/6_final_slow.spef $(handoff_sources)
-$(HANDOFF)/$(1)_fast.spef: $(2)/6_final_fast.spef $(handoff_sources)
 $(HANDOFF)/$(1).func.source.sdc: constraints/$(1).func.sdc
 $(HANDOFF)/$(1).shift.source.sdc: constraints/$(1).shift.sdc
-handoff_copied += $(foreach file,.gds .v _slow.spef _fast.spef .func.source.sdc .shift.source.sdc,$(HANDOFF)/$(1)$(file))
+handoff_copied += $(foreach file,.gds .v .func.source.sdc .shift.source.sdc,$(HANDOFF)/$(1)$(file))
 endef
 $(eval $(call handoff_copies,rlt_chan,$(HANDOFF_CHAN)))
 $(eval $(call handoff_copies,rlt_top,$(HANDOFF_TOP)))
@@ -55,19 +53,18 @@ $(handoff_copied):
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The typical parasitics are the final stage's extraction itself, which
-# it writes at the typical corner's scale (1.0) before the slow and fast
-# copies take theirs (read_extracted in flow/timing.tcl).
-define handoff_typical
-$(HANDOFF)/$(1)_typ.spef: $(2)/6_final.spef flow/timing.tcl $(handoff_sources)
-	@mkdir -p $$(@D)
-	@grep -q '^set extraction(scale,typ) 1.0$$$$' flow/timing.tcl \
-	  || { echo "flow/timing.tcl: the typical corner's scale is not 1.0"; exit 1; }
-	@grep -q '^\*C_UNIT 1 PF' $$< || { echo "$$<: C_UNIT is not 1 PF"; exit 1; }
-	cp $$< $$@
+# Parasitics of each corner, extracted from the final database with the
+# rules that the ECO's sign-off configurations give that corner
+# (HANDOFF_RULES_CORNER.rules). The final stage's slow and fast files
+# only scale the typical extraction's C_UNIT.
+HANDOFF_RULES ?= build/kit_update/IHP_rcx_patterns_eco
+
+define handoff_parasitics
+$(HANDOFF)/$(1)_$(3).spef: $(2)/final.odb $(HANDOFF_RULES)_$(3).rules scripts/handoff_views.tcl $(handoff_flow) $(handoff_sources)
+	$$(call handoff_session,DESIGN=$(1) BUILD_DIR=$(2) CHAN_VIEWS=$(HANDOFF_CHAN) HANDOFF_DIR=$(HANDOFF) CORNER=$(3) RULES=$(HANDOFF_RULES)_$(3).rules,scripts/handoff_views.tcl,$(HANDOFF)/logs/$(1)_spef_$(3).log)
 endef
-$(eval $(call handoff_typical,rlt_chan,$(HANDOFF_CHAN)))
-$(eval $(call handoff_typical,rlt_top,$(HANDOFF_TOP)))
+$(foreach corner,$(handoff_corners),$(eval $(call handoff_parasitics,rlt_chan,$(HANDOFF_CHAN),$(corner))))
+$(foreach corner,$(handoff_corners),$(eval $(call handoff_parasitics,rlt_top,$(HANDOFF_TOP),$(corner))))
 
 # The top's timing views, one corner a session, since with several
 # corners loaded the fast view gets the slow delays, and its abstract.

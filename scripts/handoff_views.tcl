@@ -26,6 +26,16 @@ if {![info exists ::env(CORNER)]} {
 }
 
 set corner $::env(CORNER)
+
+# parasitics with the corner's own rules, which carry its spread
+if {[info exists ::env(RULES)]} {
+  read_db $build/final.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RULES)
+  write_spef $out/${design}_$corner.spef
+  exit
+}
+
 read_libs $corner
 read_db $build/final.odb
 
