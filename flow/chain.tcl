@@ -10,11 +10,12 @@ global_route -congestion_iterations $route(congestion_iterations) -allow_congest
 estimate_parasitics -global_routing
 
 # The chain between the clock port and the top's tree was sized on
-# placement estimates, and the routed tree comes out about 0.35 ns later
-# than those at slow. The chain is sized again here, on the global routes,
-# so that the top's registers meet the blocks' registers: each block's
-# clock pin plus the mean arrival of its registers in the block's own
-# final timing (its view's insertion delay reads 0.08 ns short of that).
+# placement estimates, and the routed tree of buf_4 leaves comes out about
+# 0.5 ns later than those at slow. The chain is sized again here, on the
+# global routes, so that the top's registers meet the blocks' registers:
+# each block's clock pin plus the mean arrival of its registers in the
+# block's own final timing (its view's insertion delay reads 0.08 ns short
+# of that).
 if {[llength $cts(blocks)]} {
   set channel [open $cts(block_report)]
   set text [read $channel]

@@ -47,6 +47,7 @@ foreach inst [macro_instances $cts(blocks)] {
 }
 
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+  -tree_buf $cts(tree_buffer) -sink_clustering_buffer $cts(sink_buffer) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_diameter) \
   -distance_between_buffers $cts(buffer_distance) -repair_clock_nets

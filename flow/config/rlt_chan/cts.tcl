@@ -2,9 +2,20 @@
 # at most.
 set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(clock_port) clk_core
-set cts(root_buffer) sg13g2_buf_16
 set cts(cluster_size) 8
-set cts(cluster_diameter) 100
+
+# A leaf of eight flops needs no more than a buf_4, and the levels above it a
+# buf_8. The tree builder also puts the root buffer at the end of every
+# branch of its H-tree, so the root is a buf_8 too (clock power at typical
+# 17.5 mW with buf_16 throughout, 9.2 mW so).
+set cts(sink_buffer) sg13g2_buf_4
+set cts(tree_buffer) sg13g2_buf_8
+set cts(root_buffer) sg13g2_buf_8
+
+# Clusters 60 um across keep the buf_4 leaves' clock-pin slew near 0.1 ns at
+# typical (0.12 ns at 100 um) for 0.03 mW more.
+set cts(cluster_diameter) 60
+
 set cts(buffer_distance) 200
 set cts(wire_layer) Metal4
 
