@@ -56,6 +56,7 @@ module rlt_chan #(
   localparam int EGRESS_DEPTH = (MAP_LANES < 64) ? 5 : 4;
 
   logic         srst_n;
+  logic         gates_open;
 
   logic         search;
   logic [3:0]   search_tag;
@@ -76,8 +77,10 @@ module rlt_chan #(
 
   logic         rd_slot;
   logic         rd_en;
+  logic         rd_bins;
   logic [7:0]   rd_addr;
   logic [63:0]  word;
+  logic         word_valid;
 
   logic         c2_wr_sweep;
   logic         c2_wr_bins;
@@ -127,10 +130,14 @@ module rlt_chan #(
     .srst_out_n (srst_n)
   );
 
+  // scan shift clocks every flop
+  assign gates_open = scan_en | test_mode;
+
   rlt_fdq u_fdq (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
     .srst_n        (srst_n),
+    .scan_en       (gates_open),
     .seq_cmd_valid (seq_cmd_valid),
     .seq_cmd_data  (seq_cmd_data),
     .seq_cmd_ready (seq_cmd_ready),
@@ -158,6 +165,7 @@ module rlt_chan #(
     .clk           (clk_core),
     .rst_n         (rst_core_n),
     .srst_n        (srst_n),
+    .scan_en       (gates_open),
     .ch_rd_valid   (ch_rd_valid),
     .ch_rd_data    (ch_rd_data),
     .ch_rd_last    (ch_rd_last),
@@ -180,8 +188,10 @@ module rlt_chan #(
     .llr_ready     (llr_ready),
     .rd_slot       (rd_slot),
     .rd_en         (rd_en),
+    .rd_bins       (rd_bins),
     .rd_addr       (rd_addr),
     .word          (word),
+    .word_valid    (word_valid),
     .c2_wr_sweep   (c2_wr_sweep),
     .c2_wr_bins    (c2_wr_bins),
     .c2_use_dout   (c2_use_dout),
@@ -214,8 +224,10 @@ module rlt_chan #(
     .clk       (clk_core),
     .srst_n    (srst_n),
     .test_mode (test_mode),
+    .scan_en   (gates_open),
     .rd_slot   (rd_slot),
     .rd_en     (rd_en),
+    .rd_bins   (rd_bins),
     .rd_addr   (rd_addr),
     .wr_sweep  (c2_wr_sweep),
     .wr_bins   (c2_wr_bins),
@@ -230,7 +242,9 @@ module rlt_chan #(
 
   rlt_binupd u_binupd (
     .clk         (clk_core),
+    .scan_en     (gates_open),
     .word        (word),
+    .word_valid  (word_valid),
     .dout0       (dout0),
     .dout1       (dout1),
     .dout2       (dout2),
@@ -241,9 +255,9 @@ module rlt_chan #(
     .c2_beat     (c2_beat),
     .c2_slot     (c2_slot),
     .c3_xor      (c3_xor),
-    .writeback0         (writeback0),
-    .writeback1         (writeback1),
-    .writeback2         (writeback2),
+    .writeback0  (writeback0),
+    .writeback1  (writeback1),
+    .writeback2  (writeback2),
     .map0        (map0),
     .map1        (map1),
     .map2        (map2),
@@ -256,7 +270,7 @@ module rlt_chan #(
   ) u_mapper (
     .clk        (clk_core),
     .srst_n     (srst_n),
-    .scan_en    (scan_en),
+    .scan_en    (gates_open),
     .tab_valid  (tab_valid),
     .tab_slot   (tab_slot),
     .tab_data   (tab_data),
@@ -280,6 +294,7 @@ module rlt_chan #(
   ) u_egress (
     .clk       (clk_core),
     .srst_n    (srst_n),
+    .scan_en   (gates_open),
     .in_valid  (beat_valid),
     .in_first  (beat_first),
     .in_last   (beat_last),
@@ -297,6 +312,7 @@ module rlt_chan #(
     .clk            (clk_core),
     .srst_n         (srst_n),
     .test_mode      (test_mode),
+    .scan_en        (gates_open),
     .flips          (flips),
     .c4_xor         (c4_xor),
     .c4_word0       (c4_word0),

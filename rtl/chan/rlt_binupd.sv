@@ -1,7 +1,9 @@
 module rlt_binupd (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic [63:0] word,
+  input  logic        word_valid,
   input  logic [63:0] dout0,
   input  logic [63:0] dout1,
   input  logic [63:0] dout2,
@@ -41,10 +43,26 @@ module rlt_binupd (
   logic [5:0]  half_sum [2];
   logic [6:0]  flips_q;
   logic [6:0]  flip_sum;
+  logic        write_any;
+  logic        word_clk;
+  logic        writeback0_clk;
+  logic        writeback_bins_clk;
+  logic        map_clk;
+  logic        group_clk;
 
-  // the west-edge word is held until the next acceptance, two cycles on
-  always_ff @(posedge clk) begin
-    word_q <= word;
+  // the west-edge word is taken the cycle after its acceptance and held
+  // until the next one
+  rlt_clkgate u_word_gate (
+    .clk     (clk),
+    .enable  (word_valid),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (word_valid) begin
+      word_q <= word;
+    end
   end
 
   // bin update
@@ -61,16 +79,45 @@ module rlt_binupd (
   end
 
   // write-back and mapper selects are kept in separate registers, so that
-  // no bin bit drives the macro pins and the table muxes together
-  always_ff @(posedge clk) begin
-    if (c2_wr_sweep | c2_wr_bins) begin
+  // no bin bit drives the macro pins and the table muxes together. planes 1
+  // and 2 are written with bins only, so a sweep leaves their registers.
+  assign write_any = c2_wr_sweep | c2_wr_bins;
+
+  rlt_clkgate u_writeback0_gate (
+    .clk     (clk),
+    .enable  (write_any),
+    .scan_en (scan_en),
+    .gclk    (writeback0_clk)
+  );
+
+  rlt_clkgate u_writeback_bins_gate (
+    .clk     (clk),
+    .enable  (c2_wr_bins),
+    .scan_en (scan_en),
+    .gclk    (writeback_bins_clk)
+  );
+
+  always_ff @(posedge writeback0_clk) begin
+    if (write_any) begin
       writeback0_q <= c2_wr_sweep ? word_q : bin0;
+    end
+  end
+
+  always_ff @(posedge writeback_bins_clk) begin
+    if (c2_wr_bins) begin
       writeback1_q <= bin1;
       writeback2_q <= bin2;
     end
   end
 
-  always_ff @(posedge clk) begin
+  rlt_clkgate u_map_gate (
+    .clk     (clk),
+    .enable  (c2_beat),
+    .scan_en (scan_en),
+    .gclk    (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
     if (c2_beat) begin
       map0_q <= bin0;
       map1_q <= bin1;
@@ -95,7 +142,14 @@ module rlt_binupd (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rlt_clkgate u_group_gate (
+    .clk     (clk),
+    .enable  (c2_xor),
+    .scan_en (scan_en),
+    .gclk    (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     if (c2_xor) begin
       group_q <= group_count;
     end

@@ -3,6 +3,7 @@ module rlt_egress #(
 ) (
   input  logic         clk,
   input  logic         srst_n,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   input  logic         in_first,
@@ -21,7 +22,7 @@ module rlt_egress #(
   localparam int PW = (DEPTH <= 2) ? 1 : (DEPTH <= 4) ? 2 : 3;
   localparam int CONTROL = 3 * PW + 5;
 
-  logic [258:0]  entry_q [DEPTH];
+  logic [258:0]  entry [DEPTH];
   logic [PW-1:0] write_ptr_q;
   logic [PW-1:0] read_ptr_q;
   logic [PW:0]   fill_q;
@@ -39,6 +40,8 @@ module rlt_egress #(
   logic          push_taken;
   logic          push_held;
   logic          out_free;
+  logic          out_load;
+  logic          out_clk;
   logic          valid_held;
   logic [CONTROL-1:0] control_taken;
   logic [CONTROL-1:0] control_held;
@@ -59,19 +62,34 @@ module rlt_egress #(
 
   // the incoming beat is written to the free entry even when it goes
   // straight to the output, which keeps llr_ready off the entry enables
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (in_valid & (write_ptr_q == PW'(k))) begin
-        entry_q[k] <= in_beat;
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic         load;
+    logic         entry_clk;
+    logic [258:0] entry_q;
+
+    assign load = in_valid & (write_ptr_q == PW'(k));
+
+    rlt_clkgate u_gate (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (load) begin
+        entry_q <= in_beat;
       end
     end
+
+    assign entry[k] = entry_q;
   end
 
   assign write_next = (write_ptr_q == PW'(DEPTH - 1)) ? '0 : write_ptr_q + 1'b1;
   assign read_next = (read_ptr_q == PW'(DEPTH - 1)) ? '0 : read_ptr_q + 1'b1;
 
   // beat that an empty or freed output register takes
-  assign head_beat = fifo_empty ? in_beat : entry_q[read_ptr_q];
+  assign head_beat = fifo_empty ? in_beat : entry[read_ptr_q];
   assign head_valid = ~fifo_empty | in_valid;
 
   // next state with the output beat taken and with it held, both from
@@ -121,20 +139,28 @@ module rlt_egress #(
     end
   end
 
-  // output register at the pins. an empty register loads the head whether
-  // or not it is valid.
+  // output register at the pins. it loads only a valid head, so the data
+  // hold while no beat is offered.
   assign out_free = ~out_valid_q | llr_ready;
+  assign out_load = out_free & head_valid;
 
   for (genvar i = 0; i < 256; i++) begin : g_out
     sg13g2_mux2_1 u_pick (
       .A0 (out_q[i]),
       .A1 (head_beat[i]),
-      .S  (out_free),
+      .S  (out_load),
       .X  (out_next[i])
     );
   end
 
-  always_ff @(posedge clk) begin
+  rlt_clkgate u_out_gate (
+    .clk     (clk),
+    .enable  (out_load),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     out_q <= out_next;
   end
 

@@ -2,6 +2,7 @@ module rlt_fdq (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        srst_n,
+  input  logic        scan_en,
 
   input  logic        seq_cmd_valid,
   input  logic [31:0] seq_cmd_data,
@@ -34,7 +35,7 @@ module rlt_fdq (
   logic        cmd_valid_q;
   logic        cmd_valid_pin_q;
   logic [31:0] cmd_data_q;
-  logic [15:0] entry_q [4];
+  logic [15:0] entry [4];
   logic [1:0]  read_ptr_q;
   logic [2:0]  count_q;
   logic [3:0]  lost_q;
@@ -55,6 +56,8 @@ module rlt_fdq (
   logic [1:0]  oldest;
   logic        ready_state;
   logic [2:0]  count_left;
+  logic        cmd_data_load;
+  logic        cmd_data_clk;
 
   assign push = seq_cmd_valid & ready_q;
 
@@ -84,7 +87,17 @@ module rlt_fdq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the gate also opens in reset, which loads the marker
+  assign cmd_data_load = ~srst_n | push;
+
+  rlt_clkgate u_cmd_data_gate (
+    .clk     (clk),
+    .enable  (cmd_data_load),
+    .scan_en (scan_en),
+    .gclk    (cmd_data_clk)
+  );
+
+  always_ff @(posedge cmd_data_clk) begin
     if (!srst_n) begin
       cmd_data_q <= MARKER;
     end else if (push) begin
@@ -112,19 +125,34 @@ module rlt_fdq (
   // command has left on ch_cmd.
   assign write_ptr = read_ptr_q + count_q[1:0];
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (push_q & (write_ptr == 2'(i))) begin
-        entry_q[i] <= cmd_data_q[15:0];
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic        load;
+    logic        entry_clk;
+    logic [15:0] entry_q;
+
+    assign load = push_q & (write_ptr == 2'(i));
+
+    rlt_clkgate u_gate (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (load) begin
+        entry_q <= cmd_data_q[15:0];
       end
     end
+
+    assign entry[i] = entry_q;
   end
 
   // entries in queue order, oldest first
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       slot[r] = read_ptr_q + 2'(r);
-      ordered[r] = entry_q[slot[r]];
+      ordered[r] = entry[slot[r]];
     end
   end
 
@@ -210,7 +238,7 @@ module rlt_fdq (
   end
 
   assign lost_valid = (lost_q != 4'd0) | lost_any;
-  assign lost_desc = entry_q[oldest];
+  assign lost_desc = entry[oldest];
 
   always_comb begin
     lost_d = lost_q | lost_new;

@@ -2,6 +2,7 @@ module rlt_hist (
   input  logic        clk,
   input  logic        srst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic [6:0]  flips,
   input  logic        c4_xor,
@@ -36,6 +37,8 @@ module rlt_hist (
   logic [255:0] written_q;
   logic [7:0]   entry_addr;
   logic [7:0]   row_clear;
+  logic         written_load;
+  logic         written_clk;
 
   logic         pending_q;
   logic [7:0]   pending_addr_q;
@@ -68,6 +71,10 @@ module rlt_hist (
   logic         ack_q;
   logic [15:0]  data_q;
   logic         data_written_q;
+  logic         returned;
+  logic         return_clk;
+  logic         answer_load;
+  logic         answer_clk;
 
   assign entry_addr = {c4_level, c4_shift};
 
@@ -111,7 +118,17 @@ module rlt_hist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the gate also opens in reset, which clears the flags
+  assign written_load = ~srst_n | c4_clear_row | lost_clear | c4_unmark | write_q;
+
+  rlt_clkgate u_written_gate (
+    .clk     (clk),
+    .enable  (written_load),
+    .scan_en (scan_en),
+    .gclk    (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
     if (!srst_n) begin
       written_q <= '0;
     end else begin
@@ -177,8 +194,21 @@ module rlt_hist (
     .dout      (macro_dout)
   );
 
-  always_ff @(posedge clk) begin
-    dout_q <= macro_dout;
+  // read data and their address, loaded as the data leave the macro
+  assign returned = read_search_q | read_port_q;
+
+  rlt_clkgate u_return_gate (
+    .clk     (clk),
+    .enable  (returned),
+    .scan_en (scan_en),
+    .gclk    (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    if (returned) begin
+      dout_q <= macro_dout;
+      back_addr_q <= read_addr_q;
+    end
   end
 
   // read return pipeline
@@ -202,7 +232,6 @@ module rlt_hist (
 
   always_ff @(posedge clk) begin
     read_addr_q <= addr_q;
-    back_addr_q <= read_addr_q;
   end
 
   // an unwritten entry reads as zero, so neither the search nor the port
@@ -218,6 +247,7 @@ module rlt_hist (
   rlt_valley u_valley (
     .clk         (clk),
     .srst_n      (srst_n),
+    .scan_en     (scan_en),
     .start       (search_start),
     .start_level (search_level),
     .req         (search_req),
@@ -236,14 +266,27 @@ module rlt_hist (
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       ack_q <= 1'b0;
-      data_q <= 16'd0;
-      data_written_q <= 1'b0;
     end else begin
       ack_q <= back_port_q;
-      if (back_port_q) begin
-        data_q <= back_count;
-        data_written_q <= back_written;
-      end
+    end
+  end
+
+  assign answer_load = ~srst_n | back_port_q;
+
+  rlt_clkgate u_answer_gate (
+    .clk     (clk),
+    .enable  (answer_load),
+    .scan_en (scan_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (!srst_n) begin
+      data_q <= 16'd0;
+      data_written_q <= 1'b0;
+    end else if (back_port_q) begin
+      data_q <= back_count;
+      data_written_q <= back_written;
     end
   end
 

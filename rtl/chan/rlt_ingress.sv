@@ -4,6 +4,7 @@ module rlt_ingress #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        srst_n,
+  input  logic        scan_en,
 
   input  logic        ch_rd_valid,
   input  logic [63:0] ch_rd_data,
@@ -30,8 +31,10 @@ module rlt_ingress #(
 
   output logic        rd_slot,
   output logic        rd_en,
+  output logic        rd_bins,
   output logic [7:0]  rd_addr,
   output logic [63:0] word,
+  output logic        word_valid,
 
   output logic        c2_wr_sweep,
   output logic        c2_wr_bins,
@@ -71,6 +74,7 @@ module rlt_ingress #(
   logic          ready_q;
   logic          ready_pin_q;
   logic          read_ready_q;
+  logic          read_bins_q;
   logic [2:0]    queued_q;
   logic [7:0]    next_idx_q;
   logic [CW-1:0] credit_q;
@@ -149,15 +153,21 @@ module rlt_ingress #(
   logic [4:0]    prev_shift_d;
 
   logic          next_read;
+  logic          next_bins;
   logic          next_beat;
   logic          ready_d;
   logic          read_ready_d;
+  logic          read_bins_d;
   logic [CW-1:0] credit_left;
   logic [CW-1:0] credit_taken;
   logic          ready_held;
   logic          ready_taken;
   logic          read_held;
   logic          read_taken;
+  logic          bins_held;
+  logic          bins_taken;
+  logic          e0_clk;
+  logic          frm_clk;
   logic [CW-1:0] credit_d;
   logic          credit_spare;
 
@@ -172,7 +182,14 @@ module rlt_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  rlt_clkgate u_e0_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (e0_clk)
+  );
+
+  always_ff @(posedge e0_clk) begin
     if (accept) begin
       e0_data_q <= ch_rd_data;
       e0_last_q <= ch_rd_last;
@@ -182,6 +199,7 @@ module rlt_ingress #(
   end
 
   assign word = e0_data_q;
+  assign word_valid = e0_valid_q;
 
   // word and frame decode. after a reset every word is dropped up to the
   // last word of the marker's frame.
@@ -307,37 +325,55 @@ module rlt_ingress #(
     end
   end
 
+  // frame descriptor, loaded by word 0
+  rlt_clkgate u_frm_gate (
+    .clk     (clk),
+    .enable  (first_word),
+    .scan_en (scan_en),
+    .gclk    (frm_clk)
+  );
+
+  always_ff @(posedge frm_clk) begin
+    if (first_word) begin
+      frm_tag_q <= frm_tag_d;
+      frm_sweep_q <= frm_sweep_d;
+      frm_final_q <= frm_final_d;
+      frm_level_q <= frm_level_d;
+      frm_shift_q <= frm_shift_d;
+      frm_slot_q <= frm_slot_d;
+      frm_wr_sweep_q <= frm_wr_sweep_d;
+      frm_wr_bins_q <= frm_wr_bins_d;
+      frm_use_dout_q <= frm_use_dout_d;
+      frm_xor_q <= frm_xor_d;
+      frm_beat_q <= frm_beat_d;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    frm_tag_q <= frm_tag_d;
-    frm_sweep_q <= frm_sweep_d;
-    frm_final_q <= frm_final_d;
-    frm_level_q <= frm_level_d;
-    frm_shift_q <= frm_shift_d;
-    frm_slot_q <= frm_slot_d;
-    frm_wr_sweep_q <= frm_wr_sweep_d;
-    frm_wr_bins_q <= frm_wr_bins_d;
-    frm_use_dout_q <= frm_use_dout_d;
-    frm_xor_q <= frm_xor_d;
-    frm_beat_q <= frm_beat_d;
     prev_level_q <= prev_level_d;
     prev_shift_q <= prev_shift_d;
   end
 
-  // ready, the read enable and the queue count are registered a cycle ahead
-  // of the acceptance, so the next word is judged on the state after this
-  // edge. a push in this cycle is left out because its frame cannot arrive
-  // before the following slot. word 0 is read before its tag is searched,
-  // and the data of a discarded frame are never used.
+  // ready, the read enables and the queue count are registered a cycle
+  // ahead of the acceptance, so the next word is judged on the state after
+  // this edge. a push in this cycle is left out because its frame cannot
+  // arrive before the following slot. word 0 is read before its tag is
+  // searched, and the data of a discarded frame are never used. planes 1
+  // and 2 are read only for a soft pass that adds to the bins, since a
+  // sweep uses plane 0 alone.
   always_comb begin
     if (word0_d) begin
       next_read = ~resync_d & (kept != 3'd0);
+      next_bins = next_read;
       next_beat = ~resync_d & final_queued;
     end else if (first_word) begin
       // word 1 is judged on the descriptor alone, ahead of its checks
       next_read = found;
+      next_bins = found & desc_soft & ~desc_first;
       next_beat = found & desc_soft & desc_final;
     end else begin
       next_read = ~drop_d & frm_ok_q & (frm_use_dout_q | frm_xor_q);
+      next_bins = ~drop_d & frm_ok_q & frm_use_dout_q;
       next_beat = ~drop_d & frm_ok_q & frm_beat_q;
     end
   end
@@ -354,6 +390,8 @@ module rlt_ingress #(
   assign ready_taken = ~slot_q & ~single & (~next_beat | credit_spare | llr_valid);
   assign read_held = ready_held & next_read;
   assign read_taken = ready_taken & next_read;
+  assign bins_held = ready_held & next_bins;
+  assign bins_taken = ready_taken & next_bins;
 
   // llr_ready picks each outcome through a kit mux, as in the egress
   sg13g2_mux2_1 u_pick_ready (
@@ -370,6 +408,13 @@ module rlt_ingress #(
     .X  (read_ready_d)
   );
 
+  sg13g2_mux2_1 u_pick_bins (
+    .A0 (bins_held),
+    .A1 (bins_taken),
+    .S  (llr_ready),
+    .X  (read_bins_d)
+  );
+
   for (genvar i = 0; i < CW; i++) begin : g_credit
     sg13g2_mux2_1 u_pick (
       .A0 (credit_left[i]),
@@ -384,6 +429,7 @@ module rlt_ingress #(
       slot_q <= 1'b0;
       ready_q <= 1'b0;
       read_ready_q <= 1'b0;
+      read_bins_q <= 1'b0;
       queued_q <= 3'd0;
       next_idx_q <= 8'd0;
       credit_q <= CW'(CREDITS);
@@ -391,6 +437,7 @@ module rlt_ingress #(
       slot_q <= ~slot_q;
       ready_q <= ready_d;
       read_ready_q <= read_ready_d;
+      read_bins_q <= read_bins_d;
       queued_q <= kept;
       next_idx_q <= idx_d;
       credit_q <= credit_d;
@@ -411,6 +458,7 @@ module rlt_ingress #(
   assign ch_rd_ready = ready_pin_q;
   assign rd_slot = slot_q;
   assign rd_en = ch_rd_valid & read_ready_q;
+  assign rd_bins = ch_rd_valid & read_bins_q;
   assign rd_addr = next_idx_q;
 
   // word and frame pipeline

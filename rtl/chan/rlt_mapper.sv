@@ -37,6 +37,8 @@ module rlt_mapper #(
   logic        last_q;
   logic        error_q;
   logic [255:0] llr_q;
+  logic         load_clk;
+  logic         beat_clk;
 
   logic [31:0]        chosen [COPIES];
   logic [2:0]         lane_bin [LANES];
@@ -51,7 +53,14 @@ module rlt_mapper #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  rlt_clkgate u_load_gate (
+    .clk     (clk),
+    .enable  (tab_valid),
+    .scan_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     if (tab_valid) begin
       load_slot_q <= tab_slot;
       load_data_q <= tab_data;
@@ -108,7 +117,14 @@ module rlt_mapper #(
     assign mapped[4*i +: 4] = chosen[i/8][4*lane_bin[i] +: 4];
   end
 
-  // mapped beat register
+  // mapped beat register, loaded only with a word
+  rlt_clkgate u_beat_gate (
+    .clk     (clk),
+    .enable  (c3_beat),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
   if (LANES == 64) begin : g_one_pass
     for (genvar i = 0; i < 64; i++) begin : g_bin
       assign lane_bin[i] = {map2[i], map1[i], map0[i]};
@@ -122,11 +138,14 @@ module rlt_mapper #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      llr_q <= mapped;
+    always_ff @(posedge beat_clk) begin
+      if (c3_beat) begin
+        llr_q <= mapped;
+      end
     end
   end else begin : g_two_pass
     logic half_q;
+    logic high_clk;
 
     // the low lanes are mapped on the first edge, the high lanes on the next
     for (genvar i = 0; i < 32; i++) begin : g_bin
@@ -143,17 +162,27 @@ module rlt_mapper #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    rlt_clkgate u_high_gate (
+      .clk     (clk),
+      .enable  (half_q),
+      .scan_en (scan_en),
+      .gclk    (high_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
       if (c3_beat) begin
         llr_q[127:0] <= mapped;
       end
+    end
+
+    always_ff @(posedge high_clk) begin
       if (half_q) begin
         llr_q[255:128] <= mapped;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (c3_beat) begin
       first_q <= c3_first;
       last_q <= c3_last;

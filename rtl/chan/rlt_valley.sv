@@ -1,6 +1,7 @@
 module rlt_valley (
   input  logic        clk,
   input  logic        srst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [2:0]  start_level,
@@ -37,12 +38,12 @@ module rlt_valley (
   logic [3:0]  stage_valid_q;
   logic [3:0]  stage_candidate_q;
   logic [3:0]  stage_last_q;
-  logic [4:0]  stage_shift_q [4];
-  logic [15:0] middle_q [3];
+  logic [3:0][4:0] stage_shift_q;
+  logic [2:0][15:0] middle_q;
   logic [7:0]  far_high_q;
   logic [7:0]  entry_high_q;
   logic [8:0]  outer_low_q;
-  logic [16:0] outer_q [2];
+  logic [1:0][16:0] outer_q;
   logic [9:0]  smooth_low_q;
   logic [17:0] smooth_q;
 
@@ -59,6 +60,11 @@ module rlt_valley (
   logic        res_found_q;
   logic [4:0]  res_valley_q;
   logic        found;
+  logic        entry_clk;
+  logic [3:0]  stage_load;
+  logic [3:0]  stage_clk;
+  logic        best_load;
+  logic        best_clk;
 
   // row read requests, one entry per grant
   always_ff @(posedge clk) begin
@@ -103,7 +109,14 @@ module rlt_valley (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rlt_clkgate u_entry_gate (
+    .clk     (clk),
+    .enable  (entry_valid),
+    .scan_en (scan_en),
+    .gclk    (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (entry_valid) begin
       in_count_q <= entry_count;
       in_written_q <= entry_written;
@@ -112,7 +125,8 @@ module rlt_valley (
 
   // entries come back in order, and entry s completes the window of
   // candidate s-1. each add is split at bit 8 over two stages to keep the
-  // carry chains short.
+  // carry chains short. a stage loads only when the one before it holds an
+  // entry.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       near_written_q <= 1'b0;
@@ -130,37 +144,63 @@ module rlt_valley (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign stage_load = {stage_valid_q[2:0], in_valid_q};
+
+  for (genvar k = 0; k < 4; k++) begin : g_stage
+    rlt_clkgate u_gate (
+      .clk     (clk),
+      .enable  (stage_load[k]),
+      .scan_en (scan_en),
+      .gclk    (stage_clk[k])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
     if (in_valid_q) begin
       near_count_q <= in_count_q;
       far_count_q <= near_count_q;
+
+      // outer entries, low half
+      outer_low_q <= {1'b0, far_count_q[7:0]} + {1'b0, in_count_q[7:0]};
+      far_high_q <= far_count_q[15:8];
+      entry_high_q <= in_count_q[15:8];
+      middle_q[0] <= near_count_q;
+      stage_candidate_q[0] <= (in_shift_q >= 5'd2) & far_written_q & near_written_q & in_written_q;
+      stage_last_q[0] <= in_shift_q == 5'd31;
+      stage_shift_q[0] <= in_shift_q - 5'd1;
     end
+  end
 
-    // outer entries, low half
-    outer_low_q <= {1'b0, far_count_q[7:0]} + {1'b0, in_count_q[7:0]};
-    far_high_q <= far_count_q[15:8];
-    entry_high_q <= in_count_q[15:8];
-    middle_q[0] <= near_count_q;
-    stage_candidate_q[0] <= (in_shift_q >= 5'd2) & far_written_q & near_written_q & in_written_q;
-    stage_last_q[0] <= in_shift_q == 5'd31;
-    stage_shift_q[0] <= in_shift_q - 5'd1;
+  // outer entries, high half
+  always_ff @(posedge stage_clk[1]) begin
+    if (stage_valid_q[0]) begin
+      outer_q[0] <= {{1'b0, far_high_q} + {1'b0, entry_high_q} + {8'd0, outer_low_q[8]}, outer_low_q[7:0]};
+      middle_q[1] <= middle_q[0];
+      stage_candidate_q[1] <= stage_candidate_q[0];
+      stage_last_q[1] <= stage_last_q[0];
+      stage_shift_q[1] <= stage_shift_q[0];
+    end
+  end
 
-    // outer entries, high half
-    outer_q[0] <= {{1'b0, far_high_q} + {1'b0, entry_high_q} + {8'd0, outer_low_q[8]}, outer_low_q[7:0]};
-    middle_q[1] <= middle_q[0];
+  // twice the middle entry, low half
+  always_ff @(posedge stage_clk[2]) begin
+    if (stage_valid_q[1]) begin
+      smooth_low_q <= {1'b0, outer_q[0][8:0]} + {1'b0, middle_q[1][7:0], 1'b0};
+      outer_q[1] <= outer_q[0];
+      middle_q[2] <= middle_q[1];
+      stage_candidate_q[2] <= stage_candidate_q[1];
+      stage_last_q[2] <= stage_last_q[1];
+      stage_shift_q[2] <= stage_shift_q[1];
+    end
+  end
 
-    // twice the middle entry, low half
-    smooth_low_q <= {1'b0, outer_q[0][8:0]} + {1'b0, middle_q[1][7:0], 1'b0};
-    outer_q[1] <= outer_q[0];
-    middle_q[2] <= middle_q[1];
-
-    // twice the middle entry, high half
-    smooth_q <= {{1'b0, outer_q[1][16:9]} + {1'b0, middle_q[2][15:8]} + {8'd0, smooth_low_q[9]}, smooth_low_q[8:0]};
-
-    for (int k = 1; k < 4; k++) begin
-      stage_candidate_q[k] <= stage_candidate_q[k-1];
-      stage_last_q[k] <= stage_last_q[k-1];
-      stage_shift_q[k] <= stage_shift_q[k-1];
+  // twice the middle entry, high half
+  always_ff @(posedge stage_clk[3]) begin
+    if (stage_valid_q[2]) begin
+      smooth_q <= {{1'b0, outer_q[1][16:9]} + {1'b0, middle_q[2][15:8]} + {8'd0, smooth_low_q[9]}, smooth_low_q[8:0]};
+      stage_candidate_q[3] <= stage_candidate_q[2];
+      stage_last_q[3] <= stage_last_q[2];
+      stage_shift_q[3] <= stage_shift_q[2];
     end
   end
 
@@ -171,14 +211,30 @@ module rlt_valley (
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      have_q <= 1'b0;
       done_q <= 1'b0;
+    end else begin
+      done_q <= stage_valid_q[3] & stage_last_q[3];
+    end
+  end
+
+  // the gate also opens in reset
+  assign best_load = ~srst_n | start | (stage_valid_q[3] & stage_candidate_q[3]);
+
+  rlt_clkgate u_best_gate (
+    .clk     (clk),
+    .enable  (best_load),
+    .scan_en (scan_en),
+    .gclk    (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    if (!srst_n) begin
+      have_q <= 1'b0;
       best_q <= 18'd0;
       best_shift_q <= 5'd0;
       lowest_q <= 5'd0;
       highest_q <= 5'd0;
     end else begin
-      done_q <= stage_valid_q[3] & stage_last_q[3];
       if (start) begin
         have_q <= 1'b0;
       end else if (stage_valid_q[3] & stage_candidate_q[3]) begin
