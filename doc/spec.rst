@@ -246,7 +246,9 @@ the pointer whose ``llr_valid`` is set, and the pointer then moves to the
 channel after the granted one. A grant is given only while the output
 buffer holds at most one beat, so ``llr_ready`` comes from registered state
 and ``dec_llr_ready`` drives only the buffer. The buffer passes one beat per
-cycle while the decoder is ready. Two partitions in final passes at once
+cycle while the decoder is ready. Its registers load only with a beat, so
+``dec_llr_data``, ``dec_llr_chan`` and the three flags hold the last beat
+while ``dec_llr_valid`` is low. Two partitions in final passes at once
 each get a beat every second cycle. Four at once share the port, and their
 frames then take up to 1,024 cycles.
 

@@ -80,6 +80,7 @@ module rlt_top (
   logic rst_core_sync_n;
   logic srst_core_n;
   logic rst_reg_sync_n;
+  logic gate_bypass;
 
   // partition ports
   logic [3:0]        seq_cmd_valid;
@@ -339,9 +340,13 @@ module rlt_top (
 
   // shared units
 
+  // the top's clock gates open for scan shift and in test mode
+  assign gate_bypass = scan_en | test_mode;
+
   rlt_retry u_retry (
     .clk             (clk_core),
     .srst_n          (srst_core_n),
+    .gate_bypass     (gate_bypass),
     .cmd_write       (cmd_write),
     .cmd_data        (cmd_data),
     .sweep_step      (sweep_step),
@@ -382,6 +387,7 @@ module rlt_top (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
     .srst_n          (srst_core_n),
+    .gate_bypass     (gate_bypass),
     .table_req       (table_req),
     .table_level     (table_level),
     .table_valley    (table_valley),
@@ -408,6 +414,7 @@ module rlt_top (
     .clk           (clk_core),
     .rst_n         (rst_core_sync_n),
     .srst_n        (srst_core_n),
+    .gate_bypass   (gate_bypass),
     .llr_valid     (llr_valid),
     .llr_data      (llr_data),
     .llr_first     (llr_first),
@@ -429,6 +436,7 @@ module rlt_top (
     .srst_core_n (srst_core_n),
     .clk_reg     (clk_reg),
     .rst_reg_n   (rst_reg_sync_n),
+    .gate_bypass (gate_bypass),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),
@@ -461,6 +469,7 @@ module rlt_top (
     .clk          (clk_core),
     .srst_n       (srst_core_n),
     .test_mode    (test_mode),
+    .gate_bypass  (gate_bypass),
     .retry_req    (retry_offs_req),
     .retry_write  (retry_offs_write),
     .retry_chan   (retry_offs_chan),

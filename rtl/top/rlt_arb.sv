@@ -2,6 +2,7 @@ module rlt_arb (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              srst_n,
+  input  logic              gate_bypass,
 
   // partition beats
   input  logic [3:0]        llr_valid,
@@ -26,6 +27,10 @@ module rlt_arb (
   logic [3:0]   grant;
   logic [1:0]   grant_chan;
   logic         buffer_full;
+  logic         select_low;
+  logic         select_high;
+  logic         select_low_q;
+  logic         select_high_q;
   logic [258:0] beat_low;
   logic [258:0] beat_high;
 
@@ -57,16 +62,32 @@ module rlt_arb (
     end
   end
 
+  // A first-level mux keeps its last channel while neither of its channels
+  // is chosen, so that its 259 wires do not swap to the idle partition's
+  // data between the beats of a single active one.
+  assign select_low  = choice[1] | (select_low_q & ~llr_valid[0]);
+  assign select_high = choice[3] | (select_high_q & ~llr_valid[2]);
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      select_low_q <= 1'b0;
+      select_high_q <= 1'b0;
+    end else begin
+      select_low_q <= select_low;
+      select_high_q <= select_high;
+    end
+  end
+
   // first level, placed at the LLR pins of u_chan1 and u_chan2
   rlt_arb_mux u_mux01 (
-    .select (choice[1]),
+    .select (select_low),
     .beat_a ({llr_data[0], llr_first[0], llr_last[0], llr_error[0]}),
     .beat_b ({llr_data[1], llr_first[1], llr_last[1], llr_error[1]}),
     .beat   (beat_low)
   );
 
   rlt_arb_mux u_mux23 (
-    .select (choice[3]),
+    .select (select_high),
     .beat_a ({llr_data[2], llr_first[2], llr_last[2], llr_error[2]}),
     .beat_b ({llr_data[3], llr_first[3], llr_last[3], llr_error[3]}),
     .beat   (beat_high)
@@ -77,6 +98,7 @@ module rlt_arb (
     .clk           (clk),
     .rst_n         (rst_n),
     .srst_n        (srst_n),
+    .gate_bypass   (gate_bypass),
     .push          (|grant),
     .upper         (choice[2] | choice[3]),
     .chan          (grant_chan),

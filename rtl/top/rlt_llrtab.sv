@@ -2,6 +2,7 @@ module rlt_llrtab (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             srst_n,
+  input  logic             gate_bypass,
 
   // requests from the retry sequencer
   input  logic [3:0]       table_req,
@@ -100,6 +101,22 @@ module rlt_llrtab (
   logic        tab_slot_q;
   logic [3:0]  hst_req_q;
   logic [7:0]  hst_addr_q;
+
+  // gated clocks
+  logic        request_load;
+  logic        setup_load;
+  logic        entry_load;
+  logic        lg_load;
+  logic        table_load;
+  logic        synd_load;
+  logic        weight_load;
+  logic        request_clk;
+  logic        setup_clk;
+  logic        entry_clk;
+  logic        lg_clk;
+  logic        table_clk;
+  logic        synd_clk;
+  logic        weight_clk;
 
   // syndrome weights
   logic        synd_ready_q;
@@ -263,22 +280,74 @@ module rlt_llrtab (
     end
   end
 
-  // datapath, sequential over the 32 entries and then the 8 bins
-  always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+  // datapath, sequential over the 32 entries and then the 8 bins. Each
+  // group of registers runs on its own gated clock, and the unit's clocks
+  // stop while it waits for a request.
+  assign request_load = (state == IDLE) && (|table_req);
+  assign setup_load   = (state == SETUP);
+  assign entry_load   = (state == SETUP) || (state == REQUEST) || (state == WAIT) || (state == BIN)
+                     || (state == COUNT) || (state == ACC) || (state == FLUSH);
+  assign lg_load      = (state == SETUP) || fin_valid_q;
+  assign table_load   = (state == SETUP) || (state == DIFF) || (state == SCALE) || (state == STORE)
+                     || (state == LOAD);
+
+  rlt_clkgate u_request_gate (
+    .clk     (clk),
+    .enable  (request_load),
+    .scan_en (gate_bypass),
+    .gclk    (request_clk)
+  );
+
+  rlt_clkgate u_setup_gate (
+    .clk     (clk),
+    .enable  (setup_load),
+    .scan_en (gate_bypass),
+    .gclk    (setup_clk)
+  );
+
+  rlt_clkgate u_entry_gate (
+    .clk     (clk),
+    .enable  (entry_load),
+    .scan_en (gate_bypass),
+    .gclk    (entry_clk)
+  );
+
+  rlt_clkgate u_lg_gate (
+    .clk     (clk),
+    .enable  (lg_load),
+    .scan_en (gate_bypass),
+    .gclk    (lg_clk)
+  );
+
+  rlt_clkgate u_table_gate (
+    .clk     (clk),
+    .enable  (table_load),
+    .scan_en (gate_bypass),
+    .gclk    (table_clk)
+  );
+
+  // request, taken in the cycle that leaves IDLE
+  always_ff @(posedge request_clk) begin
+    if (request_load) begin
       level_q <= table_level[pick];
       valley_q <= table_valley[pick];
       soft_step_q <= table_soft_step[pick];
       passes_q <= table_passes[pick];
       slot_q <= table_slot[pick];
     end
+  end
 
-    if (state == SETUP) begin
+  always_ff @(posedge setup_clk) begin
+    if (setup_load) begin
       factor_q <= factor;
       bound_q <= bound;
+    end
+  end
+
+  // histogram pass
+  always_ff @(posedge entry_clk) begin
+    if (state == SETUP) begin
       shift_q <= 5'd0;
-      lg_q <= '0;
-      bin_q <= 3'd0;
     end
 
     if (state == REQUEST) begin
@@ -314,9 +383,22 @@ module rlt_llrtab (
       fin_key_q <= cur_key_q;
       fin_plus_one_q <= {1'b0, acc_q} + 22'd1;
     end
+  end
+
+  always_ff @(posedge lg_clk) begin
+    if (state == SETUP) begin
+      lg_q <= '0;
+    end
 
     if (fin_valid_q) begin
       lg_q[fin_key_q] <= fin_lg;
+    end
+  end
+
+  // table
+  always_ff @(posedge table_clk) begin
+    if (state == SETUP) begin
+      bin_q <= 3'd0;
     end
 
     if (state == DIFF) begin
@@ -345,24 +427,46 @@ module rlt_llrtab (
   end
 
   // syndrome weights, taken in every cycle out of reset
+  assign synd_load = dec_synd_valid && synd_ready_q;
+  assign weight_load = !srst_n || synd_valid_q;
+
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       synd_ready_q <= 1'b0;
       synd_valid_q <= 1'b0;
-      weight_q <= '0;
     end else begin
       synd_ready_q <= 1'b1;
       synd_valid_q <= dec_synd_valid & synd_ready_q;
-      if (synd_valid_q) begin
-        weight_q[synd_chan_q] <= synd_weight_q;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dec_synd_valid && synd_ready_q) begin
+  rlt_clkgate u_synd_gate (
+    .clk     (clk),
+    .enable  (synd_load),
+    .scan_en (gate_bypass),
+    .gclk    (synd_clk)
+  );
+
+  always_ff @(posedge synd_clk) begin
+    if (synd_load) begin
       synd_chan_q <= dec_synd_chan;
       synd_weight_q <= dec_synd_weight;
+    end
+  end
+
+  // the gate also opens in reset, which clears the weights
+  rlt_clkgate u_weight_gate (
+    .clk     (clk),
+    .enable  (weight_load),
+    .scan_en (gate_bypass),
+    .gclk    (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    if (!srst_n) begin
+      weight_q <= '0;
+    end else if (synd_valid_q) begin
+      weight_q[synd_chan_q] <= synd_weight_q;
     end
   end
 

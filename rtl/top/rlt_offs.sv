@@ -2,6 +2,7 @@ module rlt_offs (
   input  logic        clk,
   input  logic        srst_n,
   input  logic        test_mode,
+  input  logic        gate_bypass,
 
   // retry sequencer, registered, accepted in every cycle
   input  logic        retry_req,
@@ -74,8 +75,13 @@ module rlt_offs (
   // macro input registers
   for (genvar m = 0; m < 2; m++) begin : g_macro
     logic selected;
+    logic write_load;
+    logic read_load;
+    logic write_clk;
+    logic read_clk;
 
     assign selected = access & (access_chan[1] == 1'(m));
+    assign write_load = selected & access_write;
 
     always_ff @(posedge clk) begin
       if (!srst_n) begin
@@ -93,16 +99,35 @@ module rlt_offs (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (selected && access_write) begin
+    rlt_clkgate u_write_gate (
+      .clk     (clk),
+      .enable  (write_load),
+      .scan_en (gate_bypass),
+      .gclk    (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      if (write_load) begin
         wdata_q[m] <= access_wdata;
         mask_q[m] <= access_mask;
       end
     end
 
-    // nothing but a flop behind the 6.5 ns read
-    always_ff @(posedge clk) begin
-      rdata_q[m] <= rdata[m];
+    // Nothing but a flop behind the 6.5 ns read. It loads on the edge after
+    // the macro's read, the only data that a response uses.
+    assign read_load = read_valid_q[1] & (macro_q[1] == 1'(m));
+
+    rlt_clkgate u_read_gate (
+      .clk     (clk),
+      .enable  (read_load),
+      .scan_en (gate_bypass),
+      .gclk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      if (read_load) begin
+        rdata_q[m] <= rdata[m];
+      end
     end
   end
 

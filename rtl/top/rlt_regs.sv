@@ -4,6 +4,7 @@ module rlt_regs (
   input  logic             srst_core_n,
   input  logic             clk_reg,
   input  logic             rst_reg_n,
+  input  logic             gate_bypass,
 
   // register port, clk_reg
   input  logic             reg_req,
@@ -69,6 +70,9 @@ module rlt_regs (
   logic        ack_sync;
   logic        irq_sync;
   logic        port_load;
+  logic        rdata_load;
+  logic        held_clk;
+  logic        rdata_clk;
 
   core_state_t core_state;
   logic        req_sync;
@@ -80,6 +84,10 @@ module rlt_regs (
   logic [31:0] read_value;
   logic        offset_access;
   logic        reg_write_now;
+  logic        access_load;
+  logic        core_rdata_load;
+  logic        access_clk;
+  logic        core_rdata_clk;
 
   logic [11:0] irq_en_q;
   logic [11:0] status_q;
@@ -121,7 +129,6 @@ module rlt_regs (
       port_state <= PORT_IDLE;
       held_req_q <= 1'b0;
       reg_ack_q <= 1'b0;
-      reg_rdata_q <= 32'd0;
       reg_irq_q <= 1'b0;
     end else begin
       reg_irq_q <= irq_sync;
@@ -135,7 +142,6 @@ module rlt_regs (
         PORT_WAIT: begin
           if (ack_sync) begin
             reg_ack_q <= 1'b1;
-            reg_rdata_q <= core_rdata_q;
             port_state <= PORT_ACKED;
           end
         end
@@ -155,7 +161,31 @@ module rlt_regs (
     end
   end
 
-  always_ff @(posedge clk_reg) begin
+  assign rdata_load = (port_state == PORT_WAIT) & ack_sync;
+
+  rlt_clkgate u_rdata_gate (
+    .clk     (clk_reg),
+    .enable  (rdata_load),
+    .scan_en (gate_bypass),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      reg_rdata_q <= 32'd0;
+    end else if (rdata_load) begin
+      reg_rdata_q <= core_rdata_q;
+    end
+  end
+
+  rlt_clkgate u_held_gate (
+    .clk     (clk_reg),
+    .enable  (port_load),
+    .scan_en (gate_bypass),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (port_load) begin
       held_write_q <= reg_write;
       held_addr_q <= reg_addr;
@@ -223,12 +253,33 @@ module rlt_regs (
   end
 
   // the held request is stable while the synchronized request is high
-  always_ff @(posedge clk_core) begin
-    if (core_state == CORE_IDLE && req_sync) begin
+  assign access_load = (core_state == CORE_IDLE) & req_sync;
+  assign core_rdata_load = ((core_state == CORE_EXEC) & ~offset_access & ~access_write_q)
+                         | ((core_state == CORE_OFFS_WAIT) & offs_rvalid);
+
+  rlt_clkgate u_access_gate (
+    .clk     (clk_core),
+    .enable  (access_load),
+    .scan_en (gate_bypass),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (access_load) begin
       access_write_q <= held_write_q;
       access_addr_q <= held_addr_q;
       access_wdata_q <= held_wdata_q;
     end
+  end
+
+  rlt_clkgate u_core_rdata_gate (
+    .clk     (clk_core),
+    .enable  (core_rdata_load),
+    .scan_en (gate_bypass),
+    .gclk    (core_rdata_clk)
+  );
+
+  always_ff @(posedge core_rdata_clk) begin
     if (core_state == CORE_EXEC && !offset_access && !access_write_q) begin
       core_rdata_q <= read_value;
     end
@@ -302,10 +353,21 @@ module rlt_regs (
   // a write clears the count but keeps a frame of the same cycle
   for (genvar c = 0; c < 4; c++) begin : g_errcnt
     logic clear;
+    logic count_load;
+    logic count_clk;
 
     assign clear = reg_write_now && access_addr_q == 12'h00c + 12'(c);
 
-    always_ff @(posedge clk_core) begin
+    assign count_load = !srst_core_n || clear || (frame_error_q[c] && error_count_q[c] != 16'hffff);
+
+    rlt_clkgate u_count_gate (
+      .clk     (clk_core),
+      .enable  (count_load),
+      .scan_en (gate_bypass),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (!srst_core_n) begin
         error_count_q[c] <= 16'd0;
       end else if (clear) begin

@@ -1,6 +1,7 @@
 module rlt_retry (
   input  logic             clk,
   input  logic             srst_n,
+  input  logic             gate_bypass,
 
   // register port
   input  logic [3:0]       cmd_write,
@@ -60,11 +61,13 @@ module rlt_retry (
   logic [2:0]      offs_level_q;
   logic [7:0]      offs_mask_q;
   logic [7:0]      offs_wdata_q;
+  logic            request_clk;
 
   for (genvar c = 0; c < 4; c++) begin : g_chan
     rlt_retry_chan u_seq (
       .clk             (clk),
       .srst_n          (srst_n),
+      .gate_bypass     (gate_bypass),
       .cmd_write       (cmd_write[c]),
       .cmd_data        (cmd_data),
       .sweep_step      (sweep_step),
@@ -128,7 +131,14 @@ module rlt_retry (
   // The granted request is registered with its byte mask decoded, which keeps
   // the arbitration off the paths into the SRAM input registers. u_offs takes
   // this request in every cycle, so a grant still means the request is taken.
-  always_ff @(posedge clk) begin
+  rlt_clkgate u_request_gate (
+    .clk     (clk),
+    .enable  (|chan_req),
+    .scan_en (gate_bypass),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (|chan_req) begin
       offs_write_q <= chan_write[grant_chan];
       offs_chan_q <= grant_chan;

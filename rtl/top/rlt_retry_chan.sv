@@ -1,6 +1,7 @@
 module rlt_retry_chan (
   input  logic        clk,
   input  logic        srst_n,
+  input  logic        gate_bypass,
 
   // register commands
   input  logic        cmd_write,
@@ -119,6 +120,18 @@ module rlt_retry_chan (
   logic [7:0]  offset;
   logic [4:0]  cmd_index;
 
+  // gated clocks
+  logic        op_load;
+  logic        valley_load;
+  logic        result_load;
+  logic        arith_load;
+  logic        cmd_load;
+  logic        op_clk;
+  logic        valley_clk;
+  logic        result_clk;
+  logic        arith_clk;
+  logic        cmd_clk;
+
   // command register fields
   assign cmd_passes = (cmd_data[6:4] == 3'd0) ? 3'd1 : cmd_data[6:4];
   assign cmd_first  = cmd_data[20:16];
@@ -182,15 +195,7 @@ module rlt_retry_chan (
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       state <= IDLE;
-      soft_q <= 1'b0;
-      level_q <= 3'd0;
-      passes_q <= 3'd1;
-      group_q <= 8'd0;
-      first_shift_q <= 5'd0;
-      frames_q <= 6'd1;
       index_q <= 6'd0;
-      step_q <= 4'd0;
-      soft_step_q <= 2'd1;
       slot_q <= 1'b0;
       next_slot_q <= 1'b0;
       abort_q <= 1'b0;
@@ -201,8 +206,6 @@ module rlt_retry_chan (
       outstanding_q <= 6'd0;
       result_seen_q <= 1'b0;
       cmd_valid_q <= 1'b0;
-      valley_q <= {8{5'd16}};
-      result_q <= 32'd0;
     end else begin
       outstanding_q <= outstanding_q + {5'd0, issue} - {5'd0, report};
 
@@ -221,15 +224,7 @@ module rlt_retry_chan (
       case (state)
         IDLE: begin
           if (start) begin
-            soft_q <= cmd_data[0];
-            level_q <= cmd_data[3:1];
-            passes_q <= cmd_passes;
-            group_q <= cmd_data[15:8];
-            first_shift_q <= cmd_first;
-            frames_q <= cmd_frames;
             index_q <= 6'd0;
-            step_q <= sweep_step;
-            soft_step_q <= (soft_step == 2'd0) ? 2'd1 : soft_step;
             abort_q <= 1'b0;
             update_q <= 1'b0;
             failed_q <= 1'b0;
@@ -327,7 +322,6 @@ module rlt_retry_chan (
 
         WRITE: begin
           if (offs_grant) begin
-            valley_q[level_q] <= result_valley_q;
             state <= CHECK_REQ;
           end
         end
@@ -340,7 +334,6 @@ module rlt_retry_chan (
 
         CHECK_WAIT: begin
           if (offs_rvalid) begin
-            result_q <= {1'b1, 7'd0, offs_rdata, 7'd0, update_q ? result_valley_q : 5'd0, update_q, level_q};
             state <= DONE;
           end
         end
@@ -352,8 +345,91 @@ module rlt_retry_chan (
     end
   end
 
+  // Operation fields, the kept valleys and the result each load through a
+  // clock gate that also opens in reset, which loads their reset values.
+  assign op_load     = !srst_n || (state == IDLE && start);
+  assign valley_load = !srst_n || (state == WRITE && offs_grant);
+  assign result_load = !srst_n || (state == CHECK_WAIT && offs_rvalid);
+
+  rlt_clkgate u_op_gate (
+    .clk     (clk),
+    .enable  (op_load),
+    .scan_en (gate_bypass),
+    .gclk    (op_clk)
+  );
+
+  rlt_clkgate u_valley_gate (
+    .clk     (clk),
+    .enable  (valley_load),
+    .scan_en (gate_bypass),
+    .gclk    (valley_clk)
+  );
+
+  rlt_clkgate u_result_gate (
+    .clk     (clk),
+    .enable  (result_load),
+    .scan_en (gate_bypass),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    if (!srst_n) begin
+      soft_q <= 1'b0;
+      level_q <= 3'd0;
+      passes_q <= 3'd1;
+      group_q <= 8'd0;
+      first_shift_q <= 5'd0;
+      frames_q <= 6'd1;
+      step_q <= 4'd0;
+      soft_step_q <= 2'd1;
+    end else if (state == IDLE && start) begin
+      soft_q <= cmd_data[0];
+      level_q <= cmd_data[3:1];
+      passes_q <= cmd_passes;
+      group_q <= cmd_data[15:8];
+      first_shift_q <= cmd_first;
+      frames_q <= cmd_frames;
+      step_q <= sweep_step;
+      soft_step_q <= (soft_step == 2'd0) ? 2'd1 : soft_step;
+    end
+  end
+
+  always_ff @(posedge valley_clk) begin
+    if (!srst_n) begin
+      valley_q <= {8{5'd16}};
+    end else if (state == WRITE && offs_grant) begin
+      valley_q[level_q] <= result_valley_q;
+    end
+  end
+
+  always_ff @(posedge result_clk) begin
+    if (!srst_n) begin
+      result_q <= 32'd0;
+    end else if (state == CHECK_WAIT && offs_rvalid) begin
+      result_q <= {1'b1, 7'd0, offs_rdata, 7'd0, update_q ? result_valley_q : 5'd0, update_q, level_q};
+    end
+  end
+
   // datapath
-  always_ff @(posedge clk) begin
+  assign arith_load = (state == BASE_WAIT && offs_rvalid) || result_take || (state == TERM)
+                   || (state == PRODUCT);
+  assign cmd_load   = (state == SUM);
+
+  rlt_clkgate u_arith_gate (
+    .clk     (clk),
+    .enable  (arith_load),
+    .scan_en (gate_bypass),
+    .gclk    (arith_clk)
+  );
+
+  rlt_clkgate u_cmd_gate (
+    .clk     (clk),
+    .enable  (cmd_load),
+    .scan_en (gate_bypass),
+    .gclk    (cmd_clk)
+  );
+
+  always_ff @(posedge arith_clk) begin
     if (state == BASE_WAIT && offs_rvalid) begin
       base_q <= offs_rdata;
     end
@@ -373,6 +449,9 @@ module rlt_retry_chan (
     if (state == PRODUCT) begin
       product_q <= term_q * step_factor;
     end
+  end
+
+  always_ff @(posedge cmd_clk) begin
     if (state == SUM && update_q) begin
       new_offset_q <= offset;
     end
