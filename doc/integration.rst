@@ -71,10 +71,12 @@ SPEF ends at the partition pins, so timing of the top from its netlist
 reads ``rlt_chan`` by its Liberty views, as the read-back does.
 
 The corners are the kit's: slow at 1.08 V and 125 C, typical at 1.20 V and
-25 C, fast at 1.32 V and -40 C (the SRAMs' fast views at -55 C). The SPEF
-are the ECO's extraction with the update's rules (Metal1 to Metal5
-capacitance 12% up): the typical file is that extraction itself, and the
-slow and fast files carry it at 1.12 and 0.88 times (``*C_UNIT``).
+25 C, fast at 1.32 V and -40 C (the SRAMs' fast views at -55 C). Each
+SPEF is extracted from the final database in a session of its own, with
+the update's rules for its corner (Metal1 to Metal5 capacitance 12% up).
+On release 1.0 the three files' totals equal those of the typical
+extraction scaled by 1.12 and 0.88, and every slack read on them equals
+the scaled files' within 0.1 ps.
 
 The hand-off SDC must be used in place of the source SDC. The source
 SDC measures its port budgets on the built tree with the sign-off
