@@ -7,6 +7,7 @@ import sys
 from rlt_model import (CHANNELS, Engine, FlashChannel, REG_CMD, REG_ERRCNT, REG_ID, REG_IRQ_EN,
                        REG_RESULT, REG_STATUS, REG_STEP, REG_SYND, SHIFTS, cmd_register,
                        offset_address, valley_search)
+from rlt_model import level_reference, sat8
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -1063,6 +1064,106 @@ def reset_phase(flash):
         case.read(0, row)
     return case
 
+
+def test_hold(flash):
+    case = Case('test_hold', flash, 18)
+    group = 0x19
+    case.offsets(0, 0, group)
+    standard_channels(case, 0)
+
+    # soft read in test mode with a slow decoder, so that beats wait in the
+    # egress output register while every clock gate is open. the reset left
+    # a zero table, so every LLR is 0.
+    case.decoder(0, DEC_RANDOM, 80)
+    case.emit(0, 'REGSEQ', b=TEST_ENTER)
+    case.engine.reset_core()
+    case.start_soft(0, 0, 2, group, 3, offset_known=False)
+    case.finish_soft(0, 0)
+    case.emit(0, 'REGSEQ', b=TEST_LEAVE)
+    case.engine.reset_core()
+    case.decoder(0, DEC_ALWAYS)
+    assert case.sweep(0, 0, 2, group, 4, 27)
+    case.soft(0, 0, 2, group, 3)
+    return case
+
+
+def crossed(before, after, level, offset_before, offset_after):
+    """Bits that differ between a read of one cell set and a read of another."""
+    low = level_reference(level) + offset_before
+    high = level_reference(level) + offset_after
+    return sum(1 for a, b in zip(before.vt, after.vt) if (a < low) != (b < high))
+
+
+def valley_less(counts, written, lowered, drop):
+    """Valley search with one candidate's smoothed count lowered."""
+    candidates = [s for s in range(1, SHIFTS - 1)
+                  if written[s - 1] and written[s] and written[s + 1]]
+    smoothed = {s: counts[s - 1] + 2 * counts[s] + counts[s + 1] - drop * int(s == lowered)
+                for s in candidates}
+    valley = min(candidates, key=lambda s: (smoothed[s], s))
+    return valley not in (candidates[0], candidates[-1]), valley
+
+
+# sweep of channel 0 whose cell set changes to the dense one at frame
+# SWITCH_FRAME: the interval there counts between 4,096 and 8,191 flips, and
+# the valley changes when the smoothed count of the window before or after
+# loses part of the count's high byte
+SWITCH_LEVEL = 1
+SWITCH_OFFSET = -44
+SWITCH_STEP = 6
+SWITCH_SHIFTS = (10, 17)
+SWITCH_FRAME = 5
+
+
+def cell_switch(flash):
+    case = Case('cell_switch', flash, 19)
+    channel = 0
+    level = SWITCH_LEVEL
+    group = 0x5C
+    first, last = SWITCH_SHIFTS
+    case.offsets(0, channel, group)
+    address = offset_address(channel, group, level // 4)
+    shift = 8 * (level % 4)
+    row = case.engine.read(address)
+    case.write(0, address, row & ~(0xFF << shift) | ((SWITCH_OFFSET & 0xFF) << shift))
+    standard_channels(case, 0)
+
+    # one read held at a time, so that the cell set changes between two frames
+    case.config(0, channel, HOLD, 1)
+    case.decoder(0, DEC_ALWAYS)
+    case.write(0, REG_STEP, 0x100 | SWITCH_STEP)
+
+    before = case.engine.flash[channel]
+    issued = case.engine.channels[channel].commands
+    plan = case.start_sweep(0, channel, level, group, first, last)
+    case.emit(0, 'WAITCMD', a=channel, data=issued + SWITCH_FRAME + 1)
+    dense = dense_channel()
+    case.cells(0, channel, dense, True)
+
+    # counts from the switch on
+    state = case.engine.channels[channel]
+    offsets = [sat8(SWITCH_OFFSET + (s - 16) * SWITCH_STEP) for s in range(first, last + 1)]
+    for k in range(SWITCH_FRAME, len(offsets)):
+        if k == SWITCH_FRAME:
+            count = crossed(before, dense, level, offsets[k - 1], offsets[k])
+        else:
+            count = dense.flipped(level, offsets[k - 1], offsets[k])
+        state.counts[level][first + k] = count
+    counts = state.counts[level]
+    written = state.written[level]
+    switched = first + SWITCH_FRAME
+    assert 4096 <= counts[switched] < 8192
+    found, valley = valley_search(counts, written)
+    assert found
+    for candidate, drop in ((switched - 1, 4096), (switched + 1, counts[switched] & ~0xFF)):
+        assert valley_less(counts, written, candidate, drop) != (found, valley)
+    assert case.finish_sweep(0, plan)
+    case.read(0, offset_address(channel, group, level // 4))
+
+    # the table of the row
+    case.soft(0, channel, level, group, 5)
+    return case
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     flash = [FlashChannel(seed) for seed in CELL_SEEDS]
@@ -1072,7 +1173,7 @@ def main():
             handle.write('\n'.join([STAMP] + cells.hex_lines()) + '\n')
     for build in (workload, latency, overlap, hold4, faults, reset_core_reg, reset_reg, abort,
                   passes, reset_final, offset_order, regs, reset_stale, soft_fail, lost_frame,
-                  sweep_stale, reset_phase):
+                  sweep_stale, reset_phase, test_hold, cell_switch):
         case = build(flash)
         count = case.save()
         print('%-16s %5d lines' % (case.name, count))
