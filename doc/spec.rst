@@ -464,6 +464,87 @@ of "Physical Implementation of the DSPIN Network-on-Chip in the FAUST
 Architecture", slide "DSPIN clock-tree", with fully synchronous
 boundaries in place of mesochronous links.
 
+Both levels build their trees from ``sg13g2_buf_4`` leaves of at most
+eight sinks and ``sg13g2_buf_8`` buffers above them, the root included.
+The top's trunk to the partition pins keeps ``sg13g2_buf_16``. A partition's
+leaf clusters span at most 60 um, which keeps the clock slew at the flops
+near 0.1 ns at the typical corner.
+
+Clock gating
+------------
+
+A register bank that holds its value in most cycles is clocked through
+``rlt_clkgate``, which holds the kit's latch-based gate ``sg13g2_slgcp_1``.
+The gate's test enable is ``scan_en`` or ``test_mode``, so that scan shift
+and capture clock every flop. Each bank but the mapper's table copies
+keeps its load condition in the RTL as well, so it holds its value while
+its gate is open. The table copies load only through their gates and take
+new data in every cycle of test mode. The gate's
+enable is timed against its clock by the gate's own setup and hold checks
+in both levels' timing, at every corner and mode.
+
+At the typical corner and 115 MHz the kit's Liberty gives a free-running
+scan flop 4.9 uW of clock power and the gate 1.8 uW, and the gate's clock
+pin loads the tree like two flops. A gate therefore costs about half a
+flop, and since every gated bank has at least 16 flops, each gate pays for
+itself once its bank holds in more than about one cycle in thirty. The
+partition's control state, counters, SRAM addresses and pipeline tags, in
+banks of at most eight flops (310 flops in all), stay on the free tree. So
+do the top's crossing-bus stages, since the bus has no valid and its two
+stages load every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Gated flops
+     - Banks
+   * - ``u_egress``
+     - 6
+     - 1,551
+     - five entries of 259 bits, the 256-bit output register
+   * - ``u_mapper``
+     - 11
+     - 548
+     - eight copies of the two table slots, the beat register, the
+       two-pass high half, the table load
+   * - ``u_binupd``
+     - 5
+     - 481
+     - the word, the write-backs, the lane groups, the map stage
+   * - ``u_hist`` with ``u_valley``
+     - 9
+     - 502
+     - the written flags, the search stages, the answer and return
+       registers
+   * - ``u_planes``
+     - 3
+     - 192
+     - the registered read data of each plane
+   * - ``u_ingress``
+     - 2
+     - 92
+     - the first-word staging and the frame descriptor
+   * - ``u_fdq``
+     - 5
+     - 96
+     - the four queue entries and the command data
+
+The partition has 41 gates over 3,462 of its 3,772 flops. The top has 42
+over 1,959 of its 2,515 flops, in the arbiter's output buffer and
+first-level muxes, the LLR table builder, the retry sequencer, the offset
+table's port and both clock domains of the register port.
+
+Memory enables and held buses
+-----------------------------
+
+Planes 1 and 2 are read only on the soft passes whose words add to their
+bins. The offset table's read data loads only in the cycle after its read.
+The egress output register loads only a valid beat, and the arbiter's muxes
+and output buffer hold the last beat while no beat is valid, so the 256-bit
+LLR buses switch only with data.
+
 Timing budgets
 ==============
 
@@ -595,3 +676,12 @@ The flow keeps the banned cells out of synthesis and repair from the start,
 fixes hold mainly by clock placement, keeps setup margin on long routes and
 keeps local density below about 70%, so that the ECO has room. The frozen
 databases of both levels contain no instance of a banned cell.
+
+Release 1.1, with the clock gates and memory enables above, is built the
+same way as release 1.0: both levels are built on the kit as installed and
+then take the update by the same scripted ECO. The flow already keeps the
+banned cells out, so a direct build on the updated kit would differ mainly
+in its extraction rules, while the ECO path is the one whose sign-off
+configurations, frozen-database comparison and hand-off have served
+release 1.0. The released figures of
+both releases are those after the ECO, on the update's extraction.
