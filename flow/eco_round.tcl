@@ -225,8 +225,8 @@ proc buffer_slew_nets {pins master} {
   set block [ord::get_db_block]
   set nets {}
   foreach pin $pins {
-    set net [get_nets -of_objects [get_pins $pin]]
-    set db_net [$block findNet [get_full_name $net]]
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set db_net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
     if {$db_net eq "NULL"} {
       utl::error FLW 64 "net of $pin not found"
     }

@@ -69,33 +69,41 @@ eco_checks() {
   return $status
 }
 
+# the rest, once the partition has reached its GDS
+rest() {
+  run top $make gds-top &
+  top=$!
+  run chan_signoff signoff_run rlt_chan &
+  run chan_eco $make update-gds-chan update-views-chan &
+  chan_eco=$!
+  wait $chan_eco
+  if [ "$(cat "$logs/chan_eco.status")" = 0 ]; then
+    run chan_eco_signoff signoff_run rlt_chan_eco &
+  else
+    echo 1 > "$logs/chan_eco_signoff.status"
+  fi
+  wait $top
+
+  # A top's sign-off reads its partition's report (build/signoff/rlt_chan*/
+  # report.json) for the partition's decks and its 'levels' check, and a
+  # sign-off run empties its folder when it starts, so each top waits for
+  # its partition's run to end.
+  (after chan_signoff; run top_signoff signoff_run rlt_top) &
+  run frozen_checks frozen_checks &
+  run top_eco $make update-gds-top
+  if [ "$(cat "$logs/top_eco.status")" = 0 ]; then
+    (after chan_eco_signoff; run top_eco_signoff signoff_run rlt_top_eco) &
+    run eco_checks eco_checks &
+  fi
+  wait
+}
+
+# Every other part starts from the partition's GDS, and a part started on a
+# failed partition would build its stages again beside the others.
 run chan $make gds-chan
-
-run top $make gds-top &
-top=$!
-run chan_signoff signoff_run rlt_chan &
-run chan_eco $make update-gds-chan update-views-chan &
-chan_eco=$!
-wait $chan_eco
-if [ "$(cat "$logs/chan_eco.status")" = 0 ]; then
-  run chan_eco_signoff signoff_run rlt_chan_eco &
-else
-  echo 1 > "$logs/chan_eco_signoff.status"
+if [ "$(cat "$logs/chan.status")" = 0 ]; then
+  rest
 fi
-wait $top
-
-# A top's sign-off reads its partition's report (build/signoff/rlt_chan*/
-# report.json) for the partition's decks and its 'levels' check, and a
-# sign-off run empties its folder when it starts, so each top waits for
-# its partition's run to end.
-(after chan_signoff; run top_signoff signoff_run rlt_top) &
-run frozen_checks frozen_checks &
-run top_eco $make update-gds-top
-if [ "$(cat "$logs/top_eco.status")" = 0 ]; then
-  (after chan_eco_signoff; run top_eco_signoff signoff_run rlt_top_eco) &
-  run eco_checks eco_checks &
-fi
-wait
 
 # the verdict lines, and the parts that failed or never ran
 status=0
