@@ -38,7 +38,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Pins over the slew limit, from report_check_types' list of violators.
+# Pins over the slew or capacitance limit, from report_check_types' list
+# of violators. An SRAM's data output over its capacitance limit has no
+# larger size, so it gets a buffer beside its pin.
 proc slew_violations {file} {
   set channel [open $file]
   set section ""
@@ -50,7 +52,7 @@ proc slew_violations {file} {
         close $channel
         utl::error FLW 85 "check report $file: a violation outside a section"
       }
-      if {$section eq "slew"} {
+      if {$section in {slew capacitance} && $pin ni $found} {
         lappend found $pin
       }
     }
