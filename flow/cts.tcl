@@ -363,9 +363,13 @@ proc remove_idle_clock_buffers {} {
   }
 }
 
+# Only gates on the port's clock are hung on its tree. A gate of another
+# clock (the top's clk_reg) keeps the tree that the builder gave it.
 set gates {}
 set gated {}
 foreach inst [macro_instances $cts(gates)] {
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if {$cts(clock_port) ni [lmap clock $clocks {get_name $clock}]} continue
   lappend gates $inst
   lappend gated {*}[sta_pins [clock_sinks [[$inst findITerm GCLK] getNet]]]
 }
