@@ -203,6 +203,33 @@ proc repair_slew_nets {pins master} {
   return $touched
 }
 
+# SRAM outputs with a load farther than span um from the pin. The macros'
+# data outputs allow 64 fF, about 270 um of wire with the update's
+# capacitance, and sign-off's extraction reads slightly above the ECO's
+# own, so a far load gets a buffer beside the pin before it nears the limit.
+proc far_macro_outputs {span} {
+  set block [ord::get_db_block]
+  set reach [expr {$span * [$block getDbUnitsPerMicron]}]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match RM_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $reach} {
+          lappend nets $net
+          break
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # Paths that still miss the setup margin once cells are sized can run
 # through a gate at its largest size that drives a long wire with a slow
 # edge (at the top an o21ai_1 drove 0.08 pF at 1.15 ns of slew). Such a
@@ -298,6 +325,9 @@ set touched_nets [replace_banned]
 set splits [split_antenna_nets [antenna_violations $reports/$name.before.antennas.txt] \
   $eco(antenna_buffer) $eco(antenna_share)]
 lappend splits {*}[repair_slew_nets [slew_violations $reports/$name.before.checks.txt] $eco(slew_buffer)]
+foreach net [far_macro_outputs $eco(macro_output_span)] {
+  lappend splits [buffer_beside_driver $net $eco(slew_buffer)]
+}
 foreach buffer $splits {
   lappend touched_nets {*}[signal_nets $buffer]
 }

@@ -7,6 +7,7 @@ set eco(antenna_buffer) sg13g2_buf_8
 set eco(antenna_share) 0.8
 set eco(antenna_passes) 3
 set eco(slew_buffer) sg13g2_buf_4
+set eco(macro_output_span) 200
 # sizing alone closes the partition
 set eco(weak_driver_slew) 0
 set eco(weak_driver_buffer) sg13g2_buf_8

@@ -15,6 +15,7 @@ set eco(antenna_buffer) sg13g2_buf_8
 set eco(antenna_share) 0.8
 set eco(antenna_passes) 3
 set eco(slew_buffer) sg13g2_buf_4
+set eco(macro_output_span) 200
 # Gates at their largest size drove the arbiter's long nets at over 1 ns
 # of slew on the paths that sizing left short.
 set eco(weak_driver_slew) 0.75
