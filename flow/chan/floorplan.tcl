@@ -19,7 +19,8 @@ scan_replace
 repair_tie_fanout -separation 5 [join $platform(tie_hi) /]
 repair_tie_fanout -separation 5 [join $platform(tie_lo) /]
 
-# the plane strip sets the width and the starting utilization the height
+# the plane strip sets the width, and the height is the one fixed at the
+# RTL freeze
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -41,9 +42,11 @@ set row $platform(row_height)
 set strip [expr {3 * $plane_width + 2 * $floorplan(macro_gap) + 2 * $floorplan(strip_margin)}]
 set core_width [expr {ceil($strip / $site) * $site}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set die_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set core_height [expr {ceil(($die_area / $die_width - 2 * $margin_y) / $row) * $row}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_height $floorplan(die_height)
+set core_height [expr {$die_height - 2 * $margin_y}]
+if {abs($core_height / $row - round($core_height / $row)) > 1e-6} {
+  utl::error FLW 92 "core height $core_height um is not a whole number of rows"
+}
 utl::report [format "outline %.2f x %.2f um: cells %.0f um2, macros %.0f um2, utilization %.3f" \
   $die_width $die_height $cell_area $macro_area [expr {($cell_area + $macro_area) / ($die_width * $die_height)}]]
 

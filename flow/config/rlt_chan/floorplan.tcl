@@ -1,4 +1,9 @@
 set floorplan(utilization) 0.54
+
+# The height came from 54% utilization over the frozen RTL's cells and was
+# fixed with the outline at the RTL freeze. Later RTL keeps it, so the
+# partition and the die keep their outlines as the cell count changes.
+set floorplan(die_height) 544.32
 set floorplan(core_margin) {4.8 3.78}
 set floorplan(strip_margin) 20.0
 set floorplan(macro_gap) 10.08
