@@ -59,5 +59,18 @@ if {[llength $cts(blocks)]} {
   }
 }
 
+# The builder gives the root net of every gated branch a non-default rule
+# of its own. Global routing stopped on one of them during repair
+# (GRT-0183, heap underflow on u_retry's op_clk root), so the rule stays
+# only on the trees of the two clock ports.
+set block [ord::get_db_block]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {[string match *clk_core* [$net getName]] || [string match *clk_reg* [$net getName]]} continue
+  $net setNonDefaultRule NULL
+  incr cleared
+}
+utl::report "non-default rule taken off $cleared gated clock nets"
 
 write_db $build/4_cts_chain.odb
