@@ -251,6 +251,17 @@ fill.
      - 0
      - not routed
      - not kept
+   * - ``release-1.1-first``, whole run with fixes
+     - clone of 8fb6db6, ``make signoff``, flow of 2c2c295
+     - rlt_chan
+     - sign-off: SIGNOFF FAIL on the outline goal (551.88 um tall),
+       one SRAM output over its load (listed)
+     - 0.197
+     - 0
+     - 0.050 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 813,050
 
 Records
 =======
@@ -287,3 +298,5 @@ Records
   run's databases and read back.
 - ``eco-chan.rst``, ``eco-top.rst``: the kit update's ECO stage tried on
   the earlier sign-off run's databases with stand-in views.
+- ``release-1.1-first.rst``: the first whole run of release 1.1, the
+  five faults it found and their fixes, and its partition's figures.

@@ -1,0 +1,130 @@
+==============================
+Release 1.1: first whole run
+==============================
+
+``make signoff`` ran from a fresh clone of commit 8fb6db6, the first with
+the clock gates of both levels, the smaller tree buffers and the new order
+of parasitics and SDC in the repair stages. It stopped five times on a
+fault of the flow or the ECO. Each was fixed by a commit of its own, the
+clone took the commit, and the run went on from the stage that the fix
+changed. The frozen partition was built by the flow of commit 2c2c295,
+whose clock-tree stage hung every clock gate on clk_core's tree as the
+later fix does, since the partition has no other clock. Its update came
+from the ECO of commit 27660f7, and the top from the flow of commit
+045be02. The flow's OpenROAD sessions ran at 8 threads,
+the ECO's at 4, each sign-off run at 5 cores.
+
+Faults and fixes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - What the run showed
+     - Fix
+   * - partition, frozen ECO round
+     - ``[ERROR FLW-0064] net of u_planes.g_plane[2].u_sram.u_macro/A_DIN[17]
+       not found``: the net of a slew violator behind a generate block
+       has escaped brackets, which the name lookup missed
+     - the net is found through the database pin (commit 2c2c295)
+   * - ``make signoff``
+     - the parts that start from the partition's GDS started after it had
+       failed, and one of them built the partition's ECO stage again
+       beside the failed one (``STA-1670 ... syntax error`` in a SPEF
+       being written)
+     - nothing else starts when the partition fails (commit 2c2c295)
+   * - ``signoff run signoff/rlt_chan.toml``
+     - ``fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+       u_planes.g_plane[2].u_sram.u_macro/A_DOUT[38] 68.24 fF (at most
+       64)``: the plane's read-data hold mux was placed 270 um from the
+       pin
+     - the update's ECO buffers outputs over their capacitance limit
+       (commit e41b364); the frozen partition's miss is listed in
+       signoff/pending
+   * - top, clock tree
+     - slow setup -11.73 ns from ``reg_req`` to ``u_regs.held_addr_q``,
+       ``clocked by clk_core``: the flow hung every clock gate on
+       clk_core's tree, the register port's two clk_reg gates included
+     - only gates on the port's clock are hung (commit dc67de6)
+   * - ``signoff run signoff/rlt_chan_eco.toml``
+     - ``A_DOUT[33] 64.27 fF (at most 64)``, which the ECO's own
+       extraction had kept under the limit
+     - the ECO buffers every SRAM output whose load lies over 200 um from
+       the pin (commit 27660f7); 13 outputs in the partition
+   * - ``signoff run signoff/rlt_chan.toml``, goals
+     - ``fail die_area_um2: 1.3375e+06 (at most 1.3192e+06)``: the
+       floorplan took the height from 54% utilization, and release 1.1
+       has 411,147 um2 of cells at the floorplan against 402,793, so the
+       partition came out 551.88 um tall against the fixed 544.32 um
+     - the height fixed at the RTL freeze is a setting (commit bf5e134);
+       utilization at the floorplan is then 0.545
+   * - top, global route
+     - ``[ERROR GRT-0183] Net clknet_0_u_retry.g_chan\[2\].u_seq.op_clk:
+       heap underflow during 3D maze routing`` in the incremental route
+       after repair
+     - the non-default rule stays only on the clock ports' trees (commit
+       045be02)
+
+The last two came after the partition's stages, so this run's partition
+keeps the taller outline, and every figure below is of that partition.
+
+Partition
+=========
+
+``signoff run signoff/rlt_chan.toml``: 26 checks pass, ``goals`` fails
+on the outline and ``electrical`` is open on the one SRAM output above.
+``signoff run signoff/rlt_chan_eco.toml`` after the ECO's fix: see the
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rlt_chan, this run
+     - rlt_chan_eco, this run
+     - rlt_chan_eco, release 1.0
+   * - workload power (mW)
+     - 14.50
+     - 14.90
+     - 43.42
+   * - clock, sequential, combinational, macro (mW)
+     - 4.41, 2.99, 2.37, 4.73
+     -
+     - 16.55, 17.55, 2.46, 6.86
+   * - setup slack at slow, sign-off (ns)
+     - +0.197
+     -
+     - +0.057
+   * - hold slack at fast, sign-off (ns)
+     - +0.050
+     -
+     - +0.051
+   * - flow's final timing, setup and hold (ns)
+     - +0.091, +0.030
+     - +0.067, +0.033
+     -
+   * - hold buffers
+     - 570 (1.02% of cell area)
+     - 571 (1.02%)
+     - 456 (0.84%)
+   * - clock skew, sign-off (ns)
+     - 0.466
+     -
+     - 0.133
+   * - logic cells at synthesis, flops
+     - 18,225, 3,772
+     - same
+     - 17,218, 3,780
+
+The gates take the partition's registers from 17.55 to 2.99 mW and its
+clock tree from 16.55 to 4.41 mW. Plane 0 still takes 3.6 mW: it is read
+and written on every word of a sweep, which the function needs. The
+gated branches are balanced only by their mean arrival, so the register
+clock arrivals spread over 0.49 ns at slow against 0.13 ns before. No
+port register is affected (sign-off's ``clocks`` passes), and hold
+needed 570 buffers against 456.
+
+The mutation check with the extra benches catches 29 of 30 and 18 of 20
+(``mutants_percent`` 96.7, ``control_mutants_percent`` 90.0); the bench's
+own runs alone catch 25 of 30, below the bar that binds at a release.
