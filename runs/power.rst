@@ -238,3 +238,133 @@ So the changes for release 1.1 are, in order of their share:
 The partition must lose 8.7 mW and the top 41.5 mW. Four partitions at
 34.7 mW and the top's own cells at 33.8 mW would still give 172.6 mW, so
 the top's own cells must lose at least 6.6 mW of their own.
+
+
+Release 1.1, first whole run
+============================
+
+Sign-off run of ``rlt_chan_eco`` in the first whole run of release 1.1
+(runs/release-1.1-first.rst), on a partition 7.56 um taller than the
+fixed outline, with the trace of the RTL of commit 8fb6db6, which that
+run built. The top did not reach its sign-off in that run.
+
+Partition
+---------
+
+Groups (sign-off's power check, mW)
+
+===================  =====
+figure               mW   
+===================  =====
+power                14.90
+clock_power          4.62 
+sequential_power     3.01 
+combinational_power  2.54 
+macro_power          4.73 
+===================  =====
+
+Units: flops, clock gates and macros by instance name; logic cells are flat
+
+=====================================================  =====  =====  ====
+unit                                                   flops  gates  mW  
+=====================================================  =====  =====  ====
+u_planes                                               208    3      5.23
+other cells (logic, repeaters, hold and port buffers)  0      0      2.53
+u_ingress                                              256    2      1.06
+u_binupd                                               488    5      0.77
+u_hist                                                 595    9      0.46
+u_egress                                               1565   6      0.19
+u_mapper                                               551    11     0.08
+u_fdq                                                  106    5      0.05
+u_srst                                                 2      0      0.01
+=====================================================  =====  =====  ====
+
+Clock tree
+
+=================================  =======  ===========================================================  ====
+part                               buffers  cells                                                        mW  
+=================================  =======  ===========================================================  ====
+delay chain ahead of the own tree  4        4 buf_4                                                      0.06
+SRAM early taps                    117      117 buf_8                                                    1.81
+tree leaves                        480      480 buf_4                                                    0.71
+tree upper levels and gated nets   663      663 buf_8                                                    1.42
+tree balance loads and delays      406      4 buf_16, 174 buf_2, 23 buf_4, 87 buf_8, 91 inv_2, 27 inv_4  0.52
+=================================  =======  ===========================================================  ====
+
+Register banks (28696 cycles; share of cycles with a new value)
+
+=============================  =====  =====  ======
+bank                           flops  mW     loads 
+=============================  =====  =====  ======
+u_binupd.word_q                64     0.261  0.4282
+u_planes.g_plane[0].dout_q     64     0.241  0.3293
+u_ingress.e0_data_q            64     0.240  0.4282
+u_binupd.writeback0_q          64     0.225  0.3382
+u_planes.g_plane[1].dout_q     64     0.068  0.0830
+u_planes.g_plane[2].dout_q     64     0.067  0.0626
+u_binupd.writeback1_q          64     0.065  0.0830
+u_binupd.writeback2_q          64     0.062  0.0625
+u_planes.g_plane[1].addr_q     8      0.049  0.8566
+u_egress.out_q                 256    0.045  0.0089
+u_egress.g_entry[0].entry_q    259    0.043  0.0091
+u_mapper.llr_q                 256    0.043  0.0178
+u_ingress.next_idx_q           8      0.039  0.4282
+u_binupd.group_q               32     0.039  0.0440
+u_hist.pending_addr_q          8      0.039  0.0033
+u_hist.addr_q                  8      0.039  0.0063
+u_hist.read_addr_q             8      0.039  0.0063
+u_ingress.c1_idx_q             8      0.038  0.4282
+u_ingress.c2_idx_q             8      0.036  0.4282
+u_binupd.flips_q               7      0.036  0.0421
+u_hist.count_low_q             8      0.035  0.0241
+u_hist.count_high_q            7      0.034  0.0000
+u_hist.write_addr_q            8      0.032  0.0009
+u_hist.u_valley.issue_shift_q  5      0.025  0.0011
+u_hist.u_valley.in_shift_q     5      0.024  0.0011
+u_binupd.map0_q                64     0.024  0.0268
+u_hist.u_valley.res_valley_q   5      0.022  0.0000
+u_egress.fill_q                4      0.020  0.0000
+u_fdq.lost_q                   4      0.019  0.0000
+u_hist.u_valley.stage_valid_q  4      0.019  0.0003
+u_ingress.credit_q             4      0.019  0.0067
+u_ingress.c4_shift_q           5      0.019  0.0016
+u_ingress.c1_shift_q           5      0.019  0.0016
+u_ingress.c3_shift_q           5      0.019  0.0016
+u_ingress.prev_shift_q         5      0.019  0.0016
+u_ingress.c2_shift_q           5      0.019  0.0016
+u_binupd.map2_q                64     0.017  0.0268
+u_binupd.map1_q                64     0.016  0.0198
+u_egress.write_ptr_q           3      0.015  0.0000
+u_ingress.c2_tag_q             4      0.015  0.0016
+186 smaller banks              2115   0.859        
+=============================  =====  =====  ======
+
+SRAM enables (share of cycles high)
+
+==================================  =====  =====  =====  ====
+macro                               A_MEN  A_REN  A_WEN  mW  
+==================================  =====  =====  =====  ====
+u_hist.u_sram.u_macro               0.005  0.004  0.001  0.00
+u_planes.g_plane[0].u_sram.u_macro  0.776  0.384  0.393  3.60
+u_planes.g_plane[1].u_sram.u_macro  0.287  0.144  0.143  0.57
+u_planes.g_plane[2].u_sram.u_macro  0.287  0.144  0.143  0.56
+==================================  =====  =====  =====  ====
+
+Wide buses (toggles per bit and cycle; share of cycles with any change)
+
+=====================  ====  ===========  =======
+bus                    bits  toggle rate  changes
+=====================  ====  ===========  =======
+LLR output (llr_data)  256   0.0044       0.0089 
+=====================  ====  ===========  =======
+
+The partition takes 14.90 mW against 43.42 mW, 66% less, and its goal
+is at most 34.7 mW. The flops take 3.0 mW against 17.6 mW and the tree
+4.6 mW against 16.6 mW. The register banks that load most now are those
+of the sweep's lane pipeline (the word, plane 0's read data and the
+write-back, loaded in 33 to 43% of the cycles), and ungated control
+state of at most eight flops each. Plane 0 keeps its 3.6 mW, since a
+sweep reads and writes it on every word. Planes 1 and 2 are enabled in
+29% of the cycles against 53% before. The largest part of the tree is
+now the 117 tap buffers that hang the SRAM clock pins and the 41 gates
+on the tree at their lead (1.81 mW), ahead of its 480 leaves (0.71 mW).

@@ -74,8 +74,8 @@ Partition
 
 ``signoff run signoff/rlt_chan.toml``: 26 checks pass, ``goals`` fails
 on the outline and ``electrical`` is open on the one SRAM output above.
-``signoff run signoff/rlt_chan_eco.toml`` after the ECO's fix: see the
-table.
+``signoff run signoff/rlt_chan_eco.toml`` after the ECO's fix: 28 checks
+pass and ``goals`` fails on the outline only; the power goal passes.
 
 .. list-table::
    :header-rows: 1
@@ -90,15 +90,15 @@ table.
      - 43.42
    * - clock, sequential, combinational, macro (mW)
      - 4.41, 2.99, 2.37, 4.73
-     -
+     - 4.62, 3.01, 2.54, 4.73
      - 16.55, 17.55, 2.46, 6.86
    * - setup slack at slow, sign-off (ns)
      - +0.197
-     -
+     - +0.064
      - +0.057
    * - hold slack at fast, sign-off (ns)
      - +0.050
-     -
+     - +0.033
      - +0.051
    * - flow's final timing, setup and hold (ns)
      - +0.091, +0.030
