@@ -299,4 +299,5 @@ Records
 - ``eco-chan.rst``, ``eco-top.rst``: the kit update's ECO stage tried on
   the earlier sign-off run's databases with stand-in views.
 - ``release-1.1-first.rst``: the first whole run of release 1.1, the
-  five faults it found and their fixes, and its partition's figures.
+  seven faults it found and their fixes, its partition's figures, and
+  the partition of a second run on the fixed outline.

@@ -4,10 +4,10 @@ Release 1.1: first whole run
 
 ``make signoff`` ran from a fresh clone of commit 8fb6db6, the first with
 the clock gates of both levels, the smaller tree buffers and the new order
-of parasitics and SDC in the repair stages. It stopped five times on a
-fault of the flow or the ECO. Each was fixed by a commit of its own, the
-clone took the commit, and the run went on from the stage that the fix
-changed. The frozen partition was built by the flow of commit 2c2c295,
+of parasitics and SDC in the repair stages. It showed seven faults of
+the flow and the ECO, five of which stopped it. Each was fixed by a
+commit of its own, the clone took the commit, and the run went on from
+the stage that the fix changed. The frozen partition was built by the flow of commit 2c2c295,
 whose clock-tree stage hung every clock gate on clk_core's tree as the
 later fix does, since the partition has no other clock. Its update came
 from the ECO of commit 27660f7, and the top from the flow of commit
@@ -128,3 +128,32 @@ needed 570 buffers against 456.
 The mutation check with the extra benches catches 29 of 30 and 18 of 20
 (``mutants_percent`` 96.7, ``control_mutants_percent`` 90.0); the bench's
 own runs alone catch 25 of 30, below the bar that binds at a release.
+
+Partition on the fixed outline
+==============================
+
+A second ``make signoff`` from a fresh clone of commit bf5e134 built the
+partition on the fixed outline (2,423.52 x 544.32 um, utilization 0.545
+at the floorplan). Its top part was stopped, since that commit lacks the
+top's fix of commit 045be02 and could not have ended within the session,
+and the partition's sign-off and update ECO were run by hand on its
+databases. The flow's final timing reads setup +0.036 ns at slow and
+hold +0.033 ns at fast, with 580 hold buffers (1.04% of cell area).
+
+``signoff run signoff/rlt_chan.toml`` on it: power 14.58 mW, and two
+checks miss, both now listed in signoff/pending:
+
+- ``electrical``: five SRAM data outputs over their load, worst
+  ``u_hist.u_sram.u_macro/A_DOUT[14] 72.81 fF (at most 64)`` at slow. The
+  frozen flow's last repair round does not yet buffer SRAM outputs as
+  the update's ECO does.
+- ``clocks``: ``slew/func/typ_1p20V_25C: 195.28 ps (at most 150),
+  u_ingress.c3_beat_q_reg/CLK``. The flop hangs directly on
+  ``clknet_3_5_0_clk_core_regs``, an upper-level net of an
+  ``sg13g2_buf_8`` whose loads lie up to 1.2 mm apart. With the
+  ``sg13g2_buf_16`` of release 1.0 such a net kept its slew; the smaller
+  tree buffers need either the larger size on long upper levels or a
+  shorter reach per level.
+
+Both belong to the frozen flow and are the next changes, ahead of the
+whole run of one commit.
