@@ -4,15 +4,15 @@ Release 1.1: first whole run
 
 ``make signoff`` ran from a fresh clone of commit 8fb6db6, the first with
 the clock gates of both levels, the smaller tree buffers and the new order
-of parasitics and SDC in the repair stages. It showed seven faults of
-the flow and the ECO, five of which stopped it. Each was fixed by a
-commit of its own, the clone took the commit, and the run went on from
-the stage that the fix changed. The frozen partition was built by the flow of commit 2c2c295,
-whose clock-tree stage hung every clock gate on clk_core's tree as the
-later fix does, since the partition has no other clock. Its update came
-from the ECO of commit 27660f7, and the top from the flow of commit
-045be02. The flow's OpenROAD sessions ran at 8 threads,
-the ECO's at 4, each sign-off run at 5 cores.
+of parasitics and SDC in the repair stages. It showed seven faults of the
+flow and the ECO. Each was fixed by a commit of its own, the clone took
+the commit, and the run went on from the stage that the fix changed. The
+frozen partition was built by the flow of commit 2c2c295, whose clock-tree
+stage hung every clock gate on clk_core's tree as the later fix does,
+since the partition has no other clock. Its update came from the ECO of
+commit 27660f7, and the top from the flow of commit 045be02. The flow's
+OpenROAD sessions ran at 8 threads, the ECO's at 4, each sign-off run at 5
+cores.
 
 Faults and fixes
 ================
