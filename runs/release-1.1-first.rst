@@ -140,8 +140,10 @@ and the partition's sign-off and update ECO were run by hand on its
 databases. The flow's final timing reads setup +0.036 ns at slow and
 hold +0.033 ns at fast, with 580 hold buffers (1.04% of cell area).
 
-``signoff run signoff/rlt_chan.toml`` on it: power 14.58 mW, and two
-checks miss, both now listed in signoff/pending:
+``signoff run signoff/rlt_chan.toml`` on it: 26 checks pass, the outline
+goal among them (die 1.3192e+06 um2), with power 14.58 mW, setup slack
++0.117 ns at slow and hold slack +0.058 ns. Two checks miss, both now
+listed in signoff/pending:
 
 - ``electrical``: five SRAM data outputs over their load, worst
   ``u_hist.u_sram.u_macro/A_DOUT[14] 72.81 fF (at most 64)`` at slow. The
