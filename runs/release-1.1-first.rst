@@ -129,6 +129,28 @@ The mutation check with the extra benches catches 29 of 30 and 18 of 20
 (``mutants_percent`` 96.7, ``control_mutants_percent`` 90.0); the bench's
 own runs alone catch 25 of 30, below the bar that binds at a release.
 
+Top
+===
+
+The top was built on the first run's partition views, so its die is as
+much taller as its partitions. Its flow's final timing reads setup
+-0.018 ns at slow on one path and hold +0.031 ns at fast, with 513 hold
+buffers (1.06% of cell area). The routed top read -1.144 ns of setup
+before its repair round, which took it to +0.030 ns.
+
+The register clock arrivals at slow spread over 0.851 ns (3.092 to
+3.943 ns, mean 3.582), against the 0.736 ns of sign-off's skew in release
+1.0. The latest are the retry sequencer's command registers of channel 3
+(``u_retry.g_chan[3].u_seq.cmd_data_q``, 3.94 ns), under a gate whose
+branch the builder made a three-level tree of its own. The earliest are
+ungated control registers of the retry sequencer and the table builder
+(3.09 to 3.2 ns) near the taps that the gates hang on. The clock-tree
+stage matched that gate's branch to the ungated registers' mean within
+7 ps on placement estimates; routed, the three-level branch came out
+0.36 ns after the mean. Matching the gated branches again on the global
+routes, as the delay chain already is, is the fix to try. Sign-off's
+clock checks on this top had not ended when the session closed.
+
 Partition on the fixed outline
 ==============================
 
