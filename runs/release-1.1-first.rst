@@ -169,6 +169,13 @@ and the partition's sign-off and update ECO were run by hand on its
 databases. The flow's final timing reads setup +0.036 ns at slow and
 hold +0.033 ns at fast, with 580 hold buffers (1.04% of cell area).
 
+.. image:: rlt_chan_1.1.png
+   :width: 600
+
+The fixed-outline partition's frozen final database (``scripts/layout_def.tcl``
+and ``scripts/layout_png.py``): the plane strip at the north, the histogram
+SRAM at the south-west, pins on the east edge.
+
 ``signoff run signoff/rlt_chan.toml`` on it: 26 checks pass, the outline
 goal among them (die 1.3192e+06 um2), with power 14.58 mW, setup slack
 +0.117 ns at slow and hold slack +0.058 ns. Two checks miss, both now
