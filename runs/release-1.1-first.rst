@@ -156,7 +156,16 @@ reached when this record was written, equivalence, timing (``slack``,
 gives the top's own cells 15.54 mW on the workload, against 33.8 mW in
 release 1.0. With the four partitions at this run's 14.50 mW, the level
 takes about 73.5 mW, against 207.48 mW for release 1.0 and a goal of
-166.0 mW after the update. The top's ECO and its sign-off did not run.
+166.0 mW after the update.
+
+The project's own checks on the frozen netlists: the reset structure
+check passes at both levels, and flat timing fails. Hold holds at fast
+(+0.121 ns), but setup misses at slow by 0.027 ns from
+``u_chan3/u_egress.out_valid_q_reg/Q`` to
+``u_arb.u_outbuf.head_data_q[216]_reg/D``, the path by which a
+partition's valid now selects the arbiter head's load, and the check
+counts 1,637 drivers without parasitics, against none in release 1.0,
+which was not looked into.
 
 Partition on the fixed outline
 ==============================
