@@ -158,6 +158,13 @@ release 1.0. With the four partitions at this run's 14.50 mW, the level
 takes about 73.5 mW, against 207.48 mW for release 1.0 and a goal of
 166.0 mW after the update.
 
+The top's update ECO then ran on this top, and ``signoff run
+signoff/rlt_top_eco.toml`` had passed equivalence, ``frozen``,
+``electrical``, ``slack`` and ``corners``, among others, when this record
+was written. Its power table gives the top's own cells 16.26 mW, so with
+four partitions at this run's 14.90 mW the released level would take
+about 75.9 mW, against the goal of 166.0 mW.
+
 The project's own checks on the frozen netlists: the reset structure
 check passes at both levels, and flat timing fails. Hold holds at fast
 (+0.121 ns), but setup misses at slow by 0.027 ns from
