@@ -180,9 +180,9 @@ Partition on the fixed outline
 A second ``make signoff`` from a fresh clone of commit bf5e134 built the
 partition on the fixed outline (2,423.52 x 544.32 um, utilization 0.545
 at the floorplan). Its top part was stopped, since that commit lacks the
-top's fix of commit 045be02 and could not have ended within the session,
-and the partition's sign-off and update ECO were run by hand on its
-databases. The flow's final timing reads setup +0.036 ns at slow and
+top's fix of commit 045be02 and would have stopped in global routing as
+the first run did, and the partition's sign-off and update ECO were run
+by hand on its databases. The flow's final timing reads setup +0.036 ns at slow and
 hold +0.033 ns at fast, with 580 hold buffers (1.04% of cell area).
 
 .. image:: rlt_chan_1.1.png
