@@ -4,13 +4,21 @@
 #   - a clock buffer that drives more sinks than Liberty's fanout limit gets
 #     clones beside it, fed from its own input net, and its sinks are shared
 #     out among them by position;
-#   - a net over the slew limit on the extracted wires gets a buffer beside
-#     its driver (repair_design, run here, changed nothing on such nets);
+#   - a net over the slew or load limit on the extracted wires gets a
+#     buffer beside its driver (repair_design, run here, changed nothing on
+#     such nets), and so does an SRAM output with a load farther than
+#     eco(macro_output_span) um from its pin;
+#   - a register whose clock pin's slew at slow is over eco(clock_pin_slew)
+#     gets a leaf buffer of its own beside it, fed from its clock net;
 #   - a net that breaks an antenna rule gets a buffer along its run, between
 #     its driver and the pin whose gate collects the charge, so that each
 #     part of the run charges a gate of its own;
-#   - then setup and hold, as in the first round, with a larger hold margin
-#     on the inputs named in eco(input_hold_extra).
+#   - then setup, as in the first round; on paths within
+#     eco(weak_driver_margin) ns of failing, a gate at its largest size
+#     whose edge at slow is slower than eco(weak_driver_slew) gets a buffer
+#     beside it;
+#   - then hold, with a larger hold margin on the inputs named in
+#     eco(input_hold_extra).
 # Only the changed cells move, and only their nets are routed again. The
 # result replaces 5_3_eco.odb, which the final stage reads.
 #
@@ -209,7 +217,7 @@ proc slew_violations {file} {
         close $channel
         utl::error FLW 63 "check report $file: a violation outside a section"
       }
-      if {$section eq "slew"} {
+      if {$section in {slew capacitance} && $pin ni $found} {
         lappend found $pin
       }
     }
@@ -221,8 +229,7 @@ proc slew_violations {file} {
 # A net whose driver can't hold the slew over its wires gets a buffer right
 # beside the driver, which then drives only the buffer's gate; the buffer
 # drives the run to the loads.
-proc buffer_slew_nets {pins master} {
-  set block [ord::get_db_block]
+proc pin_nets {pins} {
   set nets {}
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
@@ -234,9 +241,14 @@ proc buffer_slew_nets {pins master} {
       lappend nets $db_net
     }
   }
+  return $nets
+}
+
+proc buffer_slew_nets {nets master} {
+  set block [ord::get_db_block]
   set added {}
-  set index 0
   foreach net $nets {
+    set index [incr ::slew_splits]
     set driver NULL
     set loads {}
     foreach iterm [$net getITerms] {
@@ -262,12 +274,126 @@ proc buffer_slew_nets {pins master} {
     [output_iterm $buffer] connect $split_net
     utl::report "eco round: [$net getName] buffered by a $master beside [iterm_name $driver]"
     lappend added $buffer
-    incr index
   }
   return $added
 }
 
+# SRAM outputs with a load farther than span um from the pin. The macros'
+# data outputs allow 64 fF, about 300 um of wire, and the kit update adds
+# about 12% to the wires' capacitance, so a far load gets a buffer beside
+# the pin before it nears the limit (the update's ECO keeps the same rule).
+proc far_macro_outputs {span} {
+  set block [ord::get_db_block]
+  set reach [expr {$span * [$block getDbUnitsPerMicron]}]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match RM_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $reach} {
+          lappend nets $net
+          break
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Register clock pins whose slew at slow is over the limit. The tree
+# builder can leave a register on an upper-level net among leaf buffers
+# far apart, where the whole run's capacitance slows its edge (195 ps at
+# typical against sign-off's 150 ps on a net spanning 1.2 mm). Each such
+# net's slow pins get one leaf buffer at their centre, fed from the net.
+proc buffer_slow_clock_pins {limit master} {
+  set block [ord::get_db_block]
+  set slow [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 67 "clock net of [get_full_name $pin] not found"
+    }
+    dict lappend slow $net $iterm
+    utl::report "eco round: [get_full_name $pin] clock slew [format %.3f $slew] ns at slow"
+  }
+  set added {}
+  dict for {net iterms} $slow {
+    set index [incr ::clock_leaves]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_leaf_split$index]
+    $buffer setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block [$net getName]_leaf_split$index]
+    $leaf_net setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    [input_iterm $buffer] connect $net
+    [output_iterm $buffer] connect $leaf_net
+    utl::report "eco round: $count registers on [$net getName] moved to a leaf $master"
+    lappend added $buffer
+  }
+  return $added
+}
+
+# The next larger size of a cell, or none.
+proc larger_size {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> function drive]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    set candidate ${function}_$larger
+    if {$larger > $drive && [[ord::get_db] findMaster $candidate] ne "NULL"
+        && [get_lib_cells -quiet */$candidate] ne ""} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+# Paths still within the setup margin once cells are sized can run
+# through a gate at its largest size that drives a long run with a slow
+# edge (in the partition a nor2_2 drove 120 fF at 0.78 ns of slew into the
+# egress output's hold muxes). Such a driver gets a buffer beside it.
+proc weak_driver_nets {margin slew} {
+  set nets {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -slack_max $margin] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [larger_size [[$inst getMaster] getName]] ne ""} continue
+      if {[get_property $pin slew_max] < $slew} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  utl::report "eco round: [llength $nets] drivers over [format %.2f $slew] ns of slew on paths within [format %.2f $margin] ns"
+  return $nets
+}
+
 set antenna_splits 0
+set slew_splits 0
+set clock_leaves 0
 remove_fillers
 foreach {layer adjustment} $route(adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -286,7 +412,14 @@ foreach clone $clones {
 }
 set splits [split_antenna_nets [antenna_violations $reports/5_3_round.before.antennas.txt] \
   $eco(antenna_buffer) $eco(antenna_share)]
-lappend splits {*}[buffer_slew_nets [slew_violations $reports/5_3_round.before.checks.txt] $eco(slew_buffer)]
+set slew_nets [pin_nets [slew_violations $reports/5_3_round.before.checks.txt]]
+foreach net [far_macro_outputs $eco(macro_output_span)] {
+  if {$net ni $slew_nets} {
+    lappend slew_nets $net
+  }
+}
+lappend splits {*}[buffer_slew_nets $slew_nets $eco(slew_buffer)]
+lappend splits {*}[buffer_slow_clock_pins $eco(clock_pin_slew) $eco(clock_leaf_buffer)]
 foreach buffer $splits {
   foreach iterm [$buffer getITerms] {
     set net [$iterm getNet]
@@ -296,6 +429,20 @@ foreach buffer $splits {
   }
 }
 repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+if {$eco(weak_driver_slew) > 0} {
+  set weak [buffer_slew_nets [weak_driver_nets $eco(weak_driver_margin) $eco(weak_driver_slew)] $eco(weak_driver_buffer)]
+  foreach buffer $weak {
+    foreach iterm [$buffer getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched_nets $net
+      }
+    }
+  }
+  if {[llength $weak]} {
+    repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  }
+}
 # Inputs named in eco(input_hold_extra) get a larger hold margin: their
 # budget in this session only is made earlier by the extra margin, against
 # the reference register that the constraints keep in the variable named

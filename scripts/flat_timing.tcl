@@ -190,8 +190,12 @@ if {$heading eq "unparsed" || ![info exists counted(unannotated)] || ![info exis
     || $counted(unannotated) != [llength [dict get $listed unannotated]]
     || $counted(partial) != [llength [dict get $listed partial]]} {
   result FAIL "parasitic annotation report not understood: [lrange [split $annotation \n] 0 9]"
-} elseif {$counted(unannotated) + $counted(partial) > 1000} {
-  result FAIL "unannotated drivers $counted(unannotated), partially annotated $counted(partial)"
+} elseif {$counted(unannotated) + $counted(partial) > 10000} {
+  # Each listed driver's fanout is looked up below. The clock gates' trees
+  # give release 1.1 about 1,640 dummy loads (clkload*) that drive nothing,
+  # so the bound on the list is set well above that.
+  result FAIL "unannotated drivers $counted(unannotated), partially annotated $counted(partial):\
+    [lrange [dict get $listed unannotated] 0 9] [lrange [dict get $listed partial] 0 4]"
 } else {
   set loaded {}
   set dangling 0

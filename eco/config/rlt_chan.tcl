@@ -8,6 +8,8 @@ set eco(antenna_share) 0.8
 set eco(antenna_passes) 3
 set eco(slew_buffer) sg13g2_buf_4
 set eco(macro_output_span) 200
-# sizing alone closes the partition
-set eco(weak_driver_slew) 0
+# After the update, setup from llr_ready missed by 0.10 ns through a nor2_2
+# (no larger size) that drove 120 fF at 0.78 ns of slew into the egress
+# output's hold muxes: such drivers on paths within the margin get a buffer.
+set eco(weak_driver_slew) 0.5
 set eco(weak_driver_buffer) sg13g2_buf_8

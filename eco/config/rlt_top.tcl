@@ -17,6 +17,8 @@ set eco(antenna_passes) 3
 set eco(slew_buffer) sg13g2_buf_4
 set eco(macro_output_span) 200
 # Gates at their largest size drove the arbiter's long nets at over 1 ns
-# of slew on the paths that sizing left short.
-set eco(weak_driver_slew) 0.75
+# of slew on the paths that sizing left short; the frozen top's last round
+# buffers those over 0.5 ns (flow/config/rlt_top/eco.tcl), and so does
+# this one.
+set eco(weak_driver_slew) 0.5
 set eco(weak_driver_buffer) sg13g2_buf_8

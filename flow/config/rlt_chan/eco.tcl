@@ -17,3 +17,20 @@ set eco(slew_buffer) sg13g2_buf_4
 # room beside its ingress registers.
 set eco(input_hold_extra) {ch_* 0.22}
 set eco(input_reference) outside
+# SRAM data outputs allow 64 fF. Histogram outputs with hold muxes up to
+# 270 um away read 72.81 fF at slow on the fixed outline, so a load over
+# 200 um from the pin gets a buffer beside it, as in the kit update's ECO.
+set eco(macro_output_span) 200
+# Sign-off holds clock-pin slew to 150 ps at typical, about 0.24 ns at
+# slow (a register read 0.195 ns at typical and 0.308 ns at slow). Above
+# 0.22 ns at slow a register gets a leaf buffer of its own.
+set eco(clock_pin_slew) 0.22
+set eco(clock_leaf_buffer) sg13g2_buf_4
+# After the kit update, setup from llr_ready missed by 0.10 ns through a
+# nor2_2 (no larger size) that drove 120 fF at 0.78 ns of slew into the
+# egress output's hold muxes.
+# The update's wires cost the port paths across the partition about
+# 0.17 ns at slow, so paths within 0.25 ns are searched.
+set eco(weak_driver_slew) 0.5
+set eco(weak_driver_margin) 0.25
+set eco(weak_driver_buffer) sg13g2_buf_8

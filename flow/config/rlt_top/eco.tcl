@@ -31,3 +31,18 @@ set eco(slew_buffer) sg13g2_buf_4
 #     stopped with GRT-0232 (congestion too high).
 set eco(input_hold_extra) {}
 set eco(input_reference) core
+# SRAM data outputs allow 64 fF: a load over 200 um from the pin gets a
+# buffer beside it, as in the kit update's ECO.
+set eco(macro_output_span) 200
+# clock-pin slew: 150 ps at typical in sign-off, about 0.24 ns at slow
+set eco(clock_pin_slew) 0.22
+set eco(clock_leaf_buffer) sg13g2_buf_4
+# Flat timing missed setup by 0.027 ns from a partition's out_valid into
+# the arbiter head's load muxes, where a nand2_2 in u_arb's mux drove
+# 140 fF at 0.69 ns of slew and an o21ai_1 drove the register's D at
+# 0.67 ns (0.51 ns of setup time). Flat timing reads such paths up to
+# about 0.03 ns below this level's own timing on the partitions' views,
+# and the update's wires take more, so paths within 0.15 ns are searched.
+set eco(weak_driver_slew) 0.5
+set eco(weak_driver_margin) 0.15
+set eco(weak_driver_buffer) sg13g2_buf_8
