@@ -317,6 +317,8 @@ proc buffer_slow_clock_pins {limit master} {
     set slew [get_property $pin slew_max]
     if {$slew <= $limit} continue
     set iterm [sta::sta_to_db_pin $pin]
+    # SRAMs and partitions keep their clock nets
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       utl::error FLW 67 "clock net of [get_full_name $pin] not found"
