@@ -289,14 +289,37 @@ proc unroute {nets} {
 # overflow allowed, GRT-0115 warns of it and detailed routing resolves it.
 # No congestion report file is asked for, since this OpenROAD writes it
 # under a garbled name in the working folder.
+# A round that changed nothing still ends the incremental global route,
+# and in the partition's second round that dropped the wires of five nets
+# beside the east-edge inputs without routing them again (sign-off's
+# routing check: 5 of 29,603 signal nets open). Any signal net left without
+# a wire is therefore counted, and detailed routing runs whenever there is
+# one.
+proc unwired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc route_again {rerouted} {
   global route reports build name
   global_route -end_incremental -allow_congestion
   filler_placement $route(fill_cells)
   global_connect
-  if {$rerouted} {
+  set unwired [unwired_nets]
+  utl::report "eco: $unwired signal nets without wires after global routing"
+  if {$rerouted || $unwired} {
     detailed_route -output_drc $reports/${name}_drc.rpt -output_maze $build/logs/${name}_maze.log \
       -droute_end_iter $route(end_iteration) -drc_report_iter_step 10 -verbose 1
+  }
+  set unwired [unwired_nets]
+  if {$unwired} {
+    utl::error FLW 102 "$unwired signal nets without wires after detailed routing"
   }
   return [check_antennas -report_file $reports/${name}_antennas.txt]
 }
