@@ -121,8 +121,12 @@ result [verdict [expr {$density <= $limit(density)}]] \
   [format "%s cell density %.3f of %.0f um2 of free rows (limit %.2f)" $design $density $row_area $limit(density)]
 
 # Hold buffers are those that repair_timing -hold adds, which it names
-# holdN. The logs' count of inserted buffers bounds them, so that a change
-# of that naming shows. The ECO stage's second round counts its own by
+# holdN. Each insertion that the logs count adds at least one such cell,
+# so fewer cells by name than the logs count would show a change of that
+# naming, which would hide hold buffers from the share below. More by name
+# is expected: in release 1.1's whole run the partition's tree stage
+# reported 41 (RSZ-0032) and left 139 holdN cells, all sg13g2_buf_2 with
+# consecutive numbers. The ECO stage's second round counts its own by
 # name, since repair_timing's count (RSZ-0032) fell short there. That
 # count replaces a repair_timing count of the same OpenROAD session, and
 # stands alone where repair_timing reported none (it is silent when it
@@ -154,8 +158,8 @@ foreach log $logs {
     incr inserted [lindex $item 1]
   }
 }
-result [verdict [expr {$hold_count <= $inserted}]] \
-  "$design hold buffers $hold_count by name, of $inserted that the logs report inserted"
+result [verdict [expr {$hold_count >= $inserted}]] \
+  "$design hold buffers $hold_count by name, at least the $inserted that the logs report inserted"
 set share [expr {$hold_area / $cell_area}]
 result [verdict [expr {$share <= $limit(hold_share)}]] \
   [format "%s hold-buffer share %.2f%% of cell area, %.1f um2 (limit %.0f%%)" \
