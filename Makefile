@@ -271,11 +271,12 @@ route-top: global-route-top
 eco-top: route-top
 	@$(top_env) $(STAGE) $(TOP)/5_3_eco.stamp $(TOP)/logs/5_3_eco.log \
 	  $(TOP)/5_2_route.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib \
-	  flow/eco_extract.tcl flow/eco.tcl flow/eco_round.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
-	  flow/config/rlt_top/place.tcl flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl flow/config/rlt_top/eco.tcl \
-	  constraints/rlt_top.func.sdc \
+	  flow/eco_extract.tcl flow/eco.tcl flow/eco_round.tcl flow/clock_leaves.tcl flow/timing.tcl flow/checks.tcl \
+	  $(OPENROAD_COMMON) flow/config/rlt_top/place.tcl flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl \
+	  flow/config/rlt_top/eco.tcl constraints/rlt_top.func.sdc \
 	  -- sh -c 'openroad -exit flow/eco_extract.tcl && openroad -exit flow/eco.tcl \
-	            && ECO_EXTRACT=1 openroad -exit flow/eco_round.tcl && openroad -exit flow/eco_round.tcl'
+	            && ECO_EXTRACT=1 openroad -exit flow/eco_round.tcl && openroad -exit flow/eco_round.tcl \
+	            && openroad -exit flow/clock_leaves.tcl'
 
 final-top: eco-top
 	@$(top_env) $(STAGE) $(TOP)/6_final.stamp $(TOP)/logs/6_final.log \

@@ -46,3 +46,10 @@ set eco(clock_leaf_buffer) sg13g2_buf_4
 set eco(weak_driver_slew) 0.5
 set eco(weak_driver_margin) 0.15
 set eco(weak_driver_buffer) sg13g2_buf_8
+# Registers whose clock pin lies over 300 um from their net's driver get a
+# leaf buffer of their own, with at most 8 pins within 60 um, as the tree's
+# own leaves (flow/clock_leaves.tcl). In release 1.1's whole run 65 pins
+# lay over 300 um away, up to 1.48 mm, against 2,317 within 150 um.
+set eco(clock_reach) 300
+set eco(leaf_size) 8
+set eco(leaf_diameter) 60
