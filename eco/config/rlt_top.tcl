@@ -18,7 +18,9 @@ set eco(slew_buffer) sg13g2_buf_4
 set eco(macro_output_span) 200
 # Gates at their largest size drove the arbiter's long nets at over 1 ns
 # of slew on the paths that sizing left short; the frozen top's last round
-# buffers those over 0.5 ns (flow/config/rlt_top/eco.tcl), and so does
-# this one.
-set eco(weak_driver_slew) 0.5
+# buffers those over 0.5 ns (flow/config/rlt_top/eco.tcl). After the
+# update, setup missed by 0.073 ns from the offset SRAM's A_DOUT[1] to
+# u_offs.rdata_q[1], through a mux2_2 (no larger size) that drove 140 fF at
+# 0.45 ns of slew and took 0.91 ns, so this round buffers from 0.4 ns.
+set eco(weak_driver_slew) 0.4
 set eco(weak_driver_buffer) sg13g2_buf_8
