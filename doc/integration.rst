@@ -35,6 +35,61 @@ Figures name the run that made them. Three runs are cited:
 The released views are those of the ECO stage for the kit's late update
 (see Late kit update below).
 
+Release 1.1
+===========
+
+Release 1.1 has the same outline, pins, pin orders, port budgets,
+clocks and modes as release 1.0, and takes less power. The figures in
+this section come from the last run of release 1.1 (runs/release-1.1.rst)
+and its hand-off (runs/handoff.rst, Release 1.1); the sections after it
+give release 1.0's unless they say otherwise.
+
+Clock gates. Each level gates its register banks that hold in most
+cycles (specification, Power and clock trees, which lists them by unit):
+41 ``sg13g2_slgcp_1`` in each partition, over 3,462 of its 3,772 flops,
+and 42 in the top's own logic, over 1,959 of its 2,515. Each gate's
+``SCE`` is ``scan_en | test_mode``, so that in shift mode, and whenever
+``test_mode`` is high, every flop is clocked. The gates' enables are
+timed by clock-gating setup and hold in each level's own timing and in
+sign-off. An enable that comes from a port (``llr_ready`` in the
+partition, ``dec_llr_ready`` at the top) is part of that port's budget,
+so the partition's Liberty views carry it, and the partition's clock pin
+is unchanged.
+
+Insertion delay, sign-off's mean clock arrival at the registers (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Slow
+     - Typical
+     - Fast
+   * - rlt_chan_eco, clk_core pin to its registers
+     - 2.892
+     - 1.776
+     - 1.161
+   * - rlt_top_eco, clk_core port to all registers of the block
+     - TE_ARR_SLOW
+     - TE_ARR_TYP
+     - TE_ARR_FAST
+
+Flat timing across both levels (frozen netlists of the run) puts the
+top's own registers 88 ps before the partitions' registers at slow and
+32 ps before at fast, late mean against late mean (3.792 against
+3.880 ns, 1.555 against 1.587 ns), against an aim of 50 ps; flat timing
+passes at both corners with it. The partitions' clock pins see clk_core
+0.925, 0.926, 0.969 and 0.984 ns after the port at slow (u_chan0 to
+u_chan3, late) and 0.339 to 0.366 ns at fast (early). The gated branches
+are balanced by their mean arrival only, so register arrivals in a
+partition spread over 0.45 ns at slow (sign-off's clock skew of
+rlt_chan_eco), against 0.13 ns in release 1.0.
+
+Power on the workload (sign-off's power check, typical corner): 14.98 mW
+for each partition (43.42 mW in release 1.0) and TE_POWER for the block
+(207.48 mW). runs/power.rst gives both by group, unit, register bank,
+SRAM and bus.
+
 Hand-off views
 ==============
 
