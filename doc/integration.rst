@@ -69,10 +69,10 @@ Insertion delay, sign-off's mean clock arrival at the registers (ns):
      - 2.892
      - 1.776
      - 1.161
-   * - rlt_top_eco, clk_core port to all registers of the block
-     - TE_ARR_SLOW
-     - TE_ARR_TYP
-     - TE_ARR_FAST
+   * - rlt_top_eco, clk_core port to the top's own registers
+     - 3.704
+     - 2.291
+     - 1.508
 
 Flat timing across both levels (frozen netlists of the run) puts the
 top's own registers 88 ps before the partitions' registers at slow and
@@ -86,9 +86,17 @@ partition spread over 0.45 ns at slow (sign-off's clock skew of
 rlt_chan_eco), against 0.13 ns in release 1.0.
 
 Power on the workload (sign-off's power check, typical corner): 14.98 mW
-for each partition (43.42 mW in release 1.0) and TE_POWER for the block
+for each partition (43.42 mW in release 1.0) and 76.40 mW for the block
 (207.48 mW). runs/power.rst gives both by group, unit, register bank,
 SRAM and bus.
+
+Open in release 1.1: four registers of the top's offset unit see up to
+167.28 ps of clock-pin slew at typical after the update, against 150 ps;
+flat timing of the ECO netlists misses setup by 0.001 ns at slow on
+``dec_llr_ready`` into the arbiter head's gate, counted from the block's
+mean clock arrival; and the top's registers see clk_core about 0.1 ns
+before the partitions' at slow. Hold at fast has +0.009 ns at the top
+after the update (sign-off), the thinnest margin of the block.
 
 Hand-off views
 ==============

@@ -262,6 +262,28 @@ fill.
      - 0
      - 0 (kit's deck)
      - 813,050
+   * - ``release-1.1``, last run
+     - clone of 4ca801d to a3321f3, ``make signoff``, faults fixed up to
+       2fd76a7 (runs/release-1.1.rst)
+     - rlt_chan
+     - sign-off: SIGNOFF PASS (8449538), and rlt_chan_eco SIGNOFF PASS
+     - 0.132
+     - 0
+     - 0.058 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 814,010
+   * - ``release-1.1``, last run
+     - as above, top from its clock-leaf stage at d84fa87
+     - rlt_top
+     - sign-off: every check but ``clocks`` (151.11 ps against 150 ps,
+       listed)
+     - 0.142
+     - 0
+     - 0.042 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 6,026,001
 
 Records
 =======
@@ -301,3 +323,7 @@ Records
 - ``release-1.1-first.rst``: the first whole run of release 1.1, the
   seven faults it found and their fixes, its partition's figures, and
   the partition of a second run on the fixed outline.
+- ``release-1.1.rst``: the last run of release 1.1, the faults it found
+  and their fixes, both levels' figures before and after the update, the
+  own checks and the layout pictures (``rlt_chan_1.1.png``,
+  ``rlt_top_1.1.png``).

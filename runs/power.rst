@@ -240,13 +240,13 @@ The partition must lose 8.7 mW and the top 41.5 mW. Four partitions at
 the top's own cells must lose at least 6.6 mW of their own.
 
 
-Release 1.1, first whole run
-============================
+Release 1.1
+===========
 
-Sign-off run of ``rlt_chan_eco`` in the first whole run of release 1.1
-(runs/release-1.1-first.rst), on a partition 7.56 um taller than the
-fixed outline, with the trace of the RTL of commit 8fb6db6, which that
-run built. The top did not reach its sign-off in that run.
+Sign-off runs of ``rlt_chan_eco`` (commit 7bf6f9a) and ``rlt_top_eco``
+(commit 2fd76a7) in release 1.1's last run (runs/release-1.1.rst), with
+the trace of the RTL of commit 8fb6db6, which is that of release 1.1
+(``make power-report POWER=build/power11`` in that run's clone).
 
 Partition
 ---------
@@ -256,10 +256,10 @@ Groups (sign-off's power check, mW)
 ===================  =====
 figure               mW   
 ===================  =====
-power                14.90
-clock_power          4.62 
-sequential_power     3.01 
-combinational_power  2.54 
+power                14.98
+clock_power          4.69 
+sequential_power     3.00 
+combinational_power  2.56 
 macro_power          4.73 
 ===================  =====
 
@@ -268,10 +268,10 @@ Units: flops, clock gates and macros by instance name; logic cells are flat
 =====================================================  =====  =====  ====
 unit                                                   flops  gates  mW  
 =====================================================  =====  =====  ====
-u_planes                                               208    3      5.23
-other cells (logic, repeaters, hold and port buffers)  0      0      2.53
+u_planes                                               208    3      5.22
+other cells (logic, repeaters, hold and port buffers)  0      0      2.55
 u_ingress                                              256    2      1.06
-u_binupd                                               488    5      0.77
+u_binupd                                               488    5      0.78
 u_hist                                                 595    9      0.46
 u_egress                                               1565   6      0.19
 u_mapper                                               551    11     0.08
@@ -281,62 +281,62 @@ u_srst                                                 2      0      0.01
 
 Clock tree
 
-=================================  =======  ===========================================================  ====
-part                               buffers  cells                                                        mW  
-=================================  =======  ===========================================================  ====
-delay chain ahead of the own tree  4        4 buf_4                                                      0.06
-SRAM early taps                    117      117 buf_8                                                    1.81
-tree leaves                        480      480 buf_4                                                    0.71
-tree upper levels and gated nets   663      663 buf_8                                                    1.42
-tree balance loads and delays      406      4 buf_16, 174 buf_2, 23 buf_4, 87 buf_8, 91 inv_2, 27 inv_4  0.52
-=================================  =======  ===========================================================  ====
+=================================  =======  ============================================================  ====
+part                               buffers  cells                                                         mW  
+=================================  =======  ============================================================  ====
+delay chain ahead of the own tree  4        4 buf_4                                                       0.07
+SRAM early taps                    123      123 buf_8                                                     1.93
+tree leaves                        475      475 buf_4                                                     0.73
+tree upper levels and gated nets   667      667 buf_8                                                     1.29
+tree balance loads and delays      387      5 buf_16, 148 buf_2, 23 buf_4, 103 buf_8, 81 inv_2, 27 inv_4  0.56
+=================================  =======  ============================================================  ====
 
 Register banks (28696 cycles; share of cycles with a new value)
 
 =============================  =====  =====  ======
 bank                           flops  mW     loads 
 =============================  =====  =====  ======
-u_binupd.word_q                64     0.261  0.4282
-u_planes.g_plane[0].dout_q     64     0.241  0.3293
-u_ingress.e0_data_q            64     0.240  0.4282
-u_binupd.writeback0_q          64     0.225  0.3382
-u_planes.g_plane[1].dout_q     64     0.068  0.0830
+u_binupd.word_q                64     0.260  0.4282
+u_ingress.e0_data_q            64     0.244  0.4282
+u_planes.g_plane[0].dout_q     64     0.238  0.3293
+u_binupd.writeback0_q          64     0.228  0.3382
 u_planes.g_plane[2].dout_q     64     0.067  0.0626
-u_binupd.writeback1_q          64     0.065  0.0830
-u_binupd.writeback2_q          64     0.062  0.0625
-u_planes.g_plane[1].addr_q     8      0.049  0.8566
+u_planes.g_plane[1].dout_q     64     0.067  0.0830
+u_binupd.writeback1_q          64     0.066  0.0830
+u_binupd.writeback2_q          64     0.063  0.0625
+u_planes.g_plane[1].addr_q     8      0.047  0.8566
 u_egress.out_q                 256    0.045  0.0089
 u_egress.g_entry[0].entry_q    259    0.043  0.0091
 u_mapper.llr_q                 256    0.043  0.0178
-u_ingress.next_idx_q           8      0.039  0.4282
-u_binupd.group_q               32     0.039  0.0440
-u_hist.pending_addr_q          8      0.039  0.0033
+u_binupd.group_q               32     0.043  0.0440
+u_binupd.flips_q               7      0.040  0.0421
+u_ingress.next_idx_q           8      0.040  0.4282
 u_hist.addr_q                  8      0.039  0.0063
+u_hist.pending_addr_q          8      0.039  0.0033
 u_hist.read_addr_q             8      0.039  0.0063
-u_ingress.c1_idx_q             8      0.038  0.4282
-u_ingress.c2_idx_q             8      0.036  0.4282
-u_binupd.flips_q               7      0.036  0.0421
+u_ingress.c1_idx_q             8      0.037  0.4282
+u_ingress.c2_idx_q             8      0.037  0.4282
 u_hist.count_low_q             8      0.035  0.0241
 u_hist.count_high_q            7      0.034  0.0000
 u_hist.write_addr_q            8      0.032  0.0009
 u_hist.u_valley.issue_shift_q  5      0.025  0.0011
 u_hist.u_valley.in_shift_q     5      0.024  0.0011
-u_binupd.map0_q                64     0.024  0.0268
 u_hist.u_valley.res_valley_q   5      0.022  0.0000
+u_ingress.credit_q             4      0.020  0.0067
+u_binupd.map0_q                64     0.020  0.0268
 u_egress.fill_q                4      0.020  0.0000
 u_fdq.lost_q                   4      0.019  0.0000
 u_hist.u_valley.stage_valid_q  4      0.019  0.0003
-u_ingress.credit_q             4      0.019  0.0067
 u_ingress.c4_shift_q           5      0.019  0.0016
-u_ingress.c1_shift_q           5      0.019  0.0016
 u_ingress.c3_shift_q           5      0.019  0.0016
-u_ingress.prev_shift_q         5      0.019  0.0016
 u_ingress.c2_shift_q           5      0.019  0.0016
+u_ingress.c1_shift_q           5      0.019  0.0016
+u_ingress.prev_shift_q         5      0.019  0.0016
 u_binupd.map2_q                64     0.017  0.0268
-u_binupd.map1_q                64     0.016  0.0198
-u_egress.write_ptr_q           3      0.015  0.0000
-u_ingress.c2_tag_q             4      0.015  0.0016
-186 smaller banks              2115   0.859        
+u_ingress.ready_pin_q          1      0.016  0.9993
+u_binupd.map1_q                64     0.015  0.0198
+u_ingress.c3_tag_q             4      0.015  0.0016
+186 smaller banks              2117   0.846        
 =============================  =====  =====  ======
 
 SRAM enables (share of cycles high)
@@ -358,13 +358,145 @@ bus                    bits  toggle rate  changes
 LLR output (llr_data)  256   0.0044       0.0089 
 =====================  ====  ===========  =======
 
-The partition takes 14.90 mW against 43.42 mW, 66% less, and its goal
+The partition takes 14.98 mW against 43.42 mW, 65% less, and its goal
 is at most 34.7 mW. The flops take 3.0 mW against 17.6 mW and the tree
-4.6 mW against 16.6 mW. The register banks that load most now are those
-of the sweep's lane pipeline (the word, plane 0's read data and the
-write-back, loaded in 33 to 43% of the cycles), and ungated control
-state of at most eight flops each. Plane 0 keeps its 3.6 mW, since a
-sweep reads and writes it on every word. Planes 1 and 2 are enabled in
-29% of the cycles against 53% before. The largest part of the tree is
-now the 117 tap buffers that hang the SRAM clock pins and the 41 gates
-on the tree at their lead (1.81 mW), ahead of its 480 leaves (0.71 mW).
+4.7 mW against 16.6 mW. The banks that load most are those of the
+sweep's lane pipeline (the word, plane 0's read data and the write-back,
+loaded in 33 to 43% of the cycles), and ungated control state of at most
+eight flops each. Plane 0 keeps its 3.6 mW, since a sweep reads and
+writes it on every word; planes 1 and 2 are enabled in 29% of the cycles
+against 53% before. The largest part of the tree is now the 123 tap
+buffers that hang the SRAM clock pins and the 41 gates on the tree at
+their lead (1.93 mW), ahead of its 475 leaves (0.73 mW).
+
+Top level
+---------
+
+Groups (sign-off's power check, mW)
+
+===================  =====
+figure               mW   
+===================  =====
+power                76.40
+clock_power          6.60 
+sequential_power     4.40 
+combinational_power  5.46 
+macro_power          59.93
+===================  =====
+
+Units: flops, clock gates and macros by instance name; logic cells are flat
+
+=====================================================  =====  =====  =====
+unit                                                   flops  gates  mW   
+=====================================================  =====  =====  =====
+4 partitions, each with the power of its own run       0      0      59.93
+other cells (logic, repeaters, hold and port buffers)  0      0      5.52 
+u_bmpipe                                               288    0      2.68 
+u_retry                                                797    21     0.58 
+u_arb                                                  531    2      0.48 
+u_regs                                                 276    8      0.28 
+u_llrtab                                               362    7      0.27 
+u_offs                                                 253    4      0.23 
+u_srst_core                                            2      0      0.01 
+u_rst_core                                             2      0      0.01 
+u_rst_reg                                              2      0      0.00 
+=====================================================  =====  =====  =====
+
+Clock tree
+
+=================================  =======  ==========================================================  ====
+part                               buffers  cells                                                       mW  
+=================================  =======  ==========================================================  ====
+clock trunk to the partitions      9        7 buf_16, 2 buf_8                                           0.27
+delay chain ahead of the own tree  5        5 buf_4                                                     0.04
+SRAM early taps                    139      139 buf_8                                                   2.46
+tree leaves                        171      171 buf_4                                                   1.23
+tree upper levels and gated nets   493      493 buf_8                                                   1.69
+tree balance loads and delays      142      9 buf_16, 41 buf_2, 13 buf_4, 44 buf_8, 12 inv_2, 23 inv_4  0.72
+=================================  =======  ==========================================================  ====
+
+Register banks (28696 cycles; share of cycles with a new value)
+
+=====================================  =====  =====  ======
+bank                                   flops  mW     loads 
+=====================================  =====  =====  ======
+u_bmpipe.stage1_q                      144    1.389  1.0000
+u_bmpipe.stage2_q                      144    1.290  0.9999
+u_arb.u_outbuf.head_data_q             256    0.189  0.0714
+u_arb.u_outbuf.tail_q                  261    0.183  0.0778
+u_offs.addr_q                          18     0.086  0.0010
+u_llrtab.state                         14     0.069  0.0795
+u_regs.irq_en_q                        12     0.059  0.0000
+u_regs.status_q                        12     0.058  0.0011
+u_offs.lane_q                          9      0.044  0.0069
+u_retry.g_chan[0].u_seq.outstanding_q  6      0.027  0.0033
+u_retry.g_chan[3].u_seq.outstanding_q  6      0.027  0.0031
+u_retry.g_chan[1].u_seq.outstanding_q  6      0.027  0.0033
+u_retry.g_chan[2].u_seq.outstanding_q  6      0.027  0.0031
+u_llrtab.lg_q                          80     0.026  0.0022
+u_retry.g_chan[0].u_seq.index_q        6      0.024  0.0017
+u_retry.g_chan[1].u_seq.index_q        6      0.024  0.0017
+u_retry.g_chan[2].u_seq.index_q        6      0.024  0.0017
+u_retry.g_chan[3].u_seq.index_q        6      0.024  0.0017
+u_regs.core_state                      5      0.023  0.0551
+u_llrtab.hst_req_q                     4      0.020  0.0268
+u_llrtab.tab_valid_q                   4      0.020  0.0008
+u_regs.sweep_step_q                    4      0.020  0.0000
+u_regs.cmd_write_q                     4      0.020  0.0011
+u_regs.frame_error_q                   4      0.020  0.0000
+u_llrtab.weight_q                      48     0.017  0.0001
+u_arb.pointer_q                        4      0.017  0.0138
+u_retry.g_chan[3].u_seq.valley_q       40     0.016  0.0001
+u_retry.g_chan[2].u_seq.tag_q          4      0.015  0.0016
+u_retry.g_chan[3].u_seq.tag_q          4      0.015  0.0016
+u_retry.g_chan[0].u_seq.tag_q          4      0.015  0.0016
+u_retry.g_chan[0].u_seq.state          4      0.015  0.0076
+u_retry.g_chan[2].u_seq.state          4      0.015  0.0073
+u_retry.g_chan[1].u_seq.state          4      0.015  0.0076
+u_retry.g_chan[3].u_seq.state          4      0.015  0.0073
+u_retry.g_chan[1].u_seq.tag_q          4      0.015  0.0016
+u_offs.from_retry_q                    3      0.015  0.0028
+u_offs.read_valid_q                    3      0.015  0.0038
+u_offs.chan_q                          3      0.015  0.0036
+u_offs.macro_q                         3      0.015  0.0024
+u_llrtab.fin_plus_one_q                21     0.013  0.0076
+178 smaller banks                      1333   0.440        
+=====================================  =====  =====  ======
+
+SRAM enables (share of cycles high)
+
+========================  =====  =====  =====  ====
+macro                     A_MEN  A_REN  A_WEN  mW  
+========================  =====  =====  =====  ====
+u_offs.u_offset0.u_macro  0.001  0.000  0.000  0.00
+u_offs.u_offset1.u_macro  0.001  0.000  0.000  0.00
+========================  =====  =====  =====  ====
+
+Wide buses (toggles per bit and cycle; share of cycles with any change)
+
+===============================  ====  ===========  =======
+bus                              bits  toggle rate  changes
+===============================  ====  ===========  =======
+LLR bus of u_chan0               256   0.0044       0.0089 
+LLR bus of u_chan1               256   0.0024       0.0089 
+LLR bus of u_chan2               256   0.0069       0.0268 
+LLR bus of u_chan3               256   0.0026       0.0268 
+arbiter output (dec_llr_data)    256   0.0200       0.0714 
+crossing bus in (bm_wdata_in)    144   0.5000       1.0000 
+crossing bus stage 1             144   0.5000       1.0000 
+crossing bus out (bm_wdata_out)  144   0.5000       0.9999 
+===============================  ====  ===========  =======
+
+The block takes 76.40 mW against 207.48 mW, 63% less, and its goal is
+at most 166.0 mW; the top's own cells take 16.47 mW against 33.8 mW. The
+crossing bus stages (``u_bmpipe``, 2.68 mW) still load in every cycle,
+since the bench drives the bus with new data in every cycle and the bus
+has no valid. The arbiter's output buffer loads in 7 to 8% of the cycles
+and now holds its data in between: the arbiter output's toggle rate
+falls from 0.0545 to 0.0200, and its head register from 1.37 to 0.19 mW.
+Every other bank of the top loads in under 8% of the cycles. The SRAM taps (139 buffers, 2.46 mW) are the largest
+part of the top's tree, as in the partition.
+
+The first whole run of release 1.1 (runs/release-1.1-first.rst) gave
+14.90 mW for ``rlt_chan_eco`` on a partition 7.56 um taller than the
+fixed outline.

@@ -188,10 +188,11 @@ hold +0.033 ns at fast, with 580 hold buffers (1.04% of cell area).
 .. image:: rlt_chan_1.1.png
    :width: 600
 
-The fixed-outline partition's frozen final database (``scripts/layout_def.tcl``
-and ``scripts/layout_png.py``): the plane strip at the north, the histogram
-SRAM at the south-west, the channel pins on the west edge and the rest on
-the east edge.
+The picture is now that of the last run's partition after the update
+(runs/release-1.1.rst), drawn the same way (``scripts/layout_def.tcl`` and
+``scripts/layout_png.py``) on the same fixed outline: the plane strip at
+the north, the histogram SRAM at the south-west, the channel pins on the
+west edge and the rest on the east edge.
 
 ``signoff run signoff/rlt_chan.toml`` on it: 26 checks pass, the outline
 goal among them (die 1.3192e+06 um2), with power 14.58 mW, setup slack

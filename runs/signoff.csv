@@ -1,63 +1,63 @@
 name,figure,value
 rlt_chan,bench_frame_cycles,512
 rlt_chan,bench_llr_latency_cycles,8
-rlt_chan,cell_area_um2,493992
+rlt_chan,cell_area_um2,506341
 rlt_chan,core_area_um2,1.2957e+06
 rlt_chan,die_area_um2,1.31917e+06
 rlt_chan,excepted_endpoints,0
 rlt_chan,exceptions,4
-rlt_chan,hold_slack_ns,0.079767
+rlt_chan,hold_slack_ns,0.058085
 rlt_chan,period_ns,8.695
-rlt_chan,power_mw,42.6739
-rlt_chan,setup_slack_ns,0.073197
-rlt_chan,synth_cells,17540
-rlt_chan,timed_endpoints,16057
-rlt_chan,wire_length_um,1.80613e+06
+rlt_chan,power_mw,14.574
+rlt_chan,setup_slack_ns,0.13174
+rlt_chan,synth_cells,18547
+rlt_chan,timed_endpoints,16091
+rlt_chan,wire_length_um,1.85675e+06
 rlt_chan_eco,bench_frame_cycles,512
 rlt_chan_eco,bench_llr_latency_cycles,8
-rlt_chan_eco,cell_area_um2,494925
+rlt_chan_eco,cell_area_um2,506403
 rlt_chan_eco,core_area_um2,1.2957e+06
 rlt_chan_eco,die_area_um2,1.31917e+06
-rlt_chan_eco,eco_cell_share,0.0018656
+rlt_chan_eco,eco_cell_share,0.000371396
 rlt_chan_eco,excepted_endpoints,0
 rlt_chan_eco,exceptions,4
-rlt_chan_eco,hold_slack_ns,0.050524
+rlt_chan_eco,hold_slack_ns,0.031542
 rlt_chan_eco,period_ns,8.695
-rlt_chan_eco,power_mw,43.4226
-rlt_chan_eco,setup_slack_ns,0.057078
-rlt_chan_eco,synth_cells,17540
-rlt_chan_eco,timed_endpoints,16057
-rlt_chan_eco,wire_length_um,1.80697e+06
+rlt_chan_eco,power_mw,14.9822
+rlt_chan_eco,setup_slack_ns,0.027156
+rlt_chan_eco,synth_cells,18547
+rlt_chan_eco,timed_endpoints,16091
+rlt_chan_eco,wire_length_um,1.85678e+06
 rlt_top,bench_frame_cycles,512
 rlt_top,bench_llr_latency_cycles,8
-rlt_top,cell_area_um2,438192
+rlt_top,cell_area_um2,449115
 rlt_top,core_area_um2,8.45302e+06
 rlt_top,die_area_um2,8.50263e+06
 rlt_top,die_aspect,1.29835
-rlt_top,excepted_endpoints,1966
+rlt_top,excepted_endpoints,2020
 rlt_top,exceptions,16
-rlt_top,hold_slack_ns,0.08616
+rlt_top,hold_slack_ns,0.041816
 rlt_top,max_delays_ns,8.695
 rlt_top,period_ns,8.695
-rlt_top,power_mw,203.552
-rlt_top,setup_slack_ns,0.144601
-rlt_top,synth_cells,14487
-rlt_top,timed_endpoints,12855
-rlt_top,wire_length_um,3.56668e+06
+rlt_top,power_mw,74.0499
+rlt_top,setup_slack_ns,0.142115
+rlt_top,synth_cells,14182
+rlt_top,timed_endpoints,12953
+rlt_top,wire_length_um,3.55343e+06
 rlt_top_eco,bench_frame_cycles,512
 rlt_top_eco,bench_llr_latency_cycles,8
-rlt_top_eco,cell_area_um2,438526
+rlt_top_eco,cell_area_um2,449485
 rlt_top_eco,core_area_um2,8.45302e+06
 rlt_top_eco,die_area_um2,8.50263e+06
 rlt_top_eco,die_aspect,1.29835
-rlt_top_eco,eco_cell_share,0.00280441
-rlt_top_eco,excepted_endpoints,1966
+rlt_top_eco,eco_cell_share,0.00236544
+rlt_top_eco,excepted_endpoints,2020
 rlt_top_eco,exceptions,16
-rlt_top_eco,hold_slack_ns,0.051549
+rlt_top_eco,hold_slack_ns,0.008479
 rlt_top_eco,max_delays_ns,8.695
 rlt_top_eco,period_ns,8.695
-rlt_top_eco,power_mw,207.48
-rlt_top_eco,setup_slack_ns,0.058155
-rlt_top_eco,synth_cells,14487
-rlt_top_eco,timed_endpoints,12855
-rlt_top_eco,wire_length_um,3.56554e+06
+rlt_top_eco,power_mw,76.3977
+rlt_top_eco,setup_slack_ns,0.061876
+rlt_top_eco,synth_cells,14182
+rlt_top_eco,timed_endpoints,12953
+rlt_top_eco,wire_length_um,3.55303e+06
