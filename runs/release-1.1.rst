@@ -236,6 +236,11 @@ own registers see the clock 0.100 ns earlier, so its port paths read
 about that much worse than in the top's own sign-off, which passes. It is
 listed in signoff/pending.
 
+The bad cases of the two changed own checks fail as they must on this
+run's databases: ``make level-figures-cases`` (4 cases, the new
+``figures_hold_naming`` among them, commit 921d72c) and
+``make flat-timing-cases`` (2 cases, commit 2fd76a7).
+
 The top's registers see clk_core 88 ps before the partitions' registers
 at slow and 32 ps before at fast on the frozen netlists (100 and 33 ps
 on the ECO netlists), late mean against late mean, against 52 ps after them
