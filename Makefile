@@ -204,7 +204,7 @@ route-chan: global-route-chan
 # setup and hold repaired on the extracted wires of the routed database
 eco-chan: route-chan
 	@$(chan_env) $(STAGE) $(CHAN)/5_3_eco.stamp $(CHAN)/logs/5_3_eco.log \
-	  $(CHAN)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_round.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  $(CHAN)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_round.tcl flow/leaf_clusters.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_chan/place.tcl flow/config/rlt_chan/cts.tcl flow/config/rlt_chan/route.tcl flow/config/rlt_chan/eco.tcl \
 	  constraints/rlt_chan.func.sdc \
 	  -- sh -c 'openroad -exit flow/eco_extract.tcl && openroad -exit flow/eco.tcl \
@@ -271,7 +271,7 @@ route-top: global-route-top
 eco-top: route-top
 	@$(top_env) $(STAGE) $(TOP)/5_3_eco.stamp $(TOP)/logs/5_3_eco.log \
 	  $(TOP)/5_2_route.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib \
-	  flow/eco_extract.tcl flow/eco.tcl flow/eco_round.tcl flow/clock_leaves.tcl flow/timing.tcl flow/checks.tcl \
+	  flow/eco_extract.tcl flow/eco.tcl flow/eco_round.tcl flow/clock_leaves.tcl flow/leaf_clusters.tcl flow/timing.tcl flow/checks.tcl \
 	  $(OPENROAD_COMMON) flow/config/rlt_top/place.tcl flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl \
 	  flow/config/rlt_top/eco.tcl constraints/rlt_top.func.sdc \
 	  -- sh -c 'openroad -exit flow/eco_extract.tcl && openroad -exit flow/eco.tcl \

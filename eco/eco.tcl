@@ -361,7 +361,7 @@ foreach buffer $splits {
 # whose route it found to one pin of five.
 repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -skip_buffering
-size_input_paths slow
+size_input_paths slow $eco(input_setup_margin)
 if {$eco(weak_driver_slew) > 0} {
   foreach buffer [buffer_weak_drivers $eco(setup_margin) $eco(weak_driver_slew) $eco(weak_driver_buffer)] {
     lappend touched_nets {*}[signal_nets $buffer]

@@ -19,6 +19,7 @@
 source flow/common.tcl
 source flow/timing.tcl
 source flow/checks.tcl
+source flow/leaf_clusters.tcl
 set ::clock_tree_built 1
 read_stage $build/5_3_eco.odb later
 set block [ord::get_db_block]
@@ -31,10 +32,6 @@ proc iterm_xy {iterm} {
     lassign [center [[$iterm getInst] getBBox]] x y
   }
   return [list $x $y]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 # far register clock pins, by net
@@ -53,7 +50,7 @@ foreach pin [all_registers -clock_pins] {
     utl::error FLW 104 "clock net [$net getName] has no driving cell"
   }
   set xy [iterm_xy $iterm]
-  if {[distance $xy [iterm_xy $driver]] > $reach} {
+  if {[leaf_distance $xy [iterm_xy $driver]] > $reach} {
     dict lappend far $net [list $xy $iterm]
     incr far_count
   }
@@ -69,40 +66,18 @@ if {$far_count} {
   global_route -start_incremental
 }
 
-# clusters, in order of x, each within the diameter of its first pin
+# clusters of at most eco(leaf_size) pins within eco(leaf_diameter) um
 set diameter [expr {$eco(leaf_diameter) * $micron}]
 set buffers {}
 set touched {}
 set index 0
 dict for {net far_pins} $far {
-  set clusters {}
-  foreach entry [lsort -integer -index {0 0} $far_pins] {
-    set placed 0
-    for {set i 0} {$i < [llength $clusters]} {incr i} {
-      set cluster [lindex $clusters $i]
-      if {[llength $cluster] < $eco(leaf_size) && [distance [lindex $cluster 0 0] [lindex $entry 0]] <= $diameter} {
-        lset clusters $i [lappend cluster $entry]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      lappend clusters [list $entry]
-    }
-  }
+  set clusters [leaf_clusters $far_pins $eco(leaf_size) $diameter]
   lappend touched $net
   foreach cluster $clusters {
     incr index
-    set sum_x 0
-    set sum_y 0
-    foreach entry $cluster {
-      lassign [lindex $entry 0] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $cluster]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco(clock_leaf_buffer)] clock_far_leaf$index]
-    $buffer setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+    $buffer setLocation {*}[leaf_centre $cluster]
     $buffer setPlacementStatus PLACED
     set leaf_net [odb::dbNet_create $block [$net getName]_far_leaf$index]
     $leaf_net setSigType CLOCK

@@ -8,8 +8,9 @@
 #     buffer beside its driver (repair_design, run here, changed nothing on
 #     such nets), and so does an SRAM output with a load farther than
 #     eco(macro_output_span) um from its pin;
-#   - a register whose clock pin's slew at slow is over eco(clock_pin_slew)
-#     gets a leaf buffer of its own beside it, fed from its clock net;
+#   - registers whose clock pin's slew at slow is over eco(clock_pin_slew)
+#     get leaf buffers beside them, one for each cluster of such pins on a
+#     clock net, fed from that net;
 #   - a net that breaks an antenna rule gets a buffer along its run, between
 #     its driver and the pin whose gate collects the charge, so that each
 #     part of the run charges a gate of its own;
@@ -28,6 +29,7 @@
 source flow/common.tcl
 source flow/timing.tcl
 source flow/checks.tcl
+source flow/leaf_clusters.tcl
 set ::clock_tree_built 1
 read_stage $build/5_3_eco.odb later
 set block [ord::get_db_block]
@@ -309,9 +311,14 @@ proc far_macro_outputs {span} {
 # builder can leave a register on an upper-level net among leaf buffers
 # far apart, where the whole run's capacitance slows its edge (195 ps at
 # typical against sign-off's 150 ps on a net spanning 1.2 mm). Each such
-# net's slow pins get one leaf buffer at their centre, fed from the net.
-proc buffer_slow_clock_pins {limit master} {
+# net's slow pins are clustered by proximity, at most eco(leaf_size) pins
+# within eco(leaf_diameter) um (flow/leaf_clusters.tcl), and each cluster
+# gets a leaf buffer at its centre, fed from the net. One leaf for all of
+# a net's slow pins left four registers up to 460 um apart on one buf_4,
+# at 151 ps of clock-pin slew at typical.
+proc buffer_slow_clock_pins {limit master size diameter} {
   set block [ord::get_db_block]
+  set span [expr {$diameter * [$block getDbUnitsPerMicron]}]
   set slow [dict create]
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
@@ -323,33 +330,33 @@ proc buffer_slow_clock_pins {limit master} {
     if {$net eq "NULL"} {
       utl::error FLW 67 "clock net of [get_full_name $pin] not found"
     }
-    dict lappend slow $net $iterm
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [center [[$iterm getInst] getBBox]] x y
+    }
+    dict lappend slow $net [list [list $x $y] $iterm]
     utl::report "eco round: [get_full_name $pin] clock slew [format %.3f $slew] ns at slow"
   }
   set added {}
-  dict for {net iterms} $slow {
-    set index [incr ::clock_leaves]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+  dict for {net entries} $slow {
+    set clusters [leaf_clusters $entries $size $span]
+    foreach cluster $clusters {
+      set index [incr ::clock_leaves]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_leaf_split$index]
+      $buffer setLocation {*}[leaf_centre $cluster]
+      $buffer setPlacementStatus PLACED
+      set leaf_net [odb::dbNet_create $block [$net getName]_leaf_split$index]
+      $leaf_net setSigType CLOCK
+      foreach entry $cluster {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      [input_iterm $buffer] connect $net
+      [output_iterm $buffer] connect $leaf_net
+      lappend added $buffer
     }
-    set count [llength $iterms]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_leaf_split$index]
-    $buffer setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
-    $buffer setPlacementStatus PLACED
-    set leaf_net [odb::dbNet_create $block [$net getName]_leaf_split$index]
-    $leaf_net setSigType CLOCK
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-    [input_iterm $buffer] connect $net
-    [output_iterm $buffer] connect $leaf_net
-    utl::report "eco round: $count registers on [$net getName] moved to a leaf $master"
-    lappend added $buffer
+    utl::report "eco round: [llength $entries] registers on [$net getName] moved to [llength $clusters] leaf $master"
   }
   return $added
 }
@@ -421,7 +428,8 @@ foreach net [far_macro_outputs $eco(macro_output_span)] {
   }
 }
 lappend splits {*}[buffer_slew_nets $slew_nets $eco(slew_buffer)]
-lappend splits {*}[buffer_slow_clock_pins $eco(clock_pin_slew) $eco(clock_leaf_buffer)]
+lappend splits {*}[buffer_slow_clock_pins $eco(clock_pin_slew) $eco(clock_leaf_buffer) \
+  $eco(leaf_size) $eco(leaf_diameter)]
 foreach buffer $splits {
   foreach iterm [$buffer getITerms] {
     set net [$iterm getNet]

@@ -251,12 +251,13 @@ proc read_extracted {corners spef} {
 }
 
 # repair_timing leaves paths from input ports alone, so the cells on those
-# that fail are sized up here, one drive step at a time while the slack at
-# the endpoint improves. The paths are read first, since a change of the
-# netlist leaves the timer's paths behind.
-proc size_input_paths {corner} {
+# with less slack than margin (ns; 0 by default: those that fail) are
+# sized up here, one drive step at a time while the slack at the endpoint
+# improves. The paths are read first, since a change of the netlist leaves
+# the timer's paths behind.
+proc size_input_paths {corner {margin 0.0}} {
   set paths {}
-  foreach path_end [find_timing_paths -path_delay max -scenes $corner -group_path_count 500 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -scenes $corner -group_path_count 500 -slack_max $margin] {
     if {![get_property [get_property $path_end startpoint] is_port]} continue
     set cells {}
     foreach point [get_property $path_end points] {
@@ -288,5 +289,5 @@ proc size_input_paths {corner} {
       }
     }
   }
-  utl::report "input paths: [llength $paths] failing, $resized cells sized up"
+  utl::report "input paths: [llength $paths] under [format %.3f $margin] ns of slack, $resized cells sized up"
 }

@@ -1,6 +1,9 @@
 # The update's wires cost the port paths across the partition about
 # 0.17 ns at slow, and the flow reads setup about 0.04 ns below sign-off.
 set eco(setup_margin) 0.05
+# Paths from inputs are sized where they fail: flat timing counts the
+# partition's port budgets from its own registers' clock.
+set eco(input_setup_margin) 0.0
 set eco(hold_margin) 0.03
 set eco(delay_cells) {sg13g2_dlygate4sd*}
 set eco(antenna_buffer) sg13g2_buf_8

@@ -3,6 +3,13 @@ array unset views
 set views(rlt_chan) $::env(CHAN_VIEWS)
 
 set eco(setup_margin) 0.05
+# Paths from inputs are sized where their slack is under 0.12 ns. This
+# level's timing counts the port budgets from the mean clock arrival of its
+# own registers; flat timing counts them from that of the whole block,
+# whose partition registers see the clock later: in release 1.1's last run
+# 0.085 ns later at slow (4.001 against 3.916 ns), and flat timing missed
+# setup by 0.001 ns from dec_llr_ready into the arbiter head's clock gate.
+set eco(input_setup_margin) 0.12
 # On the partitions' ECO views the channel inputs hold with 0.010 ns at
 # fast. A 0.03 ns margin put 35 hold buffers into the 30 um channels in
 # front of them, and detailed routing still had 1,011 violations, most of

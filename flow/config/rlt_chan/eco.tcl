@@ -23,9 +23,12 @@ set eco(input_reference) outside
 set eco(macro_output_span) 200
 # Sign-off holds clock-pin slew to 150 ps at typical, about 0.24 ns at
 # slow (a register read 0.195 ns at typical and 0.308 ns at slow). Above
-# 0.22 ns at slow a register gets a leaf buffer of its own.
+# 0.22 ns at slow registers get leaf buffers, one for each cluster of at
+# most 8 such pins within 60 um on a clock net, as the tree's own leaves.
 set eco(clock_pin_slew) 0.22
 set eco(clock_leaf_buffer) sg13g2_buf_4
+set eco(leaf_size) 8
+set eco(leaf_diameter) 60
 # After the kit update, setup from llr_ready missed by 0.10 ns through a
 # nor2_2 (no larger size) that drove 120 fF at 0.78 ns of slew into the
 # egress output's hold muxes.

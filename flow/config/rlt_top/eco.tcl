@@ -34,7 +34,9 @@ set eco(input_reference) core
 # SRAM data outputs allow 64 fF: a load over 200 um from the pin gets a
 # buffer beside it, as in the kit update's ECO.
 set eco(macro_output_span) 200
-# clock-pin slew: 150 ps at typical in sign-off, about 0.24 ns at slow
+# clock-pin slew: 150 ps at typical in sign-off, about 0.24 ns at slow;
+# slower pins get leaf buffers in clusters of eco(leaf_size) pins within
+# eco(leaf_diameter) um (below)
 set eco(clock_pin_slew) 0.22
 set eco(clock_leaf_buffer) sg13g2_buf_4
 # Flat timing missed setup by 0.027 ns from a partition's out_valid into
@@ -46,9 +48,9 @@ set eco(clock_leaf_buffer) sg13g2_buf_4
 set eco(weak_driver_slew) 0.5
 set eco(weak_driver_margin) 0.15
 set eco(weak_driver_buffer) sg13g2_buf_8
-# Registers whose clock pin lies over 300 um from their net's driver get a
-# leaf buffer of their own, with at most 8 pins within 60 um, as the tree's
-# own leaves (flow/clock_leaves.tcl). In release 1.1's whole run 65 pins
+# Registers whose clock pin lies over 300 um from their net's driver get
+# leaf buffers of their own, with at most 8 pins within 60 um, as the tree's
+# own leaves (flow/clock_leaves.tcl); slow clock pins are clustered so too. In release 1.1's whole run 65 pins
 # lay over 300 um away, up to 1.48 mm, against 2,317 within 150 um.
 set eco(clock_reach) 300
 set eco(leaf_size) 8
