@@ -262,9 +262,9 @@ fill.
      - 0
      - 0 (kit's deck)
      - 813,050
-   * - ``release-1.1``, last run
+   * - ``release-1.1-second``, second run
      - clone of 4ca801d to a3321f3, ``make signoff``, faults fixed up to
-       2fd76a7 (runs/release-1.1.rst)
+       2fd76a7 (runs/release-1.1-second.rst)
      - rlt_chan
      - sign-off: SIGNOFF PASS (8449538), and rlt_chan_eco SIGNOFF PASS
      - 0.132
@@ -273,7 +273,7 @@ fill.
      - 0
      - 0 (kit's deck)
      - 814,010
-   * - ``release-1.1``, last run
+   * - ``release-1.1-second``, second run
      - as above, top from its clock-leaf stage at d84fa87
      - rlt_top
      - sign-off: every check but ``clocks`` (151.11 ps against 150 ps,
@@ -323,7 +323,7 @@ Records
 - ``release-1.1-first.rst``: the first whole run of release 1.1, the
   seven faults it found and their fixes, its partition's figures, and
   the partition of a second run on the fixed outline.
-- ``release-1.1.rst``: the last run of release 1.1, the faults it found
-  and their fixes, both levels' figures before and after the update, the
-  own checks and the layout pictures (``rlt_chan_1.1.png``,
-  ``rlt_top_1.1.png``).
+- ``release-1.1-second.rst``: the second run of release 1.1, rebuilt in
+  parts at the commits that fixed its faults: the faults and their
+  fixes, both levels' figures before and after the update, the own
+  checks.

@@ -1,15 +1,36 @@
-=========================
-Release 1.1: the last run
-=========================
+=============================
+Release 1.1: the release run
+=============================
 
-This run built release 1.1 from a fresh clone, and its parts that a fault
-stopped were built again at the commit that fixed it. It is not one
-``make signoff`` of one commit from a clean checkout: the commits below
-changed the flow, the ECO, an own check and signoff/pending while it ran.
-Each stage was built again only where its inputs changed (``flow/stage.sh``
-compares their content), so that every database is what its commit builds.
-The flow's OpenROAD sessions ran at 8 threads, the ECO's at 4, each
-sign-off run at 5 cores.
+``make signoff`` (``SIGNOFF_CORES=5``) ran once, from a fresh clone of
+commit a20e543 with an empty build folder, from 02:53 to 07:41 UTC, and
+exited 0. Nothing in the clone changed while it ran. Every stage of
+both levels, the kit update's ECO on both, the four sign-off runs and the
+own checks on the frozen and the ECO netlists come from that one command
+at that one commit. The flow's OpenROAD sessions ran at 8 threads, the
+ECO's at 4, each sign-off run at 5 cores.
+
+Commit a20e543 differs from the second run (runs/release-1.1-second.rst)
+by two fixes of commit 5b1ef4b, both tried first on that run's databases:
+
+- the frozen flow's last round gives slow-edged register clock pins
+  leaves by clusters of at most 8 pins within 60 um on each clock net
+  (``flow/leaf_clusters.tcl``, shared with the top's clock-leaf stage),
+  where it had given each net one leaf at the centre of all its slow
+  pins. In the second run that hung four ``u_offs`` registers up to
+  460 um apart on one ``sg13g2_buf_4``, at 151.11 ps of clock-pin slew at
+  typical against 150 ps. In this run the round gave those four
+  registers four leaves;
+- the top's update ECO sizes the cells of input paths with less than
+  0.12 ns of slack (``eco(input_setup_margin)``), not only of those that
+  fail. The top's own timing counts the port budgets from its own
+  registers' mean clock arrival, and flat timing from the whole block's,
+  which the partitions' registers set about 0.1 ns later; flat timing of
+  the second run's ECO netlists missed setup by 0.001 ns from
+  ``dec_llr_ready`` into the arbiter head's clock gate.
+
+The partition's inputs are the same as in the second run, and so are its
+netlist and its views (SHA-256 equal), and its sign-off figures below.
 
 How it ran
 ==========
@@ -18,80 +39,41 @@ How it ran
    :header-rows: 1
 
    * - Part
-     - Commit
-     - Command
-   * - partition, synthesis to routing
-     - 4ca801d (the stages' inputs are the same at every later commit)
-     - ``make route-chan``
-   * - partition, ECO rounds, final and GDS; top to GDS (frozen)
-     - a3321f3
-     - ``make signoff`` (``scripts/signoff_all.sh``), from 21:08
+     - Start, end (UTC)
+     - Result
+   * - partition, synthesis to GDS and views
+     - 02:53, 04:29
+     - passed
    * - ``signoff run signoff/rlt_chan.toml``
-     - 8449538, and again at d84fa87 for runs/signoff.csv
-     - by hand, ``--record``
+     - 04:29, 05:18
+     - SIGNOFF PASS, 28 checks
    * - partition's update ECO, views and GDS
-     - 7bf6f9a
-     - ``make update-gds-chan update-views-chan``
+     - 04:29, 05:14
+     - passed
    * - ``signoff run signoff/rlt_chan_eco.toml``
-     - 7bf6f9a
-     - by hand, ``--record``
-   * - top from its last ECO round (clock leaves) to GDS
-     - d84fa87
-     - ``make gds-top``
-   * - top's update ECO, sign-off of both tops, own checks
-     - 1ca3f7d (update ECO, first top sign-off, own checks on the frozen netlists); 2fd76a7 (both tops' sign-off, own checks on the ECO netlists, hand-off)
-     - by hand, as ``scripts/signoff_all.sh`` runs them: ``make update-gds-top``, ``signoff run ... --record``, the own checks
-
-Faults and fixes
-================
-
-.. list-table::
-   :header-rows: 1
-
-   * - Where
-     - What the run showed
-     - Fix
-   * - ``signoff run signoff/rlt_chan.toml``
-     - ``fail pending/*: nothing fails under the pending row
-       rlt_chan:electrical: remove the row``, and the same for
-       ``rlt_chan*:clocks``: the frozen flow's new rules (commit 721dab2)
-       closed both misses, and every other check passed
-     - the rows go (commit 8449538); the run again at that commit
-       passed
-   * - ``signoff run signoff/rlt_chan_eco.toml``
-     - ``fail opens: 5 of 29603 signal nets open``, beside the east-edge
-       inputs: the update's second round changed nothing, but ending its
-       incremental global route dropped those nets' wires, and no
-       detailed route followed
-     - a round counts nets without wires and routes them, and stops if
-       any is left (commit 7bf6f9a)
-   * - own check ``level-figures``
-     - ``FAIL rlt_chan hold buffers 580 by name, of 482 that the logs
-       report inserted``: the tree stage reported 41 insertions
-       (RSZ-0032) and left 139 holdN cells
-     - the logs' count is a lower bound (commit 921d72c), with a bad
-       case of its own
+     - 05:14, 05:57
+     - SIGNOFF PASS, 29 checks
+   * - top, synthesis to GDS
+     - 04:29, 06:39
+     - passed
+   * - own checks on the frozen netlists
+     - 06:39, 06:49
+     - passed
+   * - top's update ECO, GDS
+     - 06:39, 07:06
+     - passed
    * - ``signoff run signoff/rlt_top.toml``
-     - ``fail slew/func/typ_1p20V_25C: 449.32 ps (at most 150),
-       u_offs.rdata_q[60]_reg/CLK; 20 of 2515 pins over``; every other
-       check passed. The offset table's read-data registers stand by
-       their loads across the die, up to 1.48 mm from their leaf
-     - registers over 300 um from their clock driver get leaf buffers
-       of their own after the last round (commit d84fa87): 65 pins on 28
-       nets, 50 buffers
-   * - own check ``flat-timing`` on the first top ECO
-     - ``FAIL setup all worst -0.073 ns u_offs.u_offset0.u_macro/A_DOUT[1]
-       to u_offs.rdata_q[1]_reg/D``, the ECO's own final timing too:
-       a mux2_2 drove 140 fF at 0.45 ns of slew
-     - the top's ECO buffers weak drivers from 0.4 ns (commit 1ca3f7d)
+     - 06:39, 07:13
+     - SIGNOFF PASS, 29 checks
+   * - own checks on the ECO netlists
+     - 07:06, 07:16
+     - passed
+   * - ``signoff run signoff/rlt_top_eco.toml``
+     - 07:06, 07:41
+     - SIGNOFF PASS, 30 checks
 
 Partition
 =========
-
-``signoff run signoff/rlt_chan.toml`` at commit 8449538: SIGNOFF PASS, 28
-checks, the outline and power goals among them.
-``signoff run signoff/rlt_chan_eco.toml`` at commit 7bf6f9a: SIGNOFF
-PASS, 29 checks.
 
 .. list-table::
    :header-rows: 1
@@ -108,22 +90,10 @@ PASS, 29 checks.
      - 4.47, 2.98, 2.39, 4.73
      - 4.69, 3.00, 2.56, 4.73
      - 16.55, 17.55, 2.46, 6.86
-   * - setup slack at slow, sign-off (ns)
-     - +0.132
-     - +0.027
-     - +0.057
-   * - hold slack at fast, sign-off (ns)
-     - +0.058
-     - +0.032
-     - +0.051
-   * - flow's final timing, setup and hold (ns)
-     - +0.054, +0.033
-     - +0.022, +0.032
-     -
-   * - hold buffers (share of cell area)
-     - 580 (1.04%)
-     - 584 (1.05%)
-     - 456 (0.84%)
+   * - setup slack at slow, hold slack at fast, sign-off (ns)
+     - +0.132, +0.058
+     - +0.027, +0.032
+     - +0.057, +0.051
    * - clock skew, latency, clock-pin slew (sign-off)
      - 0.419 ns, 2.795 ns, 87 ps
      - 0.451 ns, 2.892 ns, 94 ps
@@ -132,45 +102,25 @@ PASS, 29 checks.
      - 2,423.52 x 544.32 um, 29,614, 506,341 um2
      - same die, 29,618, 506,403 um2
      - same die
+   * - IR drop
+     - 0.117%
+     - 0.171%
+     -
    * - mutants, control mutants, lines, branches (%)
      - 96.7, 90.0, 99.7, 99.1
      - same
      -
 
-The frozen flow's last round (``flow/eco_round.tcl``) buffered 11 SRAM
-outputs with a load over 200 um away, gave ``u_ingress.c3_beat_q`` a
-leaf of its own (its clock pin read 0.309 ns of slew at slow on an
-upper-level net, 0.048 ns after), and buffered the nor2_2 behind
-``llr_ready`` that had cost 0.10 ns of setup after the update. The
-update's ECO then added 4 cells and resized 7 (0.04% of the cells).
-
 Top
 ===
 
-The frozen top's flow ends with setup +0.053 ns at slow and hold
-+0.018 ns at fast, with 943 hold buffers (1.90% of cell area). Its last
-round shared eight over-full leaves of the offset unit's gated read clock
-out among clones and gave 20 slow-edged registers leaves of their own;
-the clock-leaf stage (``flow/clock_leaves.tcl``) then hung 65 registers
-that lay over 300 um from their clock driver, up to 1.48 mm, on 50 new
-leaf buffers. The offset table's read-data registers stand by their loads
-across the die, so its gated clock's leaves reach far.
-
-``signoff run signoff/rlt_top.toml`` at commit 1ca3f7d: 28 checks pass
-and ``clocks`` fails, on four registers of the offset unit at 151.11 ps of
-clock-pin slew at typical against 150 ps (``u_offs.addr_q[3]``,
-``addr_q[7]``, ``enable_q[1]``, ``write_q[1]``). The last round had moved
-these four onto one ``sg13g2_buf_4`` at their centre, though they lie up
-to 460 um apart; its rule must cluster them by proximity, as the
-clock-leaf stage does. The miss is listed in signoff/pending, and the
-run again at commit 2fd76a7 gives SIGNOFF OPEN, with
-only ``clocks`` open.
-
-``signoff run signoff/rlt_top_eco.toml`` at commit 2fd76a7: SIGNOFF OPEN,
-29 checks pass, the power and outline goals and the ``frozen`` check
-among them, and only ``clocks`` is open, on the same four registers at
-167.28 ps after the update's 12% more wire capacitance. Hold at fast is
-+0.009 ns there, the thinnest margin of the four configurations.
+The frozen flow's last round gave 20 slow-edged registers 17 leaves,
+the four ``u_offs`` registers of the second run's clock-slew miss four
+of them; the clock-leaf stage then hung 65 registers that lay over
+300 um from their clock driver, on 28 nets, on 50 new leaf buffers. The
+update's ECO added or resized 59 cells in its first round and 3 in its
+second, and added no hold buffer; its input-path sizing found no path
+under 0.12 ns of slack in this run.
 
 .. list-table::
    :header-rows: 1
@@ -180,71 +130,83 @@ among them, and only ``clocks`` is open, on the same four registers at
      - rlt_top_eco
      - rlt_top_eco, release 1.0
    * - workload power (mW; goal at most 166.0 after the update)
-     - 74.05
-     - 76.40
+     - 74.06
+     - 76.41
      - 207.48
    * - the top's own cells (mW): clock, sequential, combinational
-     - 15.77: 6.27, 4.34, 5.14
-     - 16.47: 6.60, 4.40, 5.46
+     - 15.77: 6.28, 4.34, 5.14
+     - 16.48: 6.62, 4.40, 5.46
      - 33.8
-   * - setup slack at slow, hold slack at fast, sign-off (ns)
-     - +0.142, +0.042
-     - +0.062, +0.009
-     - +0.058, +0.052
-   * - flow's final timing, setup and hold (ns)
-     - +0.053, +0.018
-     - +0.062, +0.011
+   * - macros, the partitions among them (mW)
+     - 58.30
+     - 59.93
      -
+   * - setup slack at slow, hold slack at fast, sign-off (ns)
+     - +0.134, +0.034
+     - +0.056, +0.013
+     - +0.058, +0.052
    * - hold buffers (share of cell area)
-     - 943 (1.90%)
-     - 943 (1.90%)
+     - 946 (1.91%)
+     - 946
      - 239 (0.49%)
    * - clock skew, latency, clock-pin slew (sign-off)
-     - 0.775 ns, 3.587 ns, 151 ps
-     - 0.809 ns, 3.704 ns, 167 ps
+     - 0.780 ns, 3.587 ns, 118.6 ps
+     - 0.836 ns, 3.707 ns, 127 ps
      - 0.736 ns, 3.39 ns
    * - cells placed, cell area, IR drop
-     - 27,475, 449,115 um2, 0.186%
-     - 27,479, 449,485 um2, 0.199%
+     - 27,503, 449,545 um2, 0.186%
+     - 27,506, 449,853 um2, 0.199%
      - 0.230%
+   * - ECO cell share (sign-off's ``frozen`` check)
+     -
+     - 0.23%
+     -
    * - mutants, control mutants, lines, branches (%)
      - 90.0, 80.0, 99.3, 98.7
      - same
      -
 
-The update's ECO added 4 cells to the top and resized 61 (sign-off's
-``frozen`` check counts them against the frozen top).
+Hold at fast is +0.013 ns at rlt_top_eco, the thinnest margin of the
+four configurations.
 
 Own checks
 ==========
 
-On the frozen netlists (commit 1ca3f7d): the reset structure check, the
-level figures (cell density, hold buffers and their share, channels of
-29.82 um), the scan flush of every chain (4 in the partition, 20 at the
-top, 2,043 shift cycles) and the X check pass. Flat timing passes at
-both corners: setup +0.038 ns at slow from ``dec_llr_ready`` into the
-arbiter head's gate, hold +0.018 ns at fast; no driver with loads lacks
-parasitics, and 1,543 dummy loads of the trees drive nothing.
+On the frozen netlists: the reset structure check, the level figures
+(partition 580 hold buffers, 1.04% of cell area, top 946, 1.91%; cell
+density 0.529 and 0.175; channels of 29.82 um), the scan flush of every
+chain (4 in the partition, 20 at the top, 2,043 shift cycles) and the X
+check pass. Flat timing passes at both corners: setup +0.049 ns at slow,
+hold +0.008 ns at fast.
 
 On the ECO netlists, with the update's cell views: no banned cell among
-76,650 (partition) and 191,735 (top) instances, level figures, scan
-flush and the X check pass. Flat timing holds at fast (+0.011 ns) and
-misses setup at slow by 0.001 ns, on the same port path: flat timing
-counts the port budgets from the block's mean clock arrival, which a
-partition register sets (``u_chan1/u_ingress.c1_slot_q``), and the top's
-own registers see the clock 0.100 ns earlier, so its port paths read
-about that much worse than in the top's own sign-off, which passes. It is
-listed in signoff/pending.
+76,650 (partition) and 191,790 (top) instances; level figures (partition
+584 hold buffers, 1.05%), scan flush and the X check pass. Flat timing
+passes: setup +0.044 ns at slow, hold +0.013 ns at fast.
 
-The bad cases of the two changed own checks fail as they must on this
-run's databases: ``make level-figures-cases`` (4 cases, the new
-``figures_hold_naming`` among them, commit 921d72c) and
-``make flat-timing-cases`` (2 cases, commit 2fd76a7).
+The top's registers see clk_core 84 ps before the partitions' registers
+at slow and 30 ps before at fast on the frozen netlists (92 and 30 ps on
+the ECO netlists), late mean against late mean: at slow 3.791 ns against
+3.875 ns, at fast 1.555 ns against 1.585 ns on the frozen netlists. The
+aim is 50 ps; release 1.0 had them 52 ps after the partitions'.
 
-The top's registers see clk_core 88 ps before the partitions' registers
-at slow and 32 ps before at fast on the frozen netlists (100 and 33 ps
-on the ECO netlists), late mean against late mean, against 52 ps after them
-in release 1.0 and an aim of 50 ps.
+Release bars
+============
+
+``signoff run signoff/NAME.toml --release``, each in a folder of its
+own, on this run's databases:
+
+- rlt_chan and rlt_chan_eco: SIGNOFF FAIL on ``mutants`` alone (28 and
+  29 other checks pass). At a release only the bench's own runs count,
+  and they catch 25 of the 30 mutants (83.3%, bar 85%). The survivors:
+  12 (``scan_en`` stuck at 0 in the valley search's clock gate), 13
+  (ingress ``first_word``), 14 (``desc_final``), 16 (the egress pick of
+  ``out_q[4]``) and 26 (valley ``entry_high_q[4]``); of the control
+  mutants, 90, 91, 95 and 104 survive. The extra benches of the
+  configurations catch 29 of 30, but they do not count at a release, and
+  the bench and its run list are fixed (listed in signoff/pending);
+- rlt_top and rlt_top_eco: started on the first machine and cut off
+  with it before they ended; they run on the repeat of this run.
 
 Layout
 ======
@@ -252,14 +214,14 @@ Layout
 .. image:: rlt_chan_1.1.png
    :width: 600
 
-The partition after the update (``build/chan_eco/final.odb``, drawn by
-``scripts/layout_def.tcl`` and ``scripts/layout_png.py``): the plane
-strip at the north, the histogram SRAM at the south-west, the channel
-pins on the west edge and the rest on the east edge.
+The partition after the update (``build/chan_eco/final.odb`` of this
+run, drawn by ``scripts/layout_def.tcl`` and ``scripts/layout_png.py``):
+the plane strip at the north, the histogram SRAM at the south-west, the
+channel pins on the west edge and the rest on the east edge.
 
 .. image:: rlt_top_1.1.png
    :width: 450
 
-The top after the update (``build/top_eco/final.odb``): the four
-partitions on the west, the offset SRAMs in the south band and the
+The top after the update (``build/top_eco/final.odb`` of this run): the
+four partitions on the west, the offset SRAMs in the south band and the
 shared units in the east column.
