@@ -205,8 +205,22 @@ own, on this run's databases:
   mutants, 90, 91, 95 and 104 survive. The extra benches of the
   configurations catch 29 of 30, but they do not count at a release, and
   the bench and its run list are fixed (listed in signoff/pending);
-- rlt_top and rlt_top_eco: started on the first machine and cut off
-  with it before they ended; they run on the repeat of this run.
+- rlt_top and rlt_top_eco: SIGNOFF PASS, 30 and 31 checks.
+
+The release bars ran on the repeat below, rlt_chan and rlt_chan_eco with
+the pending list of commit c2bc99e, which lists their ``mutants`` miss:
+sign-off prints it as open, and a release run still fails on it.
+
+The repeat
+==========
+
+The machine of this run was replaced before the top's release bars and
+the hand-off were done, so ``make signoff`` (``SIGNOFF_CORES=5``) ran
+again from a fresh clone of commit a20e543 on its successor, from 09:42
+to 11:31 UTC, and exited 0 with SIGNOFF PASS on all four configurations
+and every own check passing. Its runs/signoff.csv equals this run's, line
+for line. The release bars, the hand-off (runs/handoff.rst, Release 1.1)
+and the power tables (runs/power.rst, Release 1.1) come from its build.
 
 Layout
 ======
