@@ -243,10 +243,11 @@ the top's own cells must lose at least 6.6 mW of their own.
 Release 1.1
 ===========
 
-Sign-off runs of ``rlt_chan_eco`` (commit 7bf6f9a) and ``rlt_top_eco``
-(commit 2fd76a7) in release 1.1's last run (runs/release-1.1.rst), with
-the trace of the RTL of commit 8fb6db6, which is that of release 1.1
-(``make power-report POWER=build/power11`` in that run's clone).
+Sign-off runs of ``rlt_chan_eco`` and ``rlt_top_eco`` in the repeat of
+release 1.1's release run, commit a20e543 (runs/release-1.1.rst), with
+the trace of the RTL of that commit (``make power-report
+POWER=build/power11`` in that run's clone). The partition's tables equal
+those of the second run of release 1.1.
 
 Partition
 ---------
@@ -377,8 +378,8 @@ Groups (sign-off's power check, mW)
 ===================  =====
 figure               mW   
 ===================  =====
-power                76.40
-clock_power          6.60 
+power                76.41
+clock_power          6.62 
 sequential_power     4.40 
 combinational_power  5.46 
 macro_power          59.93
@@ -390,7 +391,7 @@ Units: flops, clock gates and macros by instance name; logic cells are flat
 unit                                                   flops  gates  mW   
 =====================================================  =====  =====  =====
 4 partitions, each with the power of its own run       0      0      59.93
-other cells (logic, repeaters, hold and port buffers)  0      0      5.52 
+other cells (logic, repeaters, hold and port buffers)  0      0      5.51 
 u_bmpipe                                               288    0      2.68 
 u_retry                                                797    21     0.58 
 u_arb                                                  531    2      0.48 
@@ -410,8 +411,8 @@ part                               buffers  cells                               
 clock trunk to the partitions      9        7 buf_16, 2 buf_8                                           0.27
 delay chain ahead of the own tree  5        5 buf_4                                                     0.04
 SRAM early taps                    139      139 buf_8                                                   2.46
-tree leaves                        171      171 buf_4                                                   1.23
-tree upper levels and gated nets   493      493 buf_8                                                   1.69
+tree leaves                        171      171 buf_4                                                   1.24
+tree upper levels and gated nets   493      493 buf_8                                                   1.71
 tree balance loads and delays      142      9 buf_16, 41 buf_2, 13 buf_4, 44 buf_8, 12 inv_2, 23 inv_4  0.72
 =================================  =======  ==========================================================  ====
 
@@ -424,7 +425,7 @@ u_bmpipe.stage1_q                      144    1.389  1.0000
 u_bmpipe.stage2_q                      144    1.290  0.9999
 u_arb.u_outbuf.head_data_q             256    0.189  0.0714
 u_arb.u_outbuf.tail_q                  261    0.183  0.0778
-u_offs.addr_q                          18     0.086  0.0010
+u_offs.addr_q                          18     0.087  0.0010
 u_llrtab.state                         14     0.069  0.0795
 u_regs.irq_en_q                        12     0.059  0.0000
 u_regs.status_q                        12     0.058  0.0011
@@ -453,8 +454,8 @@ u_retry.g_chan[0].u_seq.tag_q          4      0.015  0.0016
 u_retry.g_chan[0].u_seq.state          4      0.015  0.0076
 u_retry.g_chan[2].u_seq.state          4      0.015  0.0073
 u_retry.g_chan[1].u_seq.state          4      0.015  0.0076
-u_retry.g_chan[3].u_seq.state          4      0.015  0.0073
 u_retry.g_chan[1].u_seq.tag_q          4      0.015  0.0016
+u_retry.g_chan[3].u_seq.state          4      0.015  0.0073
 u_offs.from_retry_q                    3      0.015  0.0028
 u_offs.read_valid_q                    3      0.015  0.0038
 u_offs.chan_q                          3      0.015  0.0036
@@ -487,8 +488,8 @@ crossing bus stage 1             144   0.5000       1.0000
 crossing bus out (bm_wdata_out)  144   0.5000       0.9999 
 ===============================  ====  ===========  =======
 
-The block takes 76.40 mW against 207.48 mW, 63% less, and its goal is
-at most 166.0 mW; the top's own cells take 16.47 mW against 33.8 mW. The
+The block takes 76.41 mW against 207.48 mW, 63% less, and its goal is
+at most 166.0 mW; the top's own cells take 16.48 mW against 33.8 mW. The
 crossing bus stages (``u_bmpipe``, 2.68 mW) still load in every cycle,
 since the bench drives the bus with new data in every cycle and the bus
 has no valid. The arbiter's output buffer loads in 7 to 8% of the cycles
