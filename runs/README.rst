@@ -284,6 +284,29 @@ fill.
      - 0
      - 0 (kit's deck)
      - 6,026,001
+   * - ``release-1.1``, release run
+     - clean clone of a20e543, ``make signoff``, repeated with equal
+       figures (runs/release-1.1.rst)
+     - rlt_chan
+     - sign-off: SIGNOFF PASS, and rlt_chan_eco SIGNOFF PASS (+0.027,
+       hold +0.032)
+     - 0.132
+     - 0
+     - 0.058 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 506,341 (cells)
+   * - ``release-1.1``, release run
+     - as above
+     - rlt_top
+     - sign-off: SIGNOFF PASS, and rlt_top_eco SIGNOFF PASS (+0.056,
+       hold +0.013)
+     - 0.134
+     - 0
+     - 0.034 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 449,545 (cells)
 
 Records
 =======
@@ -323,6 +346,9 @@ Records
 - ``release-1.1-first.rst``: the first whole run of release 1.1, the
   seven faults it found and their fixes, its partition's figures, and
   the partition of a second run on the fixed outline.
+- ``release-1.1.rst``: the release run of release 1.1, one ``make
+  signoff`` of commit a20e543, its repeat, its release bars, own checks
+  and the layout pictures (``rlt_chan_1.1.png``, ``rlt_top_1.1.png``).
 - ``release-1.1-second.rst``: the second run of release 1.1, rebuilt in
   parts at the commits that fixed its faults: the faults and their
   fixes, both levels' figures before and after the update, the own
