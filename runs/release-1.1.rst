@@ -204,12 +204,15 @@ own, on this run's databases:
   ``out_q[4]``) and 26 (valley ``entry_high_q[4]``); of the control
   mutants, 90, 91, 95 and 104 survive. The extra benches of the
   configurations catch 29 of 30, but they do not count at a release, and
-  the bench and its run list are fixed (listed in signoff/pending);
+  the bench and its run list are fixed (listed in the README's open
+  items);
 - rlt_top and rlt_top_eco: SIGNOFF PASS, 30 and 31 checks.
 
 The release bars ran on the repeat below, rlt_chan and rlt_chan_eco with
-the pending list of commit c2bc99e, which lists their ``mutants`` miss:
-sign-off prints it as open, and a release run still fails on it.
+a pending row for their ``mutants`` miss (commit c2bc99e): sign-off
+printed it as open and the release run still failed on it, and outside a
+release sign-off fails that row, since the bar passes there with the
+extra benches, so signoff/pending is empty again.
 
 The repeat
 ==========
