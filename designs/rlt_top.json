@@ -71,14 +71,14 @@
       "+test=workload",
       "+test=latency,passes",
       "+test=overlap",
-      "+test=hold4,offset_order",
+      "+test=hold4,offset_order,test_hold",
       "+test=faults,abort",
       "+test=reset_core_reg,reset_reg",
       "+test=reset_final,regs",
       "+test=reset_stale",
       "+test=soft_fail",
       "+test=lost_frame",
-      "+test=sweep_stale",
+      "+test=sweep_stale,cell_switch",
       "+test=reset_phase"
     ]
   },

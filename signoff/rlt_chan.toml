@@ -49,33 +49,6 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# the locked bench with programs of its own: a soft read in test mode with
-# beats held at the partition's output, and a sweep whose cell set changes
-# between two frames to count over 4,096 flips in one interval
-[[extra_bench]]
-top = "rlt_tb"
-files = [
-  "rtl/lib/rlt_rst_sync.sv",
-  "rtl/lib/rlt_sync2.sv",
-  "rtl/lib/rlt_sram_512x64.sv",
-  "rtl/top/rlt_arb.sv",
-  "rtl/top/rlt_arb_mux.sv",
-  "rtl/top/rlt_arb_outbuf.sv",
-  "rtl/top/rlt_bmpipe.sv",
-  "rtl/top/rlt_llrtab.sv",
-  "rtl/top/rlt_offs.sv",
-  "rtl/top/rlt_regs.sv",
-  "rtl/top/rlt_retry.sv",
-  "rtl/top/rlt_retry_chan.sv",
-  "rtl/rlt_top.sv",
-  "tb/rlt_seq_model.sv",
-  "tb/rlt_dec_model.sv",
-  "tb/rlt_reg_host.sv",
-  "tb/rlt_tb.sv"
-]
-timescale = "1ns/1ps"
-plusargs = ["+test=test_hold", "+test=cell_switch"]
-
 # the partition alone, for what the top does not pass on (frame report
 # tags) or never sends (a soft pass after a final one, a lost final pass
 # ahead of the next read)
