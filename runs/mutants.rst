@@ -203,3 +203,71 @@ the end of the four cycles that its losses may take. The interface
 description does not state when a frame's end is reported, and in the
 design that report comes in the fifth cycle after the word. Gate simulation
 was not run on this change.
+
+Release 1.1: the bench's run list
+=================================
+
+Release 1.1's clock gates drew new mutants. At a release only the bench's
+own runs count, and with release 1.0's run list they caught 25 of the
+partition's 30 (bar 26). Two bench programs already written for the
+partition's extra benches, ``test_hold`` (a soft read in test mode with
+beats held at the partition's output while every clock gate is open) and
+``cell_switch`` (one sweep interval that counts 4,155 flips), now run
+inside two of the twelve runs, after the tests that were there
+(``hold4,offset_order,test_hold`` and ``sweep_stale,cell_switch``; commit
+9f0a22b). No earlier test changed or moved, the bench stays at twelve
+runs, and all runs together took 19 s in the partition's run below. The
+extra bench of the locked bench with these programs left the partition's
+configurations; the partition-alone bench (``tests/rlt_chan_extra_tb.sv``)
+stays one.
+
+``signoff run signoff/rlt_chan.toml --only lock,design,bench,coverage,mutants``
+and ``signoff run signoff/rlt_top.toml --only bench,coverage,mutants``,
+each with its own ``--out``, on commit 9f0a22b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - rlt_chan, bench's own runs (binds at a release)
+     - 99.7%
+     - 99.1%
+     - 27 of 30 (90.0%)
+     - 17 of 20 (85.0%)
+   * - rlt_chan, with the partition-alone bench
+     - 99.7%
+     - 99.1%
+     - 29 of 30
+     - 18 of 20
+   * - rlt_top (no extra bench)
+     - 99.3%
+     - 98.7%
+     - 27 of 30
+     - 16 of 20
+
+``test_hold`` catches the partition's mutant 16 (the egress pick of
+``out_q[4]`` inverted) and ``cell_switch`` mutant 26 (valley
+``entry_high_q[4]`` stuck at 0) and control mutants 100 and 104. The
+partition-alone bench catches 13 (ingress ``first_word`` stuck at 1, seen
+in the frame report tags), 14 (``desc_final`` stuck at 0, a soft pass
+after a final pass) and control mutant 91 (``ahead_end`` of a lost final
+descriptor), which the locked bench does not reach, since the top neither
+passes the report tags on nor sends a soft pass after a final one.
+
+Survivors of the partition's own runs: 12 (``scan_en`` stuck at 0 in the
+valley search's clock gate: the gate opens on ``test_mode`` as well, and
+the bench never shifts with ``test_mode`` low), 13 and 14 above, and of
+the control mutants 90 (``~test_mode`` stuck at 1 at plane 2's SRAM
+enable), 91 above and 95 (the valley search's ``done_q`` stuck at 0 as
+the condition that ends ``active_q``). Mutant 12 needs ``scan_en`` high
+with ``test_mode`` low, and the bench raises ``scan_en`` only while
+``test_mode`` is high; 90 and 95 were not analysed further. Survivors of the top: 4 and 99 (``u_hist.answer_load``'s
+reset term), 18 (the offset round-robin pointer's bit 0), 24 (``test_mode``
+stuck at 1 at a valley gate), and of the control mutants 91, 100 (the
+valley's best-shift condition) and 102 (ingress ``drop_q`` inverted).
+The top's bars are 85% and 70%, and it meets them as in release 1.1's
+first runs (27 of 30, 16 of 20).

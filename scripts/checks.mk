@@ -107,7 +107,7 @@ RESET_CASES ?= $(wildcard tests/cases/reset_*.v)
 FLAT_CASES ?= $(wildcard tests/cases/flat_timing_*.tcl)
 FIGURES_CASES ?= $(wildcard tests/cases/figures_*.tcl)
 
-.PHONY: check-reset check-reset-cases flat-timing flat-timing-cases level-figures level-figures-cases
+.PHONY: check-reset check-reset-cases flat-timing flat-timing-cases level-figures level-figures-cases clock-reading
 
 check-reset: $(if $(filter $(CHAN)/1_synth.v,$(RESET_CHAN_NETLIST)),synth-chan) \
              $(if $(filter $(TOP)/1_synth.v,$(RESET_TOP_NETLIST)),synth-top)
@@ -121,6 +121,23 @@ flat-timing: $(if $(filter $(CHAN),$(FLAT_CHAN)),final-chan) $(if $(filter $(TOP
 	  CORNER=$$corner CELL_LIB=$(FLAT_CELL_LIB) CHAN_BUILD=$(FLAT_CHAN) TOP_BUILD=$(FLAT_TOP) $(STA) scripts/flat_timing.tcl \
 	    > $(CHECKS)/flat_timing_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|corner|port budgets|clk_core arrival)' $(CHECKS)/flat_timing_$$corner.log; \
+	done; exit $$status
+
+# A reading of the top's clock tree on the flat netlist, not a check: the
+# branches, SRAM taps and hold buffers' paths (runs/clock-tree-top.rst).
+# With the ECO's folders:
+#   make CHECKS=build/checks_eco FLAT_CHAN=build/chan_eco FLAT_TOP=build/top_eco \
+#     FLAT_CELL_LIB=build/kit_update/sg13g2_stdcell_CORNER.lib clock-reading
+clock-reading:
+	@mkdir -p $(CHECKS)
+	@ODB=$(FLAT_TOP)/final.odb OUT=$(CHECKS)/top_positions.txt openroad -exit -threads 4 scripts/clock_positions.tcl \
+	  > $(CHECKS)/clock_positions.log 2>&1 || { cat $(CHECKS)/clock_positions.log; exit 1; }
+	@status=0; for corner in slow fast; do \
+	  CORNER=$$corner CELL_LIB=$(FLAT_CELL_LIB) CHAN_BUILD=$(FLAT_CHAN) TOP_BUILD=$(FLAT_TOP) \
+	    POSITIONS=$(CHECKS)/top_positions.txt $(STA) scripts/clock_reading.tcl \
+	    > $(CHECKS)/clock_reading_$$corner.log 2>&1 || status=1; \
+	  grep -q '^DONE' $(CHECKS)/clock_reading_$$corner.log || status=1; \
+	  echo "$(CHECKS)/clock_reading_$$corner.log"; \
 	done; exit $$status
 
 level-figures: $(if $(filter $(CHAN),$(FIGURES_CHAN)),final-chan) $(if $(filter $(TOP),$(FIGURES_TOP)),final-top)

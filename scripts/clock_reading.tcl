@@ -1,0 +1,275 @@
+# Reading of the top's clock tree on the flat netlist of both levels, one
+# corner per session (sta, as scripts/flat_timing.tcl loads it). It judges
+# nothing: it prints where the top's registers, SRAMs and partition
+# registers see clk_core, grouped by the branch of the tree that clocks
+# them, and which paths the top's hold buffers (holdN) sit on. Any input
+# that is missing, or a report line that can't be read, stops it with
+# exit 1.
+#
+#   CORNER=slow|fast CHAN_BUILD=... TOP_BUILD=... [CELL_LIB=...] sta scripts/clock_reading.tcl
+#
+# make clock-reading runs it on the ECO's folders at both corners
+# (scripts/checks.mk).
+source flow/config/platform.tcl
+sta::set_thread_count 4
+
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+
+set corner [setting CORNER slow]
+set chan_build [setting CHAN_BUILD build/chan_eco]
+set top_build [setting TOP_BUILD build/top_eco]
+set sdc [setting SDC constraints/rlt_top.func.sdc]
+set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
+set macros {}
+foreach level {rlt_chan rlt_top} {
+  source flow/config/$level/synth.tcl
+  lappend macros {*}$synth(macros)
+}
+set macros [lsort -unique $macros]
+set libraries [list [string map [list CORNER $corner] [setting CELL_LIB $platform(cell_lib,$corner)]]]
+foreach macro $macros {
+  lappend libraries [sram_file $macro lib $corner]
+}
+set inputs [concat $libraries [list $chan_build/final.v $top_build/final.v \
+  $chan_build/6_final_$corner.spef $top_build/6_final_$corner.spef $sdc]]
+foreach file $inputs {
+  if {![file exists $file]} {
+    puts "ERROR missing $file"
+    exit 1
+  }
+}
+foreach library $libraries {
+  read_liberty $library
+}
+read_verilog $chan_build/final.v
+read_verilog $top_build/final.v
+link_design rlt_top
+read_spef $top_build/6_final_$corner.spef
+foreach partition $partitions {
+  read_spef -path $partition $chan_build/6_final_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set arrival [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+puts "corner $corner ($arrival), partition $chan_build, top $top_build"
+
+# The chain of cells from a clock pin back to the clock port: each step is
+# the cell that drives the net of the pin before.
+proc clock_chain {pin} {
+  set chain {}
+  while 1 {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -leaf -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    lappend chain [list [get_full_name $cell] [get_property $cell ref_name] [get_property $driver $::arrival]]
+    set pin ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] in {A CLK}} {
+        set pin $input
+      }
+    }
+    if {$pin eq ""} {
+      error "clock chain: [get_full_name $cell] ([get_property $cell ref_name]) has no input A or CLK"
+    }
+  }
+  return $chain
+}
+
+proc spread {values} {
+  return [format "%7.3f %7.3f %7.3f %6.3f" [tcl::mathfunc::min {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+
+# placed location of each of the top's instances (um), which sta doesn't
+# read: written from the top's final database by scripts/clock_positions.tcl
+set positions [setting POSITIONS build/checks_eco/top_positions.txt]
+if {![file exists $positions]} {
+  puts "ERROR missing $positions"
+  exit 1
+}
+set channel [open $positions]
+while {[gets $channel line] >= 0} {
+  if {[llength $line] != 3} {
+    puts "ERROR unread line in $positions: $line"
+    exit 1
+  }
+  set place([lindex $line 0]) [lrange $line 1 2]
+}
+close $channel
+proc where {name} {
+  if {![info exists ::place($name)]} {
+    return "(-)"
+  }
+  return [format "(%.0f %.0f)" {*}$::place($name)]
+}
+proc centre {names} {
+  set xs {}
+  set ys {}
+  foreach name $names {
+    if {[info exists ::place($name)]} {
+      lassign $::place($name) x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return "(-)"
+  }
+  return [format "centre (%.0f %.0f) box (%.0f %.0f)-(%.0f %.0f)" \
+    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+    [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# every clk_core clock pin, by level, kind and branch
+set rows {}
+foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk_core]] {
+  set name [get_full_name $pin]
+  set cell [get_cells -of_objects $pin]
+  set level [expr {[string match u_chan?/* $name] ? [lindex [split $name /] 0] : "top"}]
+  set kind [expr {[get_property $cell ref_name] in $::macros ? "SRAM" : "register"}]
+  set chain [clock_chain $pin]
+  set gate "-"
+  set tap "-"
+  foreach step $chain {
+    lassign $step inst ref
+    if {$gate eq "-" && [string match sg13g2_lgcp* $ref]} {
+      set gate $inst
+    }
+    if {[regexp {^(?:u_chan\d/)?clock_tap_(.*)_(?:pin|span\d+)$} $inst -> tapped]} {
+      set tap $tapped
+    }
+  }
+  set leaf [lindex $chain 0 0]
+  lappend rows [list $level $kind $gate $tap $leaf [get_property $pin $arrival] $name [get_full_name $cell] $chain]
+}
+puts "clock pins [llength $rows]"
+
+# per level and kind
+set groups {}
+foreach row $rows {
+  lassign $row level kind gate tap leaf time
+  dict lappend groups "[expr {$level eq "top" ? "top" : "partition"}] $kind" $time
+  dict lappend groups "$level $kind" $time
+}
+puts [format "%-28s %6s %7s %7s %7s %6s" group pins min mean max spread]
+foreach key [lsort [dict keys $groups]] {
+  set values [dict get $groups $key]
+  puts [format "GROUP %-22s %6d %s" $key [llength $values] [spread $values]]
+}
+
+# the top's registers by gate: ungated registers as one branch
+set branches {}
+set members {}
+set gate_tap {}
+foreach row $rows {
+  lassign $row level kind gate tap leaf time name cell chain
+  if {$level ne "top" || $kind ne "register"} continue
+  dict lappend branches $gate $time
+  dict lappend members $gate $cell
+  if {$gate ne "-"} {
+    # the gate's clock input and the first cell above it
+    set index [lsearch -index 0 $chain $gate]
+    dict set gate_tap $gate [list $tap [lindex $chain [expr {$index + 1}]]]
+  }
+}
+set ordered [lsort -real -index 1 [lmap key [dict keys $branches] {
+  set values [dict get $branches $key]
+  list $key [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}]]
+foreach item $ordered {
+  set key [lindex $item 0]
+  set values [dict get $branches $key]
+  set above "-"
+  if {[dict exists $gate_tap $key]} {
+    lassign [dict get $gate_tap $key] tap driver
+    set above [format "gate at %s, driven by %s at %.3f" [where $key] [lindex $driver 0] [lindex $driver 2]]
+  }
+  puts [format "BRANCH %-44s %5d %s  registers %s; %s" $key [llength $values] [spread $values] \
+    [centre [lsort -unique [dict get $members $key]]] $above]
+}
+
+# SRAMs: their tap and lead
+foreach row $rows {
+  lassign $row level kind gate tap leaf time name cell
+  if {$kind ne "SRAM" || $level ne "top"} continue
+  puts [format "SRAM %-44s %7.3f at %s, leaf %s" $name $time [where $cell] $leaf]
+}
+
+# the earliest and latest top registers, each with its gate and leaf driver
+set top_rows [lsort -real -index 5 [lmap row $rows {
+  if {[lindex $row 0] ne "top" || [lindex $row 1] ne "register"} continue
+  set row
+}]]
+foreach {label range} {EARLY {0 9} LATE {end-9 end}} {
+  foreach row [lrange $top_rows {*}$range] {
+    lassign $row level kind gate tap leaf time name cell
+    puts [format "%s %7.3f %-50s at %s gate %s leaf %s" $label $time $name [where $cell] $gate $leaf]
+  }
+}
+
+# The top's hold buffers: for each, the worst hold path through it, with
+# its launch and capture clock arrivals. Paths are grouped by where they
+# start and end.
+proc place_of {pin} {
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  set cell [get_cells -of_objects $pin]
+  set prefix [expr {[string match u_chan?/* $name] ? "partition" : "top"}]
+  if {[get_property $cell ref_name] in $::macros} {
+    return "$prefix SRAM"
+  }
+  return "$prefix register"
+}
+
+set hold_cells [get_cells -quiet -filter "ref_name =~ sg13g2_*" hold*]
+puts "top hold buffers [llength $hold_cells]"
+set classes {}
+set seen {}
+foreach cell $hold_cells {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set ends [find_timing_paths -through $output -path_delay min -group_path_count 1]
+  if {![llength $ends]} {
+    dict incr classes "no path" 1
+    continue
+  }
+  set end [lindex $ends 0]
+  set start_pin [get_property $end startpoint]
+  set end_pin [get_property $end endpoint]
+  set key "[get_full_name $start_pin] [get_full_name $end_pin]"
+  set class "[place_of $start_pin] -> [place_of $end_pin]"
+  dict incr classes $class 1
+  if {[dict exists $seen $key]} continue
+  set launch [expr {[get_property $start_pin is_port] ? 0.0 : [get_property $start_pin arrival_min_rise]}]
+  set capture_pin [get_property $end endpoint_clock_pin]
+  set capture [expr {$capture_pin eq "" ? 0.0 : [get_property $capture_pin arrival_max_rise]}]
+  dict set seen $key [list $class [get_property $end slack] $launch $capture]
+}
+foreach class [lsort [dict keys $classes]] {
+  puts [format "HOLD %-40s buffers %4d" $class [dict get $classes $class]]
+}
+# distinct paths: slack, launch early, capture late, capture minus launch
+set by_class {}
+dict for {key values} $seen {
+  lassign $values class slack launch capture
+  dict lappend by_class $class [list $slack $launch $capture [expr {$capture - $launch}]]
+}
+dict for {class items} $by_class {
+  set skews [lmap item $items {lindex $item 3}]
+  set slacks [lmap item $items {lindex $item 0}]
+  puts [format "HOLDPATHS %-40s paths %4d skew(capture-launch) %s slack %s" $class [llength $items] \
+    [spread $skews] [spread $slacks]]
+}
+set listed [lsort -real -decreasing -index 4 [lmap {key values} $seen {concat [list $key] $values}]]
+foreach item [lrange $listed 0 14] {
+  lassign $item key class slack launch capture
+  puts [format "HOLDPATH %-32s slack %6.3f launch %6.3f capture %6.3f  %s" $class $slack $launch $capture $key]
+}
+puts "DONE"

@@ -93,4 +93,4 @@ DECCFG pattern 4 keeps the decoder slow (ready in a quarter of the cycles) until
 
 REGSEQ 9 enters test mode with both resets low and then releases them from their pins, and REGSEQ 10 leaves it the same way. While test mode is on, the core clock runs at 25 MHz and every SRAM is disabled, so the channel model leaves its copy of the planes unchanged.
 
-`prog_test_hold.hex` and `prog_cell_switch.hex` are programs of the partition's extra bench runs in its sign-off configurations, not of the bench's own run list. `test_hold` runs a soft read in test mode with the resets released and a slow decoder, so beats wait in the partition's output register while every clock gate is open, and every LLR must be 0 from the cleared table. `cell_switch` holds one read at a time and switches channel 1 to the dense cell set between two frames of a sweep, so that one interval counts 4,155 flips and the valley depends on the high bits of that count.
+`prog_test_hold.hex` and `prog_cell_switch.hex` are programs of the bench's own run list (designs/rlt_chan.json and designs/rlt_top.json): `test_hold` runs after `hold4,offset_order` and `cell_switch` after `sweep_stale`, in the same runs. `test_hold` runs a soft read in test mode with the resets released and a slow decoder, so beats wait in the partition's output register while every clock gate is open, and every LLR must be 0 from the cleared table. `cell_switch` holds one read at a time and switches channel 1 to the dense cell set between two frames of a sweep, so that one interval counts 4,155 flips and the valley depends on the high bits of that count.
