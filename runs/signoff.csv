@@ -30,34 +30,34 @@ rlt_chan_eco,timed_endpoints,16091
 rlt_chan_eco,wire_length_um,1.85678e+06
 rlt_top,bench_frame_cycles,512
 rlt_top,bench_llr_latency_cycles,8
-rlt_top,cell_area_um2,449545
+rlt_top,cell_area_um2,449278
 rlt_top,core_area_um2,8.45302e+06
 rlt_top,die_area_um2,8.50263e+06
 rlt_top,die_aspect,1.29835
 rlt_top,excepted_endpoints,2020
 rlt_top,exceptions,16
-rlt_top,hold_slack_ns,0.033798
+rlt_top,hold_slack_ns,0.027425
 rlt_top,max_delays_ns,8.695
 rlt_top,period_ns,8.695
-rlt_top,power_mw,74.0639
-rlt_top,setup_slack_ns,0.133736
+rlt_top,power_mw,74.0483
+rlt_top,setup_slack_ns,0.123615
 rlt_top,synth_cells,14182
 rlt_top,timed_endpoints,12953
-rlt_top,wire_length_um,3.55227e+06
+rlt_top,wire_length_um,3.55329e+06
 rlt_top_eco,bench_frame_cycles,512
 rlt_top_eco,bench_llr_latency_cycles,8
-rlt_top_eco,cell_area_um2,449853
+rlt_top_eco,cell_area_um2,449723
 rlt_top_eco,core_area_um2,8.45302e+06
 rlt_top_eco,die_area_um2,8.50263e+06
 rlt_top_eco,die_aspect,1.29835
-rlt_top_eco,eco_cell_share,0.00225405
+rlt_top_eco,eco_cell_share,0.00254657
 rlt_top_eco,excepted_endpoints,2020
 rlt_top_eco,exceptions,16
-rlt_top_eco,hold_slack_ns,0.012984
+rlt_top_eco,hold_slack_ns,0.009963
 rlt_top_eco,max_delays_ns,8.695
 rlt_top_eco,period_ns,8.695
-rlt_top_eco,power_mw,76.4115
-rlt_top_eco,setup_slack_ns,0.05617
+rlt_top_eco,power_mw,76.3985
+rlt_top_eco,setup_slack_ns,0.049044
 rlt_top_eco,synth_cells,14182
 rlt_top_eco,timed_endpoints,12953
-rlt_top_eco,wire_length_um,3.55239e+06
+rlt_top_eco,wire_length_um,3.55293e+06

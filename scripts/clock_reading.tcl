@@ -52,6 +52,8 @@ foreach partition $partitions {
 }
 set ::clock_tree_built 1
 read_sdc $sdc
+# clk_reg and clk_core share no period; each query of a crossing says so
+suppress_msg 1010
 set_propagated_clock [all_clocks]
 set arrival [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
 puts "corner $corner ($arrival), partition $chan_build, top $top_build"
@@ -63,7 +65,7 @@ proc clock_chain {pin} {
   while 1 {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} break
-    set driver [get_pins -quiet -leaf -of_objects $net -filter "direction == output"]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output && !is_hierarchical"]
     if {$driver eq ""} break
     set cell [get_cells -of_objects $driver]
     lappend chain [list [get_full_name $cell] [get_property $cell ref_name] [get_property $driver $::arrival]]
@@ -127,9 +129,14 @@ proc centre {names} {
 }
 
 # every clk_core clock pin, by level, kind and branch
+# (all_registers may give a pin once for each clock edge that reaches it,
+# so the pins are taken once by name)
 set rows {}
+set counted {}
 foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk_core]] {
   set name [get_full_name $pin]
+  if {[dict exists $counted $name]} continue
+  dict set counted $name 1
   set cell [get_cells -of_objects $pin]
   set level [expr {[string match u_chan?/* $name] ? [lindex [split $name /] 0] : "top"}]
   set kind [expr {[get_property $cell ref_name] in $::macros ? "SRAM" : "register"}]
@@ -138,7 +145,7 @@ foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk_core]] {
   set tap "-"
   foreach step $chain {
     lassign $step inst ref
-    if {$gate eq "-" && [string match sg13g2_lgcp* $ref]} {
+    if {$gate eq "-" && [string match sg13g2_*lgcp* $ref]} {
       set gate $inst
     }
     if {[regexp {^(?:u_chan\d/)?clock_tap_(.*)_(?:pin|span\d+)$} $inst -> tapped]} {
@@ -155,7 +162,9 @@ set groups {}
 foreach row $rows {
   lassign $row level kind gate tap leaf time
   dict lappend groups "[expr {$level eq "top" ? "top" : "partition"}] $kind" $time
-  dict lappend groups "$level $kind" $time
+  if {$level ne "top"} {
+    dict lappend groups "$level $kind" $time
+  }
 }
 puts [format "%-28s %6s %7s %7s %7s %6s" group pins min mean max spread]
 foreach key [lsort [dict keys $groups]] {
@@ -174,7 +183,7 @@ foreach row $rows {
   dict lappend members $gate $cell
   if {$gate ne "-"} {
     # the gate's clock input and the first cell above it
-    set index [lsearch -index 0 $chain $gate]
+    set index [lsearch -exact -index 0 $chain $gate]
     dict set gate_tap $gate [list $tap [lindex $chain [expr {$index + 1}]]]
   }
 }
@@ -219,14 +228,45 @@ foreach {label range} {EARLY {0 9} LATE {end-9 end}} {
 proc place_of {pin} {
   set name [get_full_name $pin]
   if {[get_property $pin is_port]} {
-    return port
+    regsub {\[\d+\]$} $name {} name
+    return "port $name"
   }
   set cell [get_cells -of_objects $pin]
   set prefix [expr {[string match u_chan?/* $name] ? "partition" : "top"}]
   if {[get_property $cell ref_name] in $::macros} {
     return "$prefix SRAM"
   }
-  return "$prefix register"
+  return "$prefix register [get_property $pin lib_pin_name]"
+}
+
+# clock arrival at the register or SRAM of an endpoint, 0 at a port
+proc clock_of {pin} {
+  if {[get_property $pin is_port]} {
+    return 0.0
+  }
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+    if {[get_property $other lib_pin_name] in {CLK A_CLK}} {
+      return [get_property $other $::arrival]
+    }
+  }
+  error "no clock pin beside [get_full_name $pin]"
+}
+
+# each top register's gate ("-" for none), by instance name
+set gate_of {}
+foreach row $rows {
+  lassign $row level kind gate tap leaf time name cell
+  dict set gate_of $cell $gate
+}
+proc branch_of {pin} {
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {![dict exists $::gate_of $cell]} {
+    return other
+  }
+  return [dict get $::gate_of $cell]
 }
 
 set hold_cells [get_cells -quiet -filter "ref_name =~ sg13g2_*" hold*]
@@ -241,35 +281,57 @@ foreach cell $hold_cells {
     continue
   }
   set end [lindex $ends 0]
+  # read the path end before any other query, which may free it
+  set slack [get_property $end slack]
   set start_pin [get_property $end startpoint]
   set end_pin [get_property $end endpoint]
   set key "[get_full_name $start_pin] [get_full_name $end_pin]"
   set class "[place_of $start_pin] -> [place_of $end_pin]"
+  set same [expr {[branch_of $start_pin] eq [branch_of $end_pin] ? "same branch" : "across branches"}]
   dict incr classes $class 1
+  if {[string match "top register*" $class]} {
+    dict incr classes "$class, $same" 1
+  }
   if {[dict exists $seen $key]} continue
-  set launch [expr {[get_property $start_pin is_port] ? 0.0 : [get_property $start_pin arrival_min_rise]}]
-  set capture_pin [get_property $end endpoint_clock_pin]
-  set capture [expr {$capture_pin eq "" ? 0.0 : [get_property $capture_pin arrival_max_rise]}]
-  dict set seen $key [list $class [get_property $end slack] $launch $capture]
+  # a port launches at its data arrival (the input delay counts from the
+  # port budgets' reference clock pin)
+  if {[get_property $start_pin is_port]} {
+    set launch [get_property $start_pin $::arrival]
+  } else {
+    set launch [clock_of $start_pin]
+  }
+  set capture [clock_of $end_pin]
+  dict set seen $key [list $class $slack $launch $capture $same]
 }
 foreach class [lsort [dict keys $classes]] {
-  puts [format "HOLD %-40s buffers %4d" $class [dict get $classes $class]]
+  puts [format "HOLD %-60s buffers %4d" $class [dict get $classes $class]]
 }
 # distinct paths: slack, launch early, capture late, capture minus launch
 set by_class {}
 dict for {key values} $seen {
-  lassign $values class slack launch capture
+  lassign $values class slack launch capture same
   dict lappend by_class $class [list $slack $launch $capture [expr {$capture - $launch}]]
+}
+set by_branch {}
+dict for {key values} $seen {
+  lassign $values class slack launch capture same
+  if {![string match "top register*" $class]} continue
+  dict lappend by_branch "[lindex $class end] $same" [expr {$capture - $launch}]
+}
+dict for {key skews} $by_branch {
+  puts [format "HOLDBRANCH %-30s paths %4d skew(capture-launch) %s" $key [llength $skews] [spread $skews]]
 }
 dict for {class items} $by_class {
   set skews [lmap item $items {lindex $item 3}]
   set slacks [lmap item $items {lindex $item 0}]
-  puts [format "HOLDPATHS %-40s paths %4d skew(capture-launch) %s slack %s" $class [llength $items] \
+  puts [format "HOLDPATHS %-44s paths %4d skew(capture-launch) %s slack %s" $class [llength $items] \
     [spread $skews] [spread $slacks]]
 }
-set listed [lsort -real -decreasing -index 4 [lmap {key values} $seen {concat [list $key] $values}]]
+set listed [lsort -real -decreasing -index 6 [lmap {key values} $seen {
+  concat [list $key] $values [list [expr {[lindex $values 3] - [lindex $values 2]}]]
+}]]
 foreach item [lrange $listed 0 14] {
-  lassign $item key class slack launch capture
-  puts [format "HOLDPATH %-32s slack %6.3f launch %6.3f capture %6.3f  %s" $class $slack $launch $capture $key]
+  lassign $item key class slack launch capture same
+  puts [format "HOLDPATH %-36s slack %6.3f launch %6.3f capture %6.3f  %s (%s)" $class $slack $launch $capture $key $same]
 }
 puts "DONE"
