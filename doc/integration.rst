@@ -40,8 +40,9 @@ Release 1.1
 
 Release 1.1 has the same outline, pins, pin orders, port budgets,
 clocks and modes as release 1.0, and takes less power. The figures in
-this section come from the release run of release 1.1, commit a20e543
-(runs/release-1.1.rst), and its hand-off (runs/handoff.rst, Release 1.1); the sections after it
+this section come from the release run of release 1.1, ``make signoff``
+of commit 9f0a22b (runs/release-1.1.rst, The release run of 9f0a22b),
+and its hand-off (runs/handoff.rst, Release 1.1); the sections after it
 give release 1.0's unless they say otherwise.
 
 Clock gates. Each level gates its register banks that hold in most
@@ -70,33 +71,37 @@ Insertion delay, sign-off's mean clock arrival at the registers (ns):
      - 1.776
      - 1.161
    * - rlt_top_eco, clk_core port to the top's own registers
-     - 3.707
-     - 2.291 (second run)
-     - 1.508 (second run)
+     - 3.694
+     - 2.285
+     - 1.504
 
-The partition's row is the same in the second run and the release run,
-whose partition netlists are equal; the top's typical and fast figures
-were read in the second run only. Flat timing across both levels (frozen
-netlists of the release run) puts the top's own registers 84 ps before
-the partitions' registers at slow and 30 ps before at fast, late mean
-against late mean (3.791 against 3.875 ns, 1.555 against 1.585 ns),
-against an aim of 50 ps; flat timing passes at both corners with it.
-The partitions' clock pins see clk_core 0.919, 0.922, 0.963 and 0.979 ns
-after the port at slow (u_chan0 to u_chan3, late) and 0.338 to 0.365 ns
-at fast (early). The gated branches
+All six figures are from that one run. The top's placement stage does
+not repeat exactly from run to run (runs/release-1.1.rst, How it
+compares with the record), so another build of the same commit gives
+top figures a few picoseconds apart (3.707 ns at slow in the run of
+commit a20e543); the partition's came out equal. Flat timing across both
+levels (frozen netlists) puts the top's own registers 91 ps before the
+partitions' registers at slow and 34 ps before at fast, late mean
+against late mean (3.789 against 3.880 ns, 1.554 against 1.587 ns; 109
+and 36 ps on the ECO netlists), against an aim of 50 ps; flat timing
+passes at both corners with it.
+The partitions' clock pins see clk_core 0.925, 0.926, 0.969 and 0.984 ns
+after the port at slow (u_chan0 to u_chan3, late) and 0.339 to 0.366 ns
+at fast (early), on the frozen netlists. The gated branches
 are balanced by their mean arrival only, so register arrivals in a
 partition spread over 0.45 ns at slow (sign-off's clock skew of
 rlt_chan_eco), against 0.13 ns in release 1.0.
 
 Power on the workload (sign-off's power check, typical corner): 14.98 mW
-for each partition (43.42 mW in release 1.0) and 76.41 mW for the block
+for each partition (43.42 mW in release 1.0) and 76.40 mW for the block
 (207.48 mW). runs/power.rst gives both by group, unit, register bank,
 SRAM and bus.
 
-Open in release 1.1: the top's registers see clk_core 84 ps before the
-partitions' at slow (92 ps after the update), against an aim of 50 ps;
-hold at fast has +0.013 ns at the top after the update (sign-off), the
-thinnest margin of the block.
+Open in release 1.1: the top's registers see clk_core 91 ps before the
+partitions' at slow (109 ps after the update), against an aim of 50 ps;
+hold at fast has +0.010 ns at the top after the update (sign-off), the
+thinnest margin of the block, on a scan hop between two gated branches
+(runs/clock-tree-top.rst gives the reading of the top's tree).
 
 Hand-off views
 ==============

@@ -6,15 +6,16 @@ Release 1.1
 ===========
 
 The hand-off of release 1.1 was written, read back and given its bad
-cases at commit a20e543, from the ECO folders of the repeat of release
-1.1's release run (runs/release-1.1.rst; final.odb SHA-256
-aeeb4f37fc7619ef... for rlt_chan_eco and 5c93a16504c41e0d... for
-rlt_top_eco), with ``make handoff``, ``make handoff-check`` and
-``make handoff-cases`` in that run's clone. Every view was written, each
-SPEF extracted at its own corner with the update's rules. ``make
-handoff-check`` read each view back in a fresh session: 77 items PASS,
-none FAIL, and the hand-off netlist, SPEF and SDC give the same worst
-slack as the source SDC on the final database within 1 ps:
+cases from the ECO folders of release 1.1's release run, ``make
+signoff`` of commit 9f0a22b (runs/release-1.1.rst, The release run of
+9f0a22b; final.odb SHA-256 3f1389f4b9235828... for rlt_chan_eco and
+b5d14548d2ed6207... for rlt_top_eco), with ``make handoff``, ``make
+handoff-check`` and ``make handoff-cases`` in that run's clone. Every
+view was written, each SPEF extracted at its own corner with the
+update's rules. ``make handoff-check`` read each view back in a fresh
+session: 77 items PASS, none FAIL, and the hand-off netlist, SPEF and
+SDC give the same worst slack as the source SDC on the final database
+within 1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -24,18 +25,21 @@ slack as the source SDC on the final database within 1 ps:
      - rlt_top
    * - func, setup at slow / hold at fast
      - +0.022 / +0.032
-     - +0.056 / +0.013
+     - +0.049 / +0.010
    * - shift, setup at slow / hold at fast
      - +23.358 / +0.032
-     - +0.781 / +0.013
+     - +0.825 / +0.010
    * - sign-off, setup at slow / hold at fast (func)
      - +0.027 / +0.032
-     - +0.056 / +0.013
+     - +0.049 / +0.010
 
 ``make handoff-cases`` failed each of its 3 bad cases with its expected
 message. The Liberty views' delay tables fall from slow to typical to
-fast (partition means 4.070, 2.504 and 1.634 ns; top 4.987, 3.086 and
-2.030 ns), each written in a session of its own.
+fast (partition means 4.070, 2.504 and 1.634 ns; top 4.981, 3.083 and
+2.027 ns), each written in a session of its own. The partition's figures
+equal those of the earlier hand-off of release 1.1 (commit a20e543's
+run); the top's differ with its layout (runs/release-1.1.rst, How it
+compares with the record).
 
 Release 1.0: released views
 ===========================

@@ -249,6 +249,14 @@ the trace of the RTL of that commit (``make power-report
 POWER=build/power11`` in that run's clone). The partition's tables equal
 those of the second run of release 1.1.
 
+The release run of commit 9f0a22b (same design, with the bench's new run
+list) gave the same partition figures, and 76.40 mW at rlt_top_eco, of
+which the top's own cells 16.47 mW (clock 6.60, sequential 4.40,
+combinational 5.47), 74.05 mW at rlt_top: its top layout differs in a
+few cells (runs/release-1.1.rst, How it compares with the record). The
+tables below stay those of the run of a20e543; ``make power-report`` was
+not run on the build of 9f0a22b.
+
 Partition
 ---------
 

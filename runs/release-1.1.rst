@@ -2,6 +2,169 @@
 Release 1.1: the release run
 =============================
 
+Release 1.1 is the design of commit a20e543 with the bench's run list of
+commit 9f0a22b, which puts the bench programs ``test_hold`` and
+``cell_switch`` into two of its twelve runs (runs/mutants.rst, Release
+1.1: the bench's run list). No file under rtl/, constraints/, flow/ or
+eco/ differs between the two commits. Its release run is the first
+section below; the runs of commit a20e543 follow it.
+
+The release run of 9f0a22b
+==========================
+
+``make signoff`` (``SIGNOFF_CORES=5``) ran once, from a fresh clone of
+commit 9f0a22b with an empty build folder, from 16:58 to 19:33 UTC on
+2026-12-22, and exited 0 with SIGNOFF PASS on all four configurations
+and every own check passing. The flow's OpenROAD sessions ran at 8
+threads, the ECO's at 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Start, end (UTC)
+     - Result
+   * - partition, synthesis to GDS and views
+     - 16:58, 17:50
+     - passed
+   * - ``signoff run signoff/rlt_chan.toml``
+     - 17:50, 18:13
+     - SIGNOFF PASS, 28 checks
+   * - partition's update ECO, views and GDS
+     - 17:50, 18:10
+     - passed
+   * - ``signoff run signoff/rlt_chan_eco.toml``
+     - 18:10, 18:40
+     - SIGNOFF PASS, 29 checks
+   * - top, synthesis to GDS
+     - 17:50, 18:59
+     - passed
+   * - own checks on the frozen netlists
+     - 18:59, 19:06
+     - passed
+   * - top's update ECO, GDS
+     - 18:59, 19:14
+     - passed
+   * - ``signoff run signoff/rlt_top.toml``
+     - 18:59, 19:20
+     - SIGNOFF PASS, 29 checks
+   * - own checks on the ECO netlists
+     - 19:14, 19:20
+     - passed
+   * - ``signoff run signoff/rlt_top_eco.toml``
+     - 19:14, 19:33
+     - SIGNOFF PASS, 30 checks
+
+Release bars: ``signoff run signoff/NAME.toml --release`` with ``-j 3``,
+each with its own ``--out``, on this run's build, gave SIGNOFF PASS on
+all four: rlt_chan (29 checks), rlt_chan_eco (30), rlt_top (30) and
+rlt_top_eco (31). At a release only the bench's own runs count for the
+mutation bars, and at the partition they now catch 27 of 30 (90.0%, bar
+85%) and 17 of 20 control mutants (85.0%, bar 70%); at the top 27 of 30
+and 16 of 20. Lines and branches: 99.7% and 99.1% at the partition,
+99.3% and 98.7% at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - rlt_chan
+     - rlt_chan_eco
+     - rlt_top
+     - rlt_top_eco
+   * - workload power (mW; goals at most 34.7 and 166.0 after the update)
+     - 14.57
+     - 14.98
+     - 74.05
+     - 76.40
+   * - clock, sequential, combinational, macro (mW)
+     - 4.47, 2.98, 2.39, 4.73
+     - 4.69, 3.00, 2.56, 4.73
+     - 6.27, 4.34, 5.14, 58.30
+     - 6.60, 4.40, 5.47, 59.93
+   * - setup slack at slow, hold slack at fast (ns)
+     - +0.132, +0.058
+     - +0.027, +0.032
+     - +0.124, +0.027
+     - +0.049, +0.010
+   * - clock skew, latency, clock-pin slew
+     - 0.419 ns, 2.795 ns, 87 ps
+     - 0.451 ns, 2.892 ns, 94 ps
+     - 0.775 ns, 3.584 ns, 119 ps
+     - 0.817 ns, 3.694 ns, 127 ps
+   * - cells placed, cell area (um2), IR drop
+     - 29,614, 506,341, 0.117%
+     - 29,618, 506,403, 0.171%
+     - 27,485, 449,278, 0.186%
+     - 27,488, 449,723, 0.199%
+   * - ECO: cells added, resized (share)
+     -
+     - 4, 7 (0.04%)
+     -
+     - 3, 67 (0.25%)
+
+Own checks. On the frozen netlists: reset structure, level figures
+(partition 580 hold buffers, 1.04% of cell area; top 943, 1.90%;
+channels of 29.82 um), scan flush of every chain, the X check, and flat
+timing (setup +0.038 ns at slow from ``dec_llr_ready`` into the output
+buffer's head gate, hold +0.004 ns at fast on a scan hop,
+``u_offs.write_q[1]`` to ``u_regs.access_wdata_q[25]``'s SCD). On the ECO
+netlists with the update's views: no banned cell among 76,650
+(partition) and 191,783 (top) instances, level figures, scan flush, X
+check, and flat timing (setup +0.049 ns, hold +0.010 ns on the same scan
+hop). Flat timing puts the top's registers 91 ps before the
+partitions' at slow and 34 ps before at fast on the frozen netlists
+(109 and 36 ps on the ECO netlists), late mean against late mean.
+
+Hand-off: ``make handoff``, ``make handoff-check`` (77 PASS, none FAIL)
+and ``make handoff-cases`` on this run's ECO folders (runs/handoff.rst,
+Release 1.1).
+
+How it compares with the record
+-------------------------------
+
+The partition's figures equal those of the runs of a20e543 to the last
+digit of runs/signoff.csv, at both rlt_chan and rlt_chan_eco. The top's
+do not: its ECO layout has 943 hold buffers against 946, sign-off setup
++0.049 ns against +0.056 ns and hold +0.010 ns against +0.013 ns,
+workload power 76.40 mW against 76.41 mW, cell area 449,723 um2 against
+449,853 um2, and runs/signoff.csv changed in 11 of the top's rows (it
+now holds this run's figures).
+
+The cause is in the top's placement stage. The top was built again from
+the same clone on this machine, and its synthesized netlist, floorplan,
+supply grid and global placement came out byte-equal to this run's, but
+``3_place.odb`` did not. Written as DEF, the two placements differ only
+in the orientation of two cells (``wire9094`` and ``wire9095``,
+``sg13g2_buf_8``, FN and FS in this run, N and S in the other). Three
+more runs of the placement stage alone from the same global placement,
+two of them with address-space randomization off (``setarch -R``), gave
+two more results: five runs of the stage, four different placements,
+each differing from the others in the orientation of two to four cells
+(``wire9094`` and ``wire9095``, ``output525`` and the registers
+``u_bmpipe.stage2_q[88]`` and ``[114]``).
+The only command of that stage that mirrors placed cells is
+``optimize_mirroring`` (flow/place.tcl), so the installed OpenROAD's
+mirroring does not repeat from run to run; a fix named "dpl: make
+optimize_mirroring deterministic" is in OpenROAD's public pull requests
+(The-OpenROAD-Project/OpenROAD, pull request 10573), and whether the
+installed 26Q2 build holds it was not checked. A mirrored cell moves its
+pins by a few microns, and the clock tree, hold repair and routing that
+follow carry that into every later figure of the top. The partition's
+placement stage has the same command; in this run and the three before
+it its figures came out equal.
+
+This is listed in the README's open items. flow/ may not change in
+release 1.1, so the stage is as it was; the fix belongs to the next job
+(run ``optimize_mirroring`` only where it repeats, or not at all).
+
+Layout: runs/rlt_top_1.1.png is this run's ``build/top_eco/final.odb``;
+runs/rlt_chan_1.1.png stands for this run's partition as well, whose
+figures equal those of the run that drew it.
+
+The runs of a20e543
+===================
+
 ``make signoff`` (``SIGNOFF_CORES=5``) ran once, from a fresh clone of
 commit a20e543 with an empty build folder, from 02:53 to 07:41 UTC, and
 exited 0. Nothing in the clone changed while it ran. Every stage of
@@ -33,7 +196,7 @@ The partition's inputs are the same as in the second run, and so are its
 netlist and its views (SHA-256 equal), and its sign-off figures below.
 
 How it ran
-==========
+----------
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +236,7 @@ How it ran
      - SIGNOFF PASS, 30 checks
 
 Partition
-=========
+---------
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +275,7 @@ Partition
      -
 
 Top
-===
+---
 
 The frozen flow's last round gave 20 slow-edged registers 17 leaves,
 the four ``u_offs`` registers of the second run's clock-slew miss four
@@ -170,7 +333,7 @@ Hold at fast is +0.013 ns at rlt_top_eco, the thinnest margin of the
 four configurations.
 
 Own checks
-==========
+----------
 
 On the frozen netlists: the reset structure check, the level figures
 (partition 580 hold buffers, 1.04% of cell area, top 946, 1.91%; cell
@@ -191,7 +354,7 @@ the ECO netlists), late mean against late mean: at slow 3.791 ns against
 aim is 50 ps; release 1.0 had them 52 ps after the partitions'.
 
 Release bars
-============
+------------
 
 ``signoff run signoff/NAME.toml --release``, each in a folder of its
 own, on this run's databases:
@@ -215,7 +378,7 @@ release sign-off fails that row, since the bar passes there with the
 extra benches, so signoff/pending is empty again.
 
 The repeat
-==========
+----------
 
 The machine of this run was replaced before the top's release bars and
 the hand-off were done, so ``make signoff`` (``SIGNOFF_CORES=5``) ran
@@ -226,7 +389,7 @@ for line. The release bars, the hand-off (runs/handoff.rst, Release 1.1)
 and the power tables (runs/power.rst, Release 1.1) come from its build.
 
 Layout
-======
+------
 
 .. image:: rlt_chan_1.1.png
    :width: 600
