@@ -100,8 +100,9 @@ SRAM and bus.
 Open in release 1.1: the top's registers see clk_core 91 ps before the
 partitions' at slow (109 ps after the update), against an aim of 50 ps;
 hold at fast has +0.010 ns at the top after the update (sign-off), the
-thinnest margin of the block, on a scan hop between two gated branches
-(runs/clock-tree-top.rst gives the reading of the top's tree).
+thinnest margin of the block, on a scan hop (``u_offs.write_q[1]`` into
+the scan input of ``u_regs.access_wdata_q[25]``; runs/clock-tree-top.rst
+gives the reading of the top's tree).
 
 Hand-off views
 ==============

@@ -284,7 +284,7 @@ fill.
      - 0
      - 0 (kit's deck)
      - 6,026,001
-   * - ``release-1.1``, release run
+   * - ``release-1.1-a20e543``, earlier release run
      - clean clone of a20e543, ``make signoff``, repeated with equal
        figures (runs/release-1.1.rst)
      - rlt_chan
@@ -307,6 +307,30 @@ fill.
      - 0
      - 0 (kit's deck)
      - 449,545 (cells)
+   * - ``release-1.1``, release run
+     - clean clone of 9f0a22b (the design of a20e543, the bench's new
+       run list), ``make signoff``; release bars SIGNOFF PASS on all four
+       (runs/release-1.1.rst)
+     - rlt_chan
+     - sign-off: SIGNOFF PASS, and rlt_chan_eco SIGNOFF PASS (+0.027,
+       hold +0.032)
+     - 0.132
+     - 0
+     - 0.058 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 506,341 (cells)
+   * - ``release-1.1``, release run
+     - as above
+     - rlt_top
+     - sign-off: SIGNOFF PASS, and rlt_top_eco SIGNOFF PASS (+0.049,
+       hold +0.010)
+     - 0.124
+     - 0
+     - 0.027 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 449,278 (cells)
 
 Records
 =======
@@ -324,7 +348,9 @@ Records
   tree of ``clock-tree-chan.rst`` and margins on slew and load.
 - ``signoff-chan.rst``: the whole sign-off run on that partition.
 - ``clock-tree-top.rst``: the top's trunk and tree, and the congestion of
-  its first global route (``rlt_top_congestion.png``).
+  its first global route (``rlt_top_congestion.png``); a reading of
+  release 1.1's top tree (branches, SRAM taps, the paths of its hold
+  buffers) and the changes that would recover margin and buffers.
 - ``congestion-top.rst``: the top's global route against the floorplan
   (review finding 8), and the changes that cleared it.
 - ``route-chan-eco.rst``: the partition with the second review's fixes,
@@ -347,8 +373,10 @@ Records
   seven faults it found and their fixes, its partition's figures, and
   the partition of a second run on the fixed outline.
 - ``release-1.1.rst``: the release run of release 1.1, one ``make
-  signoff`` of commit a20e543, its repeat, its release bars, own checks
-  and the layout pictures (``rlt_chan_1.1.png``, ``rlt_top_1.1.png``).
+  signoff`` of commit 9f0a22b, its release bars, own checks, why the
+  top's figures differ from the earlier runs of a20e543 (kept below it
+  with their repeat and release bars), and the layout pictures
+  (``rlt_chan_1.1.png``, ``rlt_top_1.1.png``).
 - ``release-1.1-second.rst``: the second run of release 1.1, rebuilt in
   parts at the commits that fixed its faults: the faults and their
   fixes, both levels' figures before and after the update, the own

@@ -330,6 +330,7 @@ For the next job; none of it is in release 1.1, and none was tried.
   round that times each removal.
 
 Hold at fast at rlt_top_eco (+0.010 ns in this run, sign-off) is set by
-a scan hop (``u_offs.write_q[1]`` to ``u_regs.access_wdata_q[25]``'s SCD
-in flat timing of the frozen netlists, +0.004 ns); the first two changes
-act on that kind of path.
+a scan hop, ``u_offs.write_q[1]`` into the SCD of
+``u_regs.access_wdata_q[25]`` (behind ``u_regs.u_access_gate``), in
+sign-off and in flat timing alike (+0.004 ns in flat timing of the frozen
+netlists); the first two changes act on that kind of path.
