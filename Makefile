@@ -183,7 +183,7 @@ pictures: place-chan place-top
 
 cts-chan: place-chan
 	@$(chan_env) $(STAGE) $(CHAN)/4_cts.stamp $(CHAN)/logs/4_cts.log \
-	  $(CHAN)/3_place.odb flow/cts.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  $(CHAN)/3_place.odb flow/cts.tcl flow/scan.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_chan/place.tcl flow/config/rlt_chan/cts.tcl flow/config/rlt_chan/route.tcl \
 	  constraints/rlt_chan.func.sdc \
 	  -- openroad -exit flow/cts.tcl
@@ -239,7 +239,7 @@ include eco/kit.mk
 cts-top: place-top
 	@$(top_env) $(STAGE) $(TOP)/4_cts.stamp $(TOP)/logs/4_cts.log \
 	  $(TOP)/3_place.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib \
-	  flow/cts.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/cts.tcl flow/scan.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_top/place.tcl flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl \
 	  constraints/rlt_top.func.sdc \
 	  -- openroad -exit flow/cts.tcl
@@ -270,7 +270,7 @@ route-top: global-route-top
 
 eco-top: route-top
 	@$(top_env) $(STAGE) $(TOP)/5_3_eco.stamp $(TOP)/logs/5_3_eco.log \
-	  $(TOP)/5_2_route.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib \
+	  $(TOP)/5_2_route.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib $(CHAN)/reports/6_final.clock.txt \
 	  flow/eco_extract.tcl flow/eco.tcl flow/eco_round.tcl flow/clock_leaves.tcl flow/leaf_clusters.tcl flow/timing.tcl flow/checks.tcl \
 	  $(OPENROAD_COMMON) flow/config/rlt_top/place.tcl flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl \
 	  flow/config/rlt_top/eco.tcl constraints/rlt_top.func.sdc \

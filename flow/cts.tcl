@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/timing.tcl
 source flow/checks.tcl
+source flow/scan.tcl
 read_stage $build/3_place.odb
 set_routing_layers -signal [join $route(layers) -] -clock [join $route(clock_layers) -]
 
@@ -85,7 +86,9 @@ proc late_mean {pins} {
 }
 
 # Taps are the nets of the tree that reach no clock gate's output and can
-# take one more load.
+# take one more load. Spans of other branches and the blocks' trunk are
+# never taps, since a load added there moves a branch that is already
+# balanced.
 proc tap_candidates {skip} {
   global cts
   set found {}
@@ -100,10 +103,20 @@ proc tap_candidates {skip} {
       if {$output eq "NULL"} continue
       lappend nets $output
       if {$output in $skip || [llength [$output getITerms]] > $cts(cluster_size)} continue
+      if {[string match clock_tap_* [$output getName]] || [string match clock_trunk_* [$output getName]]} continue
       lappend found [list $output [get_property [get_pins [$inst getName]/X] arrival_max_rise] $inst]
     }
   }
   return $found
+}
+
+# Parasitics of the given nets alone, since a full estimate takes seconds
+# and each trial tap changes a few nets only
+proc estimate_nets {nets} {
+  foreach net $nets {
+    if {$net eq "NULL"} continue
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
 }
 
 # Points spaced along an L-shaped path, across first or up first.
@@ -208,28 +221,38 @@ proc span_length {driver location} {
 # and a span from the tap, so that the late mean at the measured pins comes
 # lead ahead of the late mean at the reference pins. The first tap is a
 # guess, and each trial's delay from tap to measured pins ranks the next.
+# A branch that is hung again keeps its pin-side buffer and takes a new
+# span.
 proc hang_on_tap {pin location reference measured lead} {
-  global cts
+  global cts spans
   set block [ord::get_db_block]
   set name [string map {. _ [ _ ] _ \\ {} / _} "[[$pin getInst] getName]_[[$pin getMTerm] getName]"]
-  set old [$pin getNet]
-  if {$old ne "NULL"} {
-    $pin disconnect
+  if {[info exists spans($name)]} {
+    set old_tap [[[lindex $spans($name) 0 0] findITerm A] getNet]
+    remove_span $spans($name)
+    estimate_nets [list $old_tap]
+    set span_net [$block findNet clock_tap_${name}_span_net]
+    set pin_net [$pin getNet]
+    set old "NULL"
+  } else {
+    set old [$pin getNet]
+    if {$old ne "NULL"} {
+      $pin disconnect
+    }
+    set near_pin [odb::dbInst_create $block [[ord::get_db] findMaster $cts(tap_buffer)] clock_tap_${name}_pin]
+    $near_pin setLocation {*}$location
+    $near_pin setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block clock_tap_${name}_pin_net]
+    set span_net [odb::dbNet_create $block clock_tap_${name}_span_net]
+    foreach net [list $pin_net $span_net] {
+      $net setSigType CLOCK
+    }
+    [$near_pin findITerm X] connect $pin_net
+    $pin connect $pin_net
+    [$near_pin findITerm A] connect $span_net
+    estimate_nets [list $old $pin_net]
   }
 
-  set near_pin [odb::dbInst_create $block [[ord::get_db] findMaster $cts(tap_buffer)] clock_tap_${name}_pin]
-  $near_pin setLocation {*}$location
-  $near_pin setPlacementStatus PLACED
-  set pin_net [odb::dbNet_create $block clock_tap_${name}_pin_net]
-  set span_net [odb::dbNet_create $block clock_tap_${name}_span_net]
-  foreach net [list $pin_net $span_net] {
-    $net setSigType CLOCK
-  }
-  [$near_pin findITerm X] connect $pin_net
-  $pin connect $pin_net
-  [$near_pin findITerm A] connect $span_net
-
-  estimate_parasitics -placement
   set candidates [tap_candidates [list $old $pin_net $span_net]]
   set fixed 0.3
   set tried {}
@@ -248,12 +271,13 @@ proc hang_on_tap {pin location reference measured lead} {
     lassign [lindex [lsort -real -index 0 $ranked] 0] guess tap arrival driver
     lappend tried $tap
     set span [make_span $tap [$driver getLocation] $location $span_net $name]
-    estimate_parasitics -placement
+    estimate_nets [concat [list $tap $span_net] [lindex $span 1]]
     set measured_mean [late_mean $measured]
     set error [expr {[late_mean $reference] - $measured_mean - $lead}]
     set fixed [expr {$measured_mean - [get_property [get_pins [$driver getName]/X] arrival_max_rise] \
       - $cts(span_delay) * [span_length $driver $location]}]
     remove_span $span
+    estimate_nets [list $tap]
     if {abs($error) < abs($best_error)} {
       set best [list $tap [$driver getLocation]]
       set best_error $error
@@ -261,11 +285,10 @@ proc hang_on_tap {pin location reference measured lead} {
     if {abs($error) < 0.02} break
   }
   lassign $best tap from
-  make_span $tap $from $location $span_net $name
+  set spans($name) [make_span $tap $from $location $span_net $name]
+  estimate_nets [concat [list $tap $span_net] [lindex $spans($name) 1]]
   utl::report [format "%s on %s, lead %+.3f ns off %.2f ns" [[$pin getInst] getName] [$tap getName] $best_error $lead]
-  if {abs($best_error) > $cts(lead_tolerance)} {
-    utl::warn FLW 50 "[[$pin getInst] getName]: no tap within $cts(lead_tolerance) ns of its clock lead"
-  }
+  return $best_error
 }
 
 # A delay between the clock port and the tree leaves room for early taps
@@ -397,30 +420,93 @@ if {[llength $cts(blocks)]} {
     delay_loads [$port_net getITerms]
   }
 }
-foreach gate $gates {
-  hang_on_tap [$gate findITerm CLK] [$gate getLocation] $plain \
-    [sta_pins [clock_sinks [[$gate findITerm GCLK] getNet]]] 0.0
+# Leaves of the plain tree whose registers lie off the plain mean, such as
+# registers far from the rest beside a macro, take a tap of their own like
+# a gate.
+estimate_parasitics -placement
+set plain_mean [late_mean $plain]
+set leaves {}
+foreach pin $plain {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  dict lappend leaves [get_full_name $driver] $pin
 }
-remove_idle_clock_buffers
+set branches {}
+dict for {leaf leaf_pins} $leaves {
+  set inst [$block findInst $leaf]
+  if {![string match clkbuf_* $leaf] || ![is_buffer $inst]} continue
+  if {abs([late_mean $leaf_pins] - $plain_mean) <= $cts(leaf_tolerance)} continue
+  lappend branches [list [$inst findITerm A] [$inst getLocation] $plain $leaf_pins 0.0]
+}
+utl::report "[llength $branches] plain leaves more than $cts(leaf_tolerance) ns off the plain mean"
 
+foreach gate $gates {
+  lappend branches [list [$gate findITerm CLK] [$gate getLocation] $plain \
+    [sta_pins [clock_sinks [[$gate findITerm GCLK] getNet]]] 0.0]
+}
 foreach inst $srams {
   set pin [$inst findITerm $cts(macro_clock_pin)]
   lassign [center [$pin getBBox]] x y
   set macro [$inst getBBox]
   set offset [expr {round($cts(tap_offset) * $micron)}]
   set y [expr {$y < ([$macro yMin] + [$macro yMax]) / 2 ? [$macro yMin] - $offset : [$macro yMax] + $offset}]
-  set facing [facing_registers $inst]
-  hang_on_tap $pin [list $x $y] $facing [list [get_pins [$inst getName]/$cts(macro_clock_pin)]] $cts(macro_lead)
+  lappend branches [list $pin [list $x $y] [facing_registers $inst] \
+    [list [get_pins [$inst getName]/$cts(macro_clock_pin)]] $cts(macro_lead)]
 }
+foreach branch $branches {
+  hang_on_tap {*}$branch
+}
+remove_idle_clock_buffers
 detailed_placement -max_displacement $cts(max_displacement)
+
+# Each branch is measured again once all are hung and the cells are
+# legal, since later spans load the tree under earlier ones, and hung
+# again while its mean lies off the aim.
+proc branch_error {branch} {
+  lassign $branch pin location reference measured lead
+  return [expr {[late_mean $reference] - [late_mean $measured] - $lead}]
+}
+
+for {set pass 1} {$pass <= $cts(balance_passes)} {incr pass} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach branch $branches {
+    if {abs([branch_error $branch]) <= $cts(balance_tolerance)} continue
+    hang_on_tap {*}$branch
+    incr moved
+  }
+  utl::report "balance pass $pass: $moved of [llength $branches] branches hung again"
+  if {!$moved} break
+  remove_idle_clock_buffers
+  detailed_placement -max_displacement $cts(max_displacement)
+}
 estimate_parasitics -placement
+
+set reports $build/reports
+file mkdir $reports
+set channel [open $reports/4_cts.branches.txt w]
+puts $channel [format "%-48s %9s %9s %9s" branch sinks "late mean" "off aim"]
+set worst 0.0
+foreach branch $branches {
+  lassign $branch pin location reference measured lead
+  set error [branch_error $branch]
+  set worst [expr {max($worst, abs($error))}]
+  puts $channel [format "%-48s %9d %9.3f %+9.3f" "[[$pin getInst] getName]/[[$pin getMTerm] getName]" \
+    [llength $measured] [late_mean $measured] $error]
+  if {abs($error) > $cts(lead_tolerance)} {
+    utl::warn FLW 50 "[[$pin getInst] getName]: no tap within $cts(lead_tolerance) ns of its clock lead"
+  }
+}
+puts $channel [format "worst %.3f ns off the aim, slow corner, placement parasitics" $worst]
+close $channel
+
+# scan chains again, each clock branch together, latest branch first
+set restitched [restitch_by_clock $scan(chains) $scan(first_stage)]
+utl::report "scan chains ordered by clock branch: $restitched"
 
 # port budgets against the mean clock arrival of the built tree
 set ::clock_tree_built 1
 read_constraints constraints/$design.func.sdc
 estimate_parasitics -placement
-set reports $build/reports
-file mkdir $reports
 report_corner_summary $reports/4_cts.pre_repair.timing.txt
 report_clock_arrival $reports/4_cts.pre_repair.clock.txt
 

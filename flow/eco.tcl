@@ -30,6 +30,34 @@ foreach {layer adjustment} $route(adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# The top's delay chain was sized on global routes, and the routed tree
+# lands the top's registers tens of picoseconds off the blocks' registers,
+# so its buffers are sized again here on the extracted wires.
+if {[llength $cts(blocks)]} {
+  lassign [size_clock_delay $cts(delay_sizes)] before after count
+  set line [format "clock delay chain, %d buffers: top registers %+.3f ns from the blocks' registers before, %+.3f ns after" \
+    $count $before $after]
+  utl::report $line
+  set channel [open $reports/5_3_eco_chain.txt w]
+  puts $channel "# slow corner, extracted wires; blocks' registers: clock pin plus $cts(block_report) mean"
+  puts $channel $line
+  close $channel
+}
+
+# Hold buffers that the tree stage put on input paths, on placement
+# estimates, are taken out where the routed path keeps its margin.
+set port_nets {}
+if {[llength $eco(port_hold_ports)]} {
+  lassign [remove_port_hold_buffers $eco(port_hold_ports) $eco(port_hold_margin)] port_nets lines removed candidates
+  set channel [open $reports/5_3_eco_port_hold.txt w]
+  puts $channel "# fast corner, extracted wires; margin $eco(port_hold_margin) ns"
+  puts $channel "hold buffers on input paths: $candidates, removed $removed"
+  puts $channel [join $lines \n]
+  close $channel
+  utl::report "eco: $removed of $candidates hold buffers on input paths removed"
+}
+
 if {$eco(repair_design)} {
   repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 }
@@ -61,7 +89,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # the nets of changed cells are routed again
-set nets {}
+set nets $port_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -155,3 +155,154 @@ proc remove_unused_tie {net} {
     odb::dbNet_destroy $net
   }
 }
+
+# the clock gate above a register's clock pin, through buffers, or "" for a
+# register on the plain tree
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match *lgcp* $cell]} {
+      return [$inst getName]
+    }
+    if {![string match sg13g2_buf_* $cell]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc is_plain_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# The scan input that a net reaches, through buffers, and the buffers on
+# the way. Returns the SCD pin (or NULL) and the buffers.
+proc scan_load {net} {
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [list $iterm $buffers]
+      }
+      set inst [$iterm getInst]
+      if {[is_plain_buffer $inst]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [list NULL $buffers]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Orders each chain of this level again once the tree is built, with its
+# registers unchanged: the registers of one clock branch (a gate, or the
+# plain tree) stay together in location order, and the branches follow
+# from the latest late mean to the earliest, so that a hop between
+# branches captures no later than it launches. Buffers that served only
+# the old hops are removed. Returns the chains' lengths.
+proc restitch_by_clock {chains first_stage_pattern} {
+  set block [ord::get_db_block]
+  set lengths {}
+  set stale {}
+  dict for {clock ports} $chains {
+    foreach index $ports {
+      lassign [scan_load [[$block findBTerm "scan_in\[$index\]"] getNet]] load buffers
+      if {$load eq "NULL"} {
+        utl::error FLW 12 "scan_in\[$index\] reaches no scan register"
+      }
+      set head [$load getNet]
+
+      set registers {}
+      while {$load ne "NULL"} {
+        set inst [$load getInst]
+        if {$inst in $registers} {
+          utl::error FLW 13 "scan chain $index loops at [$inst getName]"
+        }
+        lappend registers $inst
+        lassign [scan_load [[$inst findITerm Q] getNet]] load buffers
+        lappend stale {*}$buffers
+      }
+
+      # the scan output's own buffers stay, from the first one that
+      # serves nothing else
+      set outlet [$block findBTerm "scan_out\[$index\]"]
+      while {1} {
+        set driver [driver_of [$outlet getNet]]
+        if {$driver eq "NULL"} {
+          utl::error FLW 14 "scan_out\[$index\] has no driver"
+        }
+        set inst [$driver getInst]
+        if {$inst eq [lindex $registers end]} break
+        set sinks [llength [[$outlet getNet] getITerms]]
+        incr sinks [llength [[$outlet getNet] getBTerms]]
+        if {![is_plain_buffer $inst] || $sinks != 2} {
+          utl::error FLW 14 "scan chain $index does not end on scan_out\[$index\] alone"
+        }
+        set outlet [$inst findITerm A]
+      }
+
+      set branches {}
+      foreach inst $registers {
+        dict lappend branches [clock_gate [$inst findITerm CLK]] $inst
+      }
+      set ranked {}
+      dict for {gate members} $branches {
+        set pins [lmap inst $members {get_pins [$inst getName]/CLK}]
+        lappend ranked [list [mean [lmap pin $pins {get_property $pin arrival_max_rise}]] $members]
+      }
+      set order {}
+      foreach item [lsort -real -decreasing -index 0 $ranked] {
+        lappend order {*}[order_by_location [lindex $item 1]]
+      }
+      set order [keep_synchronizers_together $order $first_stage_pattern]
+      if {[llength $order] != [llength $registers]} {
+        utl::error FLW 15 "scan chain $index: [llength $order] registers ordered of [llength $registers]"
+      }
+
+      set previous $head
+      foreach inst $order {
+        connect_iterm [$inst findITerm SCD] $previous
+        set previous [[$inst findITerm Q] getNet]
+      }
+      $outlet disconnect
+      $outlet connect $previous
+      lappend lengths [llength $order]
+    }
+  }
+
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [lsort -unique $stale] {
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+      set stale [lsearch -all -inline -not -exact $stale $inst]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set removed 1
+    }
+  }
+  return $lengths
+}

@@ -291,3 +291,139 @@ proc size_input_paths {corner {margin 0.0}} {
   }
   utl::report "input paths: [llength $paths] under [format %.3f $margin] ns of slack, $resized cells sized up"
 }
+
+# late mean of the hardened blocks' registers: each block's clock pin plus
+# the mean arrival of its registers in the block's own final timing
+proc block_register_mean {} {
+  global cts
+  set channel [open $cts(block_report)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {slow arrival\s+min\s+[0-9.]+\s+mean\s+([0-9.]+)} $text -> block_mean]} {
+    utl::error FLW 52 "$cts(block_report) gives no mean clock arrival"
+  }
+  set pins [lmap inst [macro_instances $cts(blocks)] {get_pins [$inst getName]/$cts(block_clock_pin)}]
+  return [expr {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] + $block_mean}]
+}
+
+proc clock_delay_offset {} {
+  return [expr {[mean [lmap pin [register_clock_pins] {get_property $pin arrival_max_rise}]] - [block_register_mean]}]
+}
+
+# The delay buffers ahead of the top's tree are sized one at a time, twice
+# over, to the size that brings the top's registers nearest the blocks'
+# registers at slow. Returns the offset before and after.
+proc size_clock_delay {sizes} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_delay[0-9]+$} [$inst getName]]} {
+      lappend chain [$inst getName]
+    }
+  }
+  set before [clock_delay_offset]
+  foreach pass {1 2} {
+    foreach name [lsort -dictionary $chain] {
+      set cell [get_cells $name]
+      set best [get_property $cell ref_name]
+      set best_offset [clock_delay_offset]
+      foreach size $sizes {
+        replace_cell $cell $size
+        set offset [clock_delay_offset]
+        if {abs($offset) < abs($best_offset) - 0.001} {
+          set best $size
+          set best_offset $offset
+        }
+      }
+      replace_cell $cell $best
+    }
+  }
+  return [list $before [clock_delay_offset] [llength $chain]]
+}
+
+# input port behind a net, through buffers, or "" when a cell other than a
+# buffer drives it
+proc driving_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc worst_hold {pins} {
+  return [tcl::mathfunc::min 1e9 {*}[lmap pin $pins {get_property $pin slack_min}]]
+}
+
+# Hold buffers on paths from the listed input ports that keep more than the
+# margin without them are taken out one at a time, the largest surplus
+# first, and each removal is timed at its loads; one that leaves a load
+# under the margin is put back. Returns the nets that need routing again
+# and the report's lines.
+proc remove_port_hold_buffers {patterns margin} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set port [driving_port [[$inst findITerm A] getNet]]
+    if {$port eq ""} continue
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
+    set name [$inst getName]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+    set delay [expr {[get_property [get_pins $name/X] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+    lappend candidates [list [expr {[worst_hold $loads] - $delay}] $name $port]
+  }
+
+  set names {}
+  set lines {}
+  set removed 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate estimate name port
+    if {$estimate < $margin} continue
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set output [[$inst findITerm X] getNet]
+    lappend names [[[$inst findITerm A] getNet] getName] [$output getName]
+    set load_pins [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"]
+    set before [worst_hold $load_pins]
+    remove_buffers $name
+    if {[$block findInst $name] ne "NULL"} {
+      lappend lines [format "%-12s %-24s hold %+.3f ns: not removable" $name $port $before]
+      continue
+    }
+    set after [worst_hold $load_pins]
+    if {$after < $margin} {
+      insert_buffer -load_pins $load_pins -buffer_cell $master -buffer_name hold_port -net_name hold_port_net
+      lappend lines [format "%-12s %-24s hold %+.3f ns, %+.3f without: put back" $name $port $before $after]
+    } else {
+      incr removed
+      lappend lines [format "%-12s %-24s hold %+.3f ns, %+.3f without: removed" $name $port $before $after]
+    }
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return [list $nets $lines $removed [llength $candidates]]
+}

@@ -4,7 +4,8 @@ set eco(setup_margin) 0.05
 # Paths from inputs are sized where they fail: flat timing counts the
 # partition's port budgets from its own registers' clock.
 set eco(input_setup_margin) 0.0
-set eco(hold_margin) 0.03
+# hold to 0.04 ns at fast in sign-off, as in the frozen partition's rounds
+set eco(hold_margin) 0.05
 set eco(delay_cells) {sg13g2_dlygate4sd*}
 set eco(antenna_buffer) sg13g2_buf_8
 set eco(antenna_share) 0.8

@@ -44,3 +44,8 @@ set cts(setup_margin) 0.0
 set cts(hold_margin) 0.05
 
 set cts(blocks) {}
+
+# every branch measured again after all are hung, and hung again while off
+set cts(balance_tolerance) 0.03
+set cts(balance_passes) 3
+set cts(leaf_tolerance) 0.1

@@ -1,6 +1,8 @@
 # repair on the extracted wires of the routed database
 set eco(setup_margin) 0.03
-set eco(hold_margin) 0.03
+# Sign-off read hold 0.002 ns over a 0.03 ns margin here in release 1.1,
+# and the block wants 0.04 ns at fast.
+set eco(hold_margin) 0.05
 # the partition's routed wires kept every slew and load within its limits
 set eco(repair_design) 0
 
@@ -37,3 +39,4 @@ set eco(leaf_diameter) 60
 set eco(weak_driver_slew) 0.5
 set eco(weak_driver_margin) 0.25
 set eco(weak_driver_buffer) sg13g2_buf_8
+set eco(port_hold_ports) {}

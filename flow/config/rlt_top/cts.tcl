@@ -50,3 +50,10 @@ set cts(gates) {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set cts(max_displacement) {1000 400}
 set cts(setup_margin) 0.0
 set cts(hold_margin) 0.05
+
+# every branch measured again after all are hung, and hung again while off
+set cts(balance_tolerance) 0.03
+set cts(balance_passes) 3
+set cts(leaf_tolerance) 0.1
+# sizes of the delay chain's buffers on the routed database (flow/eco.tcl)
+set cts(delay_sizes) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

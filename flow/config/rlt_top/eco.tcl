@@ -1,6 +1,7 @@
 # repair on the extracted wires of the routed database
 set eco(setup_margin) 0.03
-set eco(hold_margin) 0.03
+# hold to 0.04 ns at fast in sign-off, as in the partition
+set eco(hold_margin) 0.05
 # Long nets from the first-level muxes to the output buffer came out of
 # detailed routing with 1.5 ns of slew behind one-drive cells, so slew and
 # load are repaired again on the extracted wires.
@@ -55,3 +56,8 @@ set eco(weak_driver_buffer) sg13g2_buf_8
 set eco(clock_reach) 300
 set eco(leaf_size) 8
 set eco(leaf_diameter) 60
+# Hold buffers from the tree stage on the buffer manager's and the
+# decoder's inputs kept 0.12 to 0.23 ns of hold on the routed wires of
+# release 1.1, so each is taken out where its loads keep this margin.
+set eco(port_hold_ports) {bm_wdata_in* dec_*}
+set eco(port_hold_margin) 0.08
