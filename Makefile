@@ -183,10 +183,10 @@ pictures: place-chan place-top
 
 cts-chan: place-chan
 	@$(chan_env) $(STAGE) $(CHAN)/4_cts.stamp $(CHAN)/logs/4_cts.log \
-	  $(CHAN)/3_place.odb flow/cts.tcl flow/scan.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  $(CHAN)/3_place.odb flow/cts.tcl flow/cts_balance.tcl flow/clock_taps.tcl flow/scan.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_chan/place.tcl flow/config/rlt_chan/cts.tcl flow/config/rlt_chan/route.tcl \
 	  constraints/rlt_chan.func.sdc \
-	  -- openroad -exit flow/cts.tcl
+	  -- sh -c 'openroad -exit flow/cts.tcl && openroad -exit flow/cts_balance.tcl'
 
 global-route-chan: cts-chan
 	@$(chan_env) $(STAGE) $(CHAN)/5_1_grt.stamp $(CHAN)/logs/5_1_grt.log \
@@ -239,10 +239,10 @@ include eco/kit.mk
 cts-top: place-top
 	@$(top_env) $(STAGE) $(TOP)/4_cts.stamp $(TOP)/logs/4_cts.log \
 	  $(TOP)/3_place.odb $(CHAN)/rlt_chan_slow.lib $(CHAN)/rlt_chan_fast.lib \
-	  flow/cts.tcl flow/scan.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  flow/cts.tcl flow/cts_balance.tcl flow/clock_taps.tcl flow/scan.tcl flow/timing.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_top/place.tcl flow/config/rlt_top/cts.tcl flow/config/rlt_top/route.tcl \
 	  constraints/rlt_top.func.sdc \
-	  -- openroad -exit flow/cts.tcl
+	  -- sh -c 'openroad -exit flow/cts.tcl && openroad -exit flow/cts_balance.tcl'
 
 # The delay chain ahead of the top's tree, sized again on a global route
 # of the tree, in a session of its own, against the partition's routed

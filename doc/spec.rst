@@ -470,6 +470,33 @@ The top's trunk to the partition pins keeps ``sg13g2_buf_16``. A partition's
 leaf clusters span at most 60 um, which keeps the clock slew at the flops
 near 0.1 ns at the typical corner.
 
+Tree balance and scan order
+---------------------------
+
+Each clock gate, each SRAM clock pin, and each leaf of the free tree whose
+registers lie more than 0.1 ns (slow corner) off the free registers' mean,
+is a branch of the tree. A branch is hung on a tap of the builder's tree
+or of the delay chain ahead of it, through a span of ``sg13g2_buf_8``, so
+that its registers' mean meets the free registers' mean (an SRAM's pin
+comes 1.1 ns ahead of the registers that face it). A span is never a tap
+for another branch, and neither is the top's trunk, so that hanging one
+branch does not move another. Once all branches are hung and the cells are
+legal, every branch is measured again and hung again while its mean lies
+more than 0.03 ns off its aim, for at most three passes.
+
+Each scan chain keeps the registers that the placement gave it, and its
+order is set once the tree is built. The registers of one branch follow
+each other in location order, and the branches follow each other from the
+latest mean arrival to the earliest. A scan hop between two branches then
+captures no later than it launches, so its hold check needs no hold
+buffer. Chain lengths stay as in the placement.
+
+At the top, the delay buffers between ``clk_core`` and the top's tree are
+counted on the global routes and sized again on the routed wires, so that
+the top's registers see the clock at the mean arrival of the partitions'
+registers (the partition's clock pin plus the mean arrival of its
+registers in its own timing) within 50 ps at the slow corner.
+
 Clock gating
 ------------
 

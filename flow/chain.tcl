@@ -17,14 +17,7 @@ estimate_parasitics -global_routing
 # block's own final timing (its view's insertion delay reads 0.08 ns short
 # of that).
 if {[llength $cts(blocks)]} {
-  set channel [open $cts(block_report)]
-  set text [read $channel]
-  close $channel
-  if {![regexp {slow arrival\s+min\s+[0-9.]+\s+mean\s+([0-9.]+)} $text -> block_mean]} {
-    utl::error FLW 52 "$cts(block_report) gives no mean clock arrival"
-  }
-  set block_pins [lmap inst [macro_instances $cts(blocks)] {get_pins [$inst getName]/$cts(block_clock_pin)}]
-  set wanted [expr {[mean [lmap pin $block_pins {get_property $pin arrival_max_rise}]] + $block_mean}]
+  set wanted [block_register_mean]
   set top_mean [mean [lmap pin [register_clock_pins] {get_property $pin arrival_max_rise}]]
   set surplus [expr {round(($top_mean - $wanted) / $cts(delay_step))}]
   set block [ord::get_db_block]

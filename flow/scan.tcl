@@ -243,8 +243,8 @@ proc restitch_by_clock {chains first_stage_pattern} {
         lappend stale {*}$buffers
       }
 
-      # the scan output's own buffers stay, from the first one that
-      # serves nothing else
+      # the scan output's own buffers move with it, up to the first net
+      # that serves other loads too
       set outlet [$block findBTerm "scan_out\[$index\]"]
       while {1} {
         set driver [driver_of [$outlet getNet]]
@@ -252,13 +252,16 @@ proc restitch_by_clock {chains first_stage_pattern} {
           utl::error FLW 14 "scan_out\[$index\] has no driver"
         }
         set inst [$driver getInst]
-        if {$inst eq [lindex $registers end]} break
-        set sinks [llength [[$outlet getNet] getITerms]]
-        incr sinks [llength [[$outlet getNet] getBTerms]]
-        if {![is_plain_buffer $inst] || $sinks != 2} {
-          utl::error FLW 14 "scan chain $index does not end on scan_out\[$index\] alone"
-        }
+        set sinks [expr {[llength [[$outlet getNet] getITerms]] + [llength [[$outlet getNet] getBTerms]]}]
+        if {$inst eq [lindex $registers end] || ![is_plain_buffer $inst] || $sinks != 2} break
         set outlet [$inst findITerm A]
+      }
+      set reached [list [[[lindex $registers end] findITerm Q] getNet]]
+      foreach buffer [lindex [scan_load [lindex $reached 0]] 1] {
+        lappend reached [[$buffer findITerm X] getNet]
+      }
+      if {[$outlet getNet] ni $reached} {
+        utl::error FLW 14 "scan_out\[$index\] is not reached from the end of scan chain $index"
       }
 
       set branches {}
