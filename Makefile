@@ -48,9 +48,9 @@ global-place-chan: pdn-chan
 
 place-chan: global-place-chan
 	@$(chan_env) $(STAGE) $(CHAN)/3_place.stamp $(CHAN)/logs/3_place.log \
-	  $(CHAN)/3_1_global_place.odb flow/place.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  $(CHAN)/3_1_global_place.odb flow/place.tcl flow/mirror.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_chan/place.tcl constraints/rlt_chan.func.sdc \
-	  -- openroad -exit flow/place.tcl
+	  -- sh -c 'openroad -exit flow/place.tcl && openroad -exit flow/mirror.tcl'
 
 # Abstract and one timing view a corner, each in a session of its own, from
 # the routed partition. The placed partition gives the same files for the
@@ -99,9 +99,9 @@ global-place-top: pdn-top
 
 place-top: global-place-top
 	@$(top_env) $(STAGE) $(TOP)/3_place.stamp $(TOP)/logs/3_place.log \
-	  $(TOP)/3_1_global_place.odb $(CHAN)/rlt_chan_slow.lib flow/place.tcl flow/checks.tcl $(OPENROAD_COMMON) \
+	  $(TOP)/3_1_global_place.odb $(CHAN)/rlt_chan_slow.lib flow/place.tcl flow/mirror.tcl flow/checks.tcl $(OPENROAD_COMMON) \
 	  flow/config/rlt_top/place.tcl constraints/rlt_top.func.sdc \
-	  -- openroad -exit flow/place.tcl
+	  -- sh -c 'openroad -exit flow/place.tcl && openroad -exit flow/mirror.tcl'
 
 # checks of the floorplan and scan plan, on the placed databases
 CHECK_FLOORPLAN := openroad -exit scripts/check_floorplan.tcl

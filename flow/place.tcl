@@ -19,22 +19,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 global_connect
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_supplies
-estimate_parasitics -placement
 
-set reports $build/reports
-file mkdir $reports
-report_timing_summary $reports/3_place.timing.txt
-write_report $reports/3_place.paths.txt {
-  report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout}
-  report_checks -path_delay min -group_path_count 5
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-write_report $reports/3_place.area.txt {
-  report_design_area
-  report_cell_usage
-}
-
-write_db $build/3_place.odb
+# optimize_mirroring takes nets of equal wirelength in the order of their
+# addresses in memory. Nets added by the buffering above lie differently in
+# every run, so it mirrored other cells at the top each time. It runs in
+# flow/mirror.tcl instead, on this database read back from disk.
+write_db $build/3_2_detail_place.odb

@@ -381,3 +381,6 @@ Records
   parts at the commits that fixed its faults: the faults and their
   fixes, both levels' figures before and after the update, the own
   checks.
+- ``placement-repeat.rst``: why the top's placement stage did not repeat,
+  the mirroring moved to a session of its own, and the repeat check at
+  both levels.

@@ -194,3 +194,43 @@ power-report:
 	python3 scripts/power_trace.py report $(POWER)/workload.vcd $(POWER_CHAN) rlt_chan > $(POWER)/rlt_chan.rst
 	python3 scripts/power_trace.py report $(POWER)/workload.vcd $(POWER_TOP) rlt_top > $(POWER)/rlt_top.rst
 	@echo "power tables in $(POWER)/rlt_chan.rst and $(POWER)/rlt_top.rst"
+
+# Global placement, placement and the tree built twice from one supply-grid
+# database of LEVEL (chan or top), in two folders of their own, with the
+# DEFs of each stage compared. The database comes from 'make pdn-chan' or
+# 'make pdn-top'; the check does not build it, because the top's would
+# route the partition first. The top's runs read the partition's views in
+# build/chan, like the flow's.
+LEVEL ?= chan
+REPEAT ?= build/repeat_$(LEVEL)
+REPEAT_STAGES := flow/global_place.tcl flow/place.tcl flow/mirror.tcl flow/cts.tcl
+REPEAT_CASES ?= $(wildcard tests/cases/repeat_*.sed)
+
+.PHONY: repeat-check repeat-check-cases
+
+repeat-check:
+	@case "$(LEVEL)" in chan|top) ;; *) echo "FAIL LEVEL is '$(LEVEL)', not chan or top"; exit 1 ;; esac
+	@test -f build/$(LEVEL)/2_2_pdn.odb || { echo "FAIL build/$(LEVEL)/2_2_pdn.odb is missing"; exit 1; }
+	@for run in first second; do \
+	  folder=$(REPEAT)/$$run; \
+	  rm -rf $$folder; mkdir -p $$folder/logs; cp build/$(LEVEL)/2_2_pdn.odb $$folder/; \
+	  start=$$(date +%s); \
+	  for script in $(REPEAT_STAGES); do \
+	    log=$$folder/logs/$$(basename $$script .tcl).log; \
+	    DESIGN=rlt_$(LEVEL) BUILD_DIR=$$folder openroad -exit $$script > $$log 2>&1 \
+	      || { tail -20 $$log; echo "FAIL $$script failed, see $$log"; exit 1; }; \
+	  done; \
+	  for stage in 3_1_global_place 3_place 4_cts; do \
+	    ODB=$$folder/$$stage.odb DEF=$$folder/$$stage.def openroad -exit -threads 1 scripts/layout_def.tcl \
+	      > $$folder/logs/$${stage}_def.log 2>&1 || { echo "FAIL no DEF of $$folder/$$stage.odb"; exit 1; }; \
+	  done; \
+	  echo "$(LEVEL) $$run run done in $$(( $$(date +%s) - start )) s"; \
+	done
+	@status=0; for stage in 3_1_global_place 3_place 4_cts; do \
+	  python3 scripts/def_same.py $(REPEAT)/first/$$stage.def $(REPEAT)/second/$$stage.def || status=1; \
+	done; exit $$status
+
+# Each case edits a copy of a small placed DEF, which must then differ.
+repeat-check-cases:
+	$(call own_cases,$(REPEAT_CASES),sed -f $$case tests/cases/repeat_placed.def > $(CHECKS)/cases/$$(basename $$case .sed).def \
+	  && python3 scripts/def_same.py tests/cases/repeat_placed.def $(CHECKS)/cases/$$(basename $$case .sed).def)

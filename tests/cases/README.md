@@ -18,6 +18,7 @@ The `reset_*`, `flat_timing_*` and `figures_*` files are hand-written bad inputs
 | `flat_timing_*.tcl` | flat timing (`scripts/flat_timing.tcl`) | Tcl sourced once the constraints are read, before the parasitics |
 | `figures_*.tcl` | level figures (`scripts/level_figures.tcl`) | Tcl that damages the final database of the named level once it is read |
 | `banned_*.tcl` | banned cells of the kit's late update (`scripts/check_banned.tcl`, `make check-banned-cases`) | Tcl sourced once the frozen partition's final database is read, before the banned list, which plants banned cells or points the check at a bad list |
+| `repeat_*.sed` | DEF comparison of the repeat check (`scripts/def_same.py`, `make repeat-check-cases`) | a sed script that edits a copy of `repeat_placed.def`, a small placed DEF of four top-level buffers, which must then differ from it |
 | `replace_*.tcl` | banned-cell replacement of the kit update's ECO (`eco/check_replace.tcl`, `make update-replace-cases`) | Tcl that changes the banned list or the frozen partition's database before the replacement |
 
 `planted_banned.tcl` is no bad input. It plants banned cells of every kind in the frozen partition's database, and `make update-replace` must replace them all.
