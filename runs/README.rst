@@ -341,7 +341,9 @@ Records
 - ``mutants.rst``: the first mutation runs and what they changed.
 - ``checks-placed.rst``: sign-off and own checks on the placed netlists.
 - ``route-chan.rst``: the first clock tree and route of the partition.
-- ``clock-tree-chan.rst``: the partition's clock tree and SRAM clock lead.
+- ``clock-tree-chan.rst``: the partition's clock tree and SRAM clock lead;
+  a reading of release 1.1's partition tree alone (branches, SRAM taps,
+  the paths of its hold buffers and the stage that added them).
 - ``signoff-chan-first.rst``: the first sign-off checks of the routed
   partition.
 - ``route-chan-margins.rst``: the second route of the partition, with the

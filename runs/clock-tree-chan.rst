@@ -1,6 +1,6 @@
-==========================
+===========================
 Clock tree of the partition
-==========================
+===========================
 
 The partition's tree is built by ``make cts-chan`` from the clock pin at the
 middle of the east edge, on the placed database. The tree builder takes the
@@ -109,3 +109,348 @@ The SRAM clock slew is 0.04 ns, and no hold buffer drives an SRAM input.
 Hold repair added 24 buffers, 218 um2 or 0.05% of the standard-cell area.
 With the first trees, whose registers spread over 0.8 ns, it had added
 823.
+
+Release 1.1: reading of the partition's tree after the update
+=============================================================
+
+This is a reading of the partition alone, on the ECO database of a build
+of commit 62176e2 (the design of release 1.1). The build ran the
+partition's stages and then ``make update-final-chan``, which applies the
+kit update to the routed partition. The database (``build/chan_eco``:
+``final.v``, ``6_final_slow.spef``, ``6_final_fast.spef``) is timed with
+the update's cell libraries and the partition's own func constraints,
+whose port budgets count from the register nearest the mean clock
+arrival. It holds 584 hold buffers (1.05% of cell area), as in the
+release run. The reading changes nothing in the release.
+
+``make clock-reading-chan`` (with the ECO folders, as its comment in
+scripts/checks.mk gives) runs ``scripts/clock_reading.tcl`` with
+``LEVEL=chan`` once at slow and once at fast. It prints what the top's
+reading prints (Clock tree and first route of the top, "Release 1.1:
+reading of the top's tree after the update") for the partition's own
+registers, and for each SRAM its lead over the registers that face it
+and the net that its span hangs from. Late arrivals are read at slow,
+early ones at fast. Clock gates are named below by their wrapper, inside
+which the ``sg13g2_slgcp_1`` is ``u_cell``. No change was tried.
+
+Where the registers sit
+-----------------------
+
+The die is 2,423.52 by 544.32 um, with the clock pin in the middle of the
+east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core arrival (ns)
+     - Pins
+     - Slow, late: min / mean / max
+     - Fast, early: min / mean / max
+   * - all registers
+     - 3,772
+     - 2.816 / 3.062 / 3.287
+     - 1.004 / 1.088 / 1.201
+   * - registers behind the 41 clock gates
+     - 3,462
+     - 2.816 / 3.063 / 3.174
+     - 1.004 / 1.089 / 1.150
+   * - ungated registers (the plain tree)
+     - 310
+     - 2.954 / 3.057 / 3.287
+     - 1.047 / 1.081 / 1.201
+   * - SRAMs
+     - 4
+     - 1.669 / 1.856 / 2.029
+     - 0.608 / 0.656 / 0.674
+
+The earliest registers are ``u_binupd.writeback0_q`` at 2.816 ns, behind
+``u_binupd.u_writeback0_gate`` (64 registers around 831, 357 um). The
+latest are two ungated registers at the east edge,
+``u_hist.u_valley.res_valid_q`` and ``u_ingress.frm_valid_q`` at
+3.287 ns (2,358, 132 and 2,394, 125 um, leaf
+``clkbuf_leaf_28_clk_core_regs``), 0.057 ns after the next ungated
+register. The plain tree spreads over 0.334 ns at slow (0.276 ns without
+those two) and 0.153 ns at fast.
+
+Branches
+--------
+
+The gates' branches have late means from 2.833 ns
+(``u_binupd.u_writeback0_gate``) to 3.165 ns (``u_ingress.u_frm_gate``),
+0.332 ns apart at slow, and early means 0.115 ns apart at fast (1.031 to
+1.146 ns). The ungated registers' mean lies between them. The earliest
+and latest five branches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch (gate)
+     - Registers
+     - Gate's clock input, slow (ns)
+     - Registers' late mean, slow (ns)
+     - Spread within the branch, slow (ns)
+     - Registers' early mean, fast (ns)
+   * - ``u_binupd.u_writeback0_gate``
+     - 64
+     - 2.215
+     - 2.833
+     - 0.036
+     - 1.031
+   * - ``u_hist.u_valley.g_stage[0].u_gate``
+     - 56
+     - 2.345
+     - 2.884
+     - 0.011
+     - 1.046
+   * - ``u_binupd.u_group_gate``
+     - 32
+     - 2.403
+     - 2.915
+     - 0.007
+     - 1.051
+   * - ``u_hist.u_valley.u_best_gate``
+     - 34
+     - 2.426
+     - 2.938
+     - 0.007
+     - 1.073
+   * - ``u_hist.u_valley.g_stage[3].u_gate``
+     - 25
+     - 2.516
+     - 2.997
+     - 0.008
+     - 1.085
+   * - ungated
+     - 310
+     -
+     - 3.057
+     - 0.334
+     - 1.081
+   * - ``u_mapper.g_copy[3].u_gate1``
+     - 32
+     - 2.602
+     - 3.123
+     - 0.006
+     - 1.131
+   * - ``u_hist.u_valley.g_stage[1].u_gate``
+     - 40
+     - 2.603
+     - 3.137
+     - 0.012
+     - 1.127
+   * - ``u_mapper.u_load_gate``
+     - 33
+     - 2.595
+     - 3.138
+     - 0.024
+     - 1.132
+   * - ``u_planes.g_plane[2].u_dout_gate``
+     - 64
+     - 2.351
+     - 3.145
+     - 0.039
+     - 1.136
+   * - ``u_ingress.u_frm_gate``
+     - 20
+     - 2.669
+     - 3.165
+     - 0.017
+     - 1.146
+
+Within a branch the registers spread by 0.05 ns or less at slow in 34 of
+the 41 branches. Four egress branches, which reach across 600 to 920 um
+of the partition's east part, spread more: ``u_egress.g_entry[1]``, ``[2]`` and ``[3]``
+(259 registers each, 0.242, 0.223 and 0.259 ns) and
+``u_egress.u_out_gate`` (256 registers, 0.255 ns). At fast no gate's
+branch spreads by more than 0.1 ns.
+
+SRAM taps
+---------
+
+Each SRAM clock hangs on a span of its own, aimed 1.1 ns ahead of the
+registers that face it at slow (``cts(macro_lead)``, tolerance 0.15 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Location (um)
+     - Span hangs from
+     - Facing registers
+     - Clock at slow (ns)
+     - Lead at slow (ns)
+     - Lead at fast (ns)
+   * - ``u_hist.u_sram``
+     - 25, 4
+     - ``clock_delay1``
+     - 26
+     - 1.860
+     - 1.252
+     - 0.434
+   * - ``u_planes.g_plane[0].u_sram``
+     - 25, 422
+     - ``clock_delay1``
+     - 75
+     - 1.669
+     - 1.199
+     - 0.431
+   * - ``u_planes.g_plane[1].u_sram``
+     - 820, 422
+     - ``clock_delay0``
+     - 75
+     - 2.029
+     - 1.026
+     - 0.417
+   * - ``u_planes.g_plane[2].u_sram``
+     - 1,614, 422
+     - ``g_plane[0]``'s span (``span3``)
+     - 75
+     - 1.867
+     - 1.173
+     - 0.415
+
+Three spans start on the delay chain between the clock port and the
+tree, and the fourth on another SRAM's span. The leads lie within the
+tolerance except ``u_hist.u_sram``, 0.002 ns beyond it. No hold buffer's
+path ends at an SRAM input.
+
+Which hold paths took the buffers
+---------------------------------
+
+Each buffer is classed by the worst hold path through it now, at fast.
+The last column gives the stage that added it, from the hold buffers
+present in the build's databases of the tree (``4_cts.odb``), global
+route (``5_1_grt.odb``) and the routed ECO rounds (``5_3_eco.odb``), and
+in the update's ECO database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst hold path through the buffer
+     - Buffers
+     - Distinct paths
+     - Capture minus launch clock at fast (ns): min / mean / max
+     - Hold slack at fast now (ns): min / mean
+     - Added at tree / global route / routed ECO / update ECO
+   * - register Q to another register's scan input SCD, across branches
+     - 220
+     - 183
+     - -0.063 / 0.033 / 0.116
+     - 0.034 / 0.099
+     - 123 / 88 / 5 / 4
+   * - register Q to SCD, same branch
+     - 0
+     -
+     -
+     -
+     -
+   * - ports ``ch_rd_data``, ``ch_rd_tag``, ``ch_rd_last``,
+       ``ch_cmd_ready`` to D
+     - 316
+     - 70
+     - -0.022 / 0.008 / 0.021 (from the port's data arrival)
+     - 0.295 / 0.330
+     - 0 / 33 / 283 / 0
+   * - ``u_ingress.e0_data_q`` Q to its own D (on the ``ch_rd_data``
+       paths)
+     - 29
+     - 29
+     - 0
+     - 0.295 / 0.310
+     - 0 / 0 / 29 / 0
+   * - port ``scan_in`` to SCD
+     - 14
+     - 4
+     - -0.007 / -0.002 / 0.003
+     - 0.105 / 0.111
+     - 11 / 3 / 0 / 0
+   * - register Q to D, across branches
+       (``u_hist.u_valley.best_shift_q`` to ``res_valley_q``)
+     - 5
+     - 4
+     - 0.055 / 0.060 / 0.065
+     - 0.149 / 0.167
+     - 5 / 0 / 0 / 0
+
+At slow one buffer's worst path is a register's instead of a
+``ch_rd_data`` path, so the slow log counts 293 and 35 for the port and
+register rows.
+
+Scan hops across branches hold 220 buffers (38%). Every one of the 183
+hops joins registers behind different gates, or a gate's register and an
+ungated one, over 62 pairs of branches. The hops with the most buffers
+run from ``u_binupd.u_map_gate`` into ``u_planes.g_plane[1].u_dout_gate``
+(22 hops, capture 0.064 ns after launch at fast) and into
+``g_plane[2].u_dout_gate`` (9 hops, 0.080 ns), and from ungated registers
+into ``u_ingress.u_frm_gate``, the latest branch (12 hops, 0.078 ns). At
+fast 136 of the 183 hops capture after their launch, and 47 capture at or
+before it. 211 of the 220 buffers were placed by the repairs at the tree
+stage and global route, which ran on estimated parasitics. The 21 hops
+from ``u_mapper.g_copy[0].u_gate1`` into ``u_gate0`` now capture
+0.025 ns before launch and keep 0.124 ns of slack or more. As at the top,
+the func constraints hold ``scan_en`` at 0, but the cells' hold checks at
+SCD are not conditioned on it, so the hops are timed and repaired in func
+mode.
+
+The channel-input buffers are intended. 312 of the 345 on the channel
+inputs (316 on the ports' paths and the 29 ahead of
+``u_ingress.e0_data_q``) come from the frozen flow's routed ECO rounds.
+The second round added 313 hold buffers while it repaired the 71 ``ch_*``
+inputs with their hold budget made 0.22 ns earlier
+(``eco(input_hold_extra)``), so that the top's flat timing keeps hold
+margin at the channel inputs. Against the partition's own
+budgets they keep 0.295 to 0.377 ns of slack at fast. Each of the 29
+buffers ahead of ``u_ingress.e0_data_q`` drives the D of one register
+whose own output feeds back through the same logic. That loop (no skew,
+0.30 ns of slack) is now the buffer's worst path, and the ``ch_rd_data``
+path through it keeps 0.312 to 0.373 ns.
+
+Likely causes
+-------------
+
+These are read from the logs and the flow's scripts. None was tried.
+
+- Branch means. The tree stage hangs the gates one after the other, each
+  on a tap through a span of ``sg13g2_buf_8`` (``hang_on_tap`` in
+  flow/cts.tcl), so that its registers' late mean meets the plain
+  registers' late mean on placement estimates. Its log puts every gate
+  within 0.035 ns of that aim when it was hung. ``tap_candidates`` offers
+  every buffered net below the clock port with room for one more load,
+  the spans and pin buffers of gates hung before included, so 13 of the
+  41 gates hang on another gate's span or pin buffer
+  (``u_binupd.u_group_gate``'s span carries three, and
+  ``u_binupd.u_writeback0_gate``'s, the earliest branch, two), and
+  ``g_plane[2]``'s SRAM span hangs on ``g_plane[0]``'s. The latest branch,
+  ``u_ingress.u_frm_gate``, hangs on the pin buffer of
+  ``u_egress.g_entry[2]``'s gate, 1,042 um away to the east. After the gates,
+  idle clock buffers are removed, the SRAMs hung, the cells legalized and
+  repaired, and then routed, and no branch is measured again once all are
+  hung. The reading does not separate how much of the 0.332 ns each of
+  those steps added. At the tree stage's end the registers spread over
+  0.669 ns at slow on placement estimates (2.667 to 3.336 ns in
+  ``4_cts.clock.txt``), against 0.471 ns routed.
+- Scan hops. The chains are stitched after global placement by location
+  only (``stitch_scan_chains`` in flow/scan.tcl): the clk_core registers
+  are split into four bands of 943 from north to south, each run west
+  along its upper half and back east along its lower half. The clock
+  source is traced through the clock gates, so the order takes no account
+  of the branch, and a hop into a later branch needs delay.
+- Plain tree. Its two latest registers sit at the east edge on one leaf,
+  0.057 ns after the others. The ungated registers' mean lies inside the
+  gates' range, so the gated branches, not the plain tree, set the spread
+  of the means.
+
+Not checked
+-----------
+
+- The branches were not read on the tree stage's database, so the
+  contribution of each step after the gates were hung is not known.
+- The classes give the worst path through each buffer now, not the path
+  that it was inserted for. The port paths were not timed without their
+  buffers.
+- The typ corner, the partition inside the top's flat netlist and
+  sign-off were not read in this build, whose top was not built.
+- ``make clock-reading-chan`` stops with exit 1 on a missing input, seen
+  once with a cell library that does not exist (``ERROR missing
+  build/kit_update/sg13g2_stdcell_missing_slow.lib``). No bad case was
+  added to tests/cases.

@@ -107,7 +107,8 @@ RESET_CASES ?= $(wildcard tests/cases/reset_*.v)
 FLAT_CASES ?= $(wildcard tests/cases/flat_timing_*.tcl)
 FIGURES_CASES ?= $(wildcard tests/cases/figures_*.tcl)
 
-.PHONY: check-reset check-reset-cases flat-timing flat-timing-cases level-figures level-figures-cases clock-reading
+.PHONY: check-reset check-reset-cases flat-timing flat-timing-cases level-figures level-figures-cases clock-reading \
+  clock-reading-chan
 
 check-reset: $(if $(filter $(CHAN)/1_synth.v,$(RESET_CHAN_NETLIST)),synth-chan) \
              $(if $(filter $(TOP)/1_synth.v,$(RESET_TOP_NETLIST)),synth-top)
@@ -123,22 +124,34 @@ flat-timing: $(if $(filter $(CHAN),$(FLAT_CHAN)),final-chan) $(if $(filter $(TOP
 	  grep -E '^(PASS|FAIL|corner|port budgets|clk_core arrival)' $(CHECKS)/flat_timing_$$corner.log; \
 	done; exit $$status
 
-# A reading of the top's clock tree on the flat netlist, not a check: the
-# branches, SRAM taps and hold buffers' paths (runs/clock-tree-top.rst).
+# Readings of a level's clock tree, not checks: the branches, SRAM taps and
+# hold buffers' paths (runs/clock-tree-top.rst, runs/clock-tree-chan.rst).
+# The top is read on the flat netlist of both levels, the partition alone.
+# The first argument is the level, the second its database folder.
 # With the ECO's folders:
 #   make CHECKS=build/checks_eco FLAT_CHAN=build/chan_eco FLAT_TOP=build/top_eco \
 #     FLAT_CELL_LIB=build/kit_update/sg13g2_stdcell_CORNER.lib clock-reading
-clock-reading:
+#   make CHECKS=build/checks_eco FLAT_CHAN=build/chan_eco \
+#     FLAT_CELL_LIB=build/kit_update/sg13g2_stdcell_CORNER.lib clock-reading-chan
+define clock_reading
 	@mkdir -p $(CHECKS)
-	@ODB=$(FLAT_TOP)/final.odb OUT=$(CHECKS)/top_positions.txt openroad -exit -threads 4 scripts/clock_positions.tcl \
-	  > $(CHECKS)/clock_positions.log 2>&1 || { cat $(CHECKS)/clock_positions.log; exit 1; }
+	@ODB=$(2)/final.odb OUT=$(CHECKS)/$(1)_positions.txt openroad -exit -threads 4 scripts/clock_positions.tcl \
+	  > $(CHECKS)/clock_positions_$(1).log 2>&1 || { cat $(CHECKS)/clock_positions_$(1).log; exit 1; }
 	@status=0; for corner in slow fast; do \
-	  CORNER=$$corner CELL_LIB=$(FLAT_CELL_LIB) CHAN_BUILD=$(FLAT_CHAN) TOP_BUILD=$(FLAT_TOP) \
-	    POSITIONS=$(CHECKS)/top_positions.txt $(STA) scripts/clock_reading.tcl \
-	    > $(CHECKS)/clock_reading_$$corner.log 2>&1 || status=1; \
-	  grep -q '^DONE' $(CHECKS)/clock_reading_$$corner.log || status=1; \
-	  echo "$(CHECKS)/clock_reading_$$corner.log"; \
+	  LEVEL=$(1) CORNER=$$corner CELL_LIB=$(FLAT_CELL_LIB) CHAN_BUILD=$(FLAT_CHAN) TOP_BUILD=$(FLAT_TOP) \
+	    POSITIONS=$(CHECKS)/$(1)_positions.txt $(STA) scripts/clock_reading.tcl \
+	    > $(CHECKS)/clock_reading_$(1)_$$corner.log 2>&1 || status=1; \
+	  grep -q '^DONE' $(CHECKS)/clock_reading_$(1)_$$corner.log || status=1; \
+	  grep '^ERROR' $(CHECKS)/clock_reading_$(1)_$$corner.log; \
+	  echo "$(CHECKS)/clock_reading_$(1)_$$corner.log"; \
 	done; exit $$status
+endef
+
+clock-reading:
+	$(call clock_reading,top,$(FLAT_TOP))
+
+clock-reading-chan:
+	$(call clock_reading,chan,$(FLAT_CHAN))
 
 level-figures: $(if $(filter $(CHAN),$(FIGURES_CHAN)),final-chan) $(if $(filter $(TOP),$(FIGURES_TOP)),final-top)
 	@mkdir -p $(CHECKS)

@@ -1,15 +1,17 @@
-# Reading of the top's clock tree on the flat netlist of both levels, one
-# corner per session (sta, as scripts/flat_timing.tcl loads it). It judges
-# nothing: it prints where the top's registers, SRAMs and partition
-# registers see clk_core, grouped by the branch of the tree that clocks
-# them, and which paths the top's hold buffers (holdN) sit on. Any input
-# that is missing, or a report line that can't be read, stops it with
-# exit 1.
+# Reading of one level's clock tree, one corner per session (sta, as
+# scripts/flat_timing.tcl loads it). It judges nothing: it prints where the
+# level's registers and SRAMs see clk_core, grouped by the branch of the
+# tree that clocks them, how far the SRAM taps lead the registers that
+# face them, and which paths the level's hold buffers (holdN) sit on. The
+# top is read on the flat netlist of both levels, the partition alone with
+# its own constraints. Any input that is missing, or a report line that
+# can't be read, stops it with exit 1.
 #
-#   CORNER=slow|fast CHAN_BUILD=... TOP_BUILD=... [CELL_LIB=...] sta scripts/clock_reading.tcl
+#   LEVEL=top CORNER=slow|fast CHAN_BUILD=... TOP_BUILD=... [CELL_LIB=...] sta scripts/clock_reading.tcl
+#   LEVEL=chan CORNER=slow|fast CHAN_BUILD=... [CELL_LIB=...] sta scripts/clock_reading.tcl
 #
-# make clock-reading runs it on the ECO's folders at both corners
-# (scripts/checks.mk).
+# make clock-reading and clock-reading-chan run it on the ECO's folders at
+# both corners (scripts/checks.mk).
 source flow/config/platform.tcl
 sta::set_thread_count 4
 
@@ -17,10 +19,16 @@ proc setting {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
 
+# level read, top or chan
+set own [setting LEVEL top]
+if {$own ni {top chan}} {
+  puts "ERROR LEVEL is top or chan, not $own"
+  exit 1
+}
 set corner [setting CORNER slow]
 set chan_build [setting CHAN_BUILD build/chan_eco]
 set top_build [setting TOP_BUILD build/top_eco]
-set sdc [setting SDC constraints/rlt_top.func.sdc]
+set sdc [setting SDC constraints/rlt_$own.func.sdc]
 set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
 set macros {}
 foreach level {rlt_chan rlt_top} {
@@ -32,8 +40,11 @@ set libraries [list [string map [list CORNER $corner] [setting CELL_LIB $platfor
 foreach macro $macros {
   lappend libraries [sram_file $macro lib $corner]
 }
-set inputs [concat $libraries [list $chan_build/final.v $top_build/final.v \
-  $chan_build/6_final_$corner.spef $top_build/6_final_$corner.spef $sdc]]
+set builds [expr {$own eq "top" ? [list $chan_build $top_build] : [list $chan_build]}]
+set inputs [concat $libraries [list $sdc]]
+foreach build $builds {
+  lappend inputs $build/final.v $build/6_final_$corner.spef
+}
 foreach file $inputs {
   if {![file exists $file]} {
     puts "ERROR missing $file"
@@ -43,12 +54,17 @@ foreach file $inputs {
 foreach library $libraries {
   read_liberty $library
 }
-read_verilog $chan_build/final.v
-read_verilog $top_build/final.v
-link_design rlt_top
-read_spef $top_build/6_final_$corner.spef
-foreach partition $partitions {
-  read_spef -path $partition $chan_build/6_final_$corner.spef
+foreach build $builds {
+  read_verilog $build/final.v
+}
+link_design rlt_$own
+if {$own eq "top"} {
+  read_spef $top_build/6_final_$corner.spef
+  foreach partition $partitions {
+    read_spef -path $partition $chan_build/6_final_$corner.spef
+  }
+} else {
+  read_spef $chan_build/6_final_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -56,7 +72,7 @@ read_sdc $sdc
 suppress_msg 1010
 set_propagated_clock [all_clocks]
 set arrival [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
-puts "corner $corner ($arrival), partition $chan_build, top $top_build"
+puts "level $own, corner $corner ($arrival), [join $builds {, }], $sdc"
 
 # The chain of cells from a clock pin back to the clock port: each step is
 # the cell that drives the net of the pin before.
@@ -68,7 +84,6 @@ proc clock_chain {pin} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output && !is_hierarchical"]
     if {$driver eq ""} break
     set cell [get_cells -of_objects $driver]
-    lappend chain [list [get_full_name $cell] [get_property $cell ref_name] [get_property $driver $::arrival]]
     set pin ""
     foreach input [get_pins -of_objects $cell -filter "direction == input"] {
       if {[get_property $input lib_pin_name] in {A CLK}} {
@@ -78,8 +93,32 @@ proc clock_chain {pin} {
     if {$pin eq ""} {
       error "clock chain: [get_full_name $cell] ([get_property $cell ref_name]) has no input A or CLK"
     }
+    lappend chain [list [get_full_name $cell] [get_property $cell ref_name] [get_property $driver $::arrival] \
+      [get_property $pin $::arrival]]
   }
   return $chain
+}
+
+# The step that a tap span hangs from: above the cell at index, past the
+# buffers of its own span (clock_tap_NAME_pin, clock_tap_NAME_spanN). A
+# driver named clock_tap_ is the span of another gate or SRAM.
+proc tap_driver {chain index} {
+  set span ""
+  foreach step [lrange $chain [expr {$index + 1}] end] {
+    if {![regexp {^(?:u_chan\d/)?(clock_tap_.*)_(?:pin|span\d+)$} [lindex $step 0] -> name]} {
+      return $step
+    }
+    if {$span eq ""} {
+      set span $name
+    } elseif {$name ne $span} {
+      return $step
+    }
+  }
+  return [list - - 0.0 0.0]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 proc spread {values} {
@@ -88,9 +127,9 @@ proc spread {values} {
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
 
-# placed location of each of the top's instances (um), which sta doesn't
-# read: written from the top's final database by scripts/clock_positions.tcl
-set positions [setting POSITIONS build/checks_eco/top_positions.txt]
+# placed location of each of the level's instances (um), which sta doesn't
+# read: written from the level's final database by scripts/clock_positions.tcl
+set positions [setting POSITIONS build/checks_eco/${own}_positions.txt]
 if {![file exists $positions]} {
   puts "ERROR missing $positions"
   exit 1
@@ -138,7 +177,7 @@ foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk_core]] {
   if {[dict exists $counted $name]} continue
   dict set counted $name 1
   set cell [get_cells -of_objects $pin]
-  set level [expr {[string match u_chan?/* $name] ? [lindex [split $name /] 0] : "top"}]
+  set level [expr {[string match u_chan?/* $name] ? [lindex [split $name /] 0] : $own}]
   set kind [expr {[get_property $cell ref_name] in $::macros ? "SRAM" : "register"}]
   set chain [clock_chain $pin]
   set gate "-"
@@ -161,8 +200,8 @@ puts "clock pins [llength $rows]"
 set groups {}
 foreach row $rows {
   lassign $row level kind gate tap leaf time
-  dict lappend groups "[expr {$level eq "top" ? "top" : "partition"}] $kind" $time
-  if {$level ne "top"} {
+  dict lappend groups "[expr {$level eq $own ? $own : "partition"}] $kind" $time
+  if {$level ne $own} {
     dict lappend groups "$level $kind" $time
   }
 }
@@ -172,19 +211,19 @@ foreach key [lsort [dict keys $groups]] {
   puts [format "GROUP %-22s %6d %s" $key [llength $values] [spread $values]]
 }
 
-# the top's registers by gate: ungated registers as one branch
+# the level's registers by gate: ungated registers as one branch
 set branches {}
 set members {}
 set gate_tap {}
 foreach row $rows {
   lassign $row level kind gate tap leaf time name cell chain
-  if {$level ne "top" || $kind ne "register"} continue
+  if {$level ne $own || $kind ne "register"} continue
   dict lappend branches $gate $time
   dict lappend members $gate $cell
   if {$gate ne "-"} {
-    # the gate's clock input and the first cell above it
+    # the gate's clock input, the first cell above it and the tap's driver
     set index [lsearch -exact -index 0 $chain $gate]
-    dict set gate_tap $gate [list $tap [lindex $chain [expr {$index + 1}]]]
+    dict set gate_tap $gate [list [lindex $chain $index 3] [lindex $chain [expr {$index + 1}]] [tap_driver $chain $index]]
   }
 }
 set ordered [lsort -real -index 1 [lmap key [dict keys $branches] {
@@ -196,33 +235,66 @@ foreach item $ordered {
   set values [dict get $branches $key]
   set above "-"
   if {[dict exists $gate_tap $key]} {
-    lassign [dict get $gate_tap $key] tap driver
-    set above [format "gate at %s, driven by %s at %.3f" [where $key] [lindex $driver 0] [lindex $driver 2]]
+    lassign [dict get $gate_tap $key] input driver hung
+    set above [format "gate at %s, CLK at %.3f, driven by %s at %.3f, hung on %s at %.3f" [where $key] $input \
+      [lindex $driver 0] [lindex $driver 2] [lindex $hung 0] [lindex $hung 2]]
   }
   puts [format "BRANCH %-44s %5d %s  registers %s; %s" $key [llength $values] [spread $values] \
     [centre [lsort -unique [dict get $members $key]]] $above]
 }
 
-# SRAMs: their tap and lead
+# SRAMs: their tap and their lead over the registers that face them (those
+# that launch into the SRAM's driven inputs, as the tree stage counts them)
+proc facing {name} {
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} {
+    error "facing: no cell $name"
+  }
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output && !is_hierarchical"]
+    if {$driver eq "" || [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+    lappend inputs $pin
+  }
+  if {![llength $inputs]} {
+    return {}
+  }
+  return [lmap pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {![get_property $pin is_clock]} continue
+    set pin
+  }]
+}
 foreach row $rows {
-  lassign $row level kind gate tap leaf time name cell
-  if {$kind ne "SRAM" || $level ne "top"} continue
-  puts [format "SRAM %-44s %7.3f at %s, leaf %s" $name $time [where $cell] $leaf]
+  lassign $row level kind gate tap leaf time name cell chain
+  if {$kind ne "SRAM" || $level ne $own} continue
+  set registers [lsort -unique [facing $cell]]
+  if {![llength $registers]} {
+    puts "ERROR no register faces $cell"
+    exit 1
+  }
+  set times [lmap pin $registers {get_property $pin $arrival}]
+  set hung [tap_driver $chain -1]
+  puts [format "SRAM %-44s %7.3f at %s, facing %4d registers mean %7.3f lead %6.3f, hung on %s at %.3f, leaf %s" \
+    $name $time [where $cell] [llength $registers] [mean $times] [expr {[mean $times] - $time}] \
+    [lindex $hung 0] [lindex $hung 2] $leaf]
 }
 
-# the earliest and latest top registers, each with its gate and leaf driver
-set top_rows [lsort -real -index 5 [lmap row $rows {
-  if {[lindex $row 0] ne "top" || [lindex $row 1] ne "register"} continue
+# the earliest and latest registers of the level, each with its gate and leaf driver
+set own_rows [lsort -real -index 5 [lmap row $rows {
+  if {[lindex $row 0] ne $own || [lindex $row 1] ne "register"} continue
   set row
 }]]
 foreach {label range} {EARLY {0 9} LATE {end-9 end}} {
-  foreach row [lrange $top_rows {*}$range] {
+  foreach row [lrange $own_rows {*}$range] {
     lassign $row level kind gate tap leaf time name cell
     puts [format "%s %7.3f %-50s at %s gate %s leaf %s" $label $time $name [where $cell] $gate $leaf]
   }
 }
 
-# The top's hold buffers: for each, the worst hold path through it, with
+# The level's hold buffers: for each, the worst hold path through it, with
 # its launch and capture clock arrivals. Paths are grouped by where they
 # start and end.
 proc place_of {pin} {
@@ -232,7 +304,7 @@ proc place_of {pin} {
     return "port $name"
   }
   set cell [get_cells -of_objects $pin]
-  set prefix [expr {[string match u_chan?/* $name] ? "partition" : "top"}]
+  set prefix [expr {[string match u_chan?/* $name] ? "partition" : $::own}]
   if {[get_property $cell ref_name] in $::macros} {
     return "$prefix SRAM"
   }
@@ -252,7 +324,7 @@ proc clock_of {pin} {
   error "no clock pin beside [get_full_name $pin]"
 }
 
-# each top register's gate ("-" for none), by instance name
+# each register's gate ("-" for none), by instance name
 set gate_of {}
 foreach row $rows {
   lassign $row level kind gate tap leaf time name cell
@@ -270,7 +342,7 @@ proc branch_of {pin} {
 }
 
 set hold_cells [get_cells -quiet -filter "ref_name =~ sg13g2_*" hold*]
-puts "top hold buffers [llength $hold_cells]"
+puts "$own hold buffers [llength $hold_cells]"
 set classes {}
 set seen {}
 foreach cell $hold_cells {
@@ -289,7 +361,7 @@ foreach cell $hold_cells {
   set class "[place_of $start_pin] -> [place_of $end_pin]"
   set same [expr {[branch_of $start_pin] eq [branch_of $end_pin] ? "same branch" : "across branches"}]
   dict incr classes $class 1
-  if {[string match "top register*" $class]} {
+  if {[string match "$own register*" $class]} {
     dict incr classes "$class, $same" 1
   }
   if {[dict exists $seen $key]} continue
@@ -315,7 +387,7 @@ dict for {key values} $seen {
 set by_branch {}
 dict for {key values} $seen {
   lassign $values class slack launch capture same
-  if {![string match "top register*" $class]} continue
+  if {![string match "$own register*" $class]} continue
   dict lappend by_branch "[lindex $class end] $same" [expr {$capture - $launch}]
 }
 dict for {key skews} $by_branch {
