@@ -340,3 +340,14 @@ proc find_spans {} {
     set spans($name) [list [lmap item [lsort -integer -index 0 $items] {lindex $item 1}] $span_nets]
   }
 }
+
+# insertion delay of a hardened block, from the clock pin of a view
+proc block_insertion {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    utl::error FLW 51 "$file gives no insertion delay"
+  }
+  return $value
+}

@@ -76,17 +76,6 @@ proc delay_loads {loads} {
   return [$buffer findITerm A]
 }
 
-# insertion delay of a hardened block, from the clock pin of a view
-proc block_insertion {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    utl::error FLW 51 "$file gives no insertion delay"
-  }
-  return $value
-}
-
 # A symmetric trunk from the port to the hardened blocks' clock pins: a
 # span to a root level with the pins' mean height, then a buffer at the
 # mean height of each half of the pins, down to a buffer beside each pin.
