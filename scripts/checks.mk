@@ -216,7 +216,7 @@ power-report:
 # build/chan, like the flow's.
 LEVEL ?= chan
 REPEAT ?= build/repeat_$(LEVEL)
-REPEAT_STAGES := flow/global_place.tcl flow/place.tcl flow/mirror.tcl flow/cts.tcl
+REPEAT_STAGES := flow/global_place.tcl flow/place.tcl flow/mirror.tcl flow/cts.tcl flow/cts_balance.tcl
 REPEAT_CASES ?= $(wildcard tests/cases/repeat_*.sed)
 
 .PHONY: repeat-check repeat-check-cases

@@ -58,6 +58,8 @@ set eco(leaf_size) 8
 set eco(leaf_diameter) 60
 # Hold buffers from the tree stage on the buffer manager's and the
 # decoder's inputs kept 0.12 to 0.23 ns of hold on the routed wires of
-# release 1.1, so each is taken out where its loads keep this margin.
+# release 1.1. Each is taken out where its loads keep 0.17 ns without it:
+# this level's 0.05 ns and the 0.12 ns by which flat timing read input
+# paths worse than this level's timing (above).
 set eco(port_hold_ports) {bm_wdata_in* dec_*}
-set eco(port_hold_margin) 0.08
+set eco(port_hold_margin) 0.17
