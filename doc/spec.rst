@@ -481,8 +481,9 @@ that its registers' mean meets the free registers' mean (an SRAM's pin
 comes 1.1 ns ahead of the registers that face it). A span is never a tap
 for another branch, and neither is the top's trunk, so that hanging one
 branch does not move another. Once all branches are hung and the cells are
-legal, every branch is measured again and hung again while its mean lies
-more than 0.03 ns off its aim, for at most three passes.
+legal, every branch is measured again in a session of its own, which
+reads the database afresh, and hung again while its mean lies more than
+0.03 ns off its aim, for at most three passes.
 
 Each scan chain keeps the registers that the placement gave it, and its
 order is set once the tree is built. The registers of one branch follow
