@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 if {[llength $cts(blocks)]} {
   set wanted [block_register_mean]
   set top_mean [mean [lmap pin [register_clock_pins] {get_property $pin arrival_max_rise}]]
-  set surplus [expr {round(($top_mean - $wanted) / $cts(delay_step))}]
+  set surplus [expr {round(($top_mean - $wanted - $cts(chain_route_shift)) / $cts(delay_step))}]
   set block [ord::get_db_block]
   set chain {}
   foreach inst [$block getInsts] {

@@ -186,10 +186,20 @@ proc split_antenna_nets {violations master share} {
         set driver $iterm
       }
     }
-    if {$driver eq "NULL"} {
-      utl::error FLW 62 "antenna net $net_name has no driving cell"
+    if {$driver ne "NULL"} {
+      lassign [$driver getAvgXY] found dx dy
+    } else {
+      # an input port's own run to its first gate
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set driver $bterm
+          lassign [center [$bterm getBBox]] dx dy
+        }
+      }
     }
-    lassign [$driver getAvgXY] found dx dy
+    if {$driver eq "NULL"} {
+      utl::error FLW 62 "antenna net $net_name has no driving cell or input port"
+    }
     lassign [$sink getAvgXY] found sx sy
     set x [expr {int($dx + $share * ($sx - $dx))}]
     set y [expr {int($dy + $share * ($sy - $dy))}]

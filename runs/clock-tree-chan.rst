@@ -454,3 +454,96 @@ Not checked
   once with a cell library that does not exist (``ERROR missing
   build/kit_update/sg13g2_stdcell_missing_slow.lib``). No bad case was
   added to tests/cases.
+
+Release 1.2: reading of the partition's tree after the update
+=============================================================
+
+The same reading (``make clock-reading-chan`` with the ECO folders) on
+the ECO database of release 1.2's release run (runs/release-1.2.rst),
+``make signoff`` of commit 7077b45. The tree stage now hangs every gate,
+SRAM clock pin and far plain leaf on a tap of the builder's tree or the
+delay chain only, measures every branch again in a session of its own
+and hangs it again while it lies more than 0.03 ns off its aim, and
+orders each scan chain by clock branch, latest first (specification,
+Tree balance and scan order).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - all registers, slow late min / mean / max (ns)
+     - 2.897 / 3.127 / 3.249
+     - 2.816 / 3.062 / 3.287
+   * - all registers, fast early min / mean / max (ns)
+     - 1.000 / 1.104 / 1.167
+     - 1.004 / 1.088 / 1.201
+   * - plain tree (310 registers), slow spread
+     - 0.202 ns
+     - 0.334 ns
+   * - the 41 gates' branch means, slow
+     - 3.019 to 3.236 ns (0.217 ns apart)
+     - 2.833 to 3.165 ns (0.332 ns apart)
+   * - the 41 gates' branch means, fast
+     - 1.044 to 1.166 ns (0.122 ns apart)
+     - 0.115 ns apart
+   * - SRAM leads over the facing registers, slow
+     - 0.953 to 1.321 ns
+     - 1.026 to 1.252 ns
+   * - hold buffers
+     - 324
+     - 584
+
+Hold buffers by the worst hold path through each, at fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Release 1.2
+     - Release 1.1
+   * - scan hop Q to SCD, across branches
+     - 2
+     - 220
+   * - scan hop Q to SCD, within a branch
+     - 2
+     - 0
+   * - channel inputs (``ch_*``) to D
+     - 233
+     - 316
+   * - ``scan_in`` to SCD
+     - 5
+     - 14
+   * - register Q to D, within a branch
+     - 45
+     - 29
+   * - register Q to D, across branches
+     - 5
+     - 5
+   * - register Q to an SRAM input
+     - 32
+     - 0
+
+The scan hops, which took 220 buffers, now take 4. Most of the rest sit
+on the channel inputs, where the routed ECO round repairs hold with
+0.22 ns more than the partition's own budget asks (``eco(input_hold_extra)``,
+flow/config/rlt_chan/eco.tcl), so that flat timing keeps the channel
+inputs' hold after the top's trunk. The 45 buffers counted on a
+register's path into its own D sit on channel-input paths too, since the
+reading classes each buffer by its worst path through it (0.30 to
+0.35 ns of slack on the register's own loop). The 32 buffers on SRAM
+inputs sit on 14 paths whose SRAM clock comes 0.30 to 0.32 ns before the
+launching register's at fast; release 1.1 had none there, and why this
+build's repair put them there was not read.
+
+What remains of the spread is routing. At the tree stage, read afresh
+on placement parasitics, the branch means lay within 0.04 ns of the
+plain mean. Routed, every gate's branch comes 0.0 to 0.2 ns later than
+the plain registers. The likely cause, not tried, is that the tree stage
+times every clock wire with Metal4's resistance and capacitance, while
+the spans, longer than the builder's own nets, are routed on other
+layers too; a second balance on the global routes would measure it. The widest branches are the egress output
+register and entries (0.23 to 0.27 ns within one branch), whose 256 and
+259 registers spread over 900 um. Sign-off's clock skew at rlt_chan_eco
+is 0.335 ns against the aim of 0.30 ns (runs/release-1.2.rst).

@@ -57,3 +57,9 @@ set cts(balance_passes) 3
 set cts(leaf_tolerance) 0.1
 # sizes of the delay chain's buffers on the routed database (flow/eco.tcl)
 set cts(delay_sizes) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Extracted, the top's registers came 0.18 ns earlier against the blocks'
+# registers than on the global routes, where the chain is counted (a
+# whole run of release 1.2's flow: +0.635 ns there, -0.015 ns expected
+# after five buffers out, -0.194 ns on the routed database), so the count
+# allows for it and the routed sizing (flow/eco.tcl) takes the rest.
+set cts(chain_route_shift) 0.18
