@@ -331,6 +331,39 @@ fill.
      - 0
      - 0 (kit's deck)
      - 449,278 (cells)
+   * - ``release-1.2-first``, first run of release 1.2
+     - clean clone of 506980e, ``make signoff`` (runs/release-1.2.rst)
+     - rlt_chan
+     - sign-off: SIGNOFF PASS, and rlt_chan_eco SIGNOFF PASS (+0.100,
+       hold +0.053)
+     - 0.177
+     - 0
+     - 0.071 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 505,256 (cells)
+   * - ``release-1.2-first``, first run of release 1.2
+     - as above
+     - rlt_top
+     - global route: stopped after repair, 23 global cells over capacity
+     - -1.469 (before repair)
+     - -70.788
+     - -0.096 (fast, before repair)
+     - 23 after repair
+     -
+     -
+   * - ``release-1.2-second``, second run of release 1.2
+     - clean clone of 7077b45, ``make signoff``; the partition equal to
+       the first run's
+     - rlt_top
+     - routed ECO, second round: stopped on an antenna of an input port's
+       own run
+     - 0.012 (flow's, after the first round)
+     - 0
+     - 0.024 (fast)
+     - 23 after repair (allowed)
+     - 0 (router)
+     -
 
 Records
 =======
@@ -386,3 +419,6 @@ Records
 - ``placement-repeat.rst``: why the top's placement stage did not repeat,
   the mirroring moved to a session of its own, and the repeat check at
   both levels.
+- ``release-1.2.rst``: release 1.2's flow changes by cause, its first two
+  runs, the faults that stopped them at the top and their fixes, and the
+  partition's figures.
