@@ -35,6 +35,41 @@ Figures name the run that made them. Three runs are cited:
 The released views are those of the ECO stage for the kit's late update
 (see Late kit update below).
 
+Release 1.2
+===========
+
+Release 1.2 changes the flow only (clock-tree balance, scan order by
+clock branch, a repeatable placement, the top's delay chain sized on the
+routed wires) and is not signed off: its release run, ``make signoff``
+of commit 40e5910 (runs/release-1.2.rst), failed setup at slow after the
+update on one path of the top, the offset SRAM's read data into
+``u_offs.rdata_q[1]``. The released views stay those of release 1.1
+below. For reference, that run's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Slow
+     - Typical
+     - Fast
+   * - rlt_chan_eco, clk_core pin to its registers (ns)
+     - 2.955
+     - 1.808
+     - 1.177
+   * - rlt_top, clk_core port to the top's own registers (ns)
+     - 3.694
+     - 2.291
+     - 1.516
+
+Flat timing of that run puts the top's registers 6 ps before the
+partitions' registers at slow and 16 ps after at fast on the frozen
+netlists, and 42 ps before and 5 ps after on the ECO netlists, late mean
+against late mean. The partitions' clock pins see clk_core 0.912 to
+0.954 ns after the port at slow (late) on the frozen netlists. Scan chains keep their lengths and
+ports, and their order within a chain now follows the clock tree
+(specification, Tree balance and scan order).
+
 Release 1.1
 ===========
 

@@ -364,6 +364,29 @@ fill.
      - 23 after repair (allowed)
      - 0 (router)
      -
+   * - ``release-1.2``, release run
+     - clean clone of 40e5910, ``make signoff`` (runs/release-1.2.rst)
+     - rlt_chan
+     - sign-off: SIGNOFF PASS, and rlt_chan_eco SIGNOFF PASS (+0.100,
+       hold +0.053); release bars SIGNOFF PASS on both
+     - 0.177
+     - 0
+     - 0.071 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 505,256 (cells)
+   * - ``release-1.2``, release run
+     - as above
+     - rlt_top
+     - sign-off: SIGNOFF PASS (+0.005, hold +0.049); rlt_top_eco SIGNOFF
+       FAIL, setup -0.170 at slow; flat timing fails setup on the same
+       path
+     - 0.005
+     - 0
+     - 0.049 (fast)
+     - 23 after repair (allowed)
+     - 0 (kit's deck)
+     - 448,705 (cells)
 
 Records
 =======
@@ -419,6 +442,7 @@ Records
 - ``placement-repeat.rst``: why the top's placement stage did not repeat,
   the mirroring moved to a session of its own, and the repeat check at
   both levels.
-- ``release-1.2.rst``: release 1.2's flow changes by cause, its first two
-  runs, the faults that stopped them at the top and their fixes, and the
-  partition's figures.
+- ``release-1.2.rst``: release 1.2's flow changes by cause, its release
+  run (one ``make signoff`` of commit 40e5910, not signed off: the top
+  misses setup after the update on the offset SRAM's read path), and its
+  first two runs with the faults that stopped them at the top.

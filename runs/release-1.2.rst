@@ -68,6 +68,116 @@ Hold margin. The routed ECO rounds of both levels and the partition's
 update ECO repair hold to 0.05 ns (0.03 ns in release 1.1), since
 sign-off read the partition's hold only 0.002 ns over the old margin.
 
+The release run of 40e5910
+==========================
+
+``make signoff`` (``SIGNOFF_CORES=5``) of commit 40e5910 ran from a fresh
+clone with an empty build folder from 01:58 UTC on 2026-12-23. The
+flow's OpenROAD sessions ran at 8 threads, the ECO's at 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Start, end (UTC)
+     - Result
+   * - partition, synthesis to GDS and views
+     - 01:58, 02:37
+     - passed
+   * - ``signoff run signoff/rlt_chan.toml``
+     - 02:37, 03:07
+     - SIGNOFF PASS, 28 checks
+   * - partition's update ECO, views and GDS
+     - 02:37, 02:50
+     - passed
+   * - ``signoff run signoff/rlt_chan_eco.toml``
+     - 02:50, 03:17
+     - SIGNOFF PASS, 29 checks
+   * - top, synthesis to GDS
+     - 02:37, 03:32
+     - passed
+   * - own checks on the frozen netlists
+     - 03:32, 03:41
+     - failed: flat timing, setup -0.039 ns at slow
+   * - ``signoff run signoff/rlt_top.toml``
+     - 03:32, 03:59
+     - SIGNOFF PASS, 29 checks
+   * - top's update ECO, GDS
+     - 03:32, 03:58
+     - passed
+   * - own checks on the ECO netlists
+     - 03:58, 04:05
+     - failed: flat timing, setup -0.170 ns at slow
+   * - ``signoff run signoff/rlt_top_eco.toml``
+     - 03:58, not ended when this was written
+     - slack failed: setup -0.170 ns at slow on the offset SRAM's read path
+
+Release bars (``signoff run signoff/NAME.toml --release -j 3``, each with
+its own ``--out``, on this run's build): rlt_chan and rlt_chan_eco
+SIGNOFF PASS; the top's had not ended when this was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - rlt_chan
+     - rlt_chan_eco
+     - rlt_top
+     - rlt_top_eco
+   * - workload power (mW)
+     - 15.02
+     - 15.45
+     - 79.33
+     - not read
+   * - clock, sequential, combinational, macro (mW)
+     - 4.91, 3.00, 2.37, 4.73
+     - 5.15, 3.02, 2.54, 4.73
+     - 9.69, 4.33, 5.25, 60.07
+     - not read
+   * - setup at slow, hold at fast (ns)
+     - +0.177, +0.071
+     - +0.100, +0.053
+     - +0.005, +0.049
+     - -0.170, not read
+   * - clock skew, latency (ns), clock-pin slew
+     - 0.306, 2.847, 88 ps
+     - 0.335, 2.955, 96 ps
+     - 0.628, 3.694, 116 ps
+     - not read
+   * - hold buffers (share of cell area), own level figures
+     - 323 (0.58%)
+     - 324 (0.58%)
+     - 313 (0.64%)
+     - 313 (0.64%)
+
+The partition's databases equal those of the first two runs (byte-equal
+up to detailed routing, equal final DEF and netlist). The top's
+placement and tree, written as DEF, equal those of the first two runs,
+so two builds of one commit give one layout at both levels, and
+``make repeat-check LEVEL=chan`` gave equal DEFs of global placement,
+placement and tree once more (its top counterpart was not run with this
+flow; the three whole runs stand in for it).
+
+Own checks. Flat timing puts the top's registers 6 ps before the
+partitions' registers at slow and 16 ps after at fast on the frozen
+netlists (42 ps before and 5 ps after on the ECO netlists), late mean
+against late mean, within the aim of 50 ps. Flat hold passes at fast
+with +0.032 ns on the frozen netlists and +0.027 ns on the ECO netlists,
+both on the scan hop ``u_regs.error_count_q[26]`` into the scan input of
+``u_offs.rdata_q[73]``, under the target of +0.040 ns. Flat setup fails
+at slow on one path, the offset SRAM's read data into its capture
+register (``u_offs.u_offset0.u_macro/A_DOUT[1]`` to
+``u_offs.rdata_q[1]``): -0.039 ns on the frozen netlists and -0.170 ns
+after the update. Sign-off times the top alone with its own extraction
+and passes that path (setup +0.005 ns at rlt_top). The path leaves the
+SRAM, which the tree clocks 1.1 ns ahead of the registers that face it,
+and crosses the die through five repeaters to a ``sg13g2_mux2_2``
+(0.92 ns at slow behind a 0.53 pF run); in release 1.1 it failed at the
+tree stage by a like amount (-0.86 ns) and closed in the later repair. It stands
+in signoff/pending. The level figures, the reset check, the scan flush of
+every chain (4 in the partition, 20 through the top) and the X check
+passed on both, and no banned cell is left after the update.
+
 The first two runs
 ==================
 
