@@ -386,7 +386,7 @@ fill.
      - 0.049 (fast)
      - 23 after repair (allowed)
      - 0 (kit's deck)
-     - 448,705 (cells)
+     - 448,717 (cells)
 
 Records
 =======
