@@ -178,6 +178,12 @@ in signoff/pending. The level figures, the reset check, the scan flush of
 every chain (4 in the partition, 20 through the top) and the X check
 passed on both, and no banned cell is left after the update.
 
+Layout: runs/rlt_top_1.2.png is this run's ``build/top_eco/final.odb``,
+drawn by ``scripts/layout_def.tcl`` and ``scripts/layout_png.py``.
+
+.. image:: rlt_top_1.2.png
+   :width: 450
+
 The first two runs
 ==================
 
