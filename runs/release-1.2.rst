@@ -109,12 +109,12 @@ flow's OpenROAD sessions ran at 8 threads, the ECO's at 4.
      - 03:58, 04:05
      - failed: flat timing, setup -0.170 ns at slow
    * - ``signoff run signoff/rlt_top_eco.toml``
-     - 03:58, not ended when this was written
-     - slack failed: setup -0.170 ns at slow on the offset SRAM's read path
+     - 03:58, 04:21
+     - SIGNOFF FAIL, 29 passed, slack failed: setup -0.170 ns at slow on the offset SRAM's read path
 
 Release bars (``signoff run signoff/NAME.toml --release -j 3``, each with
 its own ``--out``, on this run's build): rlt_chan and rlt_chan_eco
-SIGNOFF PASS; the top's had not ended when this was written.
+SIGNOFF PASS. The top's two did not end within this session. ``make signoff`` exited 1 at 04:22.
 
 .. list-table::
    :header-rows: 1
@@ -128,22 +128,22 @@ SIGNOFF PASS; the top's had not ended when this was written.
      - 15.02
      - 15.45
      - 79.33
-     - not read
+     - 81.97
    * - clock, sequential, combinational, macro (mW)
      - 4.91, 3.00, 2.37, 4.73
      - 5.15, 3.02, 2.54, 4.73
      - 9.69, 4.33, 5.25, 60.07
-     - not read
+     - 10.20, 4.39, 5.58, 61.80
    * - setup at slow, hold at fast (ns)
      - +0.177, +0.071
      - +0.100, +0.053
      - +0.005, +0.049
-     - -0.170, not read
+     - -0.170, +0.027
    * - clock skew, latency (ns), clock-pin slew
      - 0.306, 2.847, 88 ps
      - 0.335, 2.955, 96 ps
      - 0.628, 3.694, 116 ps
-     - not read
+     - 0.702, 3.804, 127 ps
    * - hold buffers (share of cell area), own level figures
      - 323 (0.58%)
      - 324 (0.58%)
