@@ -509,3 +509,246 @@ part of the top's tree, as in the partition.
 The first whole run of release 1.1 (runs/release-1.1-first.rst) gave
 14.90 mW for ``rlt_chan_eco`` on a partition 7.56 um taller than the
 fixed outline.
+
+
+Release 1.2
+===========
+
+Sign-off runs of ``rlt_chan_eco`` and ``rlt_top_eco`` in release 1.2's
+release run, commit 40e5910 (runs/release-1.2.rst), with the trace of the
+RTL of that commit (``make power-report POWER=build/power12`` in that
+run's clone). Release 1.2 is not signed off: rlt_top_eco failed setup in
+that run, and these are the figures of the databases that it signed.
+Against release 1.1 the clock takes 0.46 mW more in the partition and
+3.60 mW more in the top's own cells, for the spans of the balanced
+branches (60 plain leaves and the gates at the top).
+
+Partition
+---------
+
+Groups (sign-off's power check, mW)
+
+===================  =====
+figure               mW   
+===================  =====
+power                15.45
+clock_power          5.15 
+sequential_power     3.02 
+combinational_power  2.54 
+macro_power          4.73 
+===================  =====
+
+Units: flops, clock gates and macros by instance name; logic cells are flat
+
+=====================================================  =====  =====  ====
+unit                                                   flops  gates  mW  
+=====================================================  =====  =====  ====
+u_planes                                               208    3      5.23
+other cells (logic, repeaters, hold and port buffers)  0      0      2.53
+u_ingress                                              256    2      1.07
+u_binupd                                               488    5      0.77
+u_hist                                                 595    9      0.46
+u_egress                                               1565   6      0.19
+u_mapper                                               551    11     0.08
+u_fdq                                                  106    5      0.05
+u_srst                                                 2      0      0.01
+=====================================================  =====  =====  ====
+
+Clock tree
+
+=================================  =======  ============================================================  ====
+part                               buffers  cells                                                         mW  
+=================================  =======  ============================================================  ====
+delay chain ahead of the own tree  4        4 buf_4                                                       0.08
+SRAM early taps                    149      149 buf_8                                                     2.39
+tree leaves                        474      474 buf_4                                                     0.73
+tree upper levels and gated nets   667      667 buf_8                                                     1.26
+tree balance loads and delays      387      5 buf_16, 148 buf_2, 23 buf_4, 103 buf_8, 81 inv_2, 27 inv_4  0.60
+=================================  =======  ============================================================  ====
+
+Register banks (28696 cycles; share of cycles with a new value)
+
+=============================  =====  =====  ======
+bank                           flops  mW     loads 
+=============================  =====  =====  ======
+u_binupd.word_q                64     0.268  0.4282
+u_ingress.e0_data_q            64     0.247  0.4282
+u_planes.g_plane[0].dout_q     64     0.236  0.3293
+u_binupd.writeback0_q          64     0.227  0.3382
+u_planes.g_plane[2].dout_q     64     0.068  0.0626
+u_planes.g_plane[1].dout_q     64     0.067  0.0830
+u_binupd.writeback1_q          64     0.065  0.0830
+u_binupd.writeback2_q          64     0.064  0.0625
+u_planes.g_plane[1].addr_q     8      0.047  0.8566
+u_mapper.llr_q                 256    0.046  0.0178
+u_egress.out_q                 256    0.046  0.0089
+u_egress.g_entry[0].entry_q    259    0.045  0.0091
+u_ingress.next_idx_q           8      0.043  0.4282
+u_binupd.flips_q               7      0.040  0.0421
+u_hist.addr_q                  8      0.040  0.0063
+u_binupd.group_q               32     0.039  0.0440
+u_hist.read_addr_q             8      0.039  0.0063
+u_hist.pending_addr_q          8      0.039  0.0033
+u_ingress.c1_idx_q             8      0.037  0.4282
+u_ingress.c2_idx_q             8      0.036  0.4282
+u_hist.count_low_q             8      0.035  0.0241
+u_hist.count_high_q            7      0.034  0.0000
+u_hist.write_addr_q            8      0.032  0.0009
+u_hist.u_valley.issue_shift_q  5      0.025  0.0011
+u_hist.u_valley.in_shift_q     5      0.024  0.0011
+u_hist.u_valley.res_valley_q   5      0.022  0.0000
+u_egress.fill_q                4      0.020  0.0000
+u_ingress.credit_q             4      0.020  0.0067
+u_fdq.lost_q                   4      0.019  0.0000
+u_hist.u_valley.stage_valid_q  4      0.019  0.0003
+u_ingress.c4_shift_q           5      0.019  0.0016
+u_ingress.c3_shift_q           5      0.019  0.0016
+u_ingress.c2_shift_q           5      0.019  0.0016
+u_ingress.c1_shift_q           5      0.019  0.0016
+u_ingress.prev_shift_q         5      0.019  0.0016
+u_ingress.ready_pin_q          1      0.017  0.9993
+u_binupd.map2_q                64     0.017  0.0268
+u_binupd.map0_q                64     0.017  0.0268
+u_ingress.c3_tag_q             4      0.015  0.0016
+u_ingress.c2_tag_q             4      0.015  0.0016
+186 smaller banks              2177   0.854        
+=============================  =====  =====  ======
+
+SRAM enables (share of cycles high)
+
+==================================  =====  =====  =====  ====
+macro                               A_MEN  A_REN  A_WEN  mW  
+==================================  =====  =====  =====  ====
+u_hist.u_sram.u_macro               0.005  0.004  0.001  0.00
+u_planes.g_plane[0].u_sram.u_macro  0.776  0.384  0.393  3.60
+u_planes.g_plane[1].u_sram.u_macro  0.287  0.144  0.143  0.57
+u_planes.g_plane[2].u_sram.u_macro  0.287  0.144  0.143  0.56
+==================================  =====  =====  =====  ====
+
+Wide buses (toggles per bit and cycle; share of cycles with any change)
+
+=====================  ====  ===========  =======
+bus                    bits  toggle rate  changes
+=====================  ====  ===========  =======
+LLR output (llr_data)  256   0.0044       0.0089 
+=====================  ====  ===========  =======
+
+
+Top
+---
+
+Groups (sign-off's power check, mW)
+
+===================  =====
+figure               mW   
+===================  =====
+power                81.97
+clock_power          10.20
+sequential_power     4.39 
+combinational_power  5.58 
+macro_power          61.80
+===================  =====
+
+Units: flops, clock gates and macros by instance name; logic cells are flat
+
+=====================================================  =====  =====  =====
+unit                                                   flops  gates  mW   
+=====================================================  =====  =====  =====
+4 partitions, each with the power of its own run       0      0      61.80
+other cells (logic, repeaters, hold and port buffers)  0      0      5.59 
+u_bmpipe                                               288    0      2.73 
+u_retry                                                797    21     0.55 
+u_arb                                                  531    2      0.48 
+u_regs                                                 276    8      0.27 
+u_llrtab                                               362    7      0.24 
+u_offs                                                 253    4      0.23 
+u_srst_core                                            2      0      0.01 
+u_rst_core                                             2      0      0.01 
+u_rst_reg                                              2      0      0.00 
+=====================================================  =====  =====  =====
+
+Clock tree
+
+=================================  =======  ==========================================================  ====
+part                               buffers  cells                                                       mW  
+=================================  =======  ==========================================================  ====
+clock trunk to the partitions      9        7 buf_16, 2 buf_8                                           0.27
+delay chain ahead of the own tree  7        7 buf_4                                                     0.05
+SRAM early taps                    359      359 buf_8                                                   6.29
+tree leaves                        173      173 buf_4                                                   1.26
+tree upper levels and gated nets   480      480 buf_8                                                   1.43
+tree balance loads and delays      141      9 buf_16, 40 buf_2, 13 buf_4, 44 buf_8, 12 inv_2, 23 inv_4  0.75
+=================================  =======  ==========================================================  ====
+
+Register banks (28696 cycles; share of cycles with a new value)
+
+=====================================  =====  =====  ======
+bank                                   flops  mW     loads 
+=====================================  =====  =====  ======
+u_bmpipe.stage1_q                      144    1.419  1.0000
+u_bmpipe.stage2_q                      144    1.315  0.9999
+u_arb.u_outbuf.head_data_q             256    0.188  0.0714
+u_arb.u_outbuf.tail_q                  261    0.183  0.0778
+u_offs.addr_q                          18     0.087  0.0010
+u_llrtab.state                         14     0.079  0.0795
+u_regs.irq_en_q                        12     0.059  0.0000
+u_regs.status_q                        12     0.058  0.0011
+u_offs.lane_q                          9      0.044  0.0069
+u_retry.g_chan[0].u_seq.outstanding_q  6      0.029  0.0033
+u_retry.g_chan[3].u_seq.outstanding_q  6      0.028  0.0031
+u_retry.g_chan[1].u_seq.outstanding_q  6      0.027  0.0033
+u_retry.g_chan[2].u_seq.outstanding_q  6      0.027  0.0031
+u_retry.g_chan[1].u_seq.index_q        6      0.024  0.0017
+u_retry.g_chan[0].u_seq.index_q        6      0.024  0.0017
+u_retry.g_chan[2].u_seq.index_q        6      0.024  0.0017
+u_retry.g_chan[3].u_seq.index_q        6      0.024  0.0017
+u_regs.core_state                      5      0.023  0.0551
+u_llrtab.hst_req_q                     4      0.020  0.0268
+u_llrtab.tab_valid_q                   4      0.020  0.0008
+u_regs.sweep_step_q                    4      0.020  0.0000
+u_regs.cmd_write_q                     4      0.020  0.0011
+u_regs.frame_error_q                   4      0.020  0.0000
+u_arb.pointer_q                        4      0.017  0.0138
+u_retry.g_chan[0].u_seq.tag_q          4      0.016  0.0016
+u_retry.g_chan[2].u_seq.tag_q          4      0.015  0.0016
+u_retry.g_chan[0].u_seq.state          4      0.015  0.0076
+u_retry.g_chan[3].u_seq.tag_q          4      0.015  0.0016
+u_retry.g_chan[2].u_seq.state          4      0.015  0.0073
+u_retry.g_chan[1].u_seq.state          4      0.015  0.0076
+u_retry.g_chan[1].u_seq.tag_q          4      0.015  0.0016
+u_retry.g_chan[3].u_seq.state          4      0.015  0.0073
+u_offs.read_valid_q                    3      0.015  0.0038
+u_offs.from_retry_q                    3      0.015  0.0028
+u_offs.chan_q                          3      0.015  0.0036
+u_offs.macro_q                         3      0.014  0.0024
+u_llrtab.fin_plus_one_q                21     0.013  0.0076
+u_llrtab.acc_q                         21     0.013  0.0076
+u_llrtab.count_q                       16     0.011  0.0074
+u_offs.enable_q                        2      0.010  0.0024
+178 smaller banks                      1462   0.376        
+=====================================  =====  =====  ======
+
+SRAM enables (share of cycles high)
+
+========================  =====  =====  =====  ====
+macro                     A_MEN  A_REN  A_WEN  mW  
+========================  =====  =====  =====  ====
+u_offs.u_offset0.u_macro  0.001  0.000  0.000  0.00
+u_offs.u_offset1.u_macro  0.001  0.000  0.000  0.00
+========================  =====  =====  =====  ====
+
+Wide buses (toggles per bit and cycle; share of cycles with any change)
+
+===============================  ====  ===========  =======
+bus                              bits  toggle rate  changes
+===============================  ====  ===========  =======
+LLR bus of u_chan0               256   0.0044       0.0089 
+LLR bus of u_chan1               256   0.0024       0.0089 
+LLR bus of u_chan2               256   0.0069       0.0268 
+LLR bus of u_chan3               256   0.0026       0.0268 
+arbiter output (dec_llr_data)    256   0.0200       0.0714 
+crossing bus in (bm_wdata_in)    144   0.5000       1.0000 
+crossing bus stage 1             144   0.5000       1.0000 
+crossing bus out (bm_wdata_out)  144   0.5000       0.9999 
+===============================  ====  ===========  =======
+
