@@ -1,6 +1,6 @@
-=================================
+=====================================
 Clock tree and first route of the top
-=================================
+=====================================
 
 ``make cts-top`` built the top's tree on the placement of commit 58cf02b,
 with the views of the routed partition (runs/route-chan-margins.rst). Two
@@ -334,3 +334,53 @@ a scan hop, ``u_offs.write_q[1]`` into the SCD of
 ``u_regs.access_wdata_q[25]`` (behind ``u_regs.u_access_gate``), in
 sign-off and in flat timing alike (+0.004 ns in flat timing of the frozen
 netlists); the first two changes act on that kind of path.
+
+Release 1.2: reading of the top's tree after the update
+=======================================================
+
+The same reading (``make clock-reading`` with the ECO folders) on the
+ECO databases of release 1.2's release run, ``make signoff`` of commit
+40e5910 (runs/release-1.2.rst), which is not signed off. The tree stage
+now balances every branch again in a session of its own and orders the
+scan chains by clock branch (specification, Tree balance and scan
+order).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - the top's registers, slow late min / mean / max (ns)
+     - 3.761 / 4.023 / 4.494
+     - 3.497 / 3.906 / 4.358
+   * - the top's registers, fast early min / mean / max (ns)
+     - 1.386 / 1.459 / 1.688
+     - 1.248 / 1.412 / 1.614
+   * - the partitions' registers, slow late mean (ns)
+     - 4.065
+     - 4.015
+   * - the 41 gates' branch means, slow
+     - 3.764 to 4.304 ns (0.540 ns apart)
+     - 3.563 to 4.261 ns (0.698 ns apart)
+   * - hold buffers
+     - 313
+     - 943
+   * - of which on scan hops Q to SCD (across branches, within one)
+     - 57 (4, 53)
+     - 712 (701, 11)
+   * - of which on ``bm_wdata_in`` to D
+     - 246
+     - 188
+
+The scan hops, which took 712 hold buffers, take 57, and most of the
+rest sit on the buffer manager's write-data inputs, whose hold buffers
+keep less than the 0.17 ns that the routed ECO round asks before it
+takes one out (none of 168 was taken out). The branches still spread
+over 0.540 ns at slow, from ``u_llrtab.u_synd_gate`` (3.764 ns) to
+``u_retry.g_chan[3].u_seq.u_valley_gate`` (4.304 ns). The tree stage's
+balance passes did not converge at the top (45 of 102 branches more than
+0.03 ns off their aim after the third), and routing moves the branches
+apart as in the partition (runs/clock-tree-chan.rst, Release 1.2). The
+latest register is ``u_llrtab.state[3]`` on the plain tree at 4.494 ns.
+Sign-off's clock skew at rlt_top_eco is 0.702 ns.

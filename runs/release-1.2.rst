@@ -114,7 +114,7 @@ flow's OpenROAD sessions ran at 8 threads, the ECO's at 4.
 
 Release bars (``signoff run signoff/NAME.toml --release -j 3``, each with
 its own ``--out``, on this run's build): rlt_chan and rlt_chan_eco
-SIGNOFF PASS. The top's two did not end within this session. ``make signoff`` exited 1 at 04:22.
+SIGNOFF PASS, and rlt_top SIGNOFF PASS; rlt_top_eco's did not end within this session. ``make signoff`` exited 1 at 04:22.
 
 .. list-table::
    :header-rows: 1
