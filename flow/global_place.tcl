@@ -16,7 +16,9 @@ global_placement -density $place(density) {*}$place(options)
 # placer pulls these registers up to 350 um towards their loads, and the
 # output pins, which can drive 64 fF only, then exceed it once routed. The
 # registers go in rows outside the halo, facing the pin, and the detailed
-# placement legalizes them there.
+# placement legalizes them there. Where the pin's one load is the
+# register's enable mux, the mux goes beside the pin and the register
+# beside the mux.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set row_height [expr {round($platform(row_height) * $micron)}]
@@ -33,10 +35,23 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} continue
     set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
     if {[llength $loads] != 1} continue
-    set register [[lindex $loads 0] getInst]
-    if {![[$register getMaster] isSequential]} continue
+    # the register, or an enable mux with the register behind it
+    set cells [list [[lindex $loads 0] getInst]]
+    if {![[[lindex $cells 0] getMaster] isSequential]} {
+      set register ""
+      foreach output [[lindex $cells 0] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach next [[$output getNet] getITerms] {
+          if {[$next isInputSignal] && [[[$next getInst] getMaster] isSequential]} {
+            set register [$next getInst]
+          }
+        }
+      }
+      if {$register eq ""} continue
+      lappend cells $register
+    }
     set pin_box [$iterm getBBox]
-    set width [[$register getMaster] getWidth]
+    set width [[[lindex $cells 0] getMaster] getWidth]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2}]
     set depth [expr {$halo_y + (1 + $index % 3) * $row_height}]
     if {[$pin_box yMin] < $macro_middle} {
@@ -44,7 +59,10 @@ foreach inst [$block getInsts] {
     } else {
       set y [expr {[$macro_box yMax] + $depth - $row_height}]
     }
-    $register setLocation $x $y
+    foreach cell $cells {
+      $cell setLocation $x $y
+      set x [expr {$x + [[$cell getMaster] getWidth]}]
+    }
     incr index
     incr moved
   }

@@ -156,6 +156,77 @@ lassign $floorplan(output_fence) width height
 fence arbiter_output [list [expr {$core_right - $width}] [expr {$decoder_y - $height / 2}] \
   $core_right [expr {$decoder_y + $height / 2}]] [list "u_arb.u_outbuf.*"]
 
+# Each offset SRAM's read data is captured beside its pins (specification,
+# Memories): the read registers, the enable muxes in front of them and the
+# read clock gate that clocks them are held in a fence along the SRAM's pin
+# edge, just outside its halo, as wide as the SRAM and as many rows deep as
+# holds them at floorplan(capture_density). The cells are found from the
+# netlist: each data output's one load, the register behind it where that
+# load is combinational, and the cell that drives those registers' clock.
+proc capture_cells {sram pattern} {
+  set cells {}
+  set clocks {}
+  foreach iterm [$sram getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    if {[llength $loads] != 1} {
+      utl::error FLW 24 "[$net getName] has [llength $loads] loads, not one"
+    }
+    set load [[lindex $loads 0] getInst]
+    if {![[$load getMaster] isSequential]} {
+      lappend cells $load
+      set outputs [lsearch -all -inline -not [lmap o [$load getITerms] {expr {[$o isOutputSignal] ? [$o getNet] : ""}}] ""]
+      set load ""
+      foreach output $outputs {
+        foreach next [$output getITerms] {
+          if {[$next isInputSignal] && [[[$next getInst] getMaster] isSequential]} {
+            set load [$next getInst]
+          }
+        }
+      }
+      if {$load eq ""} {
+        utl::error FLW 25 "no register behind [$net getName]"
+      }
+    }
+    lappend cells $load
+    foreach clock_pin [$load getITerms] {
+      if {[[$clock_pin getMTerm] getName] eq "CLK" && [$clock_pin getNet] ne "NULL"} {
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver ne "NULL" && [$driver getInst] ni $clocks} {
+          lappend clocks [$driver getInst]
+        }
+      }
+    }
+  }
+  return [concat $cells $clocks]
+}
+set row_units [expr {round($row * $micron)}]
+set core_bottom [[$block getCoreArea] yMin]
+foreach sram [instances_of $floorplan(offset_master)] {
+  set inst [$block findInst $sram]
+  set cells [capture_cells $inst $floorplan(capture_pins)]
+  set area 0.0
+  foreach cell $cells {
+    set master [$cell getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  }
+  set box [$inst getBBox]
+  set width [expr {double([$box xMax] - [$box xMin]) / $micron}]
+  set rows [expr {int(ceil($area / $floorplan(capture_density) / $width / $row))}]
+  set top [expr {$core_bottom + (([$box yMin] - round($halo_y * $micron) - $core_bottom) / $row_units) * $row_units}]
+  set name [string map {. _} [$inst getName]]_capture
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$box xMin] [expr {$top - $rows * $row_units}] [$box xMax] $top
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $cells {
+    $group addInst $cell
+  }
+  utl::report [format "fence %s: %d instances, %.0f um2, %d rows of %.2f um" $name [llength $cells] $area $rows $width]
+}
+
 # each channel's pins in front of its partition's, on the same layers
 foreach partition $partitions {
   set channel [lsearch -exact $partitions $partition]

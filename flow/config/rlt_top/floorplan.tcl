@@ -21,6 +21,10 @@ set floorplan(mux_fence) {140.0 220.0}
 # clear of the pins' escape routes along the partitions' east edges
 set floorplan(mux_offset) 60.0
 set floorplan(output_fence) {200.0 450.0}
+# the offset SRAMs' read registers, their enable muxes and read clock gate,
+# at a third of the fence's area like the fences above
+set floorplan(capture_pins) {A_DOUT*}
+set floorplan(capture_density) 0.33
 
 set pins(decoder) {dec_llr_valid dec_llr_first dec_llr_last dec_llr_error dec_llr_chan* dec_llr_data* dec_llr_ready dec_synd_valid dec_synd_chan* dec_synd_weight* dec_synd_ready}
 set pins(south) {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* reg_irq clk_reg rst_reg_n rst_core_n test_mode scan_en scan_in* scan_out*}
