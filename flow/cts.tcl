@@ -8,7 +8,7 @@ set_routing_layers -signal [join $route(layers) -] -clock [join $route(clock_lay
 # The platform's correlated clock RC makes long spans about a quarter slower
 # than extraction does, which took 0.25 ns off the SRAM leads after routing.
 # The technology LEF's values for a clock layer track the extracted leads.
-set_wire_rc -clock -layer $cts(wire_layer)
+set_clock_wire_rc $cts(wire_layer)
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -61,7 +61,15 @@ proc delay_loads {loads} {
   set micron [$block getDbUnitsPerMicron]
   lassign [center [$port getBBox]] x y
   set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_delay*]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(delay_buffer)] clock_delay$index]
+  # The buffer that drives the tree's roots gets cts(delay_root_buffer)
+  # where set: a sg13g2_buf_4 there drove 0.3 pF at 0.5 ns of slew, and
+  # the routed arrivals behind it drifted 0.07 to 0.10 ns from the
+  # estimates.
+  set master $cts(delay_buffer)
+  if {$index == 0 && [info exists cts(delay_root_buffer)]} {
+    set master $cts(delay_root_buffer)
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_delay$index]
   $buffer setLocation [expr {$x - 20 * $micron * ($index + 1)}] $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_delay${index}_net]

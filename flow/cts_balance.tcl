@@ -6,7 +6,7 @@ source flow/clock_taps.tcl
 read_stage $build/4_cts_tree.odb
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $route(layers) -] -clock [join $route(clock_layers) -]
-set_wire_rc -clock -layer $cts(wire_layer)
+set_clock_wire_rc $cts(wire_layer)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set srams [macro_instances $cts(early_macros)]

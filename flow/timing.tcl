@@ -250,6 +250,26 @@ proc read_extracted {corners spef} {
   }
 }
 
+# Clock wires before routing, from the technology LEF's values for one
+# layer, with the capacitance scaled for each corner as extraction scales
+# it (extraction(scale,CORNER)). Timed with the nominal capacitance at
+# every corner, the tree stage read the slow corner's clock wires 12%
+# light against the routed ones.
+proc set_clock_wire_rc {layer_name} {
+  global extraction
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [expr {double([$layer getWidth]) / $micron}]
+  # kohm and pF per um
+  set resistance [expr {[$layer getResistance] / $width / 1000.0}]
+  set capacitance [expr {[$layer getCapacitance] * $width + 2.0 * [$layer getEdgeCapacitance]}]
+  foreach corner {slow fast} {
+    set scaled [expr {$capacitance * $extraction(scale,$corner)}]
+    set_wire_rc -clock -corner $corner -resistance $resistance -capacitance $scaled
+    utl::report [format "clock wires at %s: %.4g kohm/um, %.4g pF/um (%s)" $corner $resistance $scaled $layer_name]
+  }
+}
+
 # repair_timing leaves paths from input ports alone, so the cells on those
 # with less slack than margin (ns; 0 by default: those that fail) are
 # sized up here, one drive step at a time while the slack at the endpoint

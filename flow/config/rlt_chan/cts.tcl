@@ -30,6 +30,8 @@ set cts(span_step) 400.0
 set cts(span_delay) 0.5
 set cts(tree_delay) 4
 set cts(delay_buffer) sg13g2_buf_4
+# the chain's last buffer drives the roots of the tree and of the SRAM spans
+set cts(delay_root_buffer) sg13g2_buf_16
 set cts(tap_offset) 12.0
 set cts(tap_trials) 6
 
