@@ -73,21 +73,35 @@ size_input_paths slow
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement -max_displacement $cts(max_displacement)
 
-# At the top the route after repair left 23 global cells one track over
-# capacity along the east column's west edge (x 2,441 to 2,455 um), while
-# the capacity held back by route(adjustments) stays free to the detailed
-# router. A few such cells are allowed here and counted from the report.
+# The incremental route after repair reroutes only the nets that changed,
+# with few rip-up rounds, and at the top it left global cells one track
+# over capacity where the first route had none: 23 along the east column's
+# west edge in release 1.2's first run, 2 beside the decoder pins once the
+# offset read registers were fenced at their SRAMs. Where it leaves any,
+# the whole design is routed globally again with the full rip-up rounds,
+# and a route that still overflows stops the stage (GRT-0116).
 file delete -force $reports/5_1_congestion.rpt $reports/5_1_congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair.rpt
-set overflow 0
-foreach file [glob -nocomplain $reports/5_1_congestion*.rpt] {
-  set channel [open $file]
-  incr overflow [regexp -all {violation type} [read $channel]]
-  close $channel
+proc overflow_cells {reports} {
+  set overflow 0
+  foreach file [glob -nocomplain $reports/5_1_congestion*.rpt] {
+    set channel [open $file]
+    incr overflow [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+  return $overflow
 }
-utl::report "global cells over capacity after repair: $overflow"
-if {$overflow > $route(repair_overflow)} {
-  utl::error FLW 54 "$overflow global cells over capacity after repair, $route(repair_overflow) allowed"
+set overflow [overflow_cells $reports]
+utl::report "global cells over capacity after the incremental route: $overflow"
+if {$overflow} {
+  file delete -force $reports/5_1_congestion.rpt $reports/5_1_congestion_repair.rpt
+  global_route -congestion_iterations $route(congestion_iterations) \
+    -congestion_report_file $reports/5_1_congestion_repair.rpt -verbose
+  set overflow [overflow_cells $reports]
+  utl::report "global cells over capacity after the full route: $overflow"
+  if {$overflow} {
+    utl::error FLW 54 "$overflow global cells over capacity after repair"
+  }
 }
 
 check_placement -verbose

@@ -15,6 +15,3 @@ set route(block_antennas) 0
 # plain fill only, since the kit's decap cells break M1.b
 set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route(end_iteration) 64
-
-# global cells over capacity allowed after repair (flow/global_route.tcl)
-set route(repair_overflow) 0
