@@ -10,13 +10,16 @@ set eco(setup_margin) 0.05
 # 0.085 ns later at slow (4.001 against 3.916 ns), and flat timing missed
 # setup by 0.001 ns from dec_llr_ready into the arbiter head's clock gate.
 set eco(input_setup_margin) 0.12
-# On the partitions' ECO views the channel inputs hold with 0.010 ns at
-# fast. A 0.03 ns margin put 35 hold buffers into the 30 um channels in
-# front of them, and detailed routing still had 1,011 violations, most of
-# them shorts, after seven passes. The flow reads the top's hold 0.037 ns
-# below sign-off (0.030 against 0.067 ns on the frozen top), so hold is
-# only repaired where it fails.
-set eco(hold_margin) 0.0
+# Hold is repaired to the frozen rounds' margin of 0.05 ns. In release
+# 1.1 the channel inputs held with 0.010 ns at fast on the partitions' ECO
+# views, and a 0.03 ns margin put 35 hold buffers into the 30 um channels
+# and left 1,011 detailed-routing violations; this round then repaired
+# only what failed, and sign-off read +0.027 ns on the update (release
+# 1.2's first run), against +0.049 ns on the frozen top, whose rounds
+# repair to 0.05 ns. In that run no channel input was among the worst
+# hold paths at fast in either mode: the five below 0.05 ns were two
+# offset read registers, two u_llrtab.state registers and one bus stage.
+set eco(hold_margin) 0.05
 set eco(delay_cells) {sg13g2_dlygate4sd*}
 set eco(antenna_buffer) sg13g2_buf_8
 set eco(antenna_share) 0.8
