@@ -112,7 +112,7 @@ proc points_in_macros {points} {
 # tap's driver and the others spaced along an L-shaped path that keeps them
 # out of the macros, so that a long span keeps sharp edges. Returns the new
 # buffers, then the new nets.
-proc make_span {tap from to end_net name} {
+proc make_span {tap from to end_net name {input_buffer ""}} {
   global cts
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cts(tap_buffer)]
@@ -124,11 +124,18 @@ proc make_span {tap from to end_net name} {
   if {[points_in_macros $other] < [points_in_macros $points]} {
     set points $other
   }
+  # a small buffer first, beside the tap's driver, where one is given
+  set masters [lrepeat [expr {$count + 1}] $master]
+  if {$input_buffer ne ""} {
+    set points [linsert $points 0 [lindex $points 0]]
+    set masters [linsert $masters 0 [[ord::get_db] findMaster $input_buffer]]
+    incr count
+  }
   set buffers {}
   set nets {}
   set input $tap
   for {set index 0} {$index <= $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master clock_tap_${name}_span$index]
+    set buffer [odb::dbInst_create $block [lindex $masters $index] clock_tap_${name}_span$index]
     $buffer setLocation {*}[lindex $points $index]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
@@ -217,7 +224,7 @@ proc hang_on_tap {pin location reference measured lead} {
     if {![llength $ranked]} break
     lassign [lindex [lsort -real -index 0 $ranked] 0] guess tap arrival driver
     lappend tried $tap
-    set span [make_span $tap [$driver getLocation] $location $span_net $name]
+    set span [make_span $tap [$driver getLocation] $location $span_net $name $cts(tap_input_buffer)]
     estimate_nets [concat [list $tap $span_net] [lindex $span 1]]
     set measured_mean [late_mean $measured]
     set error [expr {[late_mean $reference] - $measured_mean - $lead}]
@@ -232,7 +239,7 @@ proc hang_on_tap {pin location reference measured lead} {
     if {abs($error) < 0.02} break
   }
   lassign $best tap from
-  set spans($name) [make_span $tap $from $location $span_net $name]
+  set spans($name) [make_span $tap $from $location $span_net $name $cts(tap_input_buffer)]
   estimate_nets [concat [list $tap $span_net] [lindex $spans($name) 1]]
   utl::report [format "%s on %s, lead %+.3f ns off %.2f ns" [[$pin getInst] getName] [$tap getName] $best_error $lead]
   return $best_error
@@ -290,17 +297,37 @@ proc tree_branches {srams} {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
     dict lappend leaves [get_full_name $driver] $pin
   }
-  set branches {}
+  set leaf_branches {}
+  set hung_pins {}
   dict for {leaf leaf_pins} $leaves {
     set inst [$block findInst $leaf]
     if {![string match clkbuf_* $leaf] || ![is_buffer $inst]} continue
     set hung [string match clock_tap_* [[[$inst findITerm A] getNet] getName]]
     if {!$hung && abs([late_mean $leaf_pins] - $plain_mean) <= $cts(leaf_tolerance)} continue
-    lappend branches [list [$inst findITerm A] [$inst getLocation] $::plain $leaf_pins 0.0]
+    lappend leaf_branches [list [$inst findITerm A] [$inst getLocation] $leaf_pins]
+    lappend hung_pins {*}$leaf_pins
+  }
+  # The aim is the mean of the plain registers on the builder's own leaves.
+  # Those of the hung leaves were part of it once, and each leaf hung again
+  # then moved the aim of every branch (at the top about half the plain
+  # registers sit on hung leaves).
+  set ::reference {}
+  foreach pin $::plain {
+    if {$pin ni $hung_pins} {
+      lappend ::reference $pin
+    }
+  }
+  if {![llength $::reference]} {
+    set ::reference $::plain
+  }
+  set branches {}
+  foreach leaf $leaf_branches {
+    lassign $leaf pin location leaf_pins
+    lappend branches [list $pin $location $::reference $leaf_pins 0.0]
   }
 
   foreach gate $gates {
-    lappend branches [list [$gate findITerm CLK] [$gate getLocation] $::plain \
+    lappend branches [list [$gate findITerm CLK] [$gate getLocation] $::reference \
       [sta_pins [clock_sinks [[$gate findITerm GCLK] getNet]]] 0.0]
   }
   foreach inst $srams {

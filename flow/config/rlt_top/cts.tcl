@@ -38,6 +38,12 @@ set cts(macro_clock_pin) A_CLK
 set cts(macro_lead) 1.1
 set cts(lead_tolerance) 0.15
 set cts(tap_buffer) sg13g2_buf_8
+# Each span starts with a sg13g2_buf_2 beside its tap's driver (2.5 fF on
+# the tap, against 8 fF for a buf_8): at the top, one balance pass hung 98
+# branches and the plain registers came 0.071 ns later by its end, the
+# branches hung on the builder's delay buffers 0.044 ns later still, so
+# that half the branches were off again after each pass.
+set cts(tap_input_buffer) sg13g2_buf_2
 set cts(span_step) 400.0
 set cts(span_delay) 0.5
 set cts(tap_offset) 12.0
