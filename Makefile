@@ -171,6 +171,18 @@ release:
 
 include scripts/handoff.mk
 
+# A level's layout with its cells coloured by unit, the partitions and
+# SRAMs grey and the clock tree white (scripts/layout_units.tcl lists the
+# cells, scripts/layout_units.py draws them). The first picture of the
+# README is the top after the update.
+UNITS_ODB ?= build/top_eco/final.odb
+UNITS_PNG ?= runs/rlt_top_units.png
+.PHONY: picture-units
+picture-units:
+	@test -f $(UNITS_ODB) || { echo "FAIL $(UNITS_ODB) is missing"; exit 1; }
+	ODB=$(UNITS_ODB) CSV=build/units.csv openroad -exit -threads 1 scripts/layout_units.tcl > build/units.log 2>&1
+	$(PYTHON_EXE) scripts/layout_units.py build/units.csv $(UNITS_PNG) 900
+
 # layout pictures of the placed levels, drawn by KLayout from a DEF
 pictures: place-chan place-top
 	@mkdir -p runs

@@ -321,7 +321,18 @@ Memories
 The macros' signal pins are on one edge on Metal2 and their supplies on
 Metal4, and they block Metal1 to Metal4. At the slow corner the 256x64
 gives data 5.3 ns after its clock and the 512x64 6.5 ns, so every data
-output is registered next to its pins. A_DLY is tied high and the BIST
+output is registered next to its pins. Global placement puts each data
+output's register, and the enable mux in front of it where there is one,
+in the rows just outside the macro's halo, facing its pin. At the top the
+offset SRAMs' read registers, their enable muxes and the read clock gate
+that clocks them are held there by a fence of their own, one for each
+SRAM: as wide as the SRAM, along its pin edge below the halo, and six rows
+deep, which holds the 129 cells at a third of its area. The SRAM clocks
+keep their 1.1 ns lead, which the inputs' hold sets (Power and clock
+trees); with the capture register beside its pin, the 512x64's read
+path then has about 0.6 ns to spare at the slow corner (8.695 ns, less
+0.26 ns of uncertainty, the 1.1 ns lead, 6.5 ns from the SRAM and the
+mux and register setup). A_DLY is tied high and the BIST
 inputs are tied off in the wrappers. The offset table writes one byte
 through the bit mask, without a read-modify-write. In test mode the
 wrappers hold every memory enable low, so that scan shift writes no row.
@@ -477,13 +488,25 @@ Each clock gate, each SRAM clock pin, and each leaf of the free tree whose
 registers lie more than 0.1 ns (slow corner) off the free registers' mean,
 is a branch of the tree. A branch is hung on a tap of the builder's tree
 or of the delay chain ahead of it, through a span of ``sg13g2_buf_8``, so
-that its registers' mean meets the free registers' mean (an SRAM's pin
-comes 1.1 ns ahead of the registers that face it). A span is never a tap
-for another branch, and neither is the top's trunk, so that hanging one
-branch does not move another. Once all branches are hung and the cells are
+that its registers' mean meets the aim: the mean of the free registers on
+the builder's own leaves, the hung leaves left out (an SRAM's pin comes
+1.1 ns ahead of the registers that face it). Each span starts with a
+``sg13g2_buf_2`` beside its tap's driver, so that it loads the tap with
+2.5 fF. A span is never a tap for another branch, and neither is the
+top's trunk, so that hanging one branch moves another as little as
+possible. Once all branches are hung and the cells are
 legal, every branch is measured again in a session of its own, which
 reads the database afresh, and hung again while its mean lies more than
 0.03 ns off its aim, for at most three passes.
+
+The tree stage times clock wires with the technology LEF's resistance
+and capacitance of one layer (Metal4 in a partition, Metal5 at the top),
+with the capacitance scaled for each corner as extraction scales it
+(1.12 at slow, 0.88 at fast), so that the slow corner's clock wires are
+not read 12% light against the routed ones. In the partition, the
+delay-chain buffer that drives the tree's roots is a ``sg13g2_buf_16``:
+as a ``sg13g2_buf_4`` it drove 0.3 pF at up to 0.5 ns of slew, where a
+small error in the wire's capacitance moved every branch behind it.
 
 Each scan chain keeps the registers that the placement gave it, and its
 order is set once the tree is built. The registers of one branch follow
