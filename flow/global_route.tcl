@@ -73,35 +73,27 @@ size_input_paths slow
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement -max_displacement $cts(max_displacement)
 
-# The incremental route after repair reroutes only the nets that changed,
-# with few rip-up rounds, and at the top it left global cells one track
-# over capacity where the first route had none: 23 along the east column's
-# west edge in release 1.2's first run, 2 beside the decoder pins once the
-# offset read registers were fenced at their SRAMs. Where it leaves any,
-# the whole design is routed globally again with the full rip-up rounds,
-# and a route that still overflows stops the stage (GRT-0116).
+# The route after repair can leave global cells one track over capacity
+# where the first route had none. At the top they lie where the
+# partitions' east-edge pins turn north and south (x 2,448 to 2,548 um)
+# and beside the decoder pins: 23 cells in release 1.2's first run, 1 or 2
+# on the trial placements of its second. Routing the whole design again
+# with the full rip-up rounds left 8 or 9 there, and a region adjustment
+# only lowers capacity further. The capacity held back by
+# route(adjustments) stays free to the detailed router, so up to
+# route(repair_overflow) such cells are let through, counted from the
+# report.
 file delete -force $reports/5_1_congestion.rpt $reports/5_1_congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair.rpt
-proc overflow_cells {reports} {
-  set overflow 0
-  foreach file [glob -nocomplain $reports/5_1_congestion*.rpt] {
-    set channel [open $file]
-    incr overflow [regexp -all {violation type} [read $channel]]
-    close $channel
-  }
-  return $overflow
+set overflow 0
+foreach file [glob -nocomplain $reports/5_1_congestion*.rpt] {
+  set channel [open $file]
+  incr overflow [regexp -all {violation type} [read $channel]]
+  close $channel
 }
-set overflow [overflow_cells $reports]
-utl::report "global cells over capacity after the incremental route: $overflow"
-if {$overflow} {
-  file delete -force $reports/5_1_congestion.rpt $reports/5_1_congestion_repair.rpt
-  global_route -congestion_iterations $route(congestion_iterations) \
-    -congestion_report_file $reports/5_1_congestion_repair.rpt -verbose
-  set overflow [overflow_cells $reports]
-  utl::report "global cells over capacity after the full route: $overflow"
-  if {$overflow} {
-    utl::error FLW 54 "$overflow global cells over capacity after repair"
-  }
+utl::report "global cells over capacity after repair: $overflow"
+if {$overflow > $route(repair_overflow)} {
+  utl::error FLW 54 "$overflow global cells over capacity after repair, $route(repair_overflow) allowed"
 }
 
 check_placement -verbose

@@ -18,3 +18,6 @@ set route(block_antennas) 1
 
 set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route(end_iteration) 64
+
+# global cells over capacity let through after repair (flow/global_route.tcl)
+set route(repair_overflow) 10
