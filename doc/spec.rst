@@ -499,11 +499,11 @@ legal, every branch is measured again in a session of its own, which
 reads the database afresh, and hung again while its mean lies more than
 0.03 ns off its aim, for at most three passes.
 
-The tree stage times clock wires with the technology LEF's resistance
-and capacitance of one layer (Metal4 in a partition, Metal5 at the top),
-with the capacitance scaled for each corner as extraction scales it
-(1.12 at slow, 0.88 at fast), so that the slow corner's clock wires are
-not read 12% light against the routed ones. In the partition, the
+The tree stage times clock wires with the resistance and capacitance of
+one layer (Metal4 in a partition, Metal5 at the top) from the kit flow's
+correlated values, with the capacitance scaled for each corner as
+extraction scales it (1.12 at slow, 0.88 at fast), so that the slow
+corner's clock wires are not read 12% light against the routed ones. In the partition, the
 delay-chain buffer that drives the tree's roots is a ``sg13g2_buf_16``:
 as a ``sg13g2_buf_4`` it drove 0.3 pF at up to 0.5 ns of slew, where a
 small error in the wire's capacitance moved every branch behind it.

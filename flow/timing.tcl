@@ -250,11 +250,12 @@ proc read_extracted {corners spef} {
   }
 }
 
-# Clock wires before routing, from the technology LEF's values for one
-# layer, with the capacitance scaled for each corner as extraction scales
-# it (extraction(scale,CORNER)). Timed with the nominal capacitance at
-# every corner, the tree stage read the slow corner's clock wires 12%
-# light against the routed ones.
+# Clock wires before routing, with one layer's resistance and capacitance
+# as set_wire_estimates gives them (platform(layer_rc), the kit flow's
+# correlated values), and the capacitance scaled for each corner as
+# extraction scales it (extraction(scale,CORNER)). Timed with the nominal
+# capacitance at every corner, the tree stage read the slow corner's
+# clock wires 12% light against the routed ones.
 proc set_clock_wire_rc {layer_name} {
   global extraction
   set layer [[ord::get_db_tech] findLayer $layer_name]
