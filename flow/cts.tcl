@@ -49,6 +49,57 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -sink_clustering_max_diameter $cts(cluster_diameter) \
   -distance_between_buffers $cts(buffer_distance) -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The builder can leave registers on a net of its tree beside its leaf
+# buffers, one buffer level above their neighbours: in the partition 14
+# registers behind the egress gates, 0.2 ns early at slow, which set the
+# partition's earliest clock. Each such net's registers get a leaf buffer
+# of their own at their centre.
+proc pad_leaves {} {
+  global cts
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cts(sink_buffer)]
+  set padded 0
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]] && [is_buffer $inst]} {
+        incr buffers
+      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    if {!$buffers || ![llength $registers]} continue
+    set xs {}
+    set ys {}
+    foreach iterm $registers {
+      lassign [center [[$iterm getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_pad_$index]
+    $buffer setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clknet_pad_$index]
+    $leaf setSigType CLOCK
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    incr padded [llength $registers]
+    incr index
+  }
+  global_connect
+  utl::report "$padded registers beside leaf buffers moved onto $index leaves of their own"
+}
+pad_leaves
 estimate_parasitics -placement
 
 # A delay between the clock port and the tree leaves room for early taps
