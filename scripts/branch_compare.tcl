@@ -4,8 +4,10 @@
 # compares two such readings.
 #   DESIGN=rlt_chan BUILD_DIR=build/chan MODE=place|final [ODB=4_cts.odb] OUT=file \
 #     openroad -exit scripts/branch_compare.tcl
-# place: ODB with the tree stage's wire estimates (set_clock_wire_rc);
-# final: final.odb with the flow's extracted 6_final_CORNER.spef.
+# place: ODB with the tree stage's wire estimates (set_clock_wire_rc; with
+# CLOCK_RC=nominal, the layer's values at every corner, as release 1.2's
+# first flow had them); final: final.odb with the flow's extracted
+# 6_final_CORNER.spef.
 source flow/common.tcl
 source flow/timing.tcl
 source flow/clock_taps.tcl
@@ -20,7 +22,11 @@ if {$mode eq "final"} {
 } elseif {$mode eq "place"} {
   read_stage $build/$::env(ODB)
   set_routing_layers -signal [join $route(layers) -] -clock [join $route(clock_layers) -]
-  set_clock_wire_rc $cts(wire_layer)
+  if {[info exists ::env(CLOCK_RC)] && $::env(CLOCK_RC) eq "nominal"} {
+    set_wire_rc -clock -layer $cts(wire_layer)
+  } else {
+    set_clock_wire_rc $cts(wire_layer)
+  }
   estimate_parasitics -placement
 } else {
   error "MODE is '$mode', not place or final"
