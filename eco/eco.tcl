@@ -230,6 +230,50 @@ proc far_macro_outputs {span} {
   return $nets
 }
 
+# Register outputs with a load farther than span um from the register. The
+# scan chains, ordered by clock branch, hop from one branch to the next
+# across the level, and such a hop hangs a long wire on a flop's output:
+# after the update sign-off read 300.5 fF (at most 300) on
+# u_egress.g_entry[4].entry_q[112]'s output, whose 1,336 um hop reaches
+# u_fdq.g_entry[2].entry_q[1]. The far loads get a buffer beside the
+# register, and the near ones stay on its output.
+proc split_far_register_loads {span master} {
+  global prefix
+  set block [ord::get_db_block]
+  set reach [expr {$span * [$block getDbUnitsPerMicron]}]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getMaster]
+    if {![$cell isSequential] || [$cell isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      set far {}
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $reach} {
+          lappend far $load
+        }
+      }
+      if {![llength $far]} continue
+      set index [incr ::eco_index]
+      set buffer [new_cell $master ${prefix}_split$index [list [expr {int($x)}] [expr {int($y)}]]]
+      set split_net [odb::dbNet_create $block [$net getName]_${prefix}_split$index]
+      foreach load $far {
+        $load disconnect
+        $load connect $split_net
+      }
+      [signal_iterm $buffer INPUT] connect $net
+      [signal_iterm $buffer OUTPUT] connect $split_net
+      utl::report "eco: [llength $far] loads of [$net getName] over $span um away buffered by a $master beside [$inst getName]"
+      lappend buffers $buffer
+    }
+  }
+  return $buffers
+}
+
 # Paths that still miss the setup margin once cells are sized can run
 # through a gate at its largest size that drives a long wire with a slow
 # edge (at the top an o21ai_1 drove 0.08 pF at 1.15 ns of slew). Such a
@@ -351,6 +395,7 @@ lappend splits {*}[repair_slew_nets [slew_violations $reports/$name.before.check
 foreach net [far_macro_outputs $eco(macro_output_span)] {
   lappend splits [buffer_beside_driver $net $eco(slew_buffer)]
 }
+lappend splits {*}[split_far_register_loads $eco(register_output_span) $eco(slew_buffer)]
 foreach buffer $splits {
   lappend touched_nets {*}[signal_nets $buffer]
 }

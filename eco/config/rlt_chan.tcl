@@ -12,6 +12,9 @@ set eco(antenna_share) 0.8
 set eco(antenna_passes) 3
 set eco(slew_buffer) sg13g2_buf_4
 set eco(macro_output_span) 200
+# A sg13g2_sdfrbpq_1 output allows 300 fF, about 1,400 um of the update's
+# wire: loads farther than this get a buffer beside the register.
+set eco(register_output_span) 1000
 # After the update, setup from llr_ready missed by 0.10 ns through a nor2_2
 # (no larger size) that drove 120 fF at 0.78 ns of slew into the egress
 # output's hold muxes: such drivers on paths within the margin get a buffer.

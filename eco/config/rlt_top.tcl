@@ -26,6 +26,9 @@ set eco(antenna_share) 0.8
 set eco(antenna_passes) 3
 set eco(slew_buffer) sg13g2_buf_4
 set eco(macro_output_span) 200
+# A sg13g2_sdfrbpq_1 output allows 300 fF, about 1,400 um of the update's
+# wire: loads farther than this get a buffer beside the register.
+set eco(register_output_span) 1000
 # Gates at their largest size drove the arbiter's long nets at over 1 ns
 # of slew on the paths that sizing left short; the frozen top's last round
 # buffers those over 0.5 ns (flow/config/rlt_top/eco.tcl). After the
