@@ -38,6 +38,16 @@ The released views are those of the ECO stage for the kit's late update
 Release 1.2
 ===========
 
+Release 1.2's second attempt is not signed off either: in its release
+run, ``make signoff`` of commit 261d7ff (runs/release-1.2.rst, Second
+attempt: the release run of 261d7ff), the partition passed sign-off and
+the release bars before and after the update, and the top did not reach
+sign-off. The partition's clk_core insertion after the update, clock pin
+to its registers, from that run's rlt_chan_eco sign-off: 2.673 ns at
+slow, 1.689 ns at typical and 1.138 ns at fast (2.589, 1.636 and
+1.105 ns frozen). The top's figures of that attempt do not exist; those
+below are the first attempt's.
+
 Release 1.2 changes the flow only (clock-tree balance, scan order by
 clock branch, a repeatable placement, the top's delay chain sized on the
 routed wires) and is not signed off: its release run, ``make signoff``

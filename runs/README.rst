@@ -387,6 +387,30 @@ fill.
      - 23 after repair (allowed)
      - 0 (kit's deck)
      - 448,717 (cells)
+   * - ``release-1.2b``, second attempt's release run
+     - clean clone of 261d7ff, ``make signoff``; the update ECO again at
+       0223fbe (runs/release-1.2.rst)
+     - rlt_chan
+     - sign-off: SIGNOFF PASS, and rlt_chan_eco SIGNOFF PASS (+0.099,
+       hold +0.054) after a first FAIL on capacitance; release bars
+       SIGNOFF PASS on both
+     - 0.209
+     - 0
+     - 0.085 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 506,103 (cells)
+   * - ``release-1.2b``, second attempt's release run
+     - as above
+     - rlt_top
+     - routed ECO round still routing when the session's records were
+       written; no sign-off
+     - -0.796 (global route, after repair)
+     - -0.890
+     - 0.044 (fast, global route)
+     - 5 after repair (let through)
+     -
+     -
 
 Records
 =======
@@ -442,6 +466,8 @@ Records
 - ``placement-repeat.rst``: why the top's placement stage did not repeat,
   the mirroring moved to a session of its own, and the repeat check at
   both levels.
+- ``rlt_top_units.png``: the top after global routing, coloured by unit
+  (``make picture-units``), from release 1.2's second release run.
 - ``release-1.2.rst``: release 1.2's flow changes by cause, its release
   run (one ``make signoff`` of commit 40e5910, not signed off: the top
   misses setup after the update on the offset SRAM's read path), and its

@@ -547,3 +547,83 @@ layers too; a second balance on the global routes would measure it. The widest b
 register and entries (0.23 to 0.27 ns within one branch), whose 256 and
 259 registers spread over 900 um. Sign-off's clock skew at rlt_chan_eco
 is 0.335 ns against the aim of 0.30 ns (runs/release-1.2.rst).
+
+Release 1.2, second attempt: reading of the partition's tree after the update
+=============================================================================
+
+The same reading (``make clock-reading-chan`` with the ECO folders) on
+the partition's ECO database of the second attempt's release run
+(runs/release-1.2.rst, The release run of 261d7ff). Its tree stage times
+clock wires with the capacitance scaled per corner, drives the tree's
+roots from a ``sg13g2_buf_16``, aims every branch at the plain registers
+on the builder's own leaves, starts each span with a ``sg13g2_buf_2``,
+and gives the 15 registers that the builder left beside its leaf buffers
+leaves of their own (specification, Tree balance and scan order).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second attempt
+     - First attempt
+     - Release 1.1
+   * - all registers, slow late min / mean / max (ns)
+     - 2.619 / 2.830 / 2.940
+     - 2.897 / 3.127 / 3.249
+     - 2.816 / 3.062 / 3.287
+   * - all registers, fast early min / mean / max (ns)
+     - 0.985 / 1.068 / 1.124
+     - 1.000 / 1.104 / 1.167
+     - 1.004 / 1.088 / 1.201
+   * - plain tree (310 registers), slow spread
+     - 0.263 ns
+     - 0.202 ns
+     - 0.334 ns
+   * - the 41 gates' branch means, slow
+     - 2.728 to 2.933 ns (0.205 ns apart)
+     - 3.019 to 3.236 ns (0.217 ns apart)
+     - 2.833 to 3.165 ns (0.332 ns apart)
+   * - the 41 gates' branch means, fast
+     - 1.022 to 1.117 ns (0.095 ns apart)
+     - 1.044 to 1.166 ns (0.122 ns apart)
+     - 0.115 ns apart
+   * - spread inside the egress branches, slow
+     - 0.077 to 0.100 ns
+     - 0.223 to 0.259 ns
+     - 0.242 to 0.259 ns
+   * - SRAM leads over the facing registers, slow; fast
+     - 1.022 to 1.181 ns; 0.405 to 0.427 ns
+     - 0.953 to 1.321 ns
+     - 1.026 to 1.252 ns
+   * - hold buffers
+     - 318
+     - 324
+     - 584
+
+Hold buffers by the worst hold path through each, at fast: 238 on the
+``ch_rd_data`` inputs, 12 on ``ch_rd_tag``, 3 on ``ch_rd_last``, 1 on
+``ch_cmd_ready``, 52 on a register's path into its own D (which the
+reading classes by the worst path through the buffer; they sit on
+channel-input paths, as in the first attempt), 5 on ``scan_in``, 5 on
+scan hops across branches and 2 within one. None sits on an SRAM input:
+the first attempt's 32 sat on 14 paths whose launching registers came
+0.30 to 0.32 ns after the SRAM clock at fast, against a hold requirement
+of up to 0.41 ns; with the fast corner's register spread down from 0.167
+to 0.139 ns, the earliest facing registers now launch at least 0.405 ns
+after it.
+
+The tree stage still reads the gated branches early against the routed
+ones. ``scripts/branch_compare.tcl`` on the frozen partition of this run
+(tree stage's ``4_cts.odb`` against ``final.odb`` with its extraction)
+gives each gate's branch a mean error of -0.084 ns against the plain
+registers (deviation 0.045 ns, 34 of 41 beyond 0.03 ns; -0.104 ns and
+0.047 ns in the first attempt). The chain buffer's share is gone: the
+path to ``u_ingress.u_frm_gate`` now reaches the gate 0.013 ns after its
+estimate. On the worst branches the gap sits on the nets of the
+builder's gate tree (``clkbuf_0_clk_core`` and the levels below it, long
+nets of four to seven loads): on ``u_mapper.g_copy[0].u_gate1`` the root
+comes 0.091 ns late at the end of the chain's net and each level below
+it 0.015 to 0.030 ns, while the plain tree's short nets read 0.022 ns
+early on average. Those long nets' routed resistance, vias included,
+is what the layer's per-micron value does not carry; a balance on the
+extracted wires of the routed database is what would measure it.

@@ -384,3 +384,30 @@ balance passes did not converge at the top (45 of 102 branches more than
 apart as in the partition (runs/clock-tree-chan.rst, Release 1.2). The
 latest register is ``u_llrtab.state[3]`` on the plain tree at 4.494 ns.
 Sign-off's clock skew at rlt_top_eco is 0.702 ns.
+
+Release 1.2, second attempt: the balance at the top
+===================================================
+
+The first attempt's top hung each branch on a tap and aimed it at the
+mean of all plain registers, about half of which sat on hung leaves. A
+reading of one balance pass (``scripts/balance_drift.tcl``) on the
+trial tree of commit 922bdd3 showed what moved: by the pass's end the
+plain registers came 0.071 ns later than at its start, each branch moved
++0.067 ns on average after it was hung (deviation 0.050 ns), and the
+branches hung on the builder's delay buffers 0.044 ns more than the aim.
+Each pass thus undid half of itself (100, 59 and 32 branches hung again).
+
+The second attempt aims every branch at the plain registers on the
+builder's own leaves and starts each span with a ``sg13g2_buf_2``. The
+same reading on the tree stage's first database of its release run
+(``make signoff`` of 261d7ff, ``build/top/4_cts_tree.odb``): 39 of 49
+branches hung again in one pass, the aim moved +0.020 ns over the whole
+pass, and each branch moved -0.002 ns after it was hung (deviation
+0.008 ns). Of the 10 branches still more than 0.03 ns off at the pass's
+end, 9 were so when hung: no tap among the six tried came nearer. The
+release run's three passes hung 39, 7 and 6 branches again and left 7 of
+49 more than 0.03 ns off (worst 0.074 ns), against 45 of 102 in the
+first attempt. The builder had left 9 of the top's registers beside its
+leaf buffers; they took 6 leaves of their own. At the tree stage the
+top's registers spread over 0.184 ns at slow and 0.062 ns at fast
+(0.299 and 0.249 ns in the first attempt's run).

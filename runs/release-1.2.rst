@@ -3,14 +3,212 @@ Release 1.2: the release run
 ============================
 
 Release 1.2 has the RTL, bench, outline, pins, port budgets, macro
-placement and power grid of release 1.1. It changes the flow: the clock
-trees of both levels are balanced after all branches are hung, the scan
-chains are ordered by clock branch, the placement stage repeats, the
-top's delay chain is sized on the routed database and the ECO rounds
-repair hold to 0.05 ns. The fixes are listed by cause below.
+placement and power grid of release 1.1, and changes the flow. Its first
+attempt (commits up to 244bf18) balanced the clock trees of both levels
+after all branches are hung, ordered the scan chains by clock branch,
+made the placement stage repeat, sized the top's delay chain on the
+routed database and repaired hold to 0.05 ns; its release run failed at
+rlt_top_eco on setup. The second attempt removes the causes that the
+first attempt's records name. Both are described below, the second
+first.
 
-Fixes by cause
-==============
+Second attempt: fixes by cause
+==============================
+
+The first attempt's release run (below) failed at rlt_top_eco on setup
+and missed hold, skew and the top's power. The second attempt removes
+the causes that its records name; the RTL, bench, outline, pins, port
+budgets, macro placement and power grid are unchanged.
+
+Offset read registers away from their SRAMs. Global placement is meant
+to put each SRAM data output's register beside its pin, but the move
+took only a register that is the pin's one load, and every data output
+at both levels drives the register's enable mux first: it moved no
+register at all. It now follows the output through that mux and places
+the mux beside the pin and the register beside the mux (128 registers at
+the top, 140 in the partition). At the top the offset SRAMs' read
+registers, their enable muxes and the read clock gate are also held in a
+fence of their own along each SRAM's pin edge, below its halo: 129 cells,
+5,256 um2, six rows of 784.48 um (specification, Memories). On the trial
+placement of 922bdd3, with release 1.2's first partition views, the
+top's tree stage read setup -0.205 ns at slow (-0.744 ns in the first
+attempt's run), a largest clock-pin slew of 0.160 ns (0.702 ns), and the
+global-route stage -0.200 ns after repair (-0.559 ns) with 62 hold
+buffers (211). The SRAM clocks keep their 1.1 ns lead, which the inputs'
+hold sets; by the SRAM's and the flop's Liberty figures the read path then
+has about 0.6 ns to spare at slow, which no routed top of this attempt
+has yet measured.
+
+Routed branches later than the tree stage read them. Read with
+``scripts/branch_compare.tcl`` on the first attempt's partition
+(``CLOCK_RC=nominal`` for its tree stage), each gate's branch came
+-0.104 ns off its routed offset from the plain registers on average
+(deviation 0.047 ns, 39 of 41 branches beyond 0.03 ns). On the path to
+``u_ingress.u_frm_gate`` the gap sat in three places: the last
+``sg13g2_buf_4`` of the delay chain, which drives the roots of the tree
+and of the SRAM spans over 0.204 pF estimated and 0.318 pF extracted
+(slew 0.337 against 0.510 ns), +0.065 ns; the builder's root behind it,
++0.102 ns on that slew; and the span to the gate, +0.075 ns. The tree
+stage timed clock wires with the layer's nominal capacitance at every
+corner, while extraction scales it by 1.12 at slow and 0.88 at fast. The
+stage now scales it the same way (``set_clock_wire_rc`` in
+flow/timing.tcl), and the partition's chain buffer at the roots is a
+``sg13g2_buf_16`` (``cts(delay_root_buffer)``). A second balance on the
+global routes was not taken up: global-route parasitics placed the same
+branches further off (mean -0.150 ns, deviation 0.072 ns) than the
+placement estimates did.
+
+Balance passes that did not converge. The aim of every branch was the
+mean of all plain registers, about half of which, at the top, sit on
+hung leaves that are branches themselves: each leaf hung again moved the
+aim of every other branch. Read on the trial tree of 922bdd3, one pass
+hung 98 branches, and by its end the plain registers had come 0.071 ns
+later and the branches hung on the builder's delay buffers 0.044 ns
+later still. The aim is now the mean of the plain registers on the
+builder's own leaves, and each span starts with a ``sg13g2_buf_2``
+beside its tap's driver (2.5 fF on the tap against 8 fF). On the same
+placement the top's three passes then hung 79, 26 and 11 branches again
+(100, 59 and 32 before), leaving 10 of 84 more than 0.03 ns off their
+aim (26 of 101).
+
+Registers a buffer level early. The builder left 15 of the partition's
+registers, behind the egress gates, on nets of its tree beside leaf
+buffers, one buffer level above their neighbours and 0.2 ns early at
+slow: they set the partition's earliest clock and most of the 0.23 to
+0.27 ns spread inside the egress branches. Each such net's registers now
+get a leaf buffer of their own (``pad_leaves`` in flow/cts.tcl). On the
+partition's placement the tree stage's clock spread fell from 0.305 to
+0.177 ns at slow and from 0.126 to 0.074 ns at fast.
+
+Hold repaired short of sign-off at the top's update. The frozen rounds
+repair hold to 0.05 ns and sign-off read +0.049 ns there; the top's
+update ECO repaired only failing paths (margin 0.0) and sign-off read
++0.027 ns. It now repairs to 0.05 ns too. Its five hold paths under 0.05 ns
+were the scan inputs of two offset read registers placed across the die
+from their SRAM, two ``u_llrtab.state`` registers and a bus stage, none a
+channel input.
+
+Global route after repair. The route after repair still leaves global
+cells one track over capacity at the top, where the partitions'
+east-edge pins turn north and south (x 2,448 to 2,548 um) and beside the
+decoder pins: 1 or 2 on the trial placements. A whole second route with
+the full rip-up rounds left 8 or 9, and a region adjustment over the
+pin-escape strip only lowered its capacity (19 to 16 tracks), so both
+were dropped; up to 10 such cells are let through at the top
+(``route(repair_overflow)``), none in the partition.
+
+Second attempt: the release run of 261d7ff
+==========================================
+
+``make signoff`` (``SIGNOFF_CORES=5``) of commit 261d7ff ran from a fresh
+clone with an empty build folder from 06:43 UTC on 2026-12-23, the
+flow's OpenROAD sessions at 8 threads and the ECO's at 4. Three earlier
+starts of this attempt, of b746316 at 05:44, 66e5373 at 06:10 and
+a16f483 at 06:27, were stopped within their partition stages for the
+fixes that followed each (the balance aim and the span input buffer, the
+route after repair, the builder's registers beside its leaves), and left
+no record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Start, end (UTC)
+     - Result
+   * - partition, synthesis to GDS and views
+     - 06:43, 07:24
+     - passed
+   * - ``signoff run signoff/rlt_chan.toml``
+     - 07:24, 07:50
+     - SIGNOFF PASS
+   * - partition's update ECO, views and GDS
+     - 07:24, 07:37
+     - passed
+   * - ``signoff run signoff/rlt_chan_eco.toml``
+     - 07:37, 08:06
+     - SIGNOFF FAIL, electrical: 300.5 fF on the output of
+       ``u_egress.g_entry[4].entry_q[112]`` (at most 300 fF)
+   * - partition's update ECO again, commit 0223fbe
+     - 08:17, 08:40
+     - passed
+   * - ``signoff run signoff/rlt_chan_eco.toml``
+     - 08:40, 09:03
+     - SIGNOFF PASS
+   * - top, synthesis to GDS
+     - 07:24, not ended
+     - the routed ECO round was still in detailed routing at 10:35;
+       the top's sign-off, its update ECO with its sign-off, and the
+       own checks on both netlists did not run
+
+The failing net is a scan hop between two clock branches: the chains,
+ordered by clock branch, hop from the last register of one branch to the
+first of the next, here 1,336 um across the partition, and the update's
+wires took that flop's 300 fF output over its limit. Commit 0223fbe
+gives the update ECO a rule for it (``split_far_register_loads`` in
+eco/eco.tcl): loads of a register output more than 1,000 um away get a
+buffer beside the register, the near loads staying on its output. It
+buffered 22 such outputs in the partition. The orchestration of ``make
+signoff`` was stopped at 08:17, the clone moved to 0223fbe, which
+changes only the update ECO, and its remaining parts were run by the same
+make targets and ``signoff run`` commands in the same build: the
+partition's update ECO, views and GDS again, then its sign-off, while
+the top's ``make gds-top`` of the first start went on. Every other stage
+stayed up to date by the content of its inputs.
+
+Release bars (``signoff run signoff/NAME.toml --release``, each with its
+own ``--out``, on this run's build): rlt_chan SIGNOFF PASS (29 checks,
+07:57 to 08:28) and rlt_chan_eco SIGNOFF PASS (30 checks, 09:06 to
+09:33).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - rlt_chan
+     - rlt_chan_eco
+   * - workload power (mW)
+     - 15.54
+     - 16.01
+   * - clock, sequential, combinational, macro (mW)
+     - 5.38, 3.00, 2.44, 4.72
+     - 5.64, 3.02, 2.62, 4.72
+   * - setup at slow, hold at fast (ns)
+     - +0.209, +0.085
+     - +0.099, +0.054
+   * - clock skew, latency (ns), clock-pin slew
+     - 0.269, 2.589, 94 ps
+     - 0.300, 2.673, 104 ps
+   * - hold buffers (share of cell area)
+     - 318 (0.57%)
+     - 318 (0.57%)
+
+``make repeat-check LEVEL=chan`` on this commit gave equal DEFs of global
+placement, placement and tree from two builds. ``make repeat-check LEVEL=top``,
+run on the top's supply-grid database of this build with this run's
+partition views, also gave equal DEFs at all three stages (09:33 to
+09:45).
+
+The top is not signed off in this attempt: its routing took far longer
+than the first attempt's. The first detailed route started from 17,896
+violations (13,251 in the first attempt) and needed 16 iterations to
+reach none (4), from 07:38 to 09:14, on 3.907 m of wire and 220,735 vias
+(3.508 m and 185,512); two antenna rounds followed to 09:50, and the
+first routed ECO round's reroute started from 6,647 violations. The last
+violations of the first route sat in Metal2 at x 3,084 um, y 1,506 um,
+inside the arbiter output's fence beside the decoder pins, where the
+route after repair also left its 5 over-capacity cells (x 3,074 to
+3,117 um, y 1,418 um). Where the extra 0.4 m of wire lies, mostly on
+Metal4 and Metal5 (+143 and +177 mm), was not read.
+
+At the tree stage the top read setup -0.026 ns and hold +0.074 ns, its
+registers spread over 0.184 ns at slow, and the balance passes hung 39,
+7 and 6 of 49 branches again (runs/clock-tree-top.rst). At global route
+after repair it read setup -0.796 ns at slow on one path, an
+``sg13g2_o21ai_1`` driving 0.12 pF at 1.79 ns of slew into
+``u_arb.u_outbuf.head_data_q[116]``, with 230 hold buffers.
+
+First attempt: fixes by cause
+=============================
 
 Gates hung on other gates' spans. The tree stage hung each clock gate on
 a tap of the tree and measured it once. Later gates took taps on the
@@ -68,8 +266,8 @@ Hold margin. The routed ECO rounds of both levels and the partition's
 update ECO repair hold to 0.05 ns (0.03 ns in release 1.1), since
 sign-off read the partition's hold only 0.002 ns over the old margin.
 
-The release run of 40e5910
-==========================
+First attempt: the release run of 40e5910
+=========================================
 
 ``make signoff`` (``SIGNOFF_CORES=5``) of commit 40e5910 ran from a fresh
 clone with an empty build folder from 01:58 UTC on 2026-12-23. The
@@ -184,8 +382,8 @@ drawn by ``scripts/layout_def.tcl`` and ``scripts/layout_png.py``.
 .. image:: rlt_top_1.2.png
    :width: 450
 
-The first two runs
-==================
+First attempt: the first two runs
+=================================
 
 ``make signoff`` (``SIGNOFF_CORES=5``) of commit 506980e from a fresh
 clone with an empty build folder, 23:10 UTC on 2026-12-22, built the
