@@ -193,7 +193,9 @@ proc hang_on_tap {pin location reference measured lead} {
     if {$old ne "NULL"} {
       $pin disconnect
     }
-    set near_pin [odb::dbInst_create $block [[ord::get_db] findMaster $cts(tap_buffer)] clock_tap_${name}_pin]
+    # the pin-side buffer: cts(pin_buffer) where given, else the span's own
+    set pin_master [expr {[info exists cts(pin_buffer)] ? $cts(pin_buffer) : $cts(tap_buffer)}]
+    set near_pin [odb::dbInst_create $block [[ord::get_db] findMaster $pin_master] clock_tap_${name}_pin]
     $near_pin setLocation {*}$location
     $near_pin setPlacementStatus PLACED
     set pin_net [odb::dbNet_create $block clock_tap_${name}_pin_net]

@@ -26,6 +26,11 @@ set cts(macro_clock_pin) A_CLK
 set cts(macro_lead) 1.1
 set cts(lead_tolerance) 0.15
 set cts(tap_buffer) sg13g2_buf_8
+# The buffer beside each hung pin, which drives that one clock pin, is the
+# span's buffer too. A sg13g2_buf_2 (cts(pin_buffer)) saved 0.31 mW of the
+# partition's 15.54 mW on the third attempt's trial but widened the routed
+# registers' spread at slow from 0.288 to 0.341 ns (runs/release-1.2.rst,
+# Third attempt: readings and trials).
 # Each span starts with a sg13g2_buf_2 beside its tap's driver (2.5 fF on
 # the tap, against 8 fF for a buf_8): at the top, one balance pass hung 98
 # branches and the plain registers came 0.071 ns later by its end, the
