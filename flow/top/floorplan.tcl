@@ -93,12 +93,16 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # fences that hold groups of cells to their place in the data flow
 proc fence {name box patterns} {
+  set region [fence_group $name $patterns]
+  fence_box $region $box
+}
+
+# a fence's region and group with the instances that match its patterns, no
+# box yet
+proc fence_group {name patterns} {
   set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  lassign [lmap value $box {expr {round($value * $micron)}}] x1 y1 x2 y2
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
@@ -114,6 +118,71 @@ proc fence {name box patterns} {
     utl::error FLW 22 "fence $name holds no instance"
   }
   utl::report "fence $name: $count instances"
+  return $region
+}
+
+# the fence's box, given in um
+proc fence_box {region box} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $micron)}}] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+}
+
+# Adds to a fence's group the combinational cells whose every load is in
+# the group, one level of logic at a time.
+proc fence_fanin {name levels} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $name]
+  set total 0
+  for {set level 1} {$level <= $levels} {incr level} {
+    set added {}
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL"} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match *gcp* [$master getName]]} continue
+      set loads 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+          set inside 0
+          break
+        }
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+            set load_group [[$load getInst] getGroup]
+            if {$load_group eq "NULL" || [$load_group getName] ne $name} {
+              set inside 0
+            }
+          }
+        }
+      }
+      if {$inside && $loads} {
+        lappend added $inst
+      }
+    }
+    foreach inst $added {
+      $group addInst $inst
+    }
+    utl::report "fence $name, fan-in level $level: [llength $added] instances"
+    incr total [llength $added]
+    if {![llength $added]} break
+  }
+  return $total
+}
+
+# cell area of a fence's group in um2
+proc group_area {name} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[$block findGroup $name] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  }
+  return $area
 }
 
 set column_left [expr {$partition_right + $floorplan(channel)}]
@@ -153,8 +222,23 @@ foreach {mux partition} [list u_mux01 [lindex $partitions 1] u_mux23 [lindex $pa
 # u_chan1 and u_chan2, where the decoder pins are
 set decoder_y [expr {$partition_bottom([lindex $partitions 1]) - $floorplan(channel) / 2}]
 lassign $floorplan(output_fence) width height
-fence arbiter_output [list [expr {$core_right - $width}] [expr {$decoder_y - $height / 2}] \
-  $core_right [expr {$decoder_y + $height / 2}]] [list "u_arb.u_outbuf.*"]
+# The gates in front of the output buffer's registers are top-level cells of
+# the flat netlist and stay outside the fence: the placer stacked them along
+# its west and north edges (0.81 and 0.73 of the 20 um strip's area on the
+# release 1.2 top at global route, against 0.41 inside), where the route
+# after repair left its cells over capacity. The fence takes in the cells
+# whose every load is one of its own, floorplan(output_fanin) levels deep,
+# and grows west to hold them at floorplan(output_density).
+set region [fence_group arbiter_output [list "u_arb.u_outbuf.*"]]
+fence_fanin arbiter_output $floorplan(output_fanin)
+set area [group_area arbiter_output]
+set wide $width
+if {$floorplan(output_fanin) > 0} {
+  set wide [expr {min($floorplan(output_max_width), max($width, $area / $floorplan(output_density) / $height))}]
+}
+fence_box $region [list [expr {$core_right - $wide}] [expr {$decoder_y - $height / 2}] \
+  $core_right [expr {$decoder_y + $height / 2}]]
+utl::report [format "fence arbiter_output: %.0f um2 of cells, %.1f um wide" $area $wide]
 
 # Each offset SRAM's read data is captured beside its pins (specification,
 # Memories): the read registers, the enable muxes in front of them and the
