@@ -411,6 +411,56 @@ fill.
      - 5 after repair (let through)
      -
      -
+   * - ``release-1.2c``, third attempt's release run
+     - clean clone of dedd0a4 (the flow of 0223fbe), ``make signoff``
+       (runs/release-1.2.rst)
+     - rlt_chan
+     - sign-off: SIGNOFF PASS, and rlt_chan_eco SIGNOFF PASS (+0.099,
+       hold +0.054); release bars SIGNOFF PASS on both
+     - 0.209
+     - 0
+     - 0.085 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 506,103 (cells)
+   * - ``release-1.2c``, third attempt's release run
+     - as above
+     - rlt_top
+     - first detailed route with no violation after 29 iterations;
+       antenna and routed ECO rounds not ended when the records were
+       written; no sign-off
+     - -0.796 (global route, after repair)
+     - -0.890
+     - 0.044 (fast, global route)
+     - 5 after repair (let through)
+     -
+     -
+   * - ``trial-pin-buffer``, third attempt
+     - the partition of ``release-1.2c`` from its tree stage with
+       ``cts(pin_buffer)`` ``sg13g2_buf_2`` (runs/release-1.2.rst)
+     - rlt_chan
+     - final database, flow's report; 15.231 mW by sign-off's method
+       (own script); not signed off
+     - 0.102
+     - 0
+     - 0.050 (fast)
+     - 0
+     -
+     -
+   * - ``trial-output-fanin``, third attempt
+     - the top of ``release-1.2c`` from its floorplan with
+       ``floorplan(output_fanin)`` 2 and ``route(repair_overflow)`` 20
+       (runs/release-1.2.rst)
+     - rlt_top
+     - first detailed route with no violation after 9 iterations;
+       routed ECO round not ended when the records were written; not
+       signed off
+     - -0.026 (global route, after repair)
+     - -0.069
+     - 0.055 (fast, global route)
+     - 15 after repair (let through)
+     -
+     -
 
 Records
 =======

@@ -9,8 +9,196 @@ after all branches are hung, ordered the scan chains by clock branch,
 made the placement stage repeat, sized the top's delay chain on the
 routed database and repaired hold to 0.05 ns; its release run failed at
 rlt_top_eco on setup. The second attempt removes the causes that the
-first attempt's records name. Both are described below, the second
-first.
+first attempt's records name. The third attempt ran the release again on
+the second attempt's flow and read the causes of what it missed. All
+three are described below, the latest first.
+
+Third attempt: the release run of dedd0a4
+=========================================
+
+``make signoff`` (``SIGNOFF_CORES=5``) of commit dedd0a4, whose flow is
+that of 0223fbe, ran from a fresh clone with an empty build folder from
+14:52 UTC on 2026-12-23, the flow's OpenROAD sessions at 8 threads. The
+release bars of each configuration started as its sign-off ended, each
+with its own ``--out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Start, end (UTC)
+     - Result
+   * - partition, synthesis to GDS and views
+     - 14:52, 15:43
+     - passed
+   * - ``signoff run signoff/rlt_chan.toml``
+     - 15:43, 16:25
+     - SIGNOFF PASS; release bars SIGNOFF PASS (16:25 to 16:58)
+   * - partition's update ECO, views and GDS
+     - 15:43, 16:22
+     - passed
+   * - ``signoff run signoff/rlt_chan_eco.toml``
+     - 16:22, 16:59
+     - SIGNOFF PASS; release bars SIGNOFF PASS (16:59 to 17:34)
+   * - top, synthesis to GDS
+     - 15:43, not ended
+     - first detailed route with no violation after 29 iterations
+       (16:14 to 19:35); its antenna rounds had not ended when these
+       records were written
+
+The partition's figures equal the second attempt's to the last digit
+(rlt_chan setup +0.209 ns, hold +0.085 ns, 15.539 mW; rlt_chan_eco
++0.099 ns, +0.054 ns, 16.008 mW), as do the top's up to its global route
+(setup -0.796 ns at slow after repair, 230 hold buffers, 5 global cells
+over capacity). Its first detailed route started from 11,317 violations
+at 16:14 and reached none after 29 iterations at 19:35; its last
+violations, in Metal2 and Metal3 at x 3,066 to 3,072 um and y 1,375 to
+1,416 um, sat in the packed strip west of the arbiter output's fence
+(below). For most of that time the trials below ran beside it on the
+same 15 cores. Its antenna rounds and routed ECO round had not ended
+when these records were written, so the top's sign-off, its update ECO
+and that sign-off, their release bars and the own checks on both
+netlists did not run in this session.
+
+Third attempt: readings and trials
+==================================
+
+Each trial below ran on a copy of this run's build, from the stage that
+it changes, at the same thread count, and is judged against the same
+stage of the release run.
+
+The partition's clock power. Sign-off's own table of power by instance
+for rlt_chan in this run (``power/instances.tsv`` of its report folder,
+the workload at typical) puts 5.0 of its 15.54 mW in the clock tree's
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - mW (internal)
+   * - span buffers, ``sg13g2_buf_8``
+     - 107
+     - 2.085 (0.920)
+   * - the builder's tree, ``sg13g2_buf_8``, ``buf_4``, ``buf_16``
+     - 738, 493, 4
+     - 1.307, 0.682, 0.050
+   * - pin-side buffers of hung branches, ``sg13g2_buf_8``
+     - 50
+     - 0.466 (0.415)
+   * - span input buffers, ``sg13g2_buf_2``
+     - 50
+     - 0.196 (0.112)
+   * - clock gates, delay chain, leaf pads
+     - 41, 4, 9
+     - 0.100, 0.088, 0.006
+
+The spans and pin-side buffers run every cycle ahead of their gates: the
+50 hung branches (41 gates, 4 SRAMs and 5 plain leaves) cost 2.75 mW, 55
+uW each, against 0.100 mW for the gates themselves. Each pin-side buffer
+drives one clock pin (3 fF at a gate, 3.8 fF at an SRAM) a few microns
+away, so nearly all of its power is the cell's own.
+
+- Pin-side buffers of ``sg13g2_buf_2`` (``cts(pin_buffer)``, new in
+  flow/clock_taps.tcl). Tree stage: registers spread over 0.183 ns at
+  slow and 0.075 ns at fast (0.177, 0.074 in the release run), setup
+  +0.002 ns (+0.032), hold +0.077 ns (+0.058). Routed to its final
+  database, read by the sign-off's method with the project's own script
+  (extraction with the kit's rules, this run's simulated activity by pin
+  name, typical; it reads the release run's database at 15.539 mW, as
+  sign-off does): 15.231 mW, the pin-side buffers 0.168 mW. But the
+  flow's final report read the registers spread over 0.341 ns at slow
+  and 0.145 ns at fast (0.288, 0.121), setup +0.102 ns (+0.136) and hold
+  +0.050 ns (+0.059). Its update ECO was stopped before it ended, so
+  rlt_chan_eco was not read on it. Not taken: rlt_chan_eco meets its
+  0.30 ns skew target by 0.0003 ns, and the trial takes 0.05 ns of
+  spread for 0.31 mW. The setting stays at ``sg13g2_buf_8``.
+- Span buffers of ``sg13g2_buf_4`` as well (``cts(tap_buffer)``). Tree
+  stage: clock power at typical on placement estimates 4.50 mW against
+  5.43 mW (same estimate, release run), but the registers spread over
+  0.229 ns at slow and 0.101 ns at fast. Not routed.
+
+What limits the partition's power: the hung branches' spans and buffers
+(2.75 mW), which the balance needs, and each cheaper span read so far
+widened the routed spread that the 0.30 ns skew target allows. Power and
+skew have not been met together in three attempts: the first attempt's
+run met power (15.45 mW) and missed skew (0.335 ns), the second's and
+third's met skew (0.300 ns) and missed power (16.01 mW).
+
+The top's routing. The last violations of the second attempt's first
+route, and its 5 cells over capacity after repair, sat along the west
+edge of the arbiter output's fence. Read on this run's global-route
+database, the 20 um strips along the fence's west and north edges were
+0.81 and 0.73 full of cells, against 0.41 inside the fence and under
+0.05 from 80 to 160 um west of it. The 40 um strip along the west edge
+held 346 top-level gates whose every load is in the fence and 432 other
+top-level cells: the gates in front of the fence's registers are cells
+of the flat netlist that the fence does not hold, and the placer packs
+them against its edges. The fence can now take in the cells whose every
+load is its own, a number of levels deep, and grow west to hold them at its density
+(``floorplan(output_fanin)``, flow/top/floorplan.tcl; 0 keeps the fence
+and the floorplan database of this run byte for byte). The trial with
+two levels (1,309 more cells, a fence 275.9 um wide at 0.41):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial, two levels
+     - Release run
+   * - strips along the west and north edges, at placement
+     - 0.45, 0.39
+     - 0.81, 0.72
+   * - tree stage: registers' spread at slow, fast
+     - 0.241, 0.102 ns
+     - 0.184, 0.062 ns
+   * - global route after repair: setup at slow, hold at fast
+     - -0.026, +0.055 ns
+     - -0.796, +0.044 ns
+   * - hold buffers at global route
+     - 66
+     - 230
+   * - global wire, legalised half-perimeter
+     - 4.432 m, 3.415 m
+     - 4.586 m, 3.518 m
+   * - global cells over capacity after repair
+     - 15
+     - 5
+   * - detailed route: violations after iterations 0 to 3
+     - 9,526, 3,241, 3,159, 337
+     - 11,317, 6,079, 5,351, 1,990
+   * - detailed route: iterations to no violation
+     - 9
+     - 29
+   * - routed wire, vias
+     - 3.765 m, 214,044
+     - 3.907 m, 220,735 (second attempt's run)
+   * - route stage with its antenna round
+     - 50 min (18:10 to 18:59)
+     - 3 h 21 min to no violation (16:14 to 19:35); antenna rounds not
+       ended when the records were written
+
+The emptied strips moved the pile-up: the east edges of the southern
+crossing-bus stage's fence and of ``u_mux23``'s filled (0.66 and 0.87 of
+the strip at placement, against 0.09 and 0.46), and the 15 cells over
+capacity lie at the decoder pins on the east edge (8), the partitions'
+east-edge pins (5) and the south ports (2). The trial ran with 20 such
+cells let through (``route(repair_overflow)``). Both routes ran at 8
+threads on the same 15 cores, the release run's beside the partition's
+sign-off runs and the other trials for most of its time, so their times
+compare only roughly; their iterations compare exactly. The trial's
+detailed route reached no violation in 9 iterations where the release
+run's needed 29: the gates packed against the fence's edge, and not the
+amount of wire, made the top route slowly. The option
+stays off in the flow until the 15 cells over capacity and the wider
+tree spread are read, since the first breaks the flow's allowance of 10
+and the target of none. On the trial's routed database the extraction
+read setup -1.180 ns at slow before its routed ECO round, whose repairs
+brought their own reading to +0.036 ns and whose reroute started from
+1,488 violations and reached none in 8 iterations (the second attempt's
+run: 6,647 at the same point). The round had not ended, and the trial
+was not signed off, when these records were written.
 
 Second attempt: fixes by cause
 ==============================

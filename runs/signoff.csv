@@ -1,33 +1,33 @@
 name,figure,value
 rlt_chan,bench_frame_cycles,512
 rlt_chan,bench_llr_latency_cycles,8
-rlt_chan,cell_area_um2,506341
+rlt_chan,cell_area_um2,506103
 rlt_chan,core_area_um2,1.2957e+06
 rlt_chan,die_area_um2,1.31917e+06
 rlt_chan,excepted_endpoints,0
 rlt_chan,exceptions,4
-rlt_chan,hold_slack_ns,0.058085
+rlt_chan,hold_slack_ns,0.084916
 rlt_chan,period_ns,8.695
-rlt_chan,power_mw,14.574
-rlt_chan,setup_slack_ns,0.13174
+rlt_chan,power_mw,15.5392
+rlt_chan,setup_slack_ns,0.208868
 rlt_chan,synth_cells,18547
 rlt_chan,timed_endpoints,16091
-rlt_chan,wire_length_um,1.85675e+06
+rlt_chan,wire_length_um,2.04498e+06
 rlt_chan_eco,bench_frame_cycles,512
 rlt_chan_eco,bench_llr_latency_cycles,8
-rlt_chan_eco,cell_area_um2,506403
+rlt_chan_eco,cell_area_um2,506629
 rlt_chan_eco,core_area_um2,1.2957e+06
 rlt_chan_eco,die_area_um2,1.31917e+06
-rlt_chan_eco,eco_cell_share,0.000371396
+rlt_chan_eco,eco_cell_share,0.00162944
 rlt_chan_eco,excepted_endpoints,0
 rlt_chan_eco,exceptions,4
-rlt_chan_eco,hold_slack_ns,0.031542
+rlt_chan_eco,hold_slack_ns,0.053968
 rlt_chan_eco,period_ns,8.695
-rlt_chan_eco,power_mw,14.9822
-rlt_chan_eco,setup_slack_ns,0.027156
+rlt_chan_eco,power_mw,16.0084
+rlt_chan_eco,setup_slack_ns,0.099019
 rlt_chan_eco,synth_cells,18547
 rlt_chan_eco,timed_endpoints,16091
-rlt_chan_eco,wire_length_um,1.85678e+06
+rlt_chan_eco,wire_length_um,2.04561e+06
 rlt_top,bench_frame_cycles,512
 rlt_top,bench_llr_latency_cycles,8
 rlt_top,cell_area_um2,449278
