@@ -452,12 +452,11 @@ fill.
        ``floorplan(output_fanin)`` 2 and ``route(repair_overflow)`` 20
        (runs/release-1.2.rst)
      - rlt_top
-     - first detailed route with no violation after 9 iterations;
-       routed ECO round not ended when the records were written; not
-       signed off
-     - -0.026 (global route, after repair)
-     - -0.069
-     - 0.055 (fast, global route)
+     - GDS; ``signoff run --only timing``: SIGNOFF PARTIAL, clock skew
+       0.601 ns; the other sign-off groups not run
+     - 0.116
+     - 0
+     - 0.083 (fast)
      - 15 after repair (let through)
      -
      -

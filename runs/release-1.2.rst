@@ -197,8 +197,13 @@ and the target of none. On the trial's routed database the extraction
 read setup -1.180 ns at slow before its routed ECO round, whose repairs
 brought their own reading to +0.036 ns and whose reroute started from
 1,488 violations and reached none in 8 iterations (the second attempt's
-run: 6,647 at the same point). The round had not ended, and the trial
-was not signed off, when these records were written.
+run: 6,647 at the same point). The trial reached its GDS at 19:55 (the
+flow's final report: setup +0.036 ns at slow, hold +0.056 ns at fast, 79
+hold buffers), and ``signoff run signoff/rlt_top.toml --only timing`` on
+it, with its own ``--out`` (19:57 to 20:02), read setup +0.116 ns at
+slow, hold +0.083 ns at fast and a clock_skew_ns of 0.601, every clocks
+item passed (rlt_top in the first attempt's run: +0.005 ns, +0.049 ns
+and 0.628). No other sign-off group ran on it, and it had no update ECO.
 
 Second attempt: fixes by cause
 ==============================
