@@ -208,8 +208,9 @@ stood, and each fix changed the specification and the RTL.
      - serious
      - After each core reset the partition sends a marker read with the
        reserved tag 15 and drops every word until the marker's frame has
-       ended. ``u_retry`` uses tags 0 to 14, and the channel gives the tag
-       with every word.
+       ended, with a bound for a lost marker frame (interface, Resets).
+       ``u_retry`` uses tags 0 to 14, and the channel gives the tag with
+       every word.
      - ``reset_stale``
    * - 12
      - Pass 2 of a three-pass soft read ends at word 99. Words 0 to 99 have
@@ -238,8 +239,8 @@ stood, and each fix changed the specification and the RTL.
        pick an old count from another block group.
      - serious
      - The level's flags are cleared when the descriptor with the sweep's
-       first flag leaves the queue, whether its frame is processed, fails
-       or is lost.
+       first flag pops at word 0, even when its frame then fails, or is
+       reported lost.
      - ``sweep_stale``
    * - 15
      - ``rst_core_n`` falls just before a clock edge. State ahead of the
@@ -249,7 +250,8 @@ stood, and each fix changed the specification and the RTL.
      - serious
      - Every clk_core flop resets synchronously from a reset whose
        assertion is synchronized too. Only the flops behind the four
-       port handshake outputs clear asynchronously, and they feed no other
-       logic.
+       port handshake outputs and the copy of the register port's
+       acknowledge that crosses to clk_reg clear asynchronously, and each
+       drives only its port or the clk_reg synchronizer.
      - ``reset_phase``; reset structure check on both synthesized
        netlists (``make check-reset``)

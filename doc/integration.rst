@@ -406,8 +406,9 @@ rules that the chip must keep are:
    * - core out of reset
      - four clk_core edges after ``rst_core_n`` rises
    * - ``rst_core_n`` again
-     - not before every partition's marker frame (tag 15) has been
-       accepted, unless the channel sequencers are reset with it
+     - not before every partition's drop after the last reset has ended
+       (marker frame, tag 15), unless the channel sequencers are reset
+       with it
    * - clk_reg side out of reset
      - two clk_reg edges after ``rst_reg_n`` rises
    * - ``test_mode``
@@ -416,7 +417,18 @@ rules that the chip must keep are:
 ``chC_rd_ready``, ``chC_cmd_valid``, ``dec_llr_valid`` and
 ``dec_synd_ready`` fall as soon as ``rst_core_n`` falls. The offset
 table, the clk_reg side and the crossing bus keep their contents through
-a core reset, so ``bm_wdata_out`` keeps its two-cycle latency.
+a core reset, so ``bm_wdata_out`` keeps its two-cycle latency. Only
+``rst_reg_n`` clears the clk_reg side, its synchronizer of the core's
+acknowledge included, and the core's copy of that acknowledge clears as
+soon as ``rst_core_n`` falls, so a core reset in mid-access never disturbs
+the clk_reg side.
+
+After a core reset each partition drops the frames of reads sent before
+it, up to its marker frame. Without the marker's frame the drop ends with
+the fifth frame after the reset, or the fourth once four new commands have
+been sent. The partition then sends a second marker, and the descriptors
+still queued when its frame ends are reported lost (interface description,
+Resets).
 
 Scan
 ====

@@ -277,7 +277,9 @@ After each core reset a partition sends one marker command on its channel
 before any command of ``u_retry``. It is a one-pass soft read of block group
 0 at offset 0 with tag 15 (0x0000601F). The channel sequencer treats it as
 an ordinary read, and its frame marks the point after which the channel
-returns only frames of commands sent after the reset (see Resets).
+returns only frames of commands sent after the reset. The partition drops
+every frame up to the marker's frame, and Resets gives how the drop ends
+when the marker's frame is lost.
 
 Registers
 =========
@@ -347,13 +349,17 @@ rst_core_n; rst_reg_n alone changes no register.
      - [10:9] channel; [8:1] block group; [0] half. Byte ``j`` (bits
        ``8*j+7:8*j``) is the offset of level ``4*half + j``
 
+Bits that no field names read as 0, and writes to them have no effect.
+
 A write to CMD starts the operation when the channel is idle and sets its
 busy bit. STEP is sampled when an operation starts, and the channel's
 syndrome weight when its table build starts. The first soft read after a
 reset uses table slot 0, and every soft read, aborted or not, moves the
 channel to the other slot. A write without abort while the channel is busy is ignored and
 sets the overrun bit. A write with abort while busy stops the operation
-after the frames already issued; it is ignored while idle. The done bit is
+after the frames already issued, and it is ignored while idle. A command
+that ``u_retry`` is already presenting when the abort arrives still goes
+out, and the operation waits for its frame. The done bit is
 set when an operation ends, aborted or not. A read of CMD returns 0.
 
 RESULT is written when a sweep ends, aborted or not. Its valley field is 0
@@ -395,17 +401,21 @@ its east edge. Every output is driven by a register.
      - 
      - command from ``u_retry``; forwarded to ``ch_cmd`` through one
        register stage and pushed into the descriptor queue. Ready is low
-       while the queue is full or the forwarding register is occupied
+       while the queue is full or the forwarding register is occupied, and
+       while four sweep commands with the final flag have been accepted
+       whose valley searches have not started, and from a second marker
+       command until its frame has ended (see Resets)
    * - seq_frm_valid, seq_frm_tag[3:0]
      - out
      - 
-     - one-cycle pulse for every descriptor that leaves the queue, with its
-       tag: when its frame ends, or when it is lost (see Frame faults)
+     - one-cycle pulse with a descriptor's tag, once for every descriptor:
+       when its frame ends (five cycles after its last word is accepted),
+       or when it is lost (see Frame faults)
    * - seq_frm_error
      - out
      - 
-     - with ``seq_frm_valid``: the descriptor's frame failed; alone: a
-       frame that matched no descriptor has ended
+     - with ``seq_frm_valid``: the descriptor's frame failed or was lost;
+       alone: a frame that matched no descriptor has ended
    * - seq_res_valid, seq_res_level[2:0], seq_res_found, seq_res_valley[4:0]
      - out
      - 
@@ -438,9 +448,13 @@ its east edge. Every output is driven by a register.
 
 ``u_llrtab`` sends a new histogram request only after the answer to the
 previous one. The answer comes at least three cycles after the request, and
-``hst_data`` is 0 for an entry that is not written. ``seq_res_valley`` is 0
-when no valley was found. ``seq_cmd_ready`` is low for at least one cycle
-after every accepted command.
+``hst_data`` is 0 for an entry that is not written. ``hst_req`` and
+``tab_valid`` are taken from the third clk_core edge after ``rst_core_n``
+rises, and earlier pulses are lost. ``seq_res_valley`` is 0 when no valley
+was found. ``seq_cmd_ready`` is low for at least one cycle after every
+accepted command. The limit of four sweep commands with the final flag
+bounds the valley searches waiting in the partition, and ``u_retry``,
+which has at most one sweep in flight on a channel, never meets it.
 
 Where requests meet
 ===================
@@ -469,9 +483,13 @@ Where requests meet
        previous soft read did not use, and only when the channel is idle,
        so a load never meets a frame that uses its slot.
    * - The histogram port and a sweep's write
-     - The write goes first. A read of the entry being written in the same
-       cycle answers with the new count and its flag set. The valley search
-       has priority over the histogram port.
+     - A request answers with a count and a written flag taken at the same
+       moment, when the histogram SRAM is read. It therefore answers either
+       from before a frame's write (0 with the flag clear, for an entry of a
+       row that the sweep's first frame cleared) or from after it (the new
+       count with the flag set). Every request from cycle 5 on, counted
+       from the acceptance of the frame's last word, answers from after the
+       write. The valley search has priority over the histogram port.
    * - Two commands to one channel
      - The second is ignored while the first runs (overrun).
    * - Table builds for several channels
@@ -484,9 +502,8 @@ Frame faults
 The tag of word 0 selects the descriptor. The partition compares it with
 every descriptor in the queue.
 
-- A match pops the matching descriptor. Any older descriptors are lost:
-  they leave the queue, one ``seq_frm_valid`` with ``seq_frm_error`` each,
-  in queue order, within the next four cycles.
+- A match pops the matching descriptor at word 0. Any older descriptors
+  in the queue are lost at that moment.
 - A frame that matches no descriptor, or arrives with the queue empty, is
   discarded from word 0 and pops nothing: no plane access, no histogram
   entry and no LLR beat. ``seq_frm_error`` pulses alone when it ends.
@@ -496,24 +513,32 @@ every descriptor in the queue.
   Either fails: a sweep frame writes no histogram entry, and the last beat
   of a final pass carries ``dec_llr_last`` with ``dec_llr_error``.
 
+Every descriptor is reported once on ``seq_frm_valid``. A popped
+descriptor is reported when its frame ends. Lost descriptors are reported
+with ``seq_frm_error``, oldest first, one in each cycle that no frame end's
+report takes, starting one cycle after the word 0 that lost them is
+accepted and ending within four cycles.
+
 A soft read is all or nothing. Once a frame of a soft read fails, or the
 descriptor of one of its passes is lost, every later pass of that read is
 failed as well: its frame is matched and popped as usual, but discarded from
-word 0. This lasts until a descriptor with the final flag has left the
-queue, or until a descriptor with the first flag pops, whose frame is
+word 0. This lasts until a descriptor with the final flag pops or is
+lost, or until a descriptor with the first flag pops, whose frame is
 processed normally. ``u_retry`` then repeats the read from its first pass
 (see Retry sequencer in the specification), so planes that hold part of a
 failed read are written again before any LLR leaves.
 
 A sweep is not repeated. Its failed frame writes no histogram entry, and the
 next frame of the sweep is processed as a first frame. The level's written
-flags are cleared when a sweep's descriptor with the first flag leaves the
-queue, whether its frame is processed, fails or is lost, so no count of an
-earlier sweep can reach the valley search. A sweep frame processed as a
-first frame without the flag clears only its own entry's flag. A following
-frame sets its entry's flag when it ends correctly. The valley search runs
-when a sweep's descriptor with the final flag leaves the queue, in every
-case, so that ``u_retry`` always receives a result.
+flags are cleared when a sweep's descriptor with the first flag pops at
+word 0 or is reported lost, so that no count of an earlier sweep can reach
+the valley search. A sweep frame processed as a first frame without the
+flag clears only its own entry's flag. A following frame sets its entry's
+flag when it ends correctly. A clear never acts under a valley search of
+that level that has already been requested, and a search is requested for
+every sweep descriptor with the final flag, whether its frame is
+processed, fails or is lost, so that ``u_retry`` always receives a result
+(specification, Histogram and valley search).
 
 Each failed or lost descriptor and each frame that matched no descriptor
 pulses ``seq_frm_error`` once, sets the frame error bit and counts once in
@@ -538,26 +563,54 @@ decoder has not taken, and returns every core register to its reset value.
 The offset table, the register port's clk_reg side and ``u_bmpipe`` keep
 their contents, so ``bm_wdata_out`` keeps its two-cycle latency.
 
-The core's state is cleared synchronously, two clk_core edges after the
+The core's flops clear synchronously, at the third clk_core edge after the
 pin falls, so that a memory sees either a complete access or none. The
 flops that drive the four handshake outputs above are copies that are
-cleared at once and feed no other logic.
+cleared at once and feed no other logic. The core's acknowledge crosses to
+clk_reg through a copy that the core reset also clears at once with the
+pin, and the clk_reg side's synchronizer is cleared only by ``rst_reg_n``,
+so a core reset in mid-access never disturbs the clk_reg side.
 
-The channel sequencer can still hold reads that were sent before the
-reset. After the reset each partition first sends the marker command (see
-Command word) and drops every word until it has accepted a word with tag 15
-and the last-word flag, which ends the marker's frame. Frames that answer
-commands sent before the reset are dropped whole in this way, even one cut
-by the reset, and none is counted as a frame error. ``seq_cmd_ready`` rises
-once the marker command has been sent, so commands of ``u_retry`` can be
-queued meanwhile. ``rst_core_n`` must not fall again before the marker's
-frame has been accepted, unless the channel sequencers are reset with it,
-because an earlier marker's frame would end the drop while frames of reads
-sent between the two resets are still to come.
+The channel sequencer can still hold up to four reads that were sent
+before the reset. After the reset each partition first sends the marker
+command (see Command word) and drops every word until it has accepted the
+last word of a frame with tag 15, which ends the marker's frame. The
+marker's frame is at most the fifth frame to end after the reset, so
+frames that answer commands sent before the reset are dropped whole in
+this way, even one cut by the reset, and none is counted as a frame
+error. An extra frame with tag 15 also ends the drop, and frames of older
+reads can then answer new commands. Extra frames with other tags count among the five and can end
+the drop early in the same way. A marker's frame that arrives after the
+drop has ended is discarded and counted as a frame that matched no
+descriptor.
+
+Without the marker's frame the drop also ends at the last word of the
+fifth frame to end after the reset, or of the fourth once the channel has
+taken four commands sent after the marker. Either can happen only when the
+marker's frame was lost, because the channel sequencer could not have
+taken a fourth new command ahead of it. The partition then sends a second
+marker command and takes no command on ``seq_cmd`` until the second
+marker's frame has ended. Frames that arrive meanwhile are processed as
+usual, and the second marker's frame is dropped. When it ends, every
+descriptor still queued is reported lost, as a frame error, because its
+frame was among those dropped. A lost marker frame therefore costs at most
+four descriptors, each counted, and later commands run normally. Note
+that the drop lasts until one of these frames ends: after a lost marker
+frame, while the channel has taken fewer than four new commands and fewer
+than five frames have ended, the partition waits for more commands and
+answers none. If the second marker's frame is lost as well, the partition
+takes no further command until the next core reset.
+
+``seq_cmd_ready`` rises once the marker command has been sent, so commands
+of ``u_retry`` can be queued during the drop. ``rst_core_n`` must not fall
+again before the drop, and a second marker's frame if one was sent, have
+ended, unless the channel sequencers are reset with it, because an earlier
+marker's frame would end the new drop while frames of reads sent between
+the two resets are still to come.
 
 ``dec_llr_first``, ``dec_llr_last`` and ``dec_llr_error`` are 0 from the
-reset until the first beat is offered. ``dec_synd_ready`` rises on the first
-clk_core edge after the core leaves reset. ``chC_rd_ready`` rises within
+reset until the first beat is offered. ``dec_synd_ready`` rises at the
+fifth clk_core edge after the pin rises. ``chC_rd_ready`` rises within
 twelve cycles of the pin rising. A register request pending across the
 reset is carried out after it. The core carries out a request whenever its
 synchronized request is high and its acknowledge is low, and the reset

@@ -88,10 +88,12 @@ descriptor (operation, level, shift or pass, first and final flags, table
 slot and 4-bit tag) into a four-entry queue, because a channel sequencer can
 hold up to four reads. The channel returns each frame with its command's
 tag on every word. Word 0 of a frame pops the descriptor with the same tag,
-and any older descriptors are lost, so that a lost or extra frame costs
-only itself. A frame that matches no descriptor is discarded and pops
-nothing. A frame whose last-word flag does not come with word 255 fails.
-The interface description gives every fault case under Frame faults.
+and any older descriptors are lost, so that a lost frame, or an extra frame
+whose tag matches no queued descriptor, costs only itself. An extra frame
+that carries a queued descriptor's tag is taken as that descriptor's frame.
+A frame that matches no descriptor is discarded and pops nothing. A frame
+whose last-word flag does not come with word 255 fails. The interface
+description gives every fault case under Frame faults.
 
 A soft read succeeds only if all its passes do. After a failed pass the
 partition discards the read's remaining passes, and ``u_retry`` repeats
@@ -100,9 +102,16 @@ overwritten before any LLR leaves. A final pass that fails after its first
 beats have left ends its decoder frame with ``dec_llr_error``.
 
 After a core reset the partition sends a marker command with tag 15 ahead
-of every other command and drops all words up to the end of the marker's
-frame, so a frame of a read sent before the reset never answers a new
-command. The word after a last-word flag is word 0 of a new frame.
+of every other command, and drops all words up to the end of the marker's
+frame. A channel sequencer holds at most four reads, so the marker's frame
+is at most the fifth to end after the reset. The drop therefore also ends
+with the fifth frame, or with the fourth once the channel has taken four
+new commands. The partition then sends a second marker, and every
+descriptor still queued when its frame ends is lost. Frames of
+reads sent before the reset are dropped in this way unless an extra frame
+ends the drop early. The interface description gives the cost of a lost
+marker frame under Resets. The word after a last-word flag is word 0 of a
+new frame.
 
 Each descriptor's operation on a word is:
 
@@ -134,13 +143,12 @@ Each descriptor's operation on a word is:
 
 A sweep frame without the first flag is a following frame only when the
 last frame that popped a descriptor was a good sweep frame of the same level
-and the shift just below. Otherwise, for example after an abort, a discarded
+and the shift just below. Otherwise, for example after an abort, a failed
 frame or a reset, it is processed as a first frame that does not clear the
-level's flags, and its own entry is marked not written. The level's flags
-are cleared when the descriptor with the sweep's first flag leaves the
-queue, even when its frame fails or is lost. A one-pass soft read
-neither reads nor writes the planes, so plane 0 keeps a sweep's previous
-read.
+level's flags, and its own entry is marked not written. A frame that
+matched no descriptor changes nothing, since it pops none. A one-pass soft
+read neither reads nor writes the planes, so plane 0 keeps a sweep's
+previous read.
 
 Lane ``i`` of a word is bit ``i``. Its bin is held as bit ``i`` of plane 0
 (bin bit 0), plane 1 (bin bit 1) and plane 2 (bin bit 2), at the word's
@@ -156,8 +164,16 @@ the number of bits that flipped between the reads at shifts ``s-1`` and
 ``s``, which is the number of cells whose threshold lies between those two
 shifts. The count of one frame can reach 16,384.
 
-After the frame with the final flag of a sweep, the partition searches the
-level's row:
+The partition searches a level's row once for every sweep descriptor with
+the final flag. The search is requested when that descriptor's frame ends,
+after the frame's count, if any, has been written, or when the descriptor
+is reported lost (interface, Frame faults). Each request takes a copy of
+the level's 32 written flags at that moment, so that a later clear of the
+row by the next sweep's first descriptor, or of one entry by a frame
+processed as a first frame, never reaches a requested search. Searches run
+one at a time in the order requested, and up to four can wait behind the
+running one. Each final descriptor gives exactly one result on
+``seq_res_valid``, in request order. A search proceeds as follows:
 
 1. Entry ``s`` (1 to 30) is a candidate when entries ``s-1``, ``s`` and
    ``s+1`` are written. Its smoothed count is
@@ -207,7 +223,9 @@ arrived. An abort stops further commands, and the operation then ends as
 above without a search result.
 
 When the partition reports a failed frame of a soft read, ``u_retry``
-issues no further pass. Once every issued frame has been reported it
+issues no further pass. Passes handed to the partition up to and including
+the cycle of the report still go out, and the frame of each is discarded
+and counted as a frame error. Once every issued frame has been reported it
 repeats the read from pass 0 with the same table slot, at most three
 times, and then ends the operation. Its tags run from 0 to 14, because 15
 is the partition's marker.
@@ -217,8 +235,10 @@ LLR table builder
 
 A soft read of ``P`` passes on channel ``c`` and level ``L`` gets its own
 table, built before the first command is issued and loaded into the
-channel's next table slot (slots alternate per soft read). ``u_llrtab``
-reads the 32 entries of row ``L`` through the partition's histogram port.
+channel's next table slot (slots alternate per soft read). A repeat of the
+read after a failed pass uses the table built for the first attempt.
+``u_llrtab`` reads the 32 entries of row ``L`` through the partition's
+histogram port.
 With the kept valley ``v`` and the soft step ``d``:
 
 1. Pass ``k`` reads 1 for every interval ``s`` with
@@ -365,10 +385,12 @@ partitions receive the synchronized core reset. In the top's core units and
 in each partition a second two-stage synchronizer, without a clear, turns
 it into a synchronous reset for every clk_core flop. Only the flops behind
 ``chC_rd_ready``, ``chC_cmd_valid``, ``dec_llr_valid`` and
-``dec_synd_ready`` are cleared asynchronously, so that no port accepts a
+``dec_synd_ready``, and the copy of the register port's acknowledge that
+crosses to clk_reg, are cleared asynchronously, so that no port accepts a
 transfer once the pin has fallen. They are copies of internal flops and
-feed no other logic. The clk_reg side and the register port's
-synchronizers keep their asynchronous reset, since they drive no memory.
+drive only their port or, for the acknowledge, the clk_reg side's
+synchronizer. The clk_reg side and the register port's synchronizers keep
+their asynchronous reset, since they drive no memory.
 
 .. list-table::
    :header-rows: 1
@@ -393,10 +415,13 @@ shift mode cannot release a reset half way.
 
 The register port crosses to clk_core by a four-phase request and
 acknowledge through two-stage synchronizers, and the held address and data
-are sampled only after the synchronized request. Every crossing is bounded
-by a maximum delay of one core period. The crossing-bus stages have no
-functional reset, so the buffer manager's bus keeps its latency of two
-clk_core cycles through a reset of this block.
+are sampled only after the synchronized request. The core's acknowledge
+crosses through the copy above, and the clk_reg side's synchronizer is
+cleared only by ``rst_reg_n``, so a core reset in mid-access never
+disturbs the clk_reg side. Every crossing is bounded by a maximum delay of
+one core period. The crossing-bus stages have no functional reset, so the
+buffer manager's bus keeps its latency of two clk_core cycles through a
+reset of this block.
 
 Floorplan
 =========
@@ -540,7 +565,7 @@ pin loads the tree like two flops. A gate therefore costs about half a
 flop, and since every gated bank has at least 16 flops, each gate pays for
 itself once its bank holds in more than about one cycle in thirty. The
 partition's control state, counters, SRAM addresses and pipeline tags, in
-banks of at most eight flops (310 flops in all), stay on the free tree. So
+banks of at most eight flops (319 flops in all), stay on the free tree. So
 do the top's crossing-bus stages, since the bus has no valid and its two
 stages load every cycle.
 
@@ -565,10 +590,10 @@ stages load every cycle.
      - 481
      - the word, the write-backs, the lane groups, the map stage
    * - ``u_hist`` with ``u_valley``
-     - 9
-     - 502
-     - the written flags, the search stages, the answer and return
-       registers
+     - 10
+     - 670
+     - the written flags, the search requests' flag copies, the search
+       stages, the answer and return registers
    * - ``u_planes``
      - 3
      - 192
@@ -582,8 +607,8 @@ stages load every cycle.
      - 96
      - the four queue entries and the command data
 
-The partition has 41 gates over 3,462 of its 3,772 flops. The top has 42
-over 1,959 of its 2,515 flops, in the arbiter's output buffer and
+The partition has 42 gates over 3,630 of its 3,949 flops. The top has 42
+over 1,959 of its 2,516 flops, in the arbiter's output buffer and
 first-level muxes, the LLR table builder, the retry sequencer, the offset
 table's port and both clock domains of the register port.
 

@@ -74,6 +74,12 @@ module rlt_chan #(
   logic         lost_clear;
   logic         lost_search;
   logic [2:0]   lost_level;
+  logic         write_ahead;
+  logic         search_started;
+  logic         flush;
+  logic         marker_again;
+  logic         marker_wait;
+  logic         sent_four;
 
   logic         rd_slot;
   logic         rd_en;
@@ -156,7 +162,12 @@ module rlt_chan #(
     .final_queued  (final_queued),
     .lost_valid    (lost_valid),
     .lost_desc     (lost_desc),
-    .lost_take     (lost_take)
+    .lost_take     (lost_take),
+    .search_started (search_started),
+    .marker_again  (marker_again),
+    .marker_wait   (marker_wait),
+    .flush         (flush),
+    .sent_four     (sent_four)
   );
 
   rlt_ingress #(
@@ -215,6 +226,11 @@ module rlt_chan #(
     .lost_clear    (lost_clear),
     .lost_search   (lost_search),
     .lost_level    (lost_level),
+    .write_ahead   (write_ahead),
+    .sent_four     (sent_four),
+    .marker_again  (marker_again),
+    .marker_wait   (marker_wait),
+    .flush         (flush),
     .seq_frm_valid (seq_frm_valid),
     .seq_frm_tag   (seq_frm_tag),
     .seq_frm_error (seq_frm_error)
@@ -325,6 +341,8 @@ module rlt_chan #(
     .lost_clear     (lost_clear),
     .lost_search    (lost_search),
     .lost_level     (lost_level),
+    .write_ahead    (write_ahead),
+    .search_started (search_started),
     .hst_req        (hst_req),
     .hst_addr       (hst_addr),
     .hst_ack        (hst_ack),

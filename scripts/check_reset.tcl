@@ -13,15 +13,22 @@ set allowed {
   rlt_top  {u_rst_reg.stage?_q_reg}           clk_reg  {}             "synchronizer of rst_reg_n, asserted with the pin"
   rlt_top  {u_regs.*}                         clk_reg  {}             "register port's clk_reg side and its synchronizers, which drive no memory"
   rlt_top  {u_regs.u_req_sync.stage?_q_reg}   clk_core {}             "register port's request synchronizer, which drives no memory"
+  rlt_top  {u_regs.ack_copy_q_reg}            clk_core {}             "copy of the core's acknowledge for u_ack_sync, cleared as soon as rst_core_n falls"
   rlt_top  {u_arb.u_outbuf.valid_pin_q_reg}   clk_core dec_llr_valid  "copy that drops the beat as soon as rst_core_n falls"
   rlt_top  {u_llrtab.synd_ready_pin_q_reg}    clk_core dec_synd_ready "copy that drops ready as soon as rst_core_n falls"
   rlt_chan {u_ingress.ready_pin_q_reg}        clk_core ch_rd_ready    "copy that drops ready as soon as the reset falls"
   rlt_chan {u_fdq.cmd_valid_pin_q_reg}        clk_core ch_cmd_valid   "copy that drops the command as soon as the reset falls"
 }
 
-# clock ports by level, and the hardened blocks that a netlist may leave unlinked
-set clocks(rlt_top) {clk_core clk_reg}
-set clocks(rlt_chan) {clk_core}
+# Clock ports by level, each with the reset port of its domain, the ports
+# that only select a reset's test bypass, and the hardened blocks that a
+# netlist may leave unlinked. An asynchronous clear or preset must be reached
+# by the reset of the flop's own domain alone, and through synchronizers on
+# the flop's own clock.
+set domains(rlt_top) {clk_core rst_core_n clk_reg rst_reg_n}
+set domains(rlt_chan) {clk_core rst_core_n}
+set bypass(rlt_top) {test_mode}
+set bypass(rlt_chan) {test_mode}
 set blocks(rlt_top) {rlt_chan}
 set blocks(rlt_chan) {}
 
@@ -95,6 +102,60 @@ proc copy_loads {pin} {
   return [lsort -unique $ports]
 }
 
+# Reset ports behind an asynchronous pin, the clocks of the registers on the
+# way and any other source. get_fanin stops at a register's clock pin, so the
+# trace goes on from that register's asynchronous pins, which carry a reset
+# synchronizer's assertion.
+proc reset_sources {pin level} {
+  global async domains bypass
+  set ports {}
+  set clocks {}
+  set unknown {}
+  set passed {}
+  set pending [list $pin]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach start [get_fanin -to $current -flat -startpoints_only -trace_arcs all] {
+      set name [get_full_name $start]
+      if {[get_property $start is_port]} {
+        if {$name in [dict values $domains($level)]} {
+          lappend ports $name
+        } elseif {$name ni $bypass($level)} {
+          lappend unknown "port $name"
+        }
+        continue
+      }
+      if {[sta::pin_sim_logic_value $start] in {0 1}} continue
+
+      set inst [get_cells -of_objects $start]
+      set cell [get_property $inst ref_name]
+      set inputs {}
+      if {[dict exists $async $cell] && [get_property $start is_clock]} {
+        dict for {async_pin off} [dict get $async $cell] {
+          set input [get_pins -of_objects $inst -filter "lib_pin_name == $async_pin"]
+          if {[sta::pin_sim_logic_value $input] ne $off} {
+            lappend inputs $input
+          }
+        }
+      }
+      set register [get_full_name $inst]
+      if {![llength $inputs]} {
+        lappend unknown [expr {[get_property $start is_clock] ? "$register with no asynchronous clear" : "pin $name"}]
+        continue
+      }
+      if {$register in $passed} continue
+      lappend passed $register
+      set register_clocks [lmap object [get_property $start clocks] {get_full_name $object}]
+      if {![llength $register_clocks]} {
+        lappend unknown "$register on no clock"
+      }
+      lappend clocks {*}$register_clocks
+      lappend pending {*}$inputs
+    }
+  }
+  return [list [lsort -unique $ports] [lsort -unique $clocks] [lsort -unique $unknown]]
+}
+
 # levels are linked one after the other, the top first, whose netlist leaves
 # the partition as a black box
 foreach level $levels {
@@ -114,7 +175,7 @@ foreach level $levels {
   }
   result [expr {[llength $unlinked] ? "FAIL" : "PASS"}] "$level unlinked instances [llength $unlinked]" $unlinked
 
-  foreach clock $clocks($level) {
+  foreach clock [dict keys $domains($level)] {
     if {[llength [get_ports -quiet $clock]] != 1} {
       result FAIL "$level has no clock port $clock"
       continue
@@ -125,6 +186,8 @@ foreach level $levels {
   set flops 0
   set tied 0
   set forbidden {}
+  set crossing {}
+  set undetermined {}
   set matched [dict create]
   foreach inst [get_cells -hierarchical *] {
     set cell [get_property $inst ref_name]
@@ -144,6 +207,24 @@ foreach level $levels {
     set name [get_full_name $inst]
     set clock_pin [get_pins -of_objects $inst -filter "is_clock"]
     set clock [lsort -unique [lmap object [get_property $clock_pin clocks] {get_full_name $object}]]
+
+    foreach pin $driven {
+      lassign [reset_sources [get_pins -of_objects $inst -filter "lib_pin_name == $pin"] $level] ports clocks unknown
+      set head "$name $pin on [expr {$clock eq "" ? "no clock" : $clock}]"
+      if {![dict exists $domains($level) $clock]} {
+        lappend undetermined "$head, which has no reset domain"
+      } elseif {![llength $ports]} {
+        lappend undetermined "$head from no reset port[expr {[llength $unknown] ? ", only [join $unknown {, }]" : ""}]"
+      } elseif {[llength $unknown]} {
+        lappend undetermined "$head from [join [concat $ports $unknown] {, }]"
+      } else {
+        set other [lsearch -all -inline -exact -not $clocks $clock]
+        if {$ports ne [list [dict get $domains($level) $clock]] || [llength $other]} {
+          lappend crossing "$head from [join $ports {, }][expr {[llength $other] ? " through flops on [join $other {, }]" : ""}]"
+        }
+      }
+    }
+
     set entry ""
     foreach {entry_level pattern entry_clock port reason} $allowed {
       if {$entry_level eq $level && [string match $pattern $name] && $clock eq $entry_clock} {
@@ -183,6 +264,8 @@ foreach level $levels {
     }
   }
   result [expr {[llength $forbidden] ? "FAIL" : "PASS"}] "$level forbidden asynchronous resets [llength $forbidden]" $forbidden
+  result [expr {[llength $undetermined] ? "FAIL" : "PASS"}] "$level asynchronous pins of undetermined reset [llength $undetermined]" $undetermined
+  result [expr {[llength $crossing] ? "FAIL" : "PASS"}] "$level asynchronous pins reached from another domain [llength $crossing]" $crossing
 }
 
 puts [expr {$failed ? "FAIL" : "PASS"}]

@@ -95,7 +95,7 @@ load_ff = 10
 # register port crossing, four-phase request and acknowledge
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.core_ack_q_reg", "u_regs.held_req_q_reg", "u_regs.irq_q_reg"]
+from = ["u_regs.ack_copy_q_reg", "u_regs.held_req_q_reg", "u_regs.irq_q_reg"]
 reason = "request, acknowledge and interrupt cross through two-stage synchronizers"
 
 [[crossing]]
@@ -117,18 +117,6 @@ from = ["rst_core_n"]
 to = ["u_rst_core.stage1_q_reg", "u_rst_core.stage2_q_reg"]
 modes = ["func"]
 reason = "asynchronous assertion, release through two stages in clk_core"
-
-# The core reset also clears the clk_reg side's acknowledge synchronizer,
-# so that an acknowledge raised in the cycles before the core's synchronous
-# reset never reaches reg_ack. Its release changes no flop, because the
-# synchronizer's input, the core's acknowledge, is still held low by the
-# core's synchronous reset for two more clk_core edges.
-[[crossing]]
-scheme = "reset"
-from = ["u_rst_core.stage2_q_reg"]
-to = ["u_regs.u_ack_sync.stage1_q_reg", "u_regs.u_ack_sync.stage2_q_reg"]
-modes = ["func"]
-reason = "the core reset clears the acknowledge synchronizer at once and is released while its input is held low"
 
 [[crossing]]
 scheme = "reset"

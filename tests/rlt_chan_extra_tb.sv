@@ -8,10 +8,30 @@ module rlt_chan_extra_tb;
   // LLR of bin b is b in table slot 0
   localparam logic [31:0] BIN_TABLE = 32'h76543210;
 
+  localparam int HIST_LEVEL = 5;
+  localparam int HIST_SHIFT = 9;
+  localparam int CLEAR_LEVEL = 2;
+  localparam int OVERLAP_LEVEL = 1;
+  localparam int LOST_LEVEL = 3;
+  localparam int SINGLE_LEVEL = 6;
+  localparam int RESET_LEVEL = 4;
+
+  // cycles to wait for a histogram answer, a search result and the end of a
+  // sweep after a core reset
+  localparam int ANSWER_CYCLES = 200;
+  localparam int RESULT_CYCLES = 300;
+  localparam int RESYNC_CYCLES = 12000;
+
   typedef struct packed {
     logic [3:0] tag;
     logic       error;
   } report_t;
+
+  typedef struct packed {
+    logic [2:0] level;
+    logic       found;
+    logic [4:0] valley;
+  } result_t;
 
   real          period_ns = 8.695;
   string        test = "report_tag";
@@ -68,6 +88,23 @@ module rlt_chan_extra_tb;
   logic [255:0] beats [$];
   bit           beat_first [$];
   bit           beat_last [$];
+  result_t      results [$];
+  int           discards = 0;
+
+  // accepted words, by cycle
+  int           cycle = 0;
+  int           word_index = 0;
+  int           starts [$];
+  int           ends [$];
+  int           request_cycle = 0;
+  bit           reset_done = 0;
+  int           returned = 0;
+
+  // frames that the channel returns, one per command
+  logic [31:0]  plan_command [$];
+  logic [63:0]  plan_value [$];
+  int           plan_idle [$];
+  bit           plan_lost [$];
 
   rlt_chan dut (
     .clk_core       (clk_core),
@@ -133,11 +170,28 @@ module rlt_chan_extra_tb;
       issued.push_back(ch_cmd_data);
     if (rst_core_n && seq_frm_valid)
       reports.push_back('{seq_frm_tag, seq_frm_error});
+    if (rst_core_n && seq_frm_error && !seq_frm_valid)
+      discards = discards + 1;
+    if (rst_core_n && seq_res_valid)
+      results.push_back('{seq_res_level, seq_res_found, seq_res_valley});
     if (rst_core_n && llr_valid && llr_ready) begin
       beats.push_back(llr_data);
       beat_first.push_back(llr_first);
       beat_last.push_back(llr_last);
     end
+    if (ch_rd_valid && ch_rd_ready) begin
+      if (word_index == 0)
+        starts.push_back(cycle);
+      if (ch_rd_last) begin
+        ends.push_back(cycle);
+        word_index = 0;
+      end else begin
+        word_index = word_index + 1;
+      end
+    end
+    if (hst_req)
+      request_cycle = cycle;
+    cycle = cycle + 1;
   end
 
   // ready pins change on rising edges only, so a ready seen on a falling
@@ -164,7 +218,8 @@ module rlt_chan_extra_tb;
     repeat (4) @(negedge clk_core);
   endtask
 
-  task automatic frame(input logic [3:0] tag, input int words, input logic [63:0] value);
+  task automatic frame(input logic [3:0] tag, input int words, input logic [63:0] value,
+                       input int idle = 12);
     for (int w = 0; w < words; w++) begin
       @(negedge clk_core);
       ch_rd_valid = 1;
@@ -177,7 +232,7 @@ module rlt_chan_extra_tb;
     @(negedge clk_core);
     ch_rd_valid = 0;
     ch_rd_last = 0;
-    repeat (12) @(negedge clk_core);
+    repeat (idle) @(negedge clk_core);
   endtask
 
   task automatic load_table(input bit slot, input logic [31:0] value);
@@ -226,11 +281,19 @@ module rlt_chan_extra_tb;
     end
   endtask
 
-  // reset, then the marker's frame ends the drop
-  task automatic start();
+  // the pin falls between edges, so a word offered on a falling edge never
+  // sees ready fall under it
+  task automatic core_reset();
+    @(posedge clk_core);
+    #(period_ns / 4.0);
     rst_core_n = 0;
     repeat (6) @(negedge clk_core);
     rst_core_n = 1;
+  endtask
+
+  // reset, then the marker's frame ends the drop
+  task automatic start();
+    core_reset();
     ch_cmd_ready = 1;
     repeat (8) @(negedge clk_core);
     if (issued.size() != 1 || issued[0] != MARKER)
@@ -247,6 +310,360 @@ module rlt_chan_extra_tb;
       foreach (sent[n])
         if (issued[n] != sent[n])
           error($sformatf("command %08h forwarded, %08h sent", issued[n], sent[n]));
+  endtask
+
+  // nothing left unchecked, then a clean slate for the next case
+  task automatic close_case();
+    check_issued();
+    if (reports.size() != 0)
+      error($sformatf("%0d reports left over", reports.size()));
+    if (beats.size() != 0)
+      error($sformatf("%0d beats left over", beats.size()));
+    if (results.size() != 0)
+      error($sformatf("%0d results left over, the first of level %0d", results.size(),
+                      results[0].level));
+    if (discards != 0)
+      error($sformatf("%0d frames discarded", discards));
+    sent.delete();
+    issued.delete();
+    reports.delete();
+    beats.delete();
+    beat_first.delete();
+    beat_last.delete();
+    results.delete();
+    discards = 0;
+    starts.delete();
+    ends.delete();
+    word_index = 0;
+  endtask
+
+  // valley search as the specification states it, on a row of counts
+  function automatic result_t expected_result(input int level, input int counts [32],
+                                              input bit marks [32]);
+    int smooth;
+    int best;
+    int valley;
+    int lowest;
+    int highest;
+    bit any;
+    any = 0;
+    for (int s = 1; s <= 30; s++) begin
+      if (marks[s - 1] && marks[s] && marks[s + 1]) begin
+        smooth = counts[s - 1] + 2 * counts[s] + counts[s + 1];
+        if (!any || smooth < best) begin
+          best = smooth;
+          valley = s;
+        end
+        if (!any)
+          lowest = s;
+        highest = s;
+        any = 1;
+      end
+    end
+    if (any && valley != lowest && valley != highest)
+      return '{3'(level), 1'b1, 5'(valley)};
+    return '{3'(level), 1'b0, 5'd0};
+  endfunction
+
+  task automatic wait_results(input int count, input int cycles);
+    int waited;
+    waited = 0;
+    while (results.size() < count && waited < cycles) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+  endtask
+
+  // a lost descriptor's report can come ahead of the frame end of an older one
+  task automatic take_report(input logic [3:0] tag, output bit found, output bit failed);
+    found = 0;
+    failed = 0;
+    foreach (reports[n]) begin
+      if (!found && reports[n].tag == tag) begin
+        found = 1;
+        failed = reports[n].error;
+        reports.delete(n);
+        break;
+      end
+    end
+    if (!found)
+      error($sformatf("no report of tag %0d", tag));
+  endtask
+
+  task automatic expect_result(input result_t want);
+    result_t got;
+    if (results.size() == 0) begin
+      error($sformatf("no result of level %0d", want.level));
+      return;
+    end
+    got = results.pop_front();
+    if (got != want)
+      error({$sformatf("result of level %0d found %0b valley %0d", got.level, got.found,
+                       got.valley),
+             $sformatf(", expected level %0d found %0b valley %0d", want.level, want.found,
+                       want.valley)});
+  endtask
+
+  function automatic logic [63:0] flip(input logic [63:0] value, input int lanes);
+    return value ^ ((lanes >= 64) ? '1 : ((64'd1 << lanes) - 64'd1));
+  endfunction
+
+  task automatic clear_plan();
+    plan_command.delete();
+    plan_value.delete();
+    plan_idle.delete();
+    plan_lost.delete();
+  endtask
+
+  // a sweep whose every word flips bumps[s] more lanes at shift s than at
+  // shift s-1, so the count of entry s is 256 * bumps[s]
+  task automatic plan_sweep(input int level, input int first_shift, input int last_shift,
+                            input int bumps [32], inout int tag, output int counts [32],
+                            output bit marks [32]);
+    logic [63:0] value;
+    value = '0;
+    for (int s = 0; s < 32; s++) begin
+      counts[s] = 0;
+      marks[s] = 0;
+    end
+    for (int s = first_shift; s <= last_shift; s++) begin
+      if (s != first_shift) begin
+        value = flip(value, bumps[s]);
+        counts[s] = 256 * bumps[s];
+        marks[s] = 1;
+      end
+      plan_command.push_back(descriptor(4'(tag), 0, level, s, s == first_shift, s == last_shift));
+      plan_value.push_back(value);
+      plan_idle.push_back(0);
+      plan_lost.push_back(0);
+      tag = (tag + 1) % 15;
+    end
+  endtask
+
+  // u_retry and the channel side by side; a frame follows its command
+  task automatic run_plan();
+    fork
+      foreach (plan_command[n])
+        command(plan_command[n]);
+      for (int n = 0; n < plan_command.size(); n++) begin
+        while (issued.size() <= n)
+          @(negedge clk_core);
+        if (!plan_lost[n])
+          frame(plan_command[n][3:0], 256, plan_value[n], plan_idle[n]);
+      end
+    join
+    repeat (12) @(negedge clk_core);
+  endtask
+
+  task automatic histogram_read(input logic [7:0] address, output logic [15:0] data,
+                                output bit written);
+    int waited;
+    hst_req = 1;
+    hst_addr = address;
+    @(negedge clk_core);
+    hst_req = 0;
+    waited = 0;
+    while (!hst_ack && waited < ANSWER_CYCLES) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+    data = hst_data;
+    written = hst_written;
+    if (!hst_ack)
+      error($sformatf("no answer to the histogram request of entry %02h", address));
+    else if (cycle - 1 - request_cycle < 3)
+      error($sformatf("histogram answer %0d cycles after the request", cycle - 1 - request_cycle));
+    @(negedge clk_core);
+  endtask
+
+  // the last word is offered to a ready port, so it is taken on the next
+  // rising edge, which is offset 0
+  task automatic read_after_last(input int offset, input logic [7:0] address,
+                                 output logic [15:0] data, output bit written);
+    do begin
+      @(negedge clk_core);
+      #(period_ns / 4.0);
+    end while (!(ch_rd_valid && ch_rd_last && ch_rd_ready));
+    repeat (offset) @(negedge clk_core);
+    histogram_read(address, data, written);
+  endtask
+
+  // a sweep with a valley, one or two sweeps of one lost frame and a sweep
+  // of one frame, whose word 0 comes idle cycles after the first sweep's
+  // last word and loses the frames in between
+  task automatic overlap_case(input int idle, input int lost);
+    int bumps [32];
+    int counts [32];
+    bit marks [32];
+    int tag;
+    result_t want [int];
+    int gap;
+    bit found;
+    bit failed;
+    start();
+    clear_plan();
+    tag = 0;
+    bumps = '{11: 20, 12: 12, 13: 6, 14: 3, 15: 5, 16: 14, default: 0};
+    plan_sweep(OVERLAP_LEVEL, 10, 16, bumps, tag, counts, marks);
+    plan_idle[plan_idle.size() - 1] = idle;
+    want[plan_command[$][3:0]] = expected_result(OVERLAP_LEVEL, counts, marks);
+    for (int n = 0; n < lost; n++) begin
+      plan_sweep(LOST_LEVEL + n, 20, 20, bumps, tag, counts, marks);
+      plan_lost[plan_lost.size() - 1] = 1;
+      want[plan_command[$][3:0]] = expected_result(LOST_LEVEL + n, counts, marks);
+    end
+    plan_sweep(SINGLE_LEVEL, 5, 5, bumps, tag, counts, marks);
+    plan_idle[plan_idle.size() - 1] = 12;
+    want[plan_command[$][3:0]] = expected_result(SINGLE_LEVEL, counts, marks);
+    run_plan();
+    wait_results(want.size(), RESULT_CYCLES);
+    gap = (ends.size() >= 2) ? starts[starts.size() - 1] - ends[ends.size() - 2] : -1;
+    $display("idle %0d, %0d lost: word 0 taken %0d cycles after the last word of the range",
+             idle, lost, gap);
+
+    // results in the order in which the final descriptors were reported
+    foreach (reports[n])
+      if (want.exists(reports[n].tag))
+        expect_result(want[reports[n].tag]);
+    foreach (plan_command[n]) begin
+      take_report(plan_command[n][3:0], found, failed);
+      if (found && failed != plan_lost[n])
+        error($sformatf("report of tag %0d error %0b, expected error %0b", plan_command[n][3:0],
+                        failed, plan_lost[n]));
+    end
+    close_case();
+  endtask
+
+  // the channel still holds old_frames reads at a core reset, the first of
+  // them cut by the reset if cut is set, and then loses the marker's frame
+  task automatic marker_case(input int old_frames, input bit cut);
+    logic [63:0] value;
+    int waited;
+    int failed;
+    int ended;
+    int reset_cycle;
+    int ends_before;
+    int next;
+    int markers;
+    string name;
+    bit found;
+    bit lost;
+    name = $sformatf("%0d old frames", old_frames);
+    if (cut)
+      name = {name, ", the first cut"};
+    reset_done = 0;
+    start();
+    for (int n = 0; n < old_frames; n++)
+      command(descriptor(4'(n), 0, RESET_LEVEL, 20 + n, n == 0, 0));
+    await_issued();
+    close_case();
+    returned = 0;
+    fork
+      // the sequencer returns its reads in order and takes the marker's turn
+      // without a frame
+      begin
+        while (!cut && !reset_done)
+          @(negedge clk_core);
+        for (int n = 0; n < old_frames; n++) begin
+          frame(4'(n), 256, {16{4'(n)}});
+          returned = returned + 1;
+        end
+        while (issued.size() == 0)
+          @(negedge clk_core);
+        returned = returned + 1;
+
+        // every later command gets its frame, a second marker's included
+        value = '0;
+        next = 1;
+        for (int n = 0; n < 6; n++) begin
+          while (issued.size() <= next)
+            @(negedge clk_core);
+          while (issued[next] == MARKER) begin
+            frame(MARKER_TAG, 256, '0);
+            returned = returned + 1;
+            next = next + 1;
+            while (issued.size() <= next)
+              @(negedge clk_core);
+          end
+          value = flip(value, 7 + 3 * n);
+          frame(issued[next][3:0], 256, value);
+          returned = returned + 1;
+          next = next + 1;
+        end
+      end
+
+      // it holds four reads at most
+      forever begin
+        ch_cmd_ready = old_frames + issued.size() - returned < 4;
+        @(negedge clk_core);
+      end
+
+      begin
+        while (!reset_done)
+          @(negedge clk_core);
+        for (int n = 0; n < 6; n++)
+          command(descriptor(4'(n), 0, RESET_LEVEL, 10 + n, n == 0, n == 5));
+      end
+    join_none
+
+    if (cut)
+      while (word_index < 100)
+        @(negedge clk_core);
+    core_reset();
+    reset_done = 1;
+    reset_cycle = cycle;
+    ends_before = ends.size();
+    waited = 0;
+    while ((results.size() == 0 || reports.size() < 6) && waited < RESYNC_CYCLES) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+    repeat (20) @(negedge clk_core);
+    disable fork;
+    ch_rd_valid = 0;
+    ch_rd_last = 0;
+    seq_cmd_valid = 0;
+    ch_cmd_ready = 1;
+
+    failed = discards;
+    foreach (reports[n])
+      failed = failed + reports[n].error;
+    $display("%s: %0d of 6 commands taken, %0d frames ended, the last %0d cycles after the reset",
+             name, sent.size(), ends.size() - ends_before,
+             (ends.size() > ends_before) ? ends[ends.size() - 1] - reset_cycle : 0);
+    $display("%s: %0d reports, %0d failed, %0d results", name, reports.size(), failed,
+             results.size());
+    if (results.size() == 0)
+      error($sformatf("%s: no sweep result within %0d cycles of the reset", name, RESYNC_CYCLES));
+    else if (results.size() > 1 || results[0].level != RESET_LEVEL)
+      error($sformatf("%s: %0d results, the first of level %0d", name, results.size(),
+                      results[0].level));
+    if (failed > 5)
+      error($sformatf("%s: %0d failed frames after the reset", name, failed));
+
+    // frames that end after the fifth frame end since the reset are kept
+    for (int n = 0; n < 6; n++) begin
+      ended = old_frames + n + 1;
+      take_report(4'(n), found, lost);
+      if (found && lost && ended > 5)
+        error($sformatf("%s: frame of tag %0d lost, frame end %0d after the reset", name, n,
+                        ended));
+    end
+    // one marker after the reset, and a second once the first one's frame
+    // is known to be lost
+    markers = 0;
+    foreach (issued[n])
+      if (issued[n] == MARKER)
+        markers = markers + 1;
+    if (issued.size() == 0 || issued[0] != MARKER)
+      error("no marker command after the reset");
+    else if (markers != 2)
+      error($sformatf("%s: %0d marker commands after the reset, expected 2", name, markers));
+    issued = issued.find(command) with (command != MARKER);
+    reports.delete();
+    results.delete();
+    discards = 0;
+    close_case();
   endtask
 
   initial begin
@@ -303,14 +720,119 @@ module rlt_chan_extra_tb;
         expect_report(10, 0);
       end
 
+      // a read in each cycle around a sweep's write of the entry answers the
+      // new count with its flag or 0 without it, and a later read never an
+      // earlier state
+      "hist_meet": begin
+        int counts [32];
+        bit marks [32];
+        int count;
+        int first_new;
+        logic [7:0] address;
+        logic [15:0] data;
+        bit written;
+        first_new = -1;
+        address = {3'(HIST_LEVEL), 5'(HIST_SHIFT)};
+        for (int offset = 0; offset <= 8; offset++) begin
+          start();
+          count = 256 * (3 * offset + 5);
+          counts = '{default: 0};
+          marks = '{default: 0};
+          counts[HIST_SHIFT] = count;
+          marks[HIST_SHIFT] = 1;
+          command(descriptor(0, 0, HIST_LEVEL, HIST_SHIFT - 1, 1, 0));
+          command(descriptor(1, 0, HIST_LEVEL, HIST_SHIFT, 0, 1));
+          await_issued();
+          frame(0, 256, '0);
+          fork
+            frame(1, 256, flip('0, 3 * offset + 5));
+            read_after_last(offset, address, data, written);
+          join
+          if (request_cycle - ends[$] != offset)
+            error($sformatf("request %0d cycles after the last word, intended %0d",
+                            request_cycle - ends[$], offset));
+          $display("offset %0d: written %0b count %0d", offset, written, data);
+          if (written && data == 16'(count)) begin
+            if (first_new < 0)
+              first_new = offset;
+          end else if (written || data != 0) begin
+            error($sformatf("offset %0d answered count %0d written %0b, new count %0d",
+                            offset, data, written, count));
+          end else if (first_new >= 0) begin
+            error($sformatf("offset %0d answered 0 written 0, offset %0d the new count",
+                            offset, first_new));
+          end
+          repeat (60) @(negedge clk_core);
+          histogram_read(address, data, written);
+          if (!written || data != 16'(count))
+            error($sformatf("count %0d written %0b after the sweep, expected %0d written 1",
+                            data, written, count));
+          wait_results(1, RESULT_CYCLES);
+          expect_result(expected_result(HIST_LEVEL, counts, marks));
+          expect_report(0, 0);
+          expect_report(1, 0);
+          close_case();
+        end
+        if (first_new < 0)
+          error("the new count was not answered at any offset");
+        else
+          $display("new count answered from offset %0d", first_new);
+      end
+
+      // the next sweep of the level follows a sweep with a valley at full
+      // rate, so its first word 0 arrives while the search runs
+      "clear_search": begin
+        int bumps [32];
+        int counts [32];
+        bit marks [32];
+        int tag;
+        result_t want [$];
+        tag = 0;
+        clear_plan();
+        bumps = '{default: 0};
+        for (int s = 7; s <= 26; s++)
+          bumps[s] = 3 + (s - 15) * (s - 15) / 4;
+        plan_sweep(CLEAR_LEVEL, 6, 26, bumps, tag, counts, marks);
+        want.push_back(expected_result(CLEAR_LEVEL, counts, marks));
+        bumps[1] = 20;
+        bumps[2] = 9;
+        bumps[3] = 30;
+        plan_sweep(CLEAR_LEVEL, 0, 3, bumps, tag, counts, marks);
+        plan_idle[plan_idle.size() - 1] = 12;
+        want.push_back(expected_result(CLEAR_LEVEL, counts, marks));
+        run_plan();
+        wait_results(2, RESULT_CYCLES);
+        if (ends.size() >= 5)
+          $display("word 0 of the second sweep taken %0d cycles after the first sweep's last word",
+                   starts[starts.size() - 4] - ends[ends.size() - 5]);
+        foreach (want[n])
+          expect_result(want[n]);
+        foreach (plan_command[n])
+          expect_report(plan_command[n][3:0], 0);
+      end
+
+      // final descriptors leave the queue at every distance over the search
+      // of the one before
+      "search_overlap": begin
+        int idles [5] = '{0, 10, 20, 30, 43};
+        for (int idle = 0; idle <= 43; idle++)
+          overlap_case(idle, 1);
+        foreach (idles[n])
+          overlap_case(idles[n], 2);
+      end
+
+      // the marker's frame is lost behind the frames of up to four reads
+      // sent before the reset
+      "lost_marker": begin
+        for (int old_frames = 0; old_frames <= 4; old_frames++)
+          marker_case(old_frames, 0);
+        marker_case(3, 1);
+      end
+
       default: error($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(negedge clk_core);
-    check_issued();
-    if (reports.size() != 0)
-      error($sformatf("%0d reports left over", reports.size()));
-    if (beats.size() != 0)
-      error($sformatf("%0d beats left over", beats.size()));
+    close_case();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -319,8 +841,18 @@ module rlt_chan_extra_tb;
   end
 
   initial begin
-    #200000;
-    $display("BENCH FAIL: watchdog in %s", test);
+    string name;
+    realtime limit;
+    name = "report_tag";
+    void'($value$plusargs("test=%s", name));
+    case (name)
+      "hist_meet", "clear_search": limit = 500us;
+      "search_overlap": limit = 4ms;
+      "lost_marker": limit = 2ms;
+      default: limit = 200us;
+    endcase
+    #limit;
+    $display("BENCH FAIL: watchdog in %s", name);
     $finish;
   end
 

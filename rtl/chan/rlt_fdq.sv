@@ -24,7 +24,12 @@ module rlt_fdq (
 
   output logic        lost_valid,
   output logic [15:0] lost_desc,
-  input  logic        lost_take
+  input  logic        lost_take,
+  input  logic        search_started,
+  input  logic        marker_again,
+  input  logic        marker_wait,
+  input  logic        flush,
+  output logic        sent_four
 );
 
   localparam logic [31:0] MARKER = 32'h0000601F;
@@ -39,6 +44,10 @@ module rlt_fdq (
   logic [1:0]  read_ptr_q;
   logic [2:0]  count_q;
   logic [3:0]  lost_q;
+  logic [2:0]  finals_q;
+  logic [2:0]  finals_d;
+  logic        final_push;
+  logic [2:0]  sent_q;
 
   logic        push;
   logic        forward_free;
@@ -58,20 +67,26 @@ module rlt_fdq (
   logic [2:0]  count_left;
   logic        cmd_data_load;
   logic        cmd_data_clk;
+  logic        again_q;
+  logic        load_marker;
 
   assign push = seq_cmd_valid & ready_q;
 
   // forwarding register, which holds the marker from reset until the
-  // channel takes it
+  // channel takes it. a second marker, after the first one's frame was
+  // lost, is loaded once the register is free.
   assign forward_free = ~cmd_valid_q | ch_cmd_ready;
-  assign cmd_valid_d = push | ~forward_free | (marker_q & ~cmd_valid_q);
+  assign load_marker = again_q & forward_free & ~push;
+  assign cmd_valid_d = push | ~forward_free | (marker_q & ~cmd_valid_q) | load_marker;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       marker_q <= 1'b1;
+      again_q <= 1'b0;
       cmd_valid_q <= 1'b0;
     end else begin
-      marker_q <= marker_q & ~(cmd_valid_q & ch_cmd_ready);
+      marker_q <= load_marker | (marker_q & ~(cmd_valid_q & ch_cmd_ready));
+      again_q <= marker_again | (again_q & ~load_marker);
       cmd_valid_q <= cmd_valid_d;
     end
   end
@@ -88,7 +103,7 @@ module rlt_fdq (
   end
 
   // the gate also opens in reset, which loads the marker
-  assign cmd_data_load = ~srst_n | push;
+  assign cmd_data_load = ~srst_n | push | load_marker;
 
   rlt_clkgate u_cmd_data_gate (
     .clk     (clk),
@@ -98,16 +113,43 @@ module rlt_fdq (
   );
 
   always_ff @(posedge cmd_data_clk) begin
-    if (!srst_n) begin
+    if (!srst_n || load_marker) begin
       cmd_data_q <= MARKER;
     end else if (push) begin
       cmd_data_q <= seq_cmd_data;
     end
   end
 
+  // commands the channel has taken since the marker, up to four
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      sent_q <= 3'd0;
+    end else if (~marker_q & cmd_valid_q & ch_cmd_ready & (sent_q != 3'd4)) begin
+      sent_q <= sent_q + 3'd1;
+    end
+  end
+
+  assign sent_four = sent_q == 3'd4;
+
+  // sweeps' final commands accepted whose valley search has not started.
+  // four at most, which bounds the searches waiting in the histogram.
+  assign final_push = push & ~seq_cmd_data[4] & seq_cmd_data[14];
+  assign finals_d = finals_q + {2'd0, final_push} - {2'd0, search_started};
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      finals_q <= 3'd0;
+    end else begin
+      finals_q <= finals_d;
+    end
+  end
+
   // ready drops for one cycle after every accepted command, and stays low
-  // while a lost entry waits to be reported, since a push could overwrite it
-  assign ready_state = ~marker_q & (kept != 3'd4) & (lost_d == 4'd0);
+  // while a lost entry waits to be reported, since a push could overwrite
+  // it, and until a second marker's frame has ended, which loses every
+  // entry queued ahead of it
+  assign ready_state = ~marker_q & (kept != 3'd4) & (lost_d == 4'd0) & (finals_d != 3'd4)
+                     & ~marker_again & ~again_q & ~marker_wait;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -180,13 +222,14 @@ module rlt_fdq (
     end
   end
 
-  // the match pops itself and every older entry
+  // the match pops itself and every older entry. a flush, when the drop
+  // after a reset ends without the marker's frame, loses every entry.
   always_comb begin
     found_desc = 16'd0;
     lost_end = 1'b0;
     lost_fail = 1'b0;
-    count_left = (hit == 4'd0) ? count_q : 3'd0;
-    read_ptr_d = read_ptr_q;
+    count_left = ((hit == 4'd0) & ~flush) ? count_q : 3'd0;
+    read_ptr_d = flush ? write_ptr : read_ptr_q;
     for (int r = 0; r < 4; r++) begin
       found_desc = found_desc | ({16{pick[r]}} & ordered[r]);
       lost_end = lost_end | (pick[r] & ahead_end[r]);
@@ -200,8 +243,8 @@ module rlt_fdq (
 
   always_comb begin
     lost_new = 4'd0;
-    for (int r = 0; r < 3; r++) begin
-      if ((pick >> (r + 1)) != 4'd0) begin
+    for (int r = 0; r < 4; r++) begin
+      if (((pick >> (r + 1)) != 4'd0) | (flush & (3'(r) < count_q))) begin
         lost_new[slot[r]] = 1'b1;
       end
     end

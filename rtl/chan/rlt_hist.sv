@@ -16,6 +16,8 @@ module rlt_hist (
   input  logic        lost_clear,
   input  logic        lost_search,
   input  logic [2:0]  lost_level,
+  input  logic        write_ahead,
+  output logic        search_started,
 
   input  logic        hst_req,
   input  logic [7:0]  hst_addr,
@@ -35,6 +37,7 @@ module rlt_hist (
   logic         write_q;
   logic [7:0]   write_addr_q;
   logic [255:0] written_q;
+  logic [255:0] written_d;
   logic [7:0]   entry_addr;
   logic [7:0]   row_clear;
   logic         written_load;
@@ -54,10 +57,10 @@ module rlt_hist (
   logic         issue_port_q;
   logic         read_search_q;
   logic         read_port_q;
-  logic [7:0]   read_addr_q;
+  logic         read_written_q;
   logic         back_search_q;
   logic         back_port_q;
-  logic [7:0]   back_addr_q;
+  logic         back_written_q;
 
   logic         search_req;
   logic [7:0]   search_addr;
@@ -65,8 +68,28 @@ module rlt_hist (
   logic         port_issue;
   logic         back_written;
   logic [15:0]  back_count;
+  logic         search_busy;
   logic         search_start;
   logic [2:0]   search_level;
+  logic [31:0]  search_flags;
+  logic [31:0]  c4_flags;
+  logic [31:0]  lost_flags;
+  logic [2:0]   run_level_q;
+  logic [31:0]  run_flags_q;
+  logic [2:0]   wait_level_q [4];
+  logic [31:0]  wait_flags_q [4];
+  logic [1:0]   wait_head_q;
+  logic [2:0]   wait_count_q;
+  logic [2:0]   wait_count_d;
+  logic         from_wait;
+  logic         push_lost;
+  logic         push_c4;
+  logic [1:0]   push_lost_slot;
+  logic [1:0]   push_c4_slot;
+  logic [31:0]  write_bit;
+  logic [31:0]  unmark_bit;
+  logic         copy_load;
+  logic         copy_clk;
 
   logic         ack_q;
   logic [15:0]  data_q;
@@ -128,17 +151,22 @@ module rlt_hist (
     .gclk    (written_clk)
   );
 
+  always_comb begin
+    written_d = written_q;
+    for (int a = 0; a < 256; a++) begin
+      if (row_clear[a >> 5] | (c4_unmark & (entry_addr == 8'(a)))) begin
+        written_d[a] = 1'b0;
+      end else if (write_q & (write_addr_q == 8'(a))) begin
+        written_d[a] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge written_clk) begin
     if (!srst_n) begin
       written_q <= '0;
     end else begin
-      for (int a = 0; a < 256; a++) begin
-        if (row_clear[a >> 5] | (c4_unmark & (entry_addr == 8'(a)))) begin
-          written_q[a] <= 1'b0;
-        end else if (write_q & (write_addr_q == 8'(a))) begin
-          written_q[a] <= 1'b1;
-        end
-      end
+      written_q <= written_d;
     end
   end
 
@@ -157,8 +185,10 @@ module rlt_hist (
     end
   end
 
-  // one access per cycle: write, then valley search, then the read port
-  assign search_issue = ~write_q & search_req;
+  // one access per cycle: write, then valley search, then the read port. a
+  // search also waits while an earlier frame's write is on its way, so that
+  // it reads the counts of every frame that ended before it was requested.
+  assign search_issue = ~write_q & ~write_ahead & ~c4_write & search_req;
   assign port_issue = ~write_q & ~search_req & pending_q;
 
   always_ff @(posedge clk) begin
@@ -194,7 +224,17 @@ module rlt_hist (
     .dout      (macro_dout)
   );
 
-  // read data and their address, loaded as the data leave the macro
+  // each read takes its written flag in the cycle the macro reads, so that
+  // the count and the flag always come from the same moment
+  always_ff @(posedge clk) begin
+    if (issue_search_q) begin
+      read_written_q <= run_flags_q[addr_q[4:0]];
+    end else begin
+      read_written_q <= written_q[addr_q];
+    end
+  end
+
+  // read data and their flag, loaded as the data leave the macro
   assign returned = read_search_q | read_port_q;
 
   rlt_clkgate u_return_gate (
@@ -207,7 +247,7 @@ module rlt_hist (
   always_ff @(posedge return_clk) begin
     if (returned) begin
       dout_q <= macro_dout;
-      back_addr_q <= read_addr_q;
+      back_written_q <= read_written_q;
     end
   end
 
@@ -230,19 +270,109 @@ module rlt_hist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_addr_q <= addr_q;
-  end
-
   // an unwritten entry reads as zero, so neither the search nor the port
   // sees stale or uninitialized macro content
-  assign back_written = written_q[back_addr_q];
+  assign back_written = back_written_q;
   assign back_count = back_written ? dout_q : 16'd0;
 
-  // the final frame of a sweep and its lost descriptor never meet, since
-  // a sweep has one final descriptor
-  assign search_start = c4_search | lost_search;
-  assign search_level = c4_search ? c4_level : lost_level;
+  // search requests. each takes a copy of its level's flags, which later
+  // writes of that level update and clears never reach, so the next sweep
+  // can clear the row under a waiting or running search. searches run one
+  // at a time in request order. the descriptor queue takes no fifth sweep
+  // final command while four wait for their searches, so four entries do.
+  assign write_bit = 32'd1 << write_addr_q[4:0];
+  assign unmark_bit = 32'd1 << c4_shift;
+
+  // a row as this cycle's clear, unmark and write leave it
+  always_comb begin
+    c4_flags = written_q[32*c4_level +: 32];
+    if (write_q & (write_addr_q[7:5] == c4_level)) begin
+      c4_flags = c4_flags | write_bit;
+    end
+    if (c4_unmark) begin
+      c4_flags = c4_flags & ~unmark_bit;
+    end
+    if (row_clear[c4_level]) begin
+      c4_flags = 32'd0;
+    end
+
+    lost_flags = written_q[32*lost_level +: 32];
+    if (write_q & (write_addr_q[7:5] == lost_level)) begin
+      lost_flags = lost_flags | write_bit;
+    end
+    if (c4_unmark & (c4_level == lost_level)) begin
+      lost_flags = lost_flags & ~unmark_bit;
+    end
+    if (row_clear[lost_level]) begin
+      lost_flags = 32'd0;
+    end
+  end
+
+  assign from_wait = wait_count_q != 3'd0;
+  assign search_start = ~search_busy & (from_wait | lost_search | c4_search);
+
+  // a lost descriptor is older than the frame that ends with it
+  always_comb begin
+    if (from_wait) begin
+      search_level = wait_level_q[wait_head_q];
+      search_flags = wait_flags_q[wait_head_q];
+    end else if (lost_search) begin
+      search_level = lost_level;
+      search_flags = lost_flags;
+    end else begin
+      search_level = c4_level;
+      search_flags = c4_flags;
+    end
+  end
+
+  assign push_lost = lost_search & (from_wait | search_busy);
+  assign push_c4 = c4_search & (from_wait | search_busy | lost_search);
+  assign push_lost_slot = wait_head_q + wait_count_q[1:0];
+  assign push_c4_slot = push_lost_slot + {1'b0, push_lost};
+  assign wait_count_d = wait_count_q + {2'd0, push_lost} + {2'd0, push_c4} - {2'd0, search_start & from_wait};
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      wait_head_q <= 2'd0;
+      wait_count_q <= 3'd0;
+    end else begin
+      wait_count_q <= wait_count_d;
+      if (search_start & from_wait) begin
+        wait_head_q <= wait_head_q + 2'd1;
+      end
+    end
+  end
+
+  assign copy_load = search_start | push_lost | push_c4 | write_q;
+
+  rlt_clkgate u_copy_gate (
+    .clk     (clk),
+    .enable  (copy_load),
+    .scan_en (scan_en),
+    .gclk    (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (push_lost & (push_lost_slot == 2'(e))) begin
+        wait_level_q[e] <= lost_level;
+        wait_flags_q[e] <= lost_flags;
+      end else if (push_c4 & (push_c4_slot == 2'(e))) begin
+        wait_level_q[e] <= c4_level;
+        wait_flags_q[e] <= c4_flags;
+      end else if (write_q & (wait_level_q[e] == write_addr_q[7:5])) begin
+        wait_flags_q[e] <= wait_flags_q[e] | write_bit;
+      end
+    end
+    if (search_start) begin
+      run_level_q <= search_level;
+      run_flags_q <= search_flags | ((write_q & (search_level == write_addr_q[7:5])) ? write_bit : 32'd0);
+    end else if (write_q & (run_level_q == write_addr_q[7:5])) begin
+      run_flags_q <= run_flags_q | write_bit;
+    end
+  end
+
+  assign search_started = search_start;
 
   rlt_valley u_valley (
     .clk         (clk),
@@ -250,6 +380,7 @@ module rlt_hist (
     .scan_en     (scan_en),
     .start       (search_start),
     .start_level (search_level),
+    .busy        (search_busy),
     .req         (search_req),
     .req_addr    (search_addr),
     .issued      (search_issue),

@@ -62,6 +62,11 @@ module rlt_ingress #(
   output logic        lost_clear,
   output logic        lost_search,
   output logic [2:0]  lost_level,
+  output logic        write_ahead,
+  input  logic        sent_four,
+  output logic        marker_again,
+  output logic        marker_wait,
+  output logic        flush,
 
   output logic        seq_frm_valid,
   output logic [3:0]  seq_frm_tag,
@@ -86,6 +91,10 @@ module rlt_ingress #(
   logic [2:0]    e0_queued_q;
 
   logic          resync_q;
+  logic [2:0]    resync_ends_q;
+  logic          resync_count_end;
+  logic          marker_q;
+  logic          skip;
   logic          word0_q;
   logic          drop_q;
   logic [7:0]    idx_q;
@@ -202,10 +211,19 @@ module rlt_ingress #(
   assign word_valid = e0_valid_q;
 
   // word and frame decode. after a reset every word is dropped up to the
-  // last word of the marker's frame.
-  assign first_word = e0_valid_q & word0_q & ~resync_q;
-  assign later_word = e0_valid_q & ~word0_q & ~drop_q & ~resync_q;
-  assign frame_end = e0_valid_q & e0_last_q & ~resync_q;
+  // last word of the marker's frame. a channel sequencer holds four reads,
+  // so the marker's frame was lost if the fifth frame ends without it, or
+  // the fourth once the channel has taken four new commands. the drop then
+  // ends and a second marker is sent; its frame is dropped too, and every
+  // descriptor still queued when it ends has lost its frame.
+  assign resync_count_end = (resync_ends_q == 3'd4) | ((resync_ends_q == 3'd3) & sent_four);
+  assign marker_again = e0_valid_q & e0_last_q & resync_q & (e0_tag_q != 4'd15) & resync_count_end;
+  assign skip = resync_q | (marker_q & (e0_tag_q == 4'd15));
+  assign flush = e0_valid_q & e0_last_q & marker_q & (e0_tag_q == 4'd15);
+  assign marker_wait = marker_q;
+  assign first_word = e0_valid_q & word0_q & ~skip;
+  assign later_word = e0_valid_q & ~word0_q & ~drop_q & ~skip;
+  assign frame_end = e0_valid_q & e0_last_q & ~skip;
   assign single = first_word & e0_last_q;
   assign good = later_word & e0_last_q & frm_ok_q & (idx_q == 8'd255);
   assign idx_cur = first_word ? 8'd0 : idx_q;
@@ -284,7 +302,7 @@ module rlt_ingress #(
     drop_d = drop_q;
     idx_d = idx_q;
     if (e0_valid_q) begin
-      resync_d = resync_q & ~(e0_last_q & (e0_tag_q == 4'd15));
+      resync_d = resync_q & ~(e0_last_q & ((e0_tag_q == 4'd15) | resync_count_end));
       word0_d = e0_last_q;
       drop_d = ~e0_last_q & (drop_q | (later_word & (idx_q == 8'd255)));
       idx_d = e0_last_q ? 8'd0 : idx_cur + 8'd1;
@@ -306,6 +324,8 @@ module rlt_ingress #(
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       resync_q <= 1'b1;
+      resync_ends_q <= 3'd0;
+      marker_q <= 1'b0;
       word0_q <= 1'b1;
       drop_q <= 1'b0;
       idx_q <= 8'd0;
@@ -315,6 +335,10 @@ module rlt_ingress #(
       prev_good_q <= 1'b0;
     end else begin
       resync_q <= resync_d;
+      if (e0_valid_q & e0_last_q & resync_q) begin
+        resync_ends_q <= resync_ends_q + 3'd1;
+      end
+      marker_q <= marker_again | (marker_q & ~flush);
       word0_q <= word0_d;
       drop_q <= drop_d;
       idx_q <= idx_d;
@@ -700,6 +724,8 @@ module rlt_ingress #(
   assign c4_search = c4_search_q;
   assign c4_level = c4_level_q;
   assign c4_shift = c4_shift_q;
+
+  assign write_ahead = c1_write_q | c2_write_q | c3_write_q;
 
   assign lost_clear = lost_clear_q;
   assign lost_search = lost_search_q;

@@ -5,6 +5,7 @@ module rlt_valley (
 
   input  logic        start,
   input  logic [2:0]  start_level,
+  output logic        busy,
 
   output logic        req,
   output logic [7:0]  req_addr,
@@ -91,6 +92,7 @@ module rlt_valley (
     end
   end
 
+  assign busy = active_q;
   assign req = active_q & ~issue_done_q;
   assign req_addr = {level_q, issue_shift_q};
 

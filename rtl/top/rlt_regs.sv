@@ -66,7 +66,6 @@ module rlt_regs (
   logic        reg_ack_q;
   logic [31:0] reg_rdata_q;
   logic        reg_irq_q;
-  logic        ack_clear_n;
   logic        ack_sync;
   logic        irq_sync;
   logic        port_load;
@@ -75,8 +74,11 @@ module rlt_regs (
   logic        rdata_clk;
 
   core_state_t core_state;
+  core_state_t core_state_d;
   logic        req_sync;
+  logic        core_ack_d;
   logic        core_ack_q;
+  logic        ack_copy_q;
   logic        access_write_q;
   logic [11:0] access_addr_q;
   logic [31:0] access_wdata_q;
@@ -102,15 +104,10 @@ module rlt_regs (
 
   // clk_reg side
 
-  // The core reset clears the acknowledge synchronizer as well. The core acts
-  // on its reset two cycles after the pin falls, and an acknowledge raised
-  // in between must not reach reg_ack.
-  assign ack_clear_n = rst_reg_n & rst_core_n;
-
   rlt_sync2 u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (ack_clear_n),
-    .d     (core_ack_q),
+    .rst_n (rst_reg_n),
+    .d     (ack_copy_q),
     .q     (ack_sync)
   );
 
@@ -209,46 +206,64 @@ module rlt_regs (
   assign offset_access = access_addr_q[11];
   assign reg_write_now = (core_state == CORE_EXEC) & access_write_q & ~offset_access;
 
+  always_comb begin
+    core_state_d = core_state;
+    core_ack_d = core_ack_q;
+    case (core_state)
+      CORE_IDLE: begin
+        if (req_sync) begin
+          core_state_d = CORE_EXEC;
+        end
+      end
+      CORE_EXEC: begin
+        if (offset_access) begin
+          core_state_d = CORE_OFFS;
+        end else begin
+          core_ack_d = 1'b1;
+          core_state_d = CORE_HOLD;
+        end
+      end
+      CORE_OFFS: begin
+        if (offs_accept && access_write_q) begin
+          core_ack_d = 1'b1;
+          core_state_d = CORE_HOLD;
+        end else if (offs_accept) begin
+          core_state_d = CORE_OFFS_WAIT;
+        end
+      end
+      CORE_OFFS_WAIT: begin
+        if (offs_rvalid) begin
+          core_ack_d = 1'b1;
+          core_state_d = CORE_HOLD;
+        end
+      end
+      default: begin
+        if (!req_sync) begin
+          core_ack_d = 1'b0;
+          core_state_d = CORE_IDLE;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk_core) begin
     if (!srst_core_n) begin
       core_state <= CORE_IDLE;
       core_ack_q <= 1'b0;
     end else begin
-      case (core_state)
-        CORE_IDLE: begin
-          if (req_sync) begin
-            core_state <= CORE_EXEC;
-          end
-        end
-        CORE_EXEC: begin
-          if (offset_access) begin
-            core_state <= CORE_OFFS;
-          end else begin
-            core_ack_q <= 1'b1;
-            core_state <= CORE_HOLD;
-          end
-        end
-        CORE_OFFS: begin
-          if (offs_accept && access_write_q) begin
-            core_ack_q <= 1'b1;
-            core_state <= CORE_HOLD;
-          end else if (offs_accept) begin
-            core_state <= CORE_OFFS_WAIT;
-          end
-        end
-        CORE_OFFS_WAIT: begin
-          if (offs_rvalid) begin
-            core_ack_q <= 1'b1;
-            core_state <= CORE_HOLD;
-          end
-        end
-        default: begin
-          if (!req_sync) begin
-            core_ack_q <= 1'b0;
-            core_state <= CORE_IDLE;
-          end
-        end
-      endcase
+      core_state <= core_state_d;
+      core_ack_q <= core_ack_d;
+    end
+  end
+
+  // copy for u_ack_sync, cleared as soon as the reset pin falls
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ack_copy_q <= 1'b0;
+    end else if (!srst_core_n) begin
+      ack_copy_q <= 1'b0;
+    end else begin
+      ack_copy_q <= core_ack_d;
     end
   end
 
