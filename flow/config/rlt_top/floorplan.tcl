@@ -23,15 +23,15 @@ set floorplan(mux_offset) 60.0
 set floorplan(output_fence) {200.0 450.0}
 # Fan-in levels of logic that the output fence takes in (flow/top/
 # floorplan.tcl), its density and its widest extent, clear of the
-# crossing-bus stages' fences to the west. Off: on the third attempt's trial
-# two levels (1,309 cells, a fence 275.9 um wide at 0.41) emptied the
-# strips along its west and north edges and read -0.026 ns of setup at
-# global route after repair with 66 hold buffers (-0.796 ns and 230 on the
-# same commit without), but left 15 global cells over capacity (5 without)
-# at the decoder pins on the east edge, at the partitions' east-edge pins
-# and at the south ports, and spread the top's registers over 0.241 ns at
-# the tree stage (0.184) (runs/release-1.2.rst, Third attempt).
-set floorplan(output_fanin) 0
+# crossing-bus stages' fences to the west. Two levels (1,309 cells on the
+# third attempt's trial, a fence 275.9 um wide at 0.41) empty the packed
+# strips along its west and north edges, where the placer otherwise piles
+# the gates in front of its registers: global route after repair read
+# -0.026 ns of setup with 66 hold buffers (-0.796 ns and 230 without), and
+# the first detailed route ended in 9 iterations (29 without), at the cost
+# of 15 global cells over capacity (5 without) and a tree spread of
+# 0.241 ns (0.184) (runs/release-1.2.rst, Third attempt).
+set floorplan(output_fanin) 2
 set floorplan(output_density) 0.41
 set floorplan(output_max_width) 295.0
 # the offset SRAMs' read registers, their enable muxes and read clock gate,

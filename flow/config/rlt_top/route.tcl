@@ -19,5 +19,8 @@ set route(block_antennas) 1
 set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route(end_iteration) 64
 
-# global cells over capacity let through after repair (flow/global_route.tcl)
-set route(repair_overflow) 10
+# Global cells over capacity let through after repair (flow/global_route.tcl).
+# With the output fence's fan-in taken in, 15 were left at the decoder pins,
+# the partitions' east-edge pins and the south ports, which the detailed
+# router cleared in 9 iterations (runs/release-1.2.rst, Third attempt).
+set route(repair_overflow) 20
