@@ -98,7 +98,7 @@ top = "rlt_chan_extra_tb"
 files = ["tests/rlt_chan_extra_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=report_tag", "+test=final_pass", "+test=lost_final", "+test=hist_meet",
-            "+test=clear_search", "+test=search_overlap", "+test=lost_marker"]
+            "+test=clear_search", "+test=search_overlap", "+test=lost_marker", "+test=unmark"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -15,6 +15,13 @@ module rlt_chan_extra_tb;
   localparam int LOST_LEVEL = 3;
   localparam int SINGLE_LEVEL = 6;
   localparam int RESET_LEVEL = 4;
+  localparam int UNMARK_LEVEL = 7;
+  localparam int UNMARK_SHIFT = 12;
+
+  // rows whose final descriptors are lost together, each with its valley in
+  // its own eight shifts
+  localparam int BURST_ROWS = 4;
+  localparam int BURST_LEVEL [BURST_ROWS] = '{0, 2, 5, 7};
 
   // cycles to wait for a histogram answer, a search result and the end of a
   // sweep after a core reset
@@ -99,10 +106,16 @@ module rlt_chan_extra_tb;
   int           request_cycle = 0;
   bit           reset_done = 0;
   int           returned = 0;
+  int           ends_before = 0;
+
+  // the histogram rows as the bench expects them
+  int           row_counts [8][32];
+  bit           row_marks [8][32];
 
   // frames that the channel returns, one per command
   logic [31:0]  plan_command [$];
   logic [63:0]  plan_value [$];
+  int           plan_words [$];
   int           plan_idle [$];
   bit           plan_lost [$];
 
@@ -408,18 +421,37 @@ module rlt_chan_extra_tb;
     return value ^ ((lanes >= 64) ? '1 : ((64'd1 << lanes) - 64'd1));
   endfunction
 
+  function automatic int new_commands();
+    logic [31:0] commands [$];
+    commands = issued.find(command) with (command != MARKER);
+    return commands.size();
+  endfunction
+
   task automatic clear_plan();
     plan_command.delete();
     plan_value.delete();
+    plan_words.delete();
     plan_idle.delete();
     plan_lost.delete();
   endtask
 
+  task automatic plan_frame(input logic [31:0] command, input logic [63:0] value,
+                            input int words = 256, input bit lost = 0, input int idle = 0);
+    plan_command.push_back(command);
+    plan_value.push_back(value);
+    plan_words.push_back(words);
+    plan_idle.push_back(idle);
+    plan_lost.push_back(lost);
+  endtask
+
   // a sweep whose every word flips bumps[s] more lanes at shift s than at
-  // shift s-1, so the count of entry s is 256 * bumps[s]
+  // shift s-1, so the count of entry s is 256 * bumps[s]. without first, the
+  // first frame must not follow the frame before it, so that it is processed
+  // as a first frame that clears only its own entry's flag.
   task automatic plan_sweep(input int level, input int first_shift, input int last_shift,
                             input int bumps [32], inout int tag, output int counts [32],
-                            output bit marks [32]);
+                            output bit marks [32], input bit first = 1,
+                            input bit final_pass = 1);
     logic [63:0] value;
     value = '0;
     for (int s = 0; s < 32; s++) begin
@@ -432,10 +464,8 @@ module rlt_chan_extra_tb;
         counts[s] = 256 * bumps[s];
         marks[s] = 1;
       end
-      plan_command.push_back(descriptor(4'(tag), 0, level, s, s == first_shift, s == last_shift));
-      plan_value.push_back(value);
-      plan_idle.push_back(0);
-      plan_lost.push_back(0);
+      plan_frame(descriptor(4'(tag), 0, level, s, first && s == first_shift,
+                            final_pass && s == last_shift), value);
       tag = (tag + 1) % 15;
     end
   endtask
@@ -449,7 +479,7 @@ module rlt_chan_extra_tb;
         while (issued.size() <= n)
           @(negedge clk_core);
         if (!plan_lost[n])
-          frame(plan_command[n][3:0], 256, plan_value[n], plan_idle[n]);
+          frame(plan_command[n][3:0], plan_words[n], plan_value[n], plan_idle[n]);
       end
     join
     repeat (12) @(negedge clk_core);
@@ -534,23 +564,101 @@ module rlt_chan_extra_tb;
     close_case();
   endtask
 
+  // sweeps without a final descriptor write the burst rows, entries 8r+2 to
+  // 8r+6 of row r with the valley at 8r+4
+  task automatic burst_rows();
+    int bumps [32];
+    int counts [32];
+    bit marks [32];
+    int tag;
+    int level;
+    start();
+    clear_plan();
+    tag = 0;
+    for (int r = 0; r < BURST_ROWS; r++) begin
+      level = BURST_LEVEL[r];
+      bumps = '{default: 0};
+      bumps[8 * r + 2] = 9;
+      bumps[8 * r + 3] = 5;
+      bumps[8 * r + 4] = 2;
+      bumps[8 * r + 5] = 6;
+      bumps[8 * r + 6] = 10;
+      plan_sweep(level, 8 * r + 1, 8 * r + 6, bumps, tag, counts, marks, 1, 0);
+      row_counts[level] = counts;
+      row_marks[level] = marks;
+    end
+    run_plan();
+    foreach (plan_command[n])
+      expect_report(plan_command[n][3:0], 0);
+    close_case();
+  endtask
+
+  // a two-frame sweep whose search runs while the next word 0 loses the
+  // final descriptors of the first three burst rows, so that their searches
+  // wait in three slots. that word 0 starts the frame of the last row's final
+  // descriptor, which with short_end is a failed one-word frame whose search
+  // waits in the fourth slot.
+  task automatic burst_case(input bit short_end);
+    int bumps [32];
+    int counts [32];
+    bit marks [32];
+    int tag;
+    int level;
+    result_t want [$];
+    bit found;
+    bit failed;
+    bit expected;
+    clear_plan();
+    tag = 0;
+    bumps = '{1: 4, default: 0};
+    plan_sweep(OVERLAP_LEVEL, 0, 1, bumps, tag, counts, marks);
+    want.push_back(expected_result(OVERLAP_LEVEL, counts, marks));
+    for (int r = 0; r < BURST_ROWS; r++) begin
+      level = BURST_LEVEL[r];
+      if (r < BURST_ROWS - 1)
+        plan_frame(descriptor(4'(tag), 0, level, 8 * r + 7, 0, 1), '0, 256, 1);
+      else
+        plan_frame(descriptor(4'(tag), 0, level, 8 * r + 7, 0, 1), '1, short_end ? 1 : 256, 0,
+                   12);
+      want.push_back(expected_result(level, row_counts[level], row_marks[level]));
+      tag = tag + 1;
+    end
+    run_plan();
+    wait_results(want.size(), 2 * RESULT_CYCLES);
+    foreach (want[n])
+      expect_result(want[n]);
+    foreach (plan_command[n]) begin
+      expected = plan_lost[n] || (short_end && n == plan_command.size() - 1);
+      take_report(plan_command[n][3:0], found, failed);
+      if (found && failed != expected)
+        error($sformatf("report of tag %0d error %0b, expected error %0b", plan_command[n][3:0],
+                        failed, expected));
+    end
+    close_case();
+  endtask
+
   // the channel still holds old_frames reads at a core reset, the first of
-  // them cut by the reset if cut is set, and then loses the marker's frame
-  task automatic marker_case(input int old_frames, input bit cut);
+  // them cut by the reset if cut is set, and then loses the marker's frame.
+  // a slow channel takes no fourth new command before the fourth frame end
+  // since the reset.
+  task automatic marker_case(input int old_frames, input bit cut, input bit slow = 0);
     logic [63:0] value;
     int waited;
     int failed;
-    int ended;
     int reset_cycle;
-    int ends_before;
     int next;
     int markers;
+    int taken;
+    int drop_end;
+    int lost_count;
     string name;
     bit found;
     bit lost;
     name = $sformatf("%0d old frames", old_frames);
     if (cut)
       name = {name, ", the first cut"};
+    if (slow)
+      name = {name, ", slow channel"};
     reset_done = 0;
     start();
     for (int n = 0; n < old_frames; n++)
@@ -558,6 +666,7 @@ module rlt_chan_extra_tb;
     await_issued();
     close_case();
     returned = 0;
+    taken = -1;
     fork
       // the sequencer returns its reads in order and takes the marker's turn
       // without a frame
@@ -594,8 +703,18 @@ module rlt_chan_extra_tb;
 
       // it holds four reads at most
       forever begin
-        ch_cmd_ready = old_frames + issued.size() - returned < 4;
+        ch_cmd_ready = old_frames + issued.size() - returned < 4
+                       && !(slow && reset_done && new_commands() >= 3
+                            && ends.size() - ends_before < 4);
         @(negedge clk_core);
+      end
+
+      // new commands taken up to the edge that takes the fourth frame's
+      // last word, which the partition counts at that word
+      begin
+        while (!reset_done || ends.size() - ends_before < 4)
+          @(negedge clk_core);
+        taken = new_commands();
       end
 
       begin
@@ -625,30 +744,45 @@ module rlt_chan_extra_tb;
     seq_cmd_valid = 0;
     ch_cmd_ready = 1;
 
-    failed = discards;
+    // the drop ends at the fourth frame end once four new commands are
+    // taken, else at the fifth, and every new descriptor whose frame ended
+    // in it is lost
+    drop_end = (taken >= 4) ? 4 : 5;
+    lost_count = drop_end - old_frames;
+    failed = 0;
     foreach (reports[n])
       failed = failed + reports[n].error;
     $display("%s: %0d of 6 commands taken, %0d frames ended, the last %0d cycles after the reset",
              name, sent.size(), ends.size() - ends_before,
              (ends.size() > ends_before) ? ends[ends.size() - 1] - reset_cycle : 0);
-    $display("%s: %0d reports, %0d failed, %0d results", name, reports.size(), failed,
-             results.size());
+    $display("%s: %0d new commands taken at the fourth frame end, the drop ends at frame end %0d",
+             name, taken, drop_end);
+    $display("%s: %0d reports, %0d failed, %0d results, %0d discarded", name, reports.size(),
+             failed, results.size(), discards);
+    if (taken < 0)
+      error($sformatf("%s: fewer than four frame ends after the reset", name));
+    else if (slow && taken != 3)
+      error($sformatf("%s: %0d new commands taken at the fourth frame end, intended 3", name,
+                      taken));
     if (results.size() == 0)
       error($sformatf("%s: no sweep result within %0d cycles of the reset", name, RESYNC_CYCLES));
     else if (results.size() > 1 || results[0].level != RESET_LEVEL)
       error($sformatf("%s: %0d results, the first of level %0d", name, results.size(),
                       results[0].level));
-    if (failed > 5)
-      error($sformatf("%s: %0d failed frames after the reset", name, failed));
+    if (discards != 0)
+      error($sformatf("%s: %0d frames matched no descriptor", name, discards));
+    if (failed != lost_count)
+      error($sformatf("%s: %0d failed frames after the reset, expected %0d", name, failed,
+                      lost_count));
 
-    // frames that end after the fifth frame end since the reset are kept
+    // the oldest new descriptors are the lost ones
     for (int n = 0; n < 6; n++) begin
-      ended = old_frames + n + 1;
       take_report(4'(n), found, lost);
-      if (found && lost && ended > 5)
-        error($sformatf("%s: frame of tag %0d lost, frame end %0d after the reset", name, n,
-                        ended));
+      if (found && lost != (n < lost_count))
+        error($sformatf("%s: report of tag %0d error %0b, expected %0b", name, n, lost,
+                        n < lost_count));
     end
+
     // one marker after the reset, and a second once the first one's frame
     // is known to be lost
     markers = 0;
@@ -819,14 +953,79 @@ module rlt_chan_extra_tb;
           overlap_case(idle, 1);
         foreach (idles[n])
           overlap_case(idles[n], 2);
+
+        // a burst without the fourth search moves the head of the wait queue
+        // by three, so the bursts start from every slot
+        burst_rows();
+        for (int n = 0; n < 8; n++)
+          burst_case(n % 2);
+      end
+
+      // a sweep frame without the first flag that does not follow the frame
+      // before it clears its entry's flag, at the port and for later searches
+      "unmark": begin
+        int bumps [32];
+        int counts [32];
+        bit marks [32];
+        int tag;
+        logic [7:0] address;
+        logic [15:0] data;
+        bit written;
+        clear_plan();
+        tag = 0;
+        bumps = '{9: 20, 10: 12, 11: 4, 12: 9, 13: 16, 14: 22, default: 0};
+        plan_sweep(UNMARK_LEVEL, 8, 14, bumps, tag, counts, marks);
+        row_counts[UNMARK_LEVEL] = counts;
+        row_marks[UNMARK_LEVEL] = marks;
+        run_plan();
+        wait_results(1, RESULT_CYCLES);
+        expect_result(expected_result(UNMARK_LEVEL, counts, marks));
+        foreach (plan_command[n])
+          expect_report(plan_command[n][3:0], 0);
+        address = {3'(UNMARK_LEVEL), 5'(UNMARK_SHIFT)};
+        histogram_read(address, data, written);
+        if (!written || data != 16'(counts[UNMARK_SHIFT]))
+          error($sformatf("count %0d written %0b after the sweep, expected %0d written 1", data,
+                          written, counts[UNMARK_SHIFT]));
+        close_case();
+
+        // another level's frame, then the level's frames from the entry on
+        // without the first flag
+        clear_plan();
+        bumps[13] = 18;
+        bumps[14] = 21;
+        plan_sweep(HIST_LEVEL, 3, 3, bumps, tag, counts, marks, 1, 0);
+        plan_sweep(UNMARK_LEVEL, UNMARK_SHIFT, 14, bumps, tag, counts, marks, 0, 1);
+        for (int s = UNMARK_SHIFT; s <= 14; s++) begin
+          row_counts[UNMARK_LEVEL][s] = counts[s];
+          row_marks[UNMARK_LEVEL][s] = marks[s];
+        end
+        run_plan();
+        wait_results(1, RESULT_CYCLES);
+        expect_result(expected_result(UNMARK_LEVEL, row_counts[UNMARK_LEVEL],
+                                      row_marks[UNMARK_LEVEL]));
+        foreach (plan_command[n])
+          expect_report(plan_command[n][3:0], 0);
+        for (int s = UNMARK_SHIFT - 1; s <= UNMARK_SHIFT + 1; s++) begin
+          address = {3'(UNMARK_LEVEL), 5'(s)};
+          histogram_read(address, data, written);
+          if (written != row_marks[UNMARK_LEVEL][s]
+              || data != 16'(row_marks[UNMARK_LEVEL][s] ? row_counts[UNMARK_LEVEL][s] : 0))
+            error($sformatf("entry %02h count %0d written %0b, expected %0d written %0b", address,
+                            data, written, row_counts[UNMARK_LEVEL][s],
+                            row_marks[UNMARK_LEVEL][s]));
+        end
       end
 
       // the marker's frame is lost behind the frames of up to four reads
-      // sent before the reset
+      // sent before the reset, and a slow channel moves the end of the drop
+      // to the fifth frame end
       "lost_marker": begin
         for (int old_frames = 0; old_frames <= 4; old_frames++)
           marker_case(old_frames, 0);
         marker_case(3, 1);
+        for (int old_frames = 1; old_frames <= 3; old_frames++)
+          marker_case(old_frames, 0, 1);
       end
 
       default: error($sformatf("unknown test %s", test));

@@ -132,8 +132,9 @@ module rlt_fdq (
   assign sent_four = sent_q == 3'd4;
 
   // sweeps' final commands accepted whose valley search has not started.
-  // four at most, which bounds the searches waiting in the histogram.
-  assign final_push = push & ~seq_cmd_data[4] & seq_cmd_data[14];
+  // four at most, which bounds the searches waiting in the histogram. a
+  // command counts from the cycle after its push, off the port's path.
+  assign final_push = push_q & ~cmd_data_q[4] & cmd_data_q[14];
   assign finals_d = finals_q + {2'd0, final_push} - {2'd0, search_started};
 
   always_ff @(posedge clk) begin
@@ -148,8 +149,8 @@ module rlt_fdq (
   // while a lost entry waits to be reported, since a push could overwrite
   // it, and until a second marker's frame has ended, which loses every
   // entry queued ahead of it
-  assign ready_state = ~marker_q & (kept != 3'd4) & (lost_d == 4'd0) & (finals_d != 3'd4)
-                     & ~marker_again & ~again_q & ~marker_wait;
+  assign ready_state = ~marker_q & (kept != 3'd4) & (lost_d == 4'd0)
+                     & ((finals_q + {2'd0, final_push}) != 3'd4) & ~again_q & ~marker_wait;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
