@@ -506,6 +506,22 @@ module rlt_chan_extra_tb;
     @(negedge clk_core);
   endtask
 
+  // entries as the bench's model of the row has them
+  task automatic check_entries(input int level, input int first_shift, input int last_shift);
+    logic [7:0] address;
+    logic [15:0] data;
+    logic [15:0] count;
+    bit written;
+    for (int s = first_shift; s <= last_shift; s++) begin
+      address = {3'(level), 5'(s)};
+      count = row_marks[level][s] ? 16'(row_counts[level][s]) : 16'd0;
+      histogram_read(address, data, written);
+      if (written != row_marks[level][s] || data != count)
+        error($sformatf("entry %02h count %0d written %0b, expected %0d written %0b", address,
+                        data, written, count, row_marks[level][s]));
+    end
+  endtask
+
   // the last word is offered to a ready port, so it is taken on the next
   // rising edge, which is offset 0
   task automatic read_after_last(input int offset, input logic [7:0] address,
@@ -968,9 +984,6 @@ module rlt_chan_extra_tb;
         int counts [32];
         bit marks [32];
         int tag;
-        logic [7:0] address;
-        logic [15:0] data;
-        bit written;
         clear_plan();
         tag = 0;
         bumps = '{9: 20, 10: 12, 11: 4, 12: 9, 13: 16, 14: 22, default: 0};
@@ -982,11 +995,7 @@ module rlt_chan_extra_tb;
         expect_result(expected_result(UNMARK_LEVEL, counts, marks));
         foreach (plan_command[n])
           expect_report(plan_command[n][3:0], 0);
-        address = {3'(UNMARK_LEVEL), 5'(UNMARK_SHIFT)};
-        histogram_read(address, data, written);
-        if (!written || data != 16'(counts[UNMARK_SHIFT]))
-          error($sformatf("count %0d written %0b after the sweep, expected %0d written 1", data,
-                          written, counts[UNMARK_SHIFT]));
+        check_entries(UNMARK_LEVEL, UNMARK_SHIFT, UNMARK_SHIFT);
         close_case();
 
         // another level's frame, then the level's frames from the entry on
@@ -1006,14 +1015,36 @@ module rlt_chan_extra_tb;
                                       row_marks[UNMARK_LEVEL]));
         foreach (plan_command[n])
           expect_report(plan_command[n][3:0], 0);
-        for (int s = UNMARK_SHIFT - 1; s <= UNMARK_SHIFT + 1; s++) begin
-          address = {3'(UNMARK_LEVEL), 5'(s)};
-          histogram_read(address, data, written);
-          if (written != row_marks[UNMARK_LEVEL][s]
-              || data != 16'(row_marks[UNMARK_LEVEL][s] ? row_counts[UNMARK_LEVEL][s] : 0))
-            error($sformatf("entry %02h count %0d written %0b, expected %0d written %0b", address,
-                            data, written, row_counts[UNMARK_LEVEL][s],
-                            row_marks[UNMARK_LEVEL][s]));
+        check_entries(UNMARK_LEVEL, UNMARK_SHIFT - 1, UNMARK_SHIFT + 1);
+        close_case();
+
+        // every entry of every row, written by a sweep and then cleared by
+        // one-word frames in falling shift order, so that none follows the
+        // frame before it. each of them fails.
+        for (int level = 0; level < 8; level++) begin
+          clear_plan();
+          for (int s = 0; s < 32; s++)
+            bumps[s] = 1 + (s + level) % 7;
+          plan_sweep(level, 0, 31, bumps, tag, counts, marks, 1, 0);
+          row_counts[level] = counts;
+          row_marks[level] = marks;
+          run_plan();
+          foreach (plan_command[n])
+            expect_report(plan_command[n][3:0], 0);
+          check_entries(level, 0, 31);
+          close_case();
+
+          clear_plan();
+          for (int s = 31; s >= 1; s--) begin
+            plan_frame(descriptor(4'(tag), 0, level, s, 0, 0), '0, 1);
+            tag = (tag + 1) % 15;
+            row_marks[level][s] = 0;
+          end
+          run_plan();
+          foreach (plan_command[n])
+            expect_report(plan_command[n][3:0], 1);
+          check_entries(level, 0, 31);
+          close_case();
         end
       end
 
@@ -1047,7 +1078,7 @@ module rlt_chan_extra_tb;
     case (name)
       "hist_meet", "clear_search": limit = 500us;
       "search_overlap": limit = 4ms;
-      "lost_marker": limit = 2ms;
+      "lost_marker", "unmark": limit = 2ms;
       default: limit = 200us;
     endcase
     #limit;
