@@ -461,6 +461,39 @@ fill.
      -
      -
 
+   * - ``release-1.3a``, first release run of release 1.3
+     - clean clone of 631900b, ``make signoff`` (runs/release-1.3.rst)
+     - rlt_chan
+     - routed ECO: ``repair_timing`` stopped with RSZ-0074 on the new
+       path from ``seq_cmd_data`` into ``u_fdq.ready_q``; no sign-off
+     - -0.100 (extracted, before repair)
+     - -0.301
+     - 0.001 (fast)
+     - 0
+     - 0
+     -
+   * - ``release-1.3``, release run of release 1.3
+     - clean clone of eaedcff, ``make signoff`` (runs/release-1.3.rst)
+     - rlt_chan
+     - sign-off: SIGNOFF PASS, and rlt_chan_eco SIGNOFF PASS (+0.042,
+       hold +0.052); release bars fail on mutants alone at both
+     - 0.220
+     - 0
+     - 0.071 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 546,846 (cells)
+   * - ``release-1.3``, release run of release 1.3
+     - as above
+     - rlt_top
+     - sign-off: SIGNOFF PASS, and rlt_top_eco SIGNOFF PASS (+0.030, hold +0.073) on its second run; release bars fail on ``levels`` alone at both
+     - 0.238
+     - 0
+     - 0.100 (fast)
+     - 12 after repair (let through)
+     - 0 (kit's deck)
+     - 436,280 (cells)
+
 Records
 =======
 
@@ -515,9 +548,12 @@ Records
 - ``placement-repeat.rst``: why the top's placement stage did not repeat,
   the mirroring moved to a session of its own, and the repeat check at
   both levels.
-- ``rlt_top_units.png``: the top after global routing, coloured by unit
-  (``make picture-units``), from release 1.2's second release run.
+- ``rlt_top_units.png``: the top after the kit update's ECO, coloured by
+  unit (``make picture-units`` on ``build/top_eco/final.odb``), from
+  release 1.3's release run of eaedcff.
 - ``release-1.2.rst``: release 1.2's flow changes by cause, its release
   run (one ``make signoff`` of commit 40e5910, not signed off: the top
   misses setup after the update on the offset SRAM's read path), and its
   first two runs with the faults that stopped them at the top.
+- ``release-1.3.rst``: the five RTL repairs with the tests that fail on
+  363c7b3, and release 1.3's release run (``make signoff`` of eaedcff).

@@ -56,8 +56,16 @@ load_ff = 10
 top = "rlt_chan_extra_tb"
 files = ["tests/rlt_chan_extra_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=report_tag", "+test=final_pass", "+test=lost_final", "+test=hist_meet",
-            "+test=clear_search", "+test=search_overlap", "+test=lost_marker", "+test=unmark"]
+plusargs = ["+test=report_tag", "+test=final_pass", "+test=lost_final"]
+
+# the partition alone, for the repaired histogram, valley search and drop
+# after a reset, which the top's bench cannot reach at the partition's ports
+[[extra_bench]]
+top = "rlt_chan_repair_tb"
+files = ["tests/rlt_chan_repair_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=hist_meet", "+test=clear_search", "+test=search_overlap", "+test=lost_marker",
+            "+test=unmark"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
