@@ -80,6 +80,8 @@ module rlt_chan #(
   logic         marker_again;
   logic         marker_wait;
   logic         sent_four;
+  logic         marker_busy;
+  logic         marker_sent;
 
   logic         rd_slot;
   logic         rd_en;
@@ -167,7 +169,9 @@ module rlt_chan #(
     .marker_again  (marker_again),
     .marker_wait   (marker_wait),
     .flush         (flush),
-    .sent_four     (sent_four)
+    .sent_four     (sent_four),
+    .marker_busy   (marker_busy),
+    .marker_sent   (marker_sent)
   );
 
   rlt_ingress #(
@@ -228,6 +232,8 @@ module rlt_chan #(
     .lost_level    (lost_level),
     .write_ahead   (write_ahead),
     .sent_four     (sent_four),
+    .marker_busy   (marker_busy),
+    .marker_sent   (marker_sent),
     .marker_again  (marker_again),
     .marker_wait   (marker_wait),
     .flush         (flush),

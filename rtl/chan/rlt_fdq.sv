@@ -29,7 +29,9 @@ module rlt_fdq (
   input  logic        marker_again,
   input  logic        marker_wait,
   input  logic        flush,
-  output logic        sent_four
+  output logic        sent_four,
+  output logic        marker_busy,
+  output logic        marker_sent
 );
 
   localparam logic [31:0] MARKER = 32'h0000601F;
@@ -57,8 +59,8 @@ module rlt_fdq (
   logic [15:0] ordered [4];
   logic [3:0]  hit;
   logic [3:0]  pick;
-  logic [3:0]  ahead_end;
-  logic [3:0]  ahead_fail;
+  logic [4:0]  ahead_end;
+  logic [4:0]  ahead_fail;
   logic [1:0]  read_ptr_d;
   logic [3:0]  lost_new;
   logic [3:0]  lost_d;
@@ -130,6 +132,8 @@ module rlt_fdq (
   end
 
   assign sent_four = sent_q == 3'd4;
+  assign marker_busy = marker_q | again_q;
+  assign marker_sent = marker_q & cmd_valid_q & ch_cmd_ready;
 
   // sweeps' final commands accepted whose valley search has not started.
   // four at most, which bounds the searches waiting in the histogram. a
@@ -217,18 +221,19 @@ module rlt_fdq (
   always_comb begin
     ahead_end[0] = 1'b0;
     ahead_fail[0] = 1'b0;
-    for (int r = 0; r < 3; r++) begin
+    for (int r = 0; r < 4; r++) begin
       ahead_end[r+1] = ordered[r][14] | (~ordered[r][4] & ahead_end[r]);
       ahead_fail[r+1] = ~ordered[r][14] & (ordered[r][4] | ahead_fail[r]);
     end
   end
 
-  // the match pops itself and every older entry. a flush, when the drop
-  // after a reset ends without the marker's frame, loses every entry.
+  // the match pops itself and every older entry. a flush, at the end of a
+  // later marker's frame, loses every entry, with the same effect on a soft
+  // read as a match behind them.
   always_comb begin
     found_desc = 16'd0;
-    lost_end = 1'b0;
-    lost_fail = 1'b0;
+    lost_end = flush & ahead_end[count_q];
+    lost_fail = flush & ahead_fail[count_q];
     count_left = ((hit == 4'd0) & ~flush) ? count_q : 3'd0;
     read_ptr_d = flush ? write_ptr : read_ptr_q;
     for (int r = 0; r < 4; r++) begin

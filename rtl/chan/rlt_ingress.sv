@@ -64,6 +64,8 @@ module rlt_ingress #(
   output logic [2:0]  lost_level,
   output logic        write_ahead,
   input  logic        sent_four,
+  input  logic        marker_busy,
+  input  logic        marker_sent,
   output logic        marker_again,
   output logic        marker_wait,
   output logic        flush,
@@ -74,6 +76,7 @@ module rlt_ingress #(
 );
 
   localparam int CW = 4;
+  localparam int SILENCE_BITS = 15;
 
   logic          slot_q;
   logic          ready_q;
@@ -91,9 +94,15 @@ module rlt_ingress #(
   logic [2:0]    e0_queued_q;
 
   logic          resync_q;
-  logic [2:0]    resync_ends_q;
+  logic [1:0]    resync_ends_q;
   logic          resync_count_end;
-  logic          marker_q;
+  logic          wait_q;
+  logic          later_out_q;
+  logic          offered_q;
+  logic [SILENCE_BITS-1:0] silence_q;
+  logic          silence_end;
+  logic          count_again;
+  logic          marker_end;
   logic          skip;
   logic          word0_q;
   logic          drop_q;
@@ -211,16 +220,26 @@ module rlt_ingress #(
   assign word_valid = e0_valid_q;
 
   // word and frame decode. after a reset every word is dropped up to the
-  // last word of the marker's frame. a channel sequencer holds four reads,
-  // so the marker's frame was lost if the fifth frame ends without it, or
-  // the fourth once the channel has taken four new commands. the drop then
-  // ends and a second marker is sent; its frame is dropped too, and every
-  // descriptor still queued when it ends has lost its frame.
-  assign resync_count_end = (resync_ends_q == 3'd4) | ((resync_ends_q == 3'd3) & sent_four);
-  assign marker_again = e0_valid_q & e0_last_q & resync_q & (e0_tag_q != 4'd15) & resync_count_end;
-  assign skip = resync_q | (marker_q & (e0_tag_q == 4'd15));
-  assign flush = e0_valid_q & e0_last_q & marker_q & (e0_tag_q == 4'd15);
-  assign marker_wait = marker_q;
+  // last word of a frame with tag 15, the marker's. the channel sequencer
+  // holds four reads, so once it has taken four commands after the marker,
+  // the marker's frame has been lost and every older read has returned. the
+  // drop then ends at the fourth or a later frame end, and a later marker is
+  // sent.
+  assign resync_count_end = (resync_ends_q == 2'd3) & sent_four;
+  assign count_again = e0_valid_q & e0_last_q & resync_q & (e0_tag_q != 4'd15) & resync_count_end
+                     & ~wait_q;
+
+  // a drop or a wait that sees no word offered for 2^15 cycles sends a later
+  // marker, so a lost marker frame never stops the channel. only a frame
+  // with tag 15 that ends after a later marker has left is taken as its
+  // frame: it is dropped, and every descriptor still queued, all of them
+  // ahead of that marker, is lost. ready stays low from the request.
+  assign silence_end = &silence_q;
+  assign marker_again = count_again | silence_end;
+  assign marker_end = e0_valid_q & e0_last_q & (e0_tag_q == 4'd15);
+  assign skip = resync_q | (later_out_q & (e0_tag_q == 4'd15));
+  assign flush = marker_end & later_out_q;
+  assign marker_wait = wait_q;
   assign first_word = e0_valid_q & word0_q & ~skip;
   assign later_word = e0_valid_q & ~word0_q & ~drop_q & ~skip;
   assign frame_end = e0_valid_q & e0_last_q & ~skip;
@@ -293,6 +312,9 @@ module rlt_ingress #(
     if (frame_end & frm_popped_d & ~good & ~frm_sweep_d & ~frm_final_d) begin
       failed_d = 1'b1;
     end
+    if (flush) begin
+      failed_d = failed_lost;
+    end
   end
 
   // position in the frame
@@ -319,13 +341,19 @@ module rlt_ingress #(
       prev_level_d = frm_level_d;
       prev_shift_d = frm_shift_d;
     end
+    if (flush) begin
+      prev_good_d = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       resync_q <= 1'b1;
-      resync_ends_q <= 3'd0;
-      marker_q <= 1'b0;
+      resync_ends_q <= 2'd0;
+      wait_q <= 1'b0;
+      later_out_q <= 1'b0;
+      offered_q <= 1'b0;
+      silence_q <= '0;
       word0_q <= 1'b1;
       drop_q <= 1'b0;
       idx_q <= 8'd0;
@@ -335,10 +363,17 @@ module rlt_ingress #(
       prev_good_q <= 1'b0;
     end else begin
       resync_q <= resync_d;
-      if (e0_valid_q & e0_last_q & resync_q) begin
-        resync_ends_q <= resync_ends_q + 3'd1;
+      if (e0_valid_q & e0_last_q & resync_q & (resync_ends_q != 2'd3)) begin
+        resync_ends_q <= resync_ends_q + 2'd1;
       end
-      marker_q <= marker_again | (marker_q & ~flush);
+      wait_q <= marker_again | (wait_q & ~flush);
+      later_out_q <= (wait_q & marker_sent) | (later_out_q & ~flush);
+      offered_q <= ch_rd_valid;
+      if (~(resync_q | wait_q) | marker_busy | offered_q | silence_end) begin
+        silence_q <= '0;
+      end else begin
+        silence_q <= silence_q + 1'b1;
+      end
       word0_q <= word0_d;
       drop_q <= drop_d;
       idx_q <= idx_d;
