@@ -106,7 +106,8 @@ top = "rlt_chan_repair_tb"
 files = ["tests/rlt_chan_repair_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=hist_meet", "+test=clear_search", "+test=search_overlap", "+test=lost_marker",
-            "+test=unmark"]
+            "+test=unmark", "+test=few_after_marker", "+test=lost_later_marker", "+test=flush_soft",
+            "+test=extra_in_drop"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -29,6 +29,10 @@ module rlt_chan_repair_tb;
   localparam int RESULT_CYCLES = 300;
   localparam int RESYNC_CYCLES = 12000;
 
+  // cycles for a drop or a wait that ends only after the channel has offered
+  // no word for 2^15 cycles
+  localparam int MARKER_CYCLES = 50000;
+
   typedef struct packed {
     logic [3:0] tag;
     logic       error;
@@ -107,6 +111,8 @@ module rlt_chan_repair_tb;
   bit           reset_done = 0;
   int           returned = 0;
   int           ends_before = 0;
+  int           reset_cycle = 0;
+  int           holding = 0;
 
   // the histogram rows as the bench expects them
   int           row_counts [8][32];
@@ -816,6 +822,192 @@ module rlt_chan_repair_tb;
     close_case();
   endtask
 
+  // the channel side after a core reset. it returns a frame for every
+  // command in order, loses the marker frames that lose_markers counts, and
+  // holds four reads at most, counting the held ones. extra frames come
+  // first, then the held reads' frames.
+  task automatic answer_after_reset(input int held, input int extras, input int lose_markers,
+                                    input logic [63:0] value);
+    int next;
+    int lose;
+    lose = lose_markers;
+    holding = held;
+    fork
+      forever begin
+        ch_cmd_ready = holding + issued.size() - returned < 4;
+        @(negedge clk_core);
+      end
+      begin
+        while (!reset_done)
+          @(negedge clk_core);
+        for (int n = 0; n < extras; n++)
+          frame(4'(14 - n), 256, value);
+        for (int n = 0; n < held; n++) begin
+          frame(4'(n), 256, {16{4'(n)}});
+          holding = holding - 1;
+        end
+        next = 0;
+        forever begin
+          while (issued.size() <= next)
+            @(negedge clk_core);
+          if (issued[next] == MARKER && lose > 0)
+            lose = lose - 1;
+          else
+            frame(issued[next][3:0], 256, value);
+          returned = returned + 1;
+          next = next + 1;
+        end
+      end
+    join_none
+  endtask
+
+  task automatic wait_reports(input int count, input bit result, input int cycles);
+    int waited;
+    waited = 0;
+    while ((reports.size() < count || (result && results.size() == 0)) && waited < cycles) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+  endtask
+
+  function automatic int markers_issued();
+    logic [31:0] markers [$];
+    markers = issued.find(command) with (command == MARKER);
+    return markers.size();
+  endfunction
+
+  // a case's commands after the reset, each reported with the given error
+  // in order, and one valley result of the level for a sweep
+  task automatic check_reports(input string name, input int count, input int lost,
+                               input bit failed_after, input int level, input bit sweep);
+    $display("%s: %0d reports, %0d results, %0d beats, %0d discarded, %0d markers, last report %0d cycles after the reset",
+             name, reports.size(), results.size(), beats.size(), discards, markers_issued(),
+             cycle - reset_cycle);
+    for (int n = 0; n < count; n++) begin
+      if (reports.size() == 0) begin
+        error($sformatf("%s: no report of tag %0d", name, n));
+        break;
+      end
+      if (reports[0].tag != 4'(n) || reports[0].error != (n < lost || failed_after))
+        error($sformatf("%s: report of tag %0d error %0b, expected tag %0d error %0b", name,
+                        reports[0].tag, reports[0].error, n, n < lost || failed_after));
+      void'(reports.pop_front());
+    end
+    if (sweep) begin
+      if (results.size() != 1 || results[0].level != 3'(level))
+        error($sformatf("%s: %0d results, expected one of level %0d", name, results.size(), level));
+      results.delete();
+    end
+    if (discards != 0)
+      error($sformatf("%s: %0d frames matched no descriptor", name, discards));
+    if (beats.size() != 0)
+      error($sformatf("%s: %0d LLR beats", name, beats.size()));
+  endtask
+
+  // the reset leaves the channel holding nothing, and the channel loses the
+  // marker's frame and the next lose_more marker frames. the operation's
+  // frames all come back.
+  task automatic lost_marker_start(input int lose_more);
+    reset_done = 0;
+    returned = 0;
+    answer_after_reset(0, 0, 1 + lose_more, '1);
+    core_reset();
+    reset_done = 1;
+    reset_cycle = cycle;
+  endtask
+
+  // a later command runs normally once the case has ended
+  task automatic check_later(input string name, input logic [3:0] tag);
+    disable fork;
+    ch_rd_valid = 0;
+    ch_rd_last = 0;
+    ch_cmd_ready = 1;
+    issued = issued.find(command) with (command != MARKER);
+    close_case();
+    command(descriptor(tag, 0, SINGLE_LEVEL, 4, 1, 1));
+    await_issued();
+    frame(tag, 256, '0);
+    wait_results(1, RESULT_CYCLES);
+    expect_report(tag, 0);
+    expect_result('{3'(SINGLE_LEVEL), 1'b0, 5'd0});
+    close_case();
+  endtask
+
+  // case 1: an operation of fewer than four frames after the lost marker
+  // frame. no fifth frame ends and no fourth command is taken, so only a
+  // later marker, sent once the channel has fallen silent, ends the drop.
+  task automatic few_after_marker(input bit soft_read, input int frames);
+    string name;
+    name = $sformatf("%s of %0d", soft_read ? "soft read" : "sweep", frames);
+    lost_marker_start(0);
+    for (int n = 0; n < frames; n++)
+      command(descriptor(4'(n), soft_read, LOST_LEVEL, n, n == 0, n == frames - 1));
+    wait_reports(frames, !soft_read, MARKER_CYCLES);
+    if (markers_issued() != 2)
+      error($sformatf("%s: %0d marker commands, expected 2", name, markers_issued()));
+    check_reports(name, frames, frames, 0, LOST_LEVEL, !soft_read);
+    check_later(name, 4'(frames));
+  endtask
+
+  // case 2: a sweep of eight frames. the drop ends at the fourth frame end
+  // with four new commands taken, and the channel loses the later marker's
+  // frame too. a third marker ends the wait, the four descriptors are lost,
+  // and the sweep's other frames are processed.
+  task automatic lost_later_marker();
+    string name;
+    name = "sweep of 8, two marker frames lost";
+    lost_marker_start(1);
+    for (int n = 0; n < 8; n++)
+      command(descriptor(4'(n), 0, LOST_LEVEL, 8 + n, n == 0, n == 7));
+    wait_reports(8, 1, MARKER_CYCLES);
+    if (markers_issued() != 3)
+      error($sformatf("%s: %0d marker commands, expected 3", name, markers_issued()));
+    check_reports(name, 8, 4, 0, LOST_LEVEL, 1);
+    check_later(name, 4'd8);
+  endtask
+
+  // case 3: a soft read of five to seven passes. the later marker's frame
+  // loses passes 0 to 3, so every later pass fails and no LLR beat leaves
+  task automatic flush_soft(input int passes);
+    string name;
+    name = $sformatf("soft read of %0d", passes);
+    lost_marker_start(0);
+    for (int n = 0; n < passes; n++)
+      command(descriptor(4'(n), 1, LOST_LEVEL, n, n == 0, n == passes - 1));
+    wait_reports(passes, 0, MARKER_CYCLES);
+    repeat (600) @(negedge clk_core);
+    if (markers_issued() != 2)
+      error($sformatf("%s: %0d marker commands, expected 2", name, markers_issued()));
+    check_reports(name, passes, 4, 1, LOST_LEVEL, 0);
+    check_later(name, 4'(passes));
+  endtask
+
+  // case 4: extra frames ahead of four reads held at the reset. they are
+  // dropped with the held reads, the marker's frame ends the drop, and the
+  // new sweep's frames are processed
+  task automatic extra_in_drop(input int extras);
+    string name;
+    name = $sformatf("%0d extra frames", extras);
+    reset_done = 0;
+    for (int n = 0; n < 4; n++)
+      command(descriptor(4'(n), 0, RESET_LEVEL, 20 + n, n == 0, 0));
+    await_issued();
+    close_case();
+    returned = 0;
+    answer_after_reset(4, extras, 0, '0);
+    core_reset();
+    reset_done = 1;
+    reset_cycle = cycle;
+    for (int n = 0; n < 4; n++)
+      command(descriptor(4'(n), 0, LOST_LEVEL, 10 + n, n == 0, n == 3));
+    wait_reports(4, 1, RESYNC_CYCLES);
+    repeat (600) @(negedge clk_core);
+    if (markers_issued() != 1)
+      error($sformatf("%s: %0d marker commands, expected 1", name, markers_issued()));
+    check_reports(name, 4, 0, 0, LOST_LEVEL, 1);
+    check_later(name, 4'd4);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     start();
@@ -1059,6 +1251,27 @@ module rlt_chan_repair_tb;
           marker_case(old_frames, 0, 1);
       end
 
+      // a lost marker frame with fewer than four frames after it
+      "few_after_marker": begin
+        for (int frames = 1; frames <= 3; frames += 2) begin
+          few_after_marker(0, frames);
+          few_after_marker(1, frames);
+        end
+      end
+
+      "lost_later_marker": lost_later_marker();
+
+      "flush_soft": begin
+        load_table(0, BIN_TABLE);
+        for (int passes = 5; passes <= 7; passes++)
+          flush_soft(passes);
+      end
+
+      "extra_in_drop": begin
+        extra_in_drop(1);
+        extra_in_drop(2);
+      end
+
       default: error($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(negedge clk_core);
@@ -1078,7 +1291,9 @@ module rlt_chan_repair_tb;
     case (name)
       "hist_meet", "clear_search": limit = 500us;
       "search_overlap": limit = 4ms;
-      "lost_marker", "unmark": limit = 2ms;
+      "lost_marker", "unmark", "flush_soft", "extra_in_drop": limit = 2ms;
+      "few_after_marker": limit = 3ms;
+      "lost_later_marker": limit = 1ms;
       default: limit = 200us;
     endcase
     #limit;
