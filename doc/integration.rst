@@ -406,9 +406,13 @@ rules that the chip must keep are:
    * - core out of reset
      - four clk_core edges after ``rst_core_n`` rises
    * - ``rst_core_n`` again
-     - not before every partition's drop after the last reset has ended
-       (marker frame, tag 15), unless the channel sequencers are reset
-       with it
+     - not before every partition's drop after the last reset, and its
+       wait for a later marker's frame, have ended (marker frame, tag 15),
+       unless the channel sequencers are reset with it
+   * - channel words after a core reset
+     - one offered within 32,768 clk_core cycles of the last, or of the
+       marker command, while a partition drops or waits for a marker's
+       frame; a later marker frame is taken as lost
    * - clk_reg side out of reset
      - two clk_reg edges after ``rst_reg_n`` rises
    * - ``test_mode``
@@ -424,11 +428,11 @@ soon as ``rst_core_n`` falls, so a core reset in mid-access never disturbs
 the clk_reg side.
 
 After a core reset each partition drops the frames of reads sent before
-it, up to its marker frame. Without the marker's frame the drop ends with
-the fifth frame after the reset, or the fourth once four new commands have
-been sent. The partition then sends a second marker, and the descriptors
-still queued when its frame ends are reported lost (interface description,
-Resets).
+it, up to its marker frame. If the marker's frame is lost, the drop ends
+once the channel has taken four new commands, or when the channel has
+offered no word for 32,768 clk_core cycles. The partition then sends
+another marker, and the descriptors still queued when that marker's frame
+ends are reported lost (interface description, Resets).
 
 Scan
 ====

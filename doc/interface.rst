@@ -403,8 +403,9 @@ its east edge. Every output is driven by a register.
        register stage and pushed into the descriptor queue. Ready is low
        while the queue is full or the forwarding register is occupied, and
        while four sweep commands with the final flag have been accepted
-       whose valley searches have not started, and from a second marker
-       command until its frame has ended (see Resets)
+       whose valley searches have not started, and after a core reset
+       from the request of a later marker until that marker's frame has
+       ended (see Resets)
    * - seq_frm_valid, seq_frm_tag[3:0]
      - out
      - 
@@ -516,8 +517,9 @@ every descriptor in the queue.
 Every descriptor is reported once on ``seq_frm_valid``. A popped
 descriptor is reported when its frame ends. Lost descriptors are reported
 with ``seq_frm_error``, oldest first, one in each cycle that no frame end's
-report takes, starting one cycle after the word 0 that lost them is
-accepted and ending within four cycles.
+report takes, starting one cycle after the word that lost them is
+accepted (word 0 of a frame, or the last word of a marker's frame, see
+Resets) and ending within four cycles.
 
 A soft read is all or nothing. Once a frame of a soft read fails, or the
 descriptor of one of its passes is lost, every later pass of that read is
@@ -574,39 +576,50 @@ so a core reset in mid-access never disturbs the clk_reg side.
 The channel sequencer can still hold up to four reads that were sent
 before the reset. After the reset each partition first sends the marker
 command (see Command word) and drops every word until it has accepted the
-last word of a frame with tag 15, which ends the marker's frame. The
-marker's frame is at most the fifth frame to end after the reset, so
-frames that answer commands sent before the reset are dropped whole in
-this way, even one cut by the reset, and none is counted as a frame
-error. An extra frame with tag 15 also ends the drop, and frames of older
-reads can then answer new commands. Extra frames with other tags count among the five and can end
-the drop early in the same way. A marker's frame that arrives after the
-drop has ended is discarded and counted as a frame that matched no
-descriptor.
+last word of a frame with tag 15, which ends the marker's frame. Frames
+that answer commands sent before the reset are dropped whole in this way,
+even one cut by the reset. No frame that ends during the drop is counted
+as a frame error, so an extra frame there costs only itself, as it does
+at any other time. An extra frame with tag 15 also ends the drop, and
+frames of older reads can then answer new commands.
 
-Without the marker's frame the drop also ends at the last word of the
-fifth frame to end after the reset, or of the fourth once the channel has
-taken four commands sent after the marker. Either can happen only when the
-marker's frame was lost, because the channel sequencer could not have
-taken a fourth new command ahead of it. The partition then sends a second
-marker command and takes no command on ``seq_cmd`` until the second
-marker's frame has ended. Frames that arrive meanwhile are processed as
-usual, and the second marker's frame is dropped. When it ends, every
-descriptor still queued is reported lost, as a frame error, because its
-frame was among those dropped. A lost marker frame therefore costs at most
-four descriptors, each counted, and later commands run normally. Note
-that the drop lasts until one of these frames ends: after a lost marker
-frame, while the channel has taken fewer than four new commands and fewer
-than five frames have ended, the partition waits for more commands and
-answers none. If the second marker's frame is lost as well, the partition
-takes no further command until the next core reset.
+If the marker's frame is lost, the drop ends in one of two ways:
+
+- At the last word of the fourth or a later frame to end after the reset,
+  once the channel has taken four commands sent after the marker. The
+  channel sequencer holds four reads, so by then every older read has
+  returned and the marker's frame was lost. Later frames are processed as
+  usual.
+- When the channel has offered no word for 32,768 clk_core cycles since
+  the marker command left. Every frame is dropped until the next frame
+  with tag 15 ends.
+
+Either way the partition sends another marker command and takes no
+command on ``seq_cmd`` until a frame with tag 15 ends after that marker
+has left. That frame is dropped, and every descriptor still queued is
+reported lost, as a frame error, because its frame was dropped or lost.
+These lost descriptors fail the rest of their soft read like any other
+(see Frame faults). If the channel offers no word for 32,768 cycles during
+this wait, because the later marker's frame was lost as well, the
+partition sends one more marker. Each lost marker frame therefore costs
+one more marker and at most the four descriptors queued ahead of it, each
+counted, and later commands run normally. A frame with tag 15 that ends
+after the drop while no later marker has left matches no descriptor, so
+it is discarded and counted as such.
+
+A channel must offer a word within 32,768 clk_core cycles (285 us at
+115 MHz) of the last one, or of the marker command, while a drop or a wait
+is on. A marker frame that comes later is taken as lost. If it still
+arrives after the next marker has left, it ends the wait, the descriptors
+queued behind it are reported lost, and their frames and the later
+marker's frame are discarded as frames that matched no descriptor.
 
 ``seq_cmd_ready`` rises once the marker command has been sent, so commands
 of ``u_retry`` can be queued during the drop. ``rst_core_n`` must not fall
-again before the drop, and a second marker's frame if one was sent, have
-ended, unless the channel sequencers are reset with it, because an earlier
-marker's frame would end the new drop while frames of reads sent between
-the two resets are still to come.
+again before the drop, and the wait for a later marker's frame if one
+was sent, have ended, unless the channel sequencers are reset with it,
+because an earlier marker's frame would end the new drop while frames of
+reads sent between the two resets are still to come.
 
 ``dec_llr_first``, ``dec_llr_last`` and ``dec_llr_error`` are 0 from the
 reset until the first beat is offered. ``dec_synd_ready`` rises at the

@@ -103,15 +103,14 @@ beats have left ends its decoder frame with ``dec_llr_error``.
 
 After a core reset the partition sends a marker command with tag 15 ahead
 of every other command, and drops all words up to the end of the marker's
-frame. A channel sequencer holds at most four reads, so the marker's frame
-is at most the fifth to end after the reset. The drop therefore also ends
-with the fifth frame, or with the fourth once the channel has taken four
-new commands. The partition then sends a second marker, and every
-descriptor still queued when its frame ends is lost. Frames of
-reads sent before the reset are dropped in this way unless an extra frame
-ends the drop early. The interface description gives the cost of a lost
-marker frame under Resets. The word after a last-word flag is word 0 of a
-new frame.
+frame, so that no frame of a read sent before the reset answers a new
+command. A lost marker frame shows when the channel has taken four new
+commands, because a channel sequencer holds at most four reads, or when
+the channel has offered no word for 32,768 cycles. The partition then
+sends another marker, and every descriptor still queued when that
+marker's frame ends is lost. The interface description gives the rules
+and the cost of a lost marker frame under Resets. The word after a
+last-word flag is word 0 of a new frame.
 
 Each descriptor's operation on a word is:
 

@@ -75,8 +75,8 @@ module rlt_fdq (
   assign push = seq_cmd_valid & ready_q;
 
   // forwarding register, which holds the marker from reset until the
-  // channel takes it. a second marker, after the first one's frame was
-  // lost, is loaded once the register is free.
+  // channel takes it. a later marker, once a marker's frame is taken as
+  // lost, is loaded when the register is free.
   assign forward_free = ~cmd_valid_q | ch_cmd_ready;
   assign load_marker = again_q & forward_free & ~push;
   assign cmd_valid_d = push | ~forward_free | (marker_q & ~cmd_valid_q) | load_marker;
@@ -151,8 +151,8 @@ module rlt_fdq (
 
   // ready drops for one cycle after every accepted command, and stays low
   // while a lost entry waits to be reported, since a push could overwrite
-  // it, and until a second marker's frame has ended, which loses every
-  // entry queued ahead of it
+  // it, and from a later marker's request until its frame has ended, which
+  // loses every entry queued ahead of it
   assign ready_state = ~marker_q & (kept != 3'd4) & (lost_d == 4'd0)
                      & ((finals_q + {2'd0, final_push}) != 3'd4) & ~again_q & ~marker_wait;
 
