@@ -411,8 +411,8 @@ rules that the chip must keep are:
        unless the channel sequencers are reset with it
    * - channel words after a core reset
      - one offered within 32,768 clk_core cycles of the last, or of the
-       marker command, while a partition drops or waits for a marker's
-       frame; a later marker frame is taken as lost
+       channel's taking a marker command, while a partition drops or
+       waits for a marker's frame; a later marker frame is taken as lost
    * - clk_reg side out of reset
      - two clk_reg edges after ``rst_reg_n`` rises
    * - ``test_mode``
@@ -428,11 +428,12 @@ soon as ``rst_core_n`` falls, so a core reset in mid-access never disturbs
 the clk_reg side.
 
 After a core reset each partition drops the frames of reads sent before
-it, up to its marker frame. If the marker's frame is lost, the drop ends
-once the channel has taken four new commands, or when the channel has
-offered no word for 32,768 clk_core cycles. The partition then sends
-another marker, and the descriptors still queued when that marker's frame
-ends are reported lost (interface description, Resets).
+it, up to its marker frame. If the marker's frame is lost, the partition
+sends another marker once the channel has taken four new commands and at
+least four frames have ended since the reset, or when the channel has
+offered no word for 32,768 clk_core cycles, and the descriptors still
+queued when that marker's frame ends are reported lost (interface
+description, Resets).
 
 Scan
 ====

@@ -583,24 +583,26 @@ as a frame error, so an extra frame there costs only itself, as it does
 at any other time. An extra frame with tag 15 also ends the drop, and
 frames of older reads can then answer new commands.
 
-If the marker's frame is lost, the drop ends in one of two ways:
+If the marker's frame is lost, the partition finds out in one of two
+ways:
 
 - At the last word of the fourth or a later frame to end after the reset,
   once the channel has taken four commands sent after the marker. The
   channel sequencer holds four reads, so by then every older read has
-  returned and the marker's frame was lost. Later frames are processed as
-  usual.
+  returned and the marker's frame was lost. That word ends the drop, and
+  later frames are processed as usual.
 - When the channel has offered no word for 32,768 clk_core cycles since
-  the marker command left. Every frame is dropped until the next frame
-  with tag 15 ends.
+  the marker command left or since its last word, whichever is later.
+  The drop goes on, every frame dropped, until a frame with tag 15 ends.
 
 Either way the partition sends another marker command and takes no
 command on ``seq_cmd`` until a frame with tag 15 ends after that marker
 has left. That frame is dropped, and every descriptor still queued is
 reported lost, as a frame error, because its frame was dropped or lost.
-These lost descriptors fail the rest of their soft read like any other
-(see Frame faults). If the channel offers no word for 32,768 cycles during
-this wait, because the later marker's frame was lost as well, the
+These lost descriptors fail the rest of their soft read like any other,
+and the next sweep frame without the first flag is processed as a first
+frame (see Frame faults). If the channel offers no word for 32,768 cycles
+during this wait, because the later marker's frame was lost as well, the
 partition sends one more marker. Each lost marker frame therefore costs
 one more marker and at most the four descriptors queued ahead of it, each
 counted, and later commands run normally. A frame with tag 15 that ends
@@ -608,11 +610,12 @@ after the drop while no later marker has left matches no descriptor, so
 it is discarded and counted as such.
 
 A channel must offer a word within 32,768 clk_core cycles (285 us at
-115 MHz) of the last one, or of the marker command, while a drop or a wait
-is on. A marker frame that comes later is taken as lost. If it still
-arrives after the next marker has left, it ends the wait, the descriptors
-queued behind it are reported lost, and their frames and the later
-marker's frame are discarded as frames that matched no descriptor.
+115 MHz) of the last one, or of the channel's taking a marker command,
+while a drop or a wait is on. A marker frame that comes later is taken as
+lost. If it still arrives after the next marker has left, it ends the
+wait, the descriptors queued behind it are reported lost, and their frames
+and the later marker's frame are discarded as frames that matched no
+descriptor.
 
 ``seq_cmd_ready`` rises once the marker command has been sent, so commands
 of ``u_retry`` can be queued during the drop. ``rst_core_n`` must not fall
