@@ -23,11 +23,13 @@ set eco(input_reference) outside
 # 270 um away read 72.81 fF at slow on the fixed outline, so a load over
 # 200 um from the pin gets a buffer beside it, as in the kit update's ECO.
 set eco(macro_output_span) 200
-# Sign-off holds clock-pin slew to 150 ps at typical, about 0.24 ns at
-# slow (a register read 0.195 ns at typical and 0.308 ns at slow). Above
-# 0.22 ns at slow registers get leaf buffers, one for each cluster of at
-# most 8 such pins within 60 um on a clock net, as the tree's own leaves.
-set eco(clock_pin_slew) 0.22
+# Sign-off holds clock-pin slew to 150 ps at typical. Above 0.20 ns at
+# slow registers get leaf buffers, one for each cluster of at most 8 such
+# pins within 60 um on a clock net, as the tree's own leaves. The ratio of
+# the corners varies: one register read 0.195 ns at typical and 0.308 ns
+# at slow, and u_hist.back_written_q, 760 um from its leaf buffer, read
+# 150.98 ps at typical and 0.218 ns at slow on release 1.4's partition.
+set eco(clock_pin_slew) 0.20
 set eco(clock_leaf_buffer) sg13g2_buf_4
 set eco(leaf_size) 8
 set eco(leaf_diameter) 60
