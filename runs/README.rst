@@ -493,6 +493,42 @@ fill.
      - 12 after repair (let through)
      - 0 (kit's deck)
      - 436,280 (cells)
+   * - ``release-1.4a``, first release run of release 1.4
+     - clean clone of d43dc68, ``make signoff`` (runs/release-1.4.rst)
+     - rlt_chan
+     - sign-off: SIGNOFF FAIL on clocks alone (clock-pin slew 150.98 ps
+       at typical on ``u_hist.back_written_q_reg``); the top stopped at
+       global route with 24 cells over capacity (20 allowed)
+     - 0.118
+     - 0
+     - 0.074 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 548,720 (cells)
+   * - ``release-1.4``, release run of release 1.4
+     - 3f958ec with ``rlt_fdq.sv`` as in d43dc68, ``make signoff`` from
+       the partition's routed database of release-1.4a
+       (runs/release-1.4.rst)
+     - rlt_chan
+     - sign-off: SIGNOFF PASS; rlt_chan_eco SIGNOFF FAIL on slack alone
+       (-0.006, hold +0.051); release bars fail on mutants alone at
+       rlt_chan
+     - 0.118
+     - 0
+     - 0.049 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 548,733 (cells)
+   * - ``release-1.4``, release run of release 1.4
+     - as above
+     - rlt_top
+     - final stage (flow timing); sign-off not ended when recorded
+     - 0.027
+     - 0
+     - 0.068 (fast)
+     - 1 after repair (let through)
+     - 0
+     -
 
 Records
 =======
@@ -557,3 +593,5 @@ Records
   first two runs with the faults that stopped them at the top.
 - ``release-1.3.rst``: the five RTL repairs with the tests that fail on
   363c7b3, and release 1.3's release run (``make signoff`` of eaedcff).
+- ``release-1.4.rst``: the mend of the drop after a core reset with the
+  tests that fail on ac6d7e2, and release 1.4's release run.

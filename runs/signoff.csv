@@ -1,33 +1,33 @@
 name,figure,value
 rlt_chan,bench_frame_cycles,512
 rlt_chan,bench_llr_latency_cycles,8
-rlt_chan,cell_area_um2,546846
+rlt_chan,cell_area_um2,548733
 rlt_chan,core_area_um2,1.2957e+06
 rlt_chan,die_area_um2,1.31917e+06
 rlt_chan,excepted_endpoints,0
 rlt_chan,exceptions,4
-rlt_chan,hold_slack_ns,0.070501
+rlt_chan,hold_slack_ns,0.048807
 rlt_chan,period_ns,8.695
-rlt_chan,power_mw,15.6767
-rlt_chan,setup_slack_ns,0.219553
-rlt_chan,synth_cells,21234
-rlt_chan,timed_endpoints,16801
-rlt_chan,wire_length_um,2.22821e+06
+rlt_chan,power_mw,15.9074
+rlt_chan,setup_slack_ns,0.118037
+rlt_chan,synth_cells,21224
+rlt_chan,timed_endpoints,16865
+rlt_chan,wire_length_um,2.24044e+06
 rlt_chan_eco,bench_frame_cycles,512
 rlt_chan_eco,bench_llr_latency_cycles,8
-rlt_chan_eco,cell_area_um2,547136
+rlt_chan_eco,cell_area_um2,549301
 rlt_chan_eco,core_area_um2,1.2957e+06
 rlt_chan_eco,die_area_um2,1.31917e+06
-rlt_chan_eco,eco_cell_share,0.000729062
+rlt_chan_eco,eco_cell_share,0.00127307
 rlt_chan_eco,excepted_endpoints,0
 rlt_chan_eco,exceptions,4
-rlt_chan_eco,hold_slack_ns,0.052142
+rlt_chan_eco,hold_slack_ns,0.051035
 rlt_chan_eco,period_ns,8.695
-rlt_chan_eco,power_mw,16.1499
-rlt_chan_eco,setup_slack_ns,0.041936
-rlt_chan_eco,synth_cells,21234
-rlt_chan_eco,timed_endpoints,16801
-rlt_chan_eco,wire_length_um,2.22861e+06
+rlt_chan_eco,power_mw,16.3618
+rlt_chan_eco,setup_slack_ns,-0.005905
+rlt_chan_eco,synth_cells,21224
+rlt_chan_eco,timed_endpoints,16865
+rlt_chan_eco,wire_length_um,2.24119e+06
 rlt_top,bench_frame_cycles,512
 rlt_top,bench_llr_latency_cycles,8
 rlt_top,cell_area_um2,436280
