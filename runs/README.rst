@@ -522,13 +522,13 @@ fill.
    * - ``release-1.4``, release run of release 1.4
      - as above
      - rlt_top
-     - final stage (flow timing); sign-off not ended when recorded
-     - 0.027
+     - sign-off: SIGNOFF PASS; rlt_top_eco's not ended when recorded
+     - 0.166
      - 0
-     - 0.068 (fast)
+     - 0.092 (fast)
      - 1 after repair (let through)
-     - 0
-     -
+     - 0 (kit's deck)
+     - 436,360 (cells)
 
 Records
 =======

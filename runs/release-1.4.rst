@@ -154,7 +154,13 @@ had left 24.
      - 0.554
      - not run
    * - rlt_top
-     - not ended when recorded
+     - SIGNOFF PASS, 17:05 to 17:28
+     - +0.166, +0.092
+     - 79.64
+     - 0.617
+     - not run
+   * - rlt_top_eco
+     - not ended when recorded (from 17:24)
      -
      -
      -
@@ -177,7 +183,15 @@ drawn mutants and 19 of 20 control mutants with its benches, and 25 and
 in the valley search's clock gate) and 90 (an SRAM's ``test_mode``
 enable), as before.
 
-Not run to their end when these records were written: the top's
-sign-offs, the update's ECO of the top and its sign-off, the own checks
-after the update, ``--release`` at rlt_chan_eco and the top, the repeat
-check, the hand-off and the clock readings.
+rlt_top's sign-off counts 26 of 30 drawn mutants and 15 of 20 control
+mutants. Its survivors have no better test yet: 4 and 100 (the histogram
+answer's clock gate enable in reset), 18 (``u_retry``'s offset grant
+pointer), 24 (``test_mode`` in the valley search's clock gate), 30 (the
+search queue's write address), 92 (``lost_end`` of the second queue
+entry), 93 (a lost final descriptor's search pushed while another runs),
+101 (the valley search's last stage) and 105 (the long frame's drop).
+
+The update's ECO of the top ended at 17:24. Not run to their end when
+these records were written: rlt_top_eco's sign-off, the own checks after
+the update, ``--release`` at rlt_chan_eco, rlt_top and rlt_top_eco, the
+repeat check, the hand-off and the clock readings.

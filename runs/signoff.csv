@@ -30,20 +30,20 @@ rlt_chan_eco,timed_endpoints,16865
 rlt_chan_eco,wire_length_um,2.24119e+06
 rlt_top,bench_frame_cycles,512
 rlt_top,bench_llr_latency_cycles,8
-rlt_top,cell_area_um2,436280
+rlt_top,cell_area_um2,436360
 rlt_top,core_area_um2,8.45302e+06
 rlt_top,die_area_um2,8.50263e+06
 rlt_top,die_aspect,1.29835
-rlt_top,excepted_endpoints,2012
+rlt_top,excepted_endpoints,2018
 rlt_top,exceptions,16
-rlt_top,hold_slack_ns,0.100314
+rlt_top,hold_slack_ns,0.09216
 rlt_top,max_delays_ns,8.695
 rlt_top,period_ns,8.695
-rlt_top,power_mw,78.7908
-rlt_top,setup_slack_ns,0.237894
+rlt_top,power_mw,79.6449
+rlt_top,setup_slack_ns,0.166358
 rlt_top,synth_cells,14472
-rlt_top,timed_endpoints,12955
-rlt_top,wire_length_um,3.7566e+06
+rlt_top,timed_endpoints,12958
+rlt_top,wire_length_um,3.75955e+06
 rlt_top_eco,bench_frame_cycles,512
 rlt_top_eco,bench_llr_latency_cycles,8
 rlt_top_eco,cell_area_um2,437742
