@@ -522,7 +522,8 @@ fill.
    * - ``release-1.4``, release run of release 1.4
      - as above
      - rlt_top
-     - sign-off: SIGNOFF PASS; rlt_top_eco's not ended when recorded
+     - sign-off: SIGNOFF PASS; rlt_top_eco SIGNOFF FAIL on ``levels``
+       alone (+0.051, hold +0.064)
      - 0.166
      - 0
      - 0.092 (fast)

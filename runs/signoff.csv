@@ -46,18 +46,18 @@ rlt_top,timed_endpoints,12958
 rlt_top,wire_length_um,3.75955e+06
 rlt_top_eco,bench_frame_cycles,512
 rlt_top_eco,bench_llr_latency_cycles,8
-rlt_top_eco,cell_area_um2,437742
+rlt_top_eco,cell_area_um2,437477
 rlt_top_eco,core_area_um2,8.45302e+06
 rlt_top_eco,die_area_um2,8.50263e+06
 rlt_top_eco,die_aspect,1.29835
-rlt_top_eco,eco_cell_share,0.00832141
-rlt_top_eco,excepted_endpoints,2012
+rlt_top_eco,eco_cell_share,0.00670964
+rlt_top_eco,excepted_endpoints,2018
 rlt_top_eco,exceptions,16
-rlt_top_eco,hold_slack_ns,0.072867
+rlt_top_eco,hold_slack_ns,0.063561
 rlt_top_eco,max_delays_ns,8.695
 rlt_top_eco,period_ns,8.695
-rlt_top_eco,power_mw,81.4099
-rlt_top_eco,setup_slack_ns,0.030364
+rlt_top_eco,power_mw,82.1868
+rlt_top_eco,setup_slack_ns,0.050924
 rlt_top_eco,synth_cells,14472
-rlt_top_eco,timed_endpoints,12955
-rlt_top_eco,wire_length_um,3.75747e+06
+rlt_top_eco,timed_endpoints,12958
+rlt_top_eco,wire_length_um,3.76032e+06
