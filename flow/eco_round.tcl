@@ -9,8 +9,9 @@
 #     such nets), and so does an SRAM output with a load farther than
 #     eco(macro_output_span) um from its pin;
 #   - registers whose clock pin's slew at slow is over eco(clock_pin_slew)
-#     get leaf buffers beside them, one for each cluster of such pins on a
-#     clock net, fed from that net;
+#     have their clock buffer sized up where a larger one exists; those
+#     still over get leaf buffers beside them, one for each cluster of such
+#     pins on a clock net, fed from that net;
 #   - a net that breaks an antenna rule gets a buffer along its run, between
 #     its driver and the pin whose gate collects the charge, so that each
 #     part of the run charges a gate of its own;
@@ -330,6 +331,7 @@ proc buffer_slow_clock_pins {limit master size diameter} {
   set block [ord::get_db_block]
   set span [expr {$diameter * [$block getDbUnitsPerMicron]}]
   set slow [dict create]
+  set sta_pin [dict create]
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew <= $limit} continue
@@ -345,7 +347,32 @@ proc buffer_slow_clock_pins {limit master size diameter} {
       lassign [center [[$iterm getInst] getBBox]] x y
     }
     dict lappend slow $net [list [list $x $y] $iterm]
+    dict set sta_pin $iterm $pin
     utl::report "eco round: [get_full_name $pin] clock slew [format %.3f $slew] ns at slow"
+  }
+  # A clock buffer that drives such pins is first sized up, where a larger
+  # size exists: a leaf buffer fed from the far end of its run adds a
+  # stage (u_hist.back_written_q, 760 um from its driver, came 0.22 ns
+  # later behind one). Only the pins still over the limit are split off.
+  dict for {net entries} $slow {
+    set driver [net_clock_driver $net]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getMaster] getName]
+    set larger [larger_size $master]
+    if {$larger eq "" || ![string match sg13g2_buf_* $master]} continue
+    $driver swapMaster [[ord::get_db] findMaster $larger]
+    set still {}
+    foreach entry $entries {
+      if {[get_property [dict get $sta_pin [lindex $entry 1]] slew_max] > $limit} {
+        lappend still $entry
+      }
+    }
+    utl::report "eco round: [$driver getName] sized from $master to $larger, [llength $still] of [llength $entries] pins still over [format %.2f $limit] ns"
+    if {[llength $still]} {
+      dict set slow $net $still
+    } else {
+      dict unset slow $net
+    }
   }
   set added {}
   dict for {net entries} $slow {
@@ -369,6 +396,16 @@ proc buffer_slow_clock_pins {limit master size diameter} {
     utl::report "eco round: [llength $entries] registers on [$net getName] moved to [llength $clusters] leaf $master"
   }
   return $added
+}
+
+# the cell that drives a clock net, or NULL
+proc net_clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
 
 # The next larger size of a cell, or none.

@@ -24,11 +24,16 @@ set eco(input_reference) outside
 # 200 um from the pin gets a buffer beside it, as in the kit update's ECO.
 set eco(macro_output_span) 200
 # Sign-off holds clock-pin slew to 150 ps at typical. Above 0.20 ns at
-# slow registers get leaf buffers, one for each cluster of at most 8 such
-# pins within 60 um on a clock net, as the tree's own leaves. The ratio of
+# slow the clock buffer that drives the pin is sized up first, and the
+# registers still over get leaf buffers, one for each cluster of at most 8
+# such pins within 60 um on a clock net, as the tree's own leaves. The ratio of
 # the corners varies: one register read 0.195 ns at typical and 0.308 ns
 # at slow, and u_hist.back_written_q, 760 um from its leaf buffer, read
 # 150.98 ps at typical and 0.218 ns at slow on release 1.4's partition.
+# Behind a leaf buffer of its own it came 0.22 ns later, at 3.084 ns, the
+# latest register; with its driver sized up from buf_8 to buf_16 instead,
+# no pin stayed over 0.20 ns and the latest register read 2.914 ns on the
+# same routed database.
 set eco(clock_pin_slew) 0.20
 set eco(clock_leaf_buffer) sg13g2_buf_4
 set eco(leaf_size) 8
