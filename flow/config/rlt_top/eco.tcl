@@ -1,5 +1,9 @@
-# repair on the extracted wires of the routed database
-set eco(setup_margin) 0.03
+# Repair on the extracted wires of the routed database. Flat timing reads
+# paths from the partitions' outputs up to about 0.03 ns below this level's
+# own timing: at 0.03 the frozen top of release 1.4's run read +0.027 ns
+# here and -0.000 ns flat (u_chan3's out_valid_q into the arbiter head);
+# at 0.06, on the same routed database, +0.060 and +0.034 ns.
+set eco(setup_margin) 0.06
 # hold to 0.04 ns at fast in sign-off, as in the partition
 set eco(hold_margin) 0.05
 # Long nets from the first-level muxes to the output buffer came out of

@@ -23,7 +23,8 @@ set route(end_iteration) 64
 # With the output fence's fan-in taken in, 15 were left at the decoder pins,
 # the partitions' east-edge pins and the south ports, which the detailed
 # router cleared in 9 iterations (runs/release-1.2.rst, Third attempt).
-# On release 1.4's partition 24 were left, each 1 or 2 tracks over: at the
-# register port's south pins (x 1,829 to 1,951 um), in the arbiter's mux
-# column (x 2,563 to 2,600 um) and in u_retry (runs/release-1.4.rst).
+# On the partition of commit d43dc68 24 were left, each 1 or 2 tracks over:
+# at the register port's south pins (x 1,829 to 1,951 um), in the arbiter's
+# mux column (x 2,563 to 2,600 um) and in u_retry; on that of 3f958ec, 1
+# (runs/release-1.4.rst).
 set route(repair_overflow) 30
