@@ -977,7 +977,7 @@ module rlt_tb;
   // queued copy of a row that its first descriptor has just cleared must
   // still find no valley.
   task automatic search_queue();
-    localparam int CHAN = 1;
+    localparam int CHAN = 0;
     localparam int ABORTED = 5;
     localparam int QUEUED = 2;
     localparam int GROUP = 8'h51;
