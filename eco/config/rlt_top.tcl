@@ -2,7 +2,13 @@
 array unset views
 set views(rlt_chan) $::env(CHAN_VIEWS)
 
-set eco(setup_margin) 0.05
+# Flat timing reads the paths from the partitions' outputs up to 0.05 ns
+# below this level's timing on their views: in release 1.4's release run
+# this level read +0.048 ns at a margin of 0.05 ns, and flat timing -0.000 ns
+# from u_chan3's out_valid_q into the arbiter head, through an o21ai_1 (no
+# larger size) that drove 106 fF at 1.6 ns of slew. Drivers like it are
+# buffered only on paths within this margin.
+set eco(setup_margin) 0.10
 # Paths from inputs are sized where their slack is under 0.12 ns. This
 # level's timing counts the port budgets from the mean clock arrival of its
 # own registers; flat timing counts them from that of the whole block,
