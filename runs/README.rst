@@ -493,7 +493,7 @@ fill.
      - 12 after repair (let through)
      - 0 (kit's deck)
      - 436,280 (cells)
-   * - ``release-1.4a``, first release run of release 1.4
+   * - ``release-1.4a``, first run of release 1.4
      - clean clone of d43dc68, ``make signoff`` (runs/release-1.4.rst)
      - rlt_chan
      - sign-off: SIGNOFF FAIL on clocks alone (clock-pin slew 150.98 ps
@@ -505,7 +505,7 @@ fill.
      - 0
      - 0 (kit's deck)
      - 548,720 (cells)
-   * - ``release-1.4``, release run of release 1.4
+   * - ``release-1.4b``, second run of release 1.4
      - 3f958ec with ``rlt_fdq.sv`` as in d43dc68, ``make signoff`` from
        the partition's routed database of release-1.4a
        (runs/release-1.4.rst)
@@ -519,7 +519,7 @@ fill.
      - 0
      - 0 (kit's deck)
      - 548,733 (cells)
-   * - ``release-1.4``, release run of release 1.4
+   * - ``release-1.4b``, second run of release 1.4
      - as above
      - rlt_top
      - sign-off: SIGNOFF PASS; rlt_top_eco SIGNOFF FAIL on ``levels``
@@ -530,6 +530,30 @@ fill.
      - 1 after repair (let through)
      - 0 (kit's deck)
      - 436,360 (cells)
+   * - ``release-1.4``, release run of release 1.4
+     - clean clone of eb9c3d9, ``make signoff``, the clone at 4413c11
+       (bench only) from 22:42 (runs/release-1.4.rst)
+     - rlt_chan
+     - sign-off: SIGNOFF PASS, rlt_chan_eco SIGNOFF PASS (+0.055, hold
+       +0.050); release bars fail on mutants alone at both
+     - 0.118
+     - 0
+     - 0.074 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 548,740 (cells)
+   * - ``release-1.4``, release run of release 1.4
+     - as above
+     - rlt_top
+     - sign-off: SIGNOFF PASS; rlt_top_eco SIGNOFF PASS after the top's
+       update ECO ran again at 9087ee5 (+0.093, hold +0.054); release
+       bars fail on ``levels`` alone at both
+     - 0.282
+     - 0
+     - 0.086 (fast)
+     - 4 after repair (let through)
+     - 0 (kit's deck)
+     - 437,189 (cells)
 
 Records
 =======
@@ -595,4 +619,6 @@ Records
 - ``release-1.3.rst``: the five RTL repairs with the tests that fail on
   363c7b3, and release 1.3's release run (``make signoff`` of eaedcff).
 - ``release-1.4.rst``: the mend of the drop after a core reset with the
-  tests that fail on ac6d7e2, and release 1.4's release run.
+  tests that fail on ac6d7e2, release 1.4's runs, and the top-level
+  bench's new runs with the mutants that they catch and those that
+  survive.

@@ -96,7 +96,7 @@ route with 24 cells over capacity after repair (20 allowed), each 1 or 2
 tracks over, at the register port's south pins, in the arbiter's mux
 column and in ``u_retry``, and the allowance is now 30 (commit 0ea3c1a).
 
-The release run proper is ``make signoff`` of 3f958ec in that clone, with
+The second run is ``make signoff`` of 3f958ec in that clone, with
 ``rtl/chan/rlt_fdq.sv`` kept as in d43dc68 so that the partition restarts
 from its routed database (the two files differ in two comments), from
 15:57 UTC. ``signoff run --release`` of rlt_chan followed its sign-off.
@@ -177,7 +177,9 @@ picosecond::
 
   FAIL setup all      worst   -0.000 ns  u_chan3/u_egress.out_valid_q_reg/Q to u_arb.u_outbuf.head_data_q[44]_reg/D
 
-Its hold passed at +0.082 ns. The partition's sign-off counts 29 of 30
+Its hold read +0.082 ns at slow and +0.025 ns at fast, below the target
+of +0.040 ns, on a shift path into ``u_hist.back_written_q`` behind its
+own leaf buffer. The partition's sign-off counts 29 of 30
 drawn mutants and 19 of 20 control mutants with its benches, and 25 and
 16 by the design's own bench. The survivors are mutants 12 (``scan_en``
 in the valley search's clock gate) and 90 (an SRAM's ``test_mode``
@@ -196,3 +198,224 @@ update passed, with flat timing at +0.014 ns of setup (below the target
 of +0.020 ns) and +0.051 ns of hold. Not run: ``--release`` at
 rlt_chan_eco, rlt_top and rlt_top_eco, the repeat check, the hand-off
 and the clock readings.
+
+The release run of eb9c3d9
+==========================
+
+Three settings changed after the run of 3f958ec, each judged on that run's
+databases before the release run started:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Cause in the run of 3f958ec
+     - Trial on that run's database
+   * - partition routed ECO: a slow clock pin's buffer is sized up before
+       a leaf buffer is added (commit f22ab05)
+     - ``u_hist.back_written_q`` behind its own leaf buffer at 3.084 ns,
+       0.22 ns after the pin it replaced; spread at slow 0.584 ns
+     - its buf_8 sized to buf_16, no pin over 0.20 ns, spread 0.413 ns,
+       setup and hold unchanged
+   * - top routed ECO setup margin 0.06 ns, not 0.03 (commit 5265ef9)
+     - flat timing -0.000 ns from ``u_chan3``'s ``out_valid_q`` into the
+       arbiter head, +0.027 ns in the top's own timing
+     - +0.060 ns in the top's timing, flat timing +0.034 ns
+   * - update ECO of the partition: input paths sized within 0.05 ns,
+       weak drivers buffered from 0.4 ns of slew (commit e7236a4)
+     - rlt_chan_eco -0.006 ns, ``llr_ready`` through a nor2_2 at 0.44 ns
+       of slew
+     - +0.057 ns and +0.050 ns at its final stage
+
+The rlt_chan_eco setup row of signoff/pending went out with them (commit
+eb9c3d9).
+
+``make signoff`` of eb9c3d9 ran from a fresh clone with an empty build
+folder from 20:45 UTC on 2026-12-24. At 22:42 the clone moved to 4413c11,
+which changes only the top-level bench and the two run lists (Mutants,
+below), so the sign-offs of rlt_chan and rlt_chan_eco read eb9c3d9's
+bench and those of rlt_top and rlt_top_eco 4413c11's. The ``--release``
+runs of rlt_chan, rlt_chan_eco and rlt_top followed in the clone at
+4413c11, and that of rlt_top_eco at 9087ee5 (below), each with its own
+output folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - rlt_chan
+     - rlt_top
+   * - to GDS
+     - 20:45 to 21:28
+     - 21:28 to 22:47
+   * - global route after repair, setup at slow
+     - none over capacity
+     - 4 cells over capacity, -0.030 ns
+   * - first detailed route
+     - 9,939 violations, clean after 5 iterations
+     - 16,526 violations, clean after 5 iterations
+   * - final stage, setup and hold
+     - +0.051 ns, +0.053 ns (fast)
+     - +0.051 ns, +0.061 ns (fast)
+   * - hold buffers (level figures)
+     - 370
+     - 119
+   * - register clock spread at slow, final
+     - 0.413 ns
+     - 0.627 ns
+
+The partition's routed ECO logged::
+
+  eco round: u_hist.back_written_q_reg/CLK clock slew 0.218 ns at slow
+  eco round: clkbuf_2_3__f_u_hist.return_clk sized from sg13g2_buf_8 to sg13g2_buf_16, 0 of 1 pins still over 0.20 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off
+     - Setup, hold (ns)
+     - Power (mW)
+     - clock_skew_ns
+     - ``--release``
+   * - rlt_chan
+     - SIGNOFF PASS, 21:28 to 21:58
+     - +0.118, +0.074
+     - 15.91
+     - 0.393
+     - FAIL, mutants alone (25 of 30 and 17 of 20 by the design's bench)
+   * - rlt_chan_eco
+     - SIGNOFF PASS, 22:04 to 22:33
+     - +0.055, +0.050
+     - 16.36
+     - 0.446
+     - FAIL, mutants alone (as rlt_chan)
+   * - rlt_top
+     - SIGNOFF PASS, 22:47 to 23:13
+     - +0.282, +0.086
+     - 79.80
+     - 0.600
+     - FAIL, ``levels`` alone (rlt_chan's release report)
+   * - rlt_top_eco, eb9c3d9
+     - SIGNOFF PASS, 23:14 to 23:38
+     - +0.048, +0.053
+     - 82.37
+     - 0.668
+     - not run
+   * - rlt_top_eco, 9087ee5
+     - SIGNOFF PASS, 23:47 to 00:10
+     - +0.093, +0.054
+     - 82.37
+     - 0.672
+     - FAIL, ``levels`` alone (rlt_chan_eco's release report)
+
+The project's own checks passed on the frozen netlists (22:47 to 22:56),
+with flat timing at +0.051 ns of setup at slow and +0.053 ns of hold at
+fast::
+
+  PASS setup all      worst    0.051 ns  u_retry.g_chan[0].u_seq.update_q_reg/Q to u_retry.g_chan[0].u_seq.cmd_data_q[19]_reg/D
+  PASS hold all      worst    0.053 ns  u_chan3/u_ingress.c3_tag_q[1]_reg/Q to u_chan3/u_ingress.c4_tag_q[1]_reg/D
+
+After the update the own checks failed on flat timing alone (23:14 to
+23:21), so ``make signoff`` ended with exit status 1::
+
+  FAIL setup all      worst   -0.000 ns  u_chan3/u_egress.out_valid_q_reg/Q to u_arb.u_outbuf.head_data_q[191]_reg/D
+
+On that path an ``o21ai_1`` in front of the arbiter head, which has no
+larger size, drove 106 fF at 1.6 ns of slew and took 1.34 ns. The top's
+update ECO, whose own timing read +0.048 ns, repaired setup to a margin
+of 0.05 ns and searched such drivers on paths within the same margin,
+while flat timing reads the paths from the partitions' outputs up to
+0.05 ns below this level's timing. Commit 9087ee5 raises that margin to
+0.10 ns. The top's update ECO ran again on it in a copy of the build
+folder, from the same frozen databases and partition ECO (23:28 to
+23:46), and read +0.093 ns. rlt_top_eco's sign-off and the own checks
+after the update were run again on the result, and passed::
+
+  PASS setup all      worst    0.046 ns  u_chan3/u_egress.out_valid_q_reg/Q to u_arb.u_outbuf.head_data_q[199]_reg/D
+  PASS hold all      worst    0.050 ns  u_chan0/u_ingress.c3_popped_q_reg/Q to u_chan0/u_ingress.c1_tag_q[3]_reg/SCD
+
+The level figures after the update give a register spread at slow of
+0.468 ns at the partition and 0.703 ns at the top.
+
+At a release the partition's mutants are counted on the design's own
+bench alone, which reaches the partition only as ``u_chan0`` through the
+top's ports::
+
+  fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The survivors are 12 (``scan_en`` in the valley search's clock gate), 13
+and 14 (the frame's tag and bin-write flags taken at word 0), 19 and 25
+(the unmark of one entry), and among the control mutants 90 (an SRAM's
+``test_mode`` enable), 91 (``lost_end`` of the third queue entry) and 106
+(the sent-command count after the marker). With the partition's own
+benches its sign-off counts 29 of 30 and 19 of 20.
+
+Skew and power stay over their targets. At rlt_chan_eco the latest
+registers are ``u_ingress.silence_q`` and its neighbours on three leaves
+at the west edge, 3.034 ns at slow against 2.565 ns for the earliest.
+Each leaf hangs on a chain of four to six buffers that runs 1,100 to
+1,350 um west from a tap near the middle of the partition. The tree
+stage balanced leaf 18 at 2.693 ns on estimated wires, the routed
+partition read 2.909 ns, and the update's wires 3.034 ns. The flag copies of the
+search requests stay, since a search that holds its level's clear until
+it has read the row is not built.
+
+Not run in this release run: the repeat check, the hand-off and the clock
+readings.
+
+Mutants
+=======
+
+Two runs join the top-level bench. ``offset_grant`` times nine one-frame
+sweeps on different channels, from the clk_reg edge that takes the CMD
+write to the channel's first command, and requires the same count (13
+cycles) wherever the offset table's arbiter pointer rests. It fails on
+each of the four loop variants of rlt_top's mutant 18 (bit 0 of the grant
+pointer's step stuck at 1), for example::
+
+  ch0 command 14 cycles after its CMD write with the offset arbiter at ch1, 13 at ch0
+
+``search_queue`` aborts a sweep while its final frame is in flight, then
+ends a one-frame sweep of another level during the aborted sweep's valley
+search, so that its own search waits in the partition's queue, eight
+times over the queue's entries with a full sweep of the queued level in
+between. The queued search of a row that has just been cleared must find
+no valley. It runs on channel 0, in the top's run list and in the
+partition's, where it catches control mutant 99 (``search_busy`` stuck at
+0 in the frame-end search's push)::
+
+  ch0 still busy after 2000 polls
+  ch0 RESULT 80000005 after a sweep of level 2
+
+Both pass on the design with every other run of the lists. The top's run
+list is full at twelve entries, so they run in the entries of ``latency``
+and ``reset_stale``.
+
+Eight of rlt_top's drawn mutants still survive. Each was applied by hand
+in its named instance and run through the whole list, and no run failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run at the top's ports sees it
+   * - 4 and 100, the histogram answer's clear in reset
+     - ``u_llrtab`` takes the answer only in the cycle of its acknowledge,
+       when the register has just been loaded
+   * - 24, ``test_mode`` forcing the valley search's clock gates open
+     - every gated register keeps its load condition except the mapper's
+       table slots, and each soft read loads its slot before it uses it
+   * - 101, the valley search's last stage
+     - its gate ticks only when the condition already holds, outside test
+       mode
+   * - 105, ``drop_q`` inverted
+     - words come only in one cycle parity, and the one wrong case, the
+       first word after a core reset, falls in the drop
+   * - 92, ``lost_end`` of the second entry
+     - a descriptor matched behind an older final one needs two operations
+       in the queue, and the top's sequencer holds one at a time
+   * - 93 and 30, a lost final descriptor's search pushed while another
+       runs
+     - a final descriptor is lost only by a flush at a later marker's
+       frame, and no command is taken while that wait is on
