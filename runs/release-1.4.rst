@@ -361,8 +361,10 @@ partition read 2.909 ns, and the update's wires 3.034 ns. The flag copies of the
 search requests stay, since a search that holds its level's clear until
 it has read the row is not built.
 
-Not run in this release run: the repeat check, the hand-off and the clock
-readings.
+``make handoff`` and ``make handoff-check`` ran on the ECO folders of the
+rerun at 9087ee5 from 00:33 UTC, in 3 minutes 20 seconds, and every one of
+the 77 read-back checks passed. Not run in this release run: the repeat
+check and the clock readings.
 
 Mutants
 =======
