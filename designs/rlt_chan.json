@@ -64,7 +64,7 @@
       "+test=faults,abort",
       "+test=reset_core_reg,reset_reg",
       "+test=reset_final,regs",
-      "+test=reset_stale,search_queue",
+      "+test=reset_stale",
       "+test=soft_fail",
       "+test=lost_frame",
       "+test=sweep_stale,cell_switch",

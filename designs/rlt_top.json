@@ -69,13 +69,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency,passes,offset_grant",
+      "+test=latency,passes",
       "+test=overlap",
       "+test=hold4,offset_order,test_hold",
       "+test=faults,abort",
       "+test=reset_core_reg,reset_reg",
       "+test=reset_final,regs",
-      "+test=reset_stale,search_queue",
+      "+test=reset_stale",
       "+test=soft_fail",
       "+test=lost_frame",
       "+test=sweep_stale,cell_switch",

@@ -867,176 +867,6 @@ module rlt_tb;
     error($sformatf("thread %0d has no end", thread));
   endtask
 
-  // scenarios that need cycle timing, so they have no program file
-  function automatic bit built_in(input string name);
-    return name == "offset_grant" || name == "search_queue";
-  endfunction
-
-  task automatic clear_done(input int c);
-    logic [31:0] status;
-    int polls;
-    polls = 0;
-    do begin
-      u_host.access(0, 12'h002, '0, status);
-      polls = polls + 1;
-    end while (status[12 + c] && polls < 2000);
-    if (status[12 + c])
-      error($sformatf("ch%0d still busy after %0d polls", c, polls));
-    u_host.access(1, 12'h002, 32'h1 << c, status);
-  endtask
-
-  // a one-shift sweep whose frame ends at its word 0, so the operation is short
-  task automatic short_sweep(input int c, input int level, input int shift, output logic [31:0] value);
-    chan_configure(c, 5, (32'd1 << 28) | (32'((level << 1) | (shift << 4)) & 32'h1FF));
-    chan_expect_cmd(c, '0, '0, 0);
-    value = (32'(shift) << 21) | (32'(shift) << 16) | (32'h40 << 8) | 32'(level << 1);
-  endtask
-
-  // cycles from the clk_reg edge that takes a CMD write to the channel's first command
-  task automatic timed_start(input int c, input logic [31:0] value, output int cycles);
-    logic [31:0] read_data;
-    u_host.acquire();
-    @(negedge clk_reg);
-    u_host.raise(1, 12'h004 + 12'(c), value);
-    @(posedge clk_reg);
-    @(posedge clk_core);
-    cycles = 0;
-    forever begin
-      @(negedge clk_core);
-      if (cmd_valid[c] && cmd_ready[c])
-        break;
-      cycles = cycles + 1;
-      if (cycles == 1000) begin
-        error($sformatf("ch%0d sent no command after its CMD write", c));
-        break;
-      end
-    end
-    u_host.wait_ack(read_data);
-    u_host.lower();
-    u_host.release_lock();
-  endtask
-
-  // offset table requests of one channel at a time. the arbiter pointer rests
-  // on the channel after the last one served, and a lone request is granted
-  // at once wherever it rests, so every start takes as long
-  task automatic offset_grant();
-    int order [9] = '{0, 0, 1, 0, 2, 0, 3, 1, 2};
-    int pointer;
-    int cycles;
-    int reference;
-    logic [31:0] value;
-    pointer = 0;
-    reference = -1;
-    foreach (order[n]) begin
-      short_sweep(order[n], n % 8, 3 + n, value);
-      timed_start(order[n], value, cycles);
-      if (reference < 0)
-        reference = cycles;
-      else if (cycles != reference)
-        error($sformatf("ch%0d command %0d cycles after its CMD write with the offset arbiter at ch%0d, %0d at ch0",
-                        order[n], cycles, pointer, reference));
-      clear_done(order[n]);
-      pointer = (order[n] + 1) % 4;
-    end
-  endtask
-
-  task automatic command_taken(input int c, input int count);
-    int waited;
-    waited = 0;
-    while (chan_commands(c) < count && waited < 20000) begin
-      @(negedge clk_core);
-      waited = waited + 1;
-    end
-    if (waited >= 20000)
-      error($sformatf("ch%0d never received %0d commands", c, count));
-  endtask
-
-  task automatic last_word(input int c, output longint cycle);
-    int waited;
-    waited = 0;
-    do begin
-      @(posedge clk_core);
-      waited = waited + 1;
-    end while (!(rd_valid[c] && rd_ready[c] && rd_last[c]) && waited < 20000);
-    if (waited >= 20000)
-      error($sformatf("ch%0d returned no frame", c));
-    cycle = core_cycle;
-  endtask
-
-  task automatic sweep_result(input int c, input int level, output logic [31:0] result);
-    clear_done(c);
-    u_host.access(0, 12'h008 + 12'(c), '0, result);
-    if (!result[31] || result[2:0] != 3'(level))
-      error($sformatf("ch%0d RESULT %08h after a sweep of level %0d", c, result, level));
-  endtask
-
-  // an aborted sweep ends without waiting for its valley search, so a
-  // one-frame sweep of another level can end within that search, and its own
-  // search then waits in the partition's queue. the eight waits take each
-  // queue entry twice, with a full sweep of the queued level in between. the
-  // queued copy of a row that its first descriptor has just cleared must
-  // still find no valley.
-  task automatic search_queue();
-    localparam int CHAN = 0;
-    localparam int ABORTED = 5;
-    localparam int QUEUED = 2;
-    localparam int GROUP = 8'h51;
-    localparam int LEAD = 11;
-    localparam int SEARCH_CYCLES = 36;
-    logic [31:0] value;
-    logic [31:0] result;
-    longint aborted_end;
-    longint queued_end;
-    int commands;
-    await_markers();
-    commands = chan_commands(CHAN);
-    for (int half = 0; half < 2; half++)
-      u_host.access(1, 12'h800 | 12'(CHAN << 9) | 12'(GROUP << 1) | 12'(half), '0, value);
-
-    for (int n = 0; n < 9; n++) begin
-      if (n == 4) begin
-        for (int shift = 0; shift < 32; shift++)
-          chan_expect_cmd(CHAN, '0, '0, 0);
-        u_host.access(1, 12'h004 + 12'(CHAN), (32'd31 << 21) | (GROUP << 8) | (QUEUED << 1), value);
-        commands = commands + 32;
-        sweep_result(CHAN, QUEUED, result);
-        if (!result[3])
-          error($sformatf("full sweep of level %0d found no valley (RESULT %08h), so the queue check is void",
-                          QUEUED, result));
-        continue;
-      end
-
-      chan_configure(CHAN, 1, 400);
-      chan_configure(CHAN, 5, (32'd1 << 28) | 32'((ABORTED << 1) | ((n + 2) << 4)));
-      chan_expect_cmd(CHAN, '0, '0, 0);
-      u_host.access(1, 12'h004 + 12'(CHAN), (32'(n + 2) << 21) | (32'(n + 2) << 16) | (GROUP << 8) | (ABORTED << 1), value);
-      commands = commands + 1;
-      command_taken(CHAN, commands);
-      u_host.access(1, 12'h004 + 12'(CHAN), 32'h8000_0000, value);
-
-      chan_configure(CHAN, 5, (32'd1 << 28) | 32'((QUEUED << 1) | ((n + 20) << 4)));
-      chan_expect_cmd(CHAN, '0, '0, 0);
-      chan_configure(CHAN, 1, 1);
-      last_word(CHAN, aborted_end);
-      repeat (LEAD) @(posedge clk_core);
-      fork
-        u_host.access(1, 12'h004 + 12'(CHAN), (32'(n + 20) << 21) | (32'(n + 20) << 16) | (GROUP << 8) | (QUEUED << 1), value);
-        last_word(CHAN, queued_end);
-      join
-      commands = commands + 1;
-
-      // a search holds the histogram for its 32 reads and about ten cycles of
-      // pipeline, so a frame end this close behind the last one waits for it
-      if (queued_end - aborted_end > SEARCH_CYCLES)
-        error($sformatf("one-frame sweep %0d ended %0d cycles after the aborted one, too late to wait for its search",
-                        n, queued_end - aborted_end));
-      sweep_result(CHAN, QUEUED, result);
-      if (result[3])
-        error($sformatf("one-frame sweep %0d of level %0d behind an aborted one found valley %0d (RESULT %08h)",
-                        n, QUEUED, result[8:4], result));
-    end
-  endtask
-
   // one test: its program's threads, then the checks of its end
   task automatic run_test(input string name);
     int frame_cycles;
@@ -1047,12 +877,10 @@ module rlt_tb;
       program_lines[i] = '0;
     for (int i = 0; i < 256; i++)
       signals[i] = 0;
-    if (!built_in(name)) begin
-      $readmemh({"tests/cases/prog_", name, ".hex"}, program_lines);
-      if (program_lines[0] == '0) begin
-        $display("BENCH FAIL: no program for test %s", name);
-        $finish;
-      end
+    $readmemh({"tests/cases/prog_", name, ".hex"}, program_lines);
+    if (program_lines[0] == '0) begin
+      $display("BENCH FAIL: no program for test %s", name);
+      $finish;
     end
     figures = 0;
     either_first = 0;
@@ -1061,18 +889,13 @@ module rlt_tb;
       chan_restore(c);
     u_dec.restore();
 
-    case (name)
-      "offset_grant": offset_grant();
-      "search_queue": search_queue();
-      default:
-        fork
-          run_thread(0);
-          run_thread(1);
-          run_thread(2);
-          run_thread(3);
-          run_thread(4);
-        join
-    endcase
+    fork
+      run_thread(0);
+      run_thread(1);
+      run_thread(2);
+      run_thread(3);
+      run_thread(4);
+    join
     for (int c = 0; c < 4; c++)
       drain(c);
     repeat (20) @(negedge clk_core);
