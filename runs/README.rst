@@ -532,7 +532,8 @@ fill.
      - 436,360 (cells)
    * - ``release-1.4``, release run of release 1.4
      - clean clone of eb9c3d9, ``make signoff``, the clone at 4413c11
-       (bench only) from 22:42 (runs/release-1.4.rst)
+       (bench only) from 22:42, in a folder where signoff's ``lock`` check
+       found no locked files (runs/release-1.4.rst)
      - rlt_chan
      - sign-off: SIGNOFF PASS, rlt_chan_eco SIGNOFF PASS (+0.055, hold
        +0.050); release bars fail on mutants alone at both

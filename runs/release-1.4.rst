@@ -199,8 +199,8 @@ of +0.020 ns) and +0.051 ns of hold. Not run: ``--release`` at
 rlt_chan_eco, rlt_top and rlt_top_eco, the repeat check, the hand-off
 and the clock readings.
 
-The release run of eb9c3d9
-==========================
+The run of eb9c3d9
+==================
 
 Three settings changed after the run of 3f958ec, each judged on that run's
 databases before the release run started:
@@ -283,7 +283,8 @@ The partition's routed ECO logged::
      - +0.118, +0.074
      - 15.91
      - 0.393
-     - FAIL, mutants alone (25 of 30 and 17 of 20 by the design's bench)
+     - FAIL, mutants alone (25 of 30 and 17 of 20 by the design's bench
+       at 4413c11; 25 and 16 on the locked bench at 75f5ab6)
    * - rlt_chan_eco
      - SIGNOFF PASS, 22:04 to 22:33
      - +0.055, +0.050
@@ -369,32 +370,43 @@ check and the clock readings.
 Mutants
 =======
 
-Two runs join the top-level bench. ``offset_grant`` times nine one-frame
+Two runs were written into the top-level bench at 4413c11, and left it at
+75f5ab6, since the design's bench and its run lists are locked files and
+signoff's ``lock`` check fails on any change to them. The run of eb9c3d9
+lay in a folder where signoff finds no locked files, so its ``lock`` check
+was not applicable and did not show the change. Both mutants below survive
+again on the locked bench, and no test in the tree catches them. On the
+locked bench at 75f5ab6, signoff's own check (lock, design, bench,
+coverage and mutants alone) counts 26 of rlt_top's 30 drawn mutants and
+15 of 20 control mutants; the survivors are 4, 18, 24 and 30, and 92, 93,
+100, 101 and 105.
+
+``offset_grant`` timed nine one-frame
 sweeps on different channels, from the clk_reg edge that takes the CMD
-write to the channel's first command, and requires the same count (13
-cycles) wherever the offset table's arbiter pointer rests. It fails on
+write to the channel's first command, and required the same count (13
+cycles) wherever the offset table's arbiter pointer rests. It failed on
 each of the four loop variants of rlt_top's mutant 18 (bit 0 of the grant
 pointer's step stuck at 1), for example::
 
   ch0 command 14 cycles after its CMD write with the offset arbiter at ch1, 13 at ch0
 
-``search_queue`` aborts a sweep while its final frame is in flight, then
-ends a one-frame sweep of another level during the aborted sweep's valley
+``search_queue`` aborted a sweep while its final frame was in flight, then
+ended a one-frame sweep of another level during the aborted sweep's valley
 search, so that its own search waits in the partition's queue, eight
 times over the queue's entries with a full sweep of the queued level in
-between. The queued search of a row that has just been cleared must find
-no valley. It runs on channel 0, in the top's run list and in the
-partition's, where it catches control mutant 99 (``search_busy`` stuck at
+between. The queued search of a row that had just been cleared had to
+find no valley. It ran on channel 0, in the top's run list and in the
+partition's, where it caught control mutant 99 (``search_busy`` stuck at
 0 in the frame-end search's push)::
 
   ch0 still busy after 2000 polls
   ch0 RESULT 80000005 after a sweep of level 2
 
-Both pass on the design with every other run of the lists. The top's run
-list is full at twelve entries, so they run in the entries of ``latency``
-and ``reset_stale``.
+Both passed on the design with every other run of the lists, in the
+entries of ``latency`` and ``reset_stale``, since the top's run list is
+full at twelve.
 
-Eight of rlt_top's drawn mutants still survive. Each was applied by hand
+Eight more of rlt_top's drawn mutants survive. Each was applied by hand
 in its named instance and run through the whole list, and no run failed:
 
 .. list-table::
