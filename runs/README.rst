@@ -530,7 +530,7 @@ fill.
      - 1 after repair (let through)
      - 0 (kit's deck)
      - 436,360 (cells)
-   * - ``release-1.4``, release run of release 1.4
+   * - ``release-1.4c``, third run of release 1.4
      - clean clone of eb9c3d9, ``make signoff``, the clone at 4413c11
        (bench only) from 22:42, in a folder where signoff's ``lock`` check
        found no locked files (runs/release-1.4.rst)
@@ -543,12 +543,35 @@ fill.
      - 0
      - 0 (kit's deck)
      - 548,740 (cells)
-   * - ``release-1.4``, release run of release 1.4
+   * - ``release-1.4c``, third run of release 1.4
      - as above
      - rlt_top
      - sign-off: SIGNOFF PASS; rlt_top_eco SIGNOFF PASS after the top's
        update ECO ran again at 9087ee5 (+0.093, hold +0.054); release
        bars fail on ``levels`` alone at both
+     - 0.282
+     - 0
+     - 0.086 (fast)
+     - 4 after repair (let through)
+     - 0 (kit's deck)
+     - 437,189 (cells)
+   * - ``release-1.4``, release run of release 1.4
+     - clean clone of 75f5ab6 beside the locked files, ``make signoff``
+       (runs/release-1.4.rst, The release run of 75f5ab6)
+     - rlt_chan
+     - sign-off: SIGNOFF PASS, rlt_chan_eco SIGNOFF PASS (+0.055, hold
+       +0.050); release bars fail on mutants alone at both
+     - 0.118
+     - 0
+     - 0.074 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 548,740 (cells)
+   * - ``release-1.4``, release run of release 1.4
+     - as above
+     - rlt_top
+     - sign-off: SIGNOFF PASS; rlt_top_eco SIGNOFF PASS (+0.093, hold
+       +0.054); release bars fail on ``levels`` alone at both
      - 0.282
      - 0
      - 0.086 (fast)
@@ -620,6 +643,6 @@ Records
 - ``release-1.3.rst``: the five RTL repairs with the tests that fail on
   363c7b3, and release 1.3's release run (``make signoff`` of eaedcff).
 - ``release-1.4.rst``: the mend of the drop after a core reset with the
-  tests that fail on ac6d7e2, release 1.4's runs, and the top-level
-  bench's new runs with the mutants that they catch and those that
-  survive.
+  tests that fail on ac6d7e2, release 1.4's runs and its release run of
+  75f5ab6, two runs that were written into the locked top-level bench and
+  taken out again, and the top's mutants that survive.

@@ -79,8 +79,8 @@ The mend adds 16 flops to the partition and takes 10 logic cells off
 (20,902 logic cells and 3,965 flops at synthesis, against 20,912 and
 3,949 in release 1.3's run).
 
-The release run
-===============
+The first two runs
+==================
 
 A first run, ``make signoff`` of d43dc68 from a fresh clone with an empty
 build folder from 14:44 UTC on 2026-12-24, built the partition to GDS in 41
@@ -202,8 +202,13 @@ and the clock readings.
 The run of eb9c3d9
 ==================
 
+This run was meant as the release run. It lay in a folder where signoff
+finds no locked files, so its ``lock`` check was not applicable and
+compared nothing, and its top sign-offs read a bench that 4413c11 had
+changed (Mutants, below). The release run of 75f5ab6 replaces it.
+
 Three settings changed after the run of 3f958ec, each judged on that run's
-databases before the release run started:
+databases before this run started:
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +369,128 @@ it has read the row is not built.
 
 ``make handoff`` and ``make handoff-check`` ran on the ECO folders of the
 rerun at 9087ee5 from 00:33 UTC, in 3 minutes 20 seconds, and every one of
-the 77 read-back checks passed. Not run in this release run: the repeat
-check and the clock readings.
+the 77 read-back checks passed. Not run in this run: the repeat check and
+the clock readings.
+
+The release run of 75f5ab6
+==========================
+
+Commit 75f5ab6 restores the design's bench and its run lists to the locked
+files. ``make signoff`` of 75f5ab6 ran from a fresh clone beside the
+locked files, with an empty build folder, from 00:39 UTC on 2026-12-25,
+and ended with exit status 0. The ``lock`` check passed in every sign-off
+(3 of 3 items). The flow's settings are those of the run of eb9c3d9 with
+the top's update ECO at 9087ee5's margin, and every layout figure below
+equals that run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time (UTC)
+     - Result
+   * - rlt_chan to GDS
+     - 00:39 to 01:09
+     - first detailed route 9,939 violations, clean; final +0.051 ns
+       setup at slow, +0.053 ns hold at fast
+   * - rlt_top to GDS
+     - 01:09 to 02:09
+     - 4 cells over capacity after repair (let through); first detailed
+       route 16,526 violations, clean after 5 iterations; final +0.051 ns,
+       +0.061 ns (fast)
+   * - rlt_chan sign-off
+     - 01:09 to 01:32
+     - SIGNOFF PASS, +0.118/+0.074 ns, 15.91 mW, clock_skew_ns 0.393
+   * - rlt_chan_eco sign-off
+     - 01:35 to 02:00
+     - SIGNOFF PASS, +0.055/+0.050 ns, 16.36 mW, clock_skew_ns 0.446
+   * - rlt_top sign-off
+     - 02:09 to 02:30
+     - SIGNOFF PASS, +0.282/+0.086 ns, 79.80 mW, clock_skew_ns 0.600
+   * - rlt_top_eco sign-off
+     - 02:31 to 02:52
+     - SIGNOFF PASS, +0.093/+0.054 ns, 82.37 mW, clock_skew_ns 0.672
+   * - own checks, frozen
+     - 02:09 to 02:17
+     - passed; flat timing +0.051 ns setup at slow, +0.053 ns hold at fast
+   * - own checks after the update
+     - 02:31 to 02:38
+     - passed; flat timing +0.046 ns, +0.050 ns
+
+Flat timing after the update::
+
+  PASS setup all      worst    0.046 ns  u_chan3/u_egress.out_valid_q_reg/Q to u_arb.u_outbuf.head_data_q[199]_reg/D
+  PASS hold all      worst    0.050 ns  u_chan0/u_ingress.c3_popped_q_reg/Q to u_chan0/u_ingress.c1_tag_q[3]_reg/SCD
+
+``signoff run --release`` ran in the clone on each configuration, with
+its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Time (UTC)
+     - Result
+   * - rlt_chan
+     - 01:44 to 02:04
+     - SIGNOFF FAIL on mutants alone, 25 of 30 (83.3%, at least 85) and
+       16 of 20 by the design's own bench
+   * - rlt_chan_eco
+     - 02:13 to 02:32
+     - SIGNOFF FAIL on mutants alone, as rlt_chan
+   * - rlt_top
+     - 02:41 to 03:06
+     - SIGNOFF FAIL on ``levels`` alone (rlt_chan's release report says
+       FAIL); mutants 26 of 30 and 15 of 20 passed
+   * - rlt_top_eco
+     - 03:01 to 03:28
+     - SIGNOFF FAIL on ``levels`` alone (rlt_chan_eco's release report
+       says FAIL); mutants 26 of 30 and 15 of 20 passed
+
+At rlt_chan the survivors on the design's bench are 12 (``scan_en`` in the
+valley search's clock gate), 13 and 14 (the frame's tag and bin-write
+flags taken at word 0), 19 and 25 (the unmark of one entry), and among the
+control mutants 90 (an SRAM's ``test_mode`` enable), 91 (``lost_end`` of
+the third queue entry), 99 (``search_busy`` stuck at 0 in the frame-end
+search's push) and 106 (the sent-command count after the marker). With the
+partition's own benches the sign-off counts 29 of 30 and 19 of 20. At
+rlt_top the design's bench counts 26 of 30 and 15 of 20.
+
+The repeat check (``make repeat-check``) built global placement, placement
+and the clock tree twice from the run's supply-grid database of each
+level, at the flow's fixed thread count, and compared the DEFs of each
+stage: identical at all three stages of both levels (rlt_chan 218 and
+212 s a run, rlt_top 340 and 335 s).
+
+The clock readings (``make clock-reading clock-reading-chan``, readings and
+not checks) ran on the frozen folders and on the ECO folders with the
+update's cell views, and each reached its end at both corners. At slow the
+register clock arrivals read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Frozen, min to max (spread), ns
+     - After the update, ns
+   * - rlt_chan alone, 3,965
+     - 2.501 to 2.914 (0.413)
+     - 2.565 to 3.034 (0.468)
+   * - the four partitions in the top, 15,860
+     - 3.624 to 4.192 (0.568)
+     - 3.748 to 4.379 (0.631)
+   * - the top's own, 2,426
+     - 3.615 to 4.242 (0.627)
+     - 3.737 to 4.440 (0.703)
+
+The hold buffers counted by the readings are 370 at the partition and 119
+at the top, and 374 and 120 after the update.
+
+``make handoff`` and ``make handoff-check`` ran on the run's ECO folders
+from 03:01 to 03:06 UTC, and every one of the 77 read-back checks passed.
+``make picture-units`` drew the top after the update
+(runs/rlt_top_units.png), the same file, byte for byte, as the run of
+eb9c3d9 had drawn.
 
 Mutants
 =======
