@@ -221,6 +221,14 @@ partition and, for a sweep that was not aborted, its search result has
 arrived. An abort stops further commands, and the operation then ends as
 above without a search result.
 
+The partition still searches for an aborted sweep's final descriptor once
+that descriptor has gone out, and the result arrives after the sweep has
+ended. ``u_retry`` therefore counts, on each channel, the final sweep
+descriptors issued whose result has not yet arrived. A sweep takes only
+the result that arrives after its own final descriptor has gone out, while
+no earlier result is owed, and results owed to earlier sweeps are dropped.
+The count clears with the core reset, as the partition's searches do.
+
 When the partition reports a failed frame of a soft read, ``u_retry``
 issues no further pass. Passes handed to the partition up to and including
 the cycle of the report still go out, and the frame of each is discarded
@@ -607,7 +615,7 @@ stages load every cycle.
      - the four queue entries and the command data
 
 The partition has 42 gates over 3,630 of its 3,949 flops. The top has 42
-over 1,959 of its 2,516 flops, in the arbiter's output buffer and
+over 1,959 of its 2,532 flops, in the arbiter's output buffer and
 first-level muxes, the LLR table builder, the retry sequencer, the offset
 table's port and both clock domains of the register port.
 

@@ -76,6 +76,14 @@ lef = "build/chan_eco/rlt_chan.lef"
 gds = "build/chan_eco/final.gds"
 lib = { slow = "build/chan_eco/rlt_chan_slow.lib", typical = "build/chan_eco/rlt_chan_typ.lib", fast = "build/chan_eco/rlt_chan_fast.lib" }
 
+# the top alone, for a sweep started right after an aborted one of the
+# same level, whose late search result it must not take
+[[extra_bench]]
+top = "rlt_top_abort_tb"
+files = ["tb/rlt_seq_model.sv", "tb/rlt_dec_model.sv", "tb/rlt_reg_host.sv", "tests/rlt_top_abort_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=abort_final", "+test=abort_result", "+test=abort_step2"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -81,6 +81,7 @@ module rlt_retry_chan (
   logic [1:0] repeats_q;
   logic [3:0] tag_q;
   logic [5:0] outstanding_q;
+  logic [3:0] owed_q;
   logic       result_seen_q;
   logic       result_found_q;
   logic [4:0] result_valley_q;
@@ -106,6 +107,7 @@ module rlt_retry_chan (
   logic        failure;
   logic        halt;
   logic        last_frame;
+  logic        final_issue;
   logic        result_take;
   logic [6:0]  sweep_sum;
   logic signed [6:0] sweep_term;
@@ -161,8 +163,14 @@ module rlt_retry_chan (
   assign failure = report & seq_frm_error & soft_q;
   assign halt    = failed_q | failure;
 
-  // a result in the cycle of the last report is kept for RESULT
-  assign result_take = seq_res_valid & ~soft_q & (seq_res_level == level_q)
+  // search results still owed
+  assign final_issue = issue & ~soft_q & last_frame;
+
+  // a result in the cycle of the last report is kept for RESULT. A sweep
+  // aborted after its final command still gets a result later, and results
+  // come in request order, so only the last one owed is taken.
+  assign result_take = seq_res_valid & ~soft_q & (owed_q == 4'd1)
+                     & (seq_res_level == level_q)
                      & ((state == RESULT) | ((state == DRAIN) & (outstanding_q == 6'd1) & seq_frm_valid));
 
   // read offset terms: (s - 16), (k - floor(P/2)) * d and (2v - 33)
@@ -204,10 +212,12 @@ module rlt_retry_chan (
       repeats_q <= 2'd0;
       tag_q <= 4'd0;
       outstanding_q <= 6'd0;
+      owed_q <= 4'd0;
       result_seen_q <= 1'b0;
       cmd_valid_q <= 1'b0;
     end else begin
       outstanding_q <= outstanding_q + {5'd0, issue} - {5'd0, report};
+      owed_q <= owed_q + {3'd0, final_issue} - {3'd0, seq_res_valid};
 
       if (abort) begin
         abort_q <= 1'b1;
