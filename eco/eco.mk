@@ -70,9 +70,12 @@ update-eco-top: $(frozen_top_target) update-views-chan $(KIT_UPDATE)/banned.txt
 	@$(top_eco_env) $(STAGE) $(TOP_ECO)/1_eco.stamp $(TOP_ECO)/logs/1_eco.log \
 	  $(FROZEN_TOP)/final.odb $(CHAN_ECO_VIEWS) eco/extract.tcl eco/eco.tcl flow/checks.tcl $(ECO_COMMON) $(TOP_ECO_SETTINGS) \
 	  -- sh -c '$(call eco_round,$(FROZEN_TOP)/final.odb,$(TOP_ECO),1_eco)'
+	@$(top_eco_env) ECO_FROM=$(TOP_ECO)/1_eco.odb $(STAGE) $(TOP_ECO)/1_taps.stamp $(TOP_ECO)/logs/1_taps.log \
+	  $(TOP_ECO)/1_eco.odb $(CHAN_ECO_VIEWS) eco/clock_taps.tcl flow/checks.tcl $(ECO_COMMON) $(TOP_ECO_SETTINGS) \
+	  -- openroad -exit eco/clock_taps.tcl
 	@$(top_eco_env) $(STAGE) $(TOP_ECO)/2_round.stamp $(TOP_ECO)/logs/2_round.log \
-	  $(TOP_ECO)/1_eco.odb $(CHAN_ECO_VIEWS) eco/extract.tcl eco/eco.tcl flow/checks.tcl $(ECO_COMMON) $(TOP_ECO_SETTINGS) \
-	  -- sh -c '$(call eco_round,$(TOP_ECO)/1_eco.odb,$(TOP_ECO),2_round)'
+	  $(TOP_ECO)/1_taps.odb $(CHAN_ECO_VIEWS) eco/extract.tcl eco/eco.tcl flow/checks.tcl $(ECO_COMMON) $(TOP_ECO_SETTINGS) \
+	  -- sh -c '$(call eco_round,$(TOP_ECO)/1_taps.odb,$(TOP_ECO),2_round)'
 
 update-final-top: update-eco-top
 	@$(top_eco_env) ECO_START=$(FROZEN_TOP)/final.odb ECO_FROM=$(TOP_ECO)/2_round.odb \
