@@ -46,6 +46,12 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "buil
 start = "$frozen/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 layers = ["TopMetal2"]
+# The ECO's clock-tap stage (eco/clock_taps.tcl) feeds this tap buffer
+# from one delay-chain buffer earlier, since the read registers behind the
+# offset table's first read gate came 0.537 ns after the port registers'
+# mean at slow (at most 0.5). No cell of the tree is added or moved.
+except = ["clock_tap_u_offs_g_macro_0__u_read_gate_u_cell_CLK_span0"]
+reason = "the offset table's first read gate is hung one delay-chain point earlier after the update, for the port registers' clock skew"
 
 # The kit's extra rules run on one core and take hours over the whole die,
 # so the top's deck run leaves them out, as a release run does for a
