@@ -578,6 +578,42 @@ fill.
      - 4 after repair (let through)
      - 0 (kit's deck)
      - 437,189 (cells)
+   * - ``release-1.5``, release run of release 1.5
+     - clean clone of 38b2732 beside the locked files, ``make signoff``
+       (runs/release-1.5.rst, The release run of 38b2732)
+     - rlt_chan
+     - sign-off: SIGNOFF PASS, rlt_chan_eco SIGNOFF PASS (+0.055, hold
+       +0.050); release bars fail on mutants alone at both
+     - 0.118
+     - 0
+     - 0.074 (fast)
+     - 0
+     - 0 (kit's deck)
+     - 548,740 (cells)
+   * - ``release-1.5``, release run of release 1.5
+     - as above
+     - rlt_top
+     - sign-off: SIGNOFF PASS; rlt_top_eco SIGNOFF FAIL on ``clocks``
+       alone (port_skew_ns 0.537, at most 0.5)
+     - 0.281
+     - 0
+     - 0.060 (fast)
+     - 17 after repair (let through)
+     - 0 (kit's deck)
+     - 437,648 (cells)
+   * - ``release-1.5``, top update ECO again
+     - the clone at 91a22c8 (clock-tap stage) and 232eac6 (``[frozen]``
+       table), from the stage on (runs/release-1.5.rst, The offset read
+       gate's clock)
+     - rlt_top_eco
+     - sign-off: SIGNOFF PASS (port_skew_ns 0.358, clock_skew_ns 0.614);
+       release bars fail on ``levels`` alone
+     - 0.137
+     - 0
+     - 0.051 (fast)
+     - incremental, in the ECO rounds
+     - 0 (kit's deck)
+     - 437,890 (cells)
 
 Records
 =======
@@ -646,3 +682,7 @@ Records
   tests that fail on ac6d7e2, release 1.4's runs and its release run of
   75f5ab6, two runs that were written into the locked top-level bench and
   taken out again, and the top's mutants that survive.
+- ``release-1.5.rst``: the mend of an aborted sweep's late search result
+  with the tests that fail on 6f5fb0a, release 1.5's release run of
+  38b2732, and the top update ECO's clock-tap stage that brought
+  rlt_top_eco's port registers within their skew limit.
